@@ -1,0 +1,284 @@
+.. ====================================================================
+.. interface.rst
+.. Iseo-TCN ports, registers and ordering rules
+.. ====================================================================
+
+=====================
+Iseo-TCN interface
+=====================
+
+1 Overview
+==========
+
+Iseo-TCN computes one pass of a causal temporal convolution network for
+every frame that arrives on the feature stream. A frame is one time step
+of the network input. The pass runs the programmed layers in order and
+sends the last layer's output channels on the result stream as one result
+frame. Weights, scales and layer descriptors are loaded over AXI4-Lite
+while the engine is disabled and idle.
+
+Everything in this document can be observed at the ports. It is the
+reference for the testbench and the reference model.
+
+2 Ports
+=======
+
+The block has the following ports. Directions are seen from the block.
+
+============== ===== ====== ======= ===============================================
+Port           Dir   Width  Clock   Function
+============== ===== ====== ======= ===============================================
+clk            in    1              core clock, 120 MHz
+rst_n          in    1      clk     core reset, active low
+feat_valid     in    1      clk     feature beat valid
+feat_ready     out   1      clk     feature beat accepted
+feat_data      in    32     clk     four int8 features
+res_valid      out   1      clk     result beat valid
+res_ready      in    1      clk     result beat accepted
+res_data       out   32     clk     four int8 results
+irq            out   1      clk     interrupt, level, active high
+aclk           in    1              AXI4-Lite clock, 60 MHz, clk divided by 2
+aresetn        in    1      aclk    AXI reset, active low
+axi_awvalid    in    1      aclk    write address valid
+axi_awready    out   1      aclk    write address ready
+axi_awaddr     in    16     aclk    write byte address
+axi_wvalid     in    1      aclk    write data valid
+axi_wready     out   1      aclk    write data ready
+axi_wdata      in    32     aclk    write data
+axi_wstrb      in    4      aclk    write byte strobes
+axi_bvalid     out   1      aclk    write response valid
+axi_bready     in    1      aclk    write response ready
+axi_bresp      out   2      aclk    write response
+axi_arvalid    in    1      aclk    read address valid
+axi_arready    out   1      aclk    read address ready
+axi_araddr     in    16     aclk    read byte address
+axi_rvalid     out   1      aclk    read data valid
+axi_rready     in    1      aclk    read data ready
+axi_rdata      out   32     aclk    read data
+axi_rresp      out   2      aclk    read response
+scan_en        in    1              scan shift enable, 0 in functional mode
+scan_mode      in    1              scan test mode, 0 in functional mode
+scan_in        in    8              scan chain inputs
+scan_out       out   8              scan chain outputs
+============== ===== ====== ======= ===============================================
+
+All inputs are sampled on the rising edge of their clock. ``aclk`` is
+``clk`` divided by two, and each rising edge of ``aclk`` coincides with a
+rising edge of ``clk``. ``scan_out`` is 0 in functional mode.
+
+3 Data formats
+==============
+
+3.1 Streams
+-----------
+
+A beat on either stream carries four signed 8-bit values. Byte ``i``
+(bits ``8i+7`` to ``8i``) of beat ``b`` is channel ``4b+i``. A feature
+frame has ``IN_CHANNELS / 4`` beats and a result frame has ``COUT / 4``
+beats of the last layer. Neither stream carries a frame marker, so both
+ends count beats from their reset.
+
+A beat is transferred on a rising edge of ``clk`` at which valid and ready
+are both 1. The sender keeps valid and data stable until the transfer.
+``res_valid`` and ``res_data`` follow this rule. ``feat_ready`` may rise and
+fall at any time.
+
+3.2 Layer arithmetic
+--------------------
+
+Layer ``l`` has ``CIN`` input channels, ``COUT`` output channels, ``K``
+taps and dilation ``d``. ``CIN`` of layer 0 is ``IN_CHANNELS``, and
+``CIN`` of every later layer is ``COUT`` of the layer before it. Its input
+at time step ``t`` is ``x[t][c]``, which is the feature frame for layer 0
+and the previous layer's output otherwise. Time steps count frames from
+the last time the engine was enabled, starting at 0, and ``x[t]`` is 0 for
+``t < 0``. For every output channel ``o`` the layer computes:
+
+.. code-block:: text
+
+   acc = sum over k in 0..K-1 and c in 0..CIN-1 of W[o][k][c] * x[t - k*d][c]
+   p   = acc * S[o]
+   r   = p                                   when SHIFT = 0
+   r   = (p + 2^(SHIFT-1)) >> SHIFT           otherwise, arithmetic shift
+   y   = min(max(r, -128), 127)
+   y   = max(y, 0)                            when RELU = 1
+
+``W`` and ``x`` are signed 8-bit, ``S`` is signed 16-bit, ``acc`` fits in
+24 bits and ``p`` in 40 bits for every legal network, so nothing overflows
+before the saturation. ``y`` is the next layer's input ``x[t][o]``, or
+result channel ``o`` after the last layer.
+
+3.3 Weight memory
+-----------------
+
+The weight memory has 512 rows of 16 bytes. The weights of output channel
+``o`` and input group ``g`` (input channels ``4g`` to ``4g+3``) of layer
+``l`` fill row ``(WEIGHT_BASE + o * CIN/4 + g) mod 512``. Byte ``4k+i`` of
+that row is ``W[o][k][4g+i]``. Bytes of taps ``k >= K`` are not used.
+
+The scales of layer ``l`` fill rows from ``SCALE_BASE``. ``S[o]`` is
+stored little-endian in bytes ``2j`` and ``2j+1`` of row
+``(SCALE_BASE + o / 8) mod 512``, with ``j = o mod 8``.
+
+Row ``r`` appears at AXI byte address ``0x2000 + 16r``. Word ``w`` of the
+row is at offset ``4w`` and holds bytes ``4w`` to ``4w+3``, lowest byte in
+bits 7 to 0.
+
+4 Registers
+===========
+
+4.1 Address map
+---------------
+
+The AXI4-Lite address map is listed below. Addresses are byte addresses of
+32-bit words. The low two address bits are ignored.
+
+=============== ============== ====== ============================================
+Address         Name           Access Function
+=============== ============== ====== ============================================
+0x0000          ID             RO     0x15E0_7C01
+0x0004          CTRL           RW     engine enable
+0x0008          CONFIG         RW*    network size
+0x000C          STATUS         RO     engine state
+0x0010          IRQ_STATUS     RW1C   interrupt events
+0x0014          IRQ_ENABLE     RW     interrupt enables
+0x0018          FRAME_COUNT    RO     frames completed since the core reset
+0x0100 + 8l     DESC_A[l]      RW*    descriptor of layer l, l = 0 to 15
+0x0104 + 8l     DESC_B[l]      RW*    weight and scale base of layer l
+0x2000-0x3FFF   WEIGHT         RW*    weight memory, 512 rows of 16 bytes
+=============== ============== ====== ============================================
+
+Registers marked RW* can be read and written only while ``CTRL.ENABLE``
+is 0 and ``STATUS.BUSY`` is 0 (CONFIG can always be read). Any other
+access to them completes with SLVERR, has no effect and reads as 0. An
+access to an address that is not listed completes with SLVERR and reads
+as 0. A write to a read-only register is ignored and answered with OKAY.
+Every write honours ``axi_wstrb`` byte by byte. Unused fields read as 0.
+
+4.2 Fields
+----------
+
+Fields are listed by register, lowest bit first. Reset values apply after
+a core reset.
+
+=========== ======= ==================== ======= =====================================================
+Register    Bits    Field                Reset   Function
+=========== ======= ==================== ======= =====================================================
+CTRL        0       ENABLE               0       1 runs the engine, 0 stops it after the current work
+CONFIG      3:0     LAYERS_M1            0       number of layers minus 1
+CONFIG      13:8    IN_CHANNELS          0       input channels of layer 0: 4, 8, ... 32
+STATUS      0       BUSY                 0       a pass, history clear or started frame is in progress
+STATUS      1       RUNNING              0       enabled, history cleared, frames accepted
+STATUS      2       CLEARING             0       history clear in progress
+STATUS      3       CONFIG_ERROR         0       the network failed the checks of section 5.2
+IRQ_STATUS  0       FRAME_DONE           0       set when a pass has put its last result beat in the FIFO
+IRQ_STATUS  1       ERROR                0       set when an enable ends with CONFIG_ERROR
+IRQ_ENABLE  1:0     (as IRQ_STATUS)      0       enables of the bits above
+FRAME_COUNT 31:0    COUNT                0       incremented with every FRAME_DONE event, wraps
+DESC_A      5:0     COUT                 0       output channels: 4, 8, ... 32
+DESC_A      10:8    TAPS                 0       taps K: 1 to 4
+DESC_A      22:16   DILATION             0       dilation d: 1 to 64
+DESC_A      28:24   SHIFT                0       right shift of the requantizer: 0 to 31
+DESC_A      31      RELU                 0       1 applies ReLU
+DESC_B      8:0     WEIGHT_BASE          0       first weight row
+DESC_B      24:16   SCALE_BASE           0       first scale row
+=========== ======= ==================== ======= =====================================================
+
+``irq`` is 1 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1. A core
+reset clears every register, descriptors included. It leaves the weight
+memory and the history as they are.
+
+5 Operation
+===========
+
+5.1 Normal operation
+--------------------
+
+Software loads weights, scales, descriptors and CONFIG while the engine is
+disabled, then writes ``CTRL.ENABLE = 1``. The engine checks the network,
+clears the whole history (512 cycles), sets ``STATUS.RUNNING`` and raises
+``feat_ready``. Every complete feature frame starts one pass. The pass
+writes the frame into layer 0's history, runs every layer, and puts the
+last layer's outputs into the result FIFO (16 beats). A pass for the last
+layer starts only when the FIFO has room for the whole result frame, so
+back-pressure on ``res_ready`` stalls the engine and then ``feat_ready``.
+
+The ingress buffers one frame while a pass runs. With frames back to back
+and four-tap layers of 32 input channels, at least 90% of the MAC slots of
+a pass are used (16 products a cycle).
+
+5.2 Enable, disable and checks
+------------------------------
+
+When ENABLE is set, the engine checks the network before it clears the
+history. The checks fail when IN_CHANNELS or a COUT of layers 0 to
+LAYERS_M1 is not a multiple of 4 from 4 to 32, when a TAPS is not 1 to 4,
+when a DILATION is not 1 to 64, or when a bank set overflows. Layers with
+even index keep their input history in bank set 0 and odd ones in set 1.
+A set overflows when the sum of ``DILATION * CIN / 4`` over its layers
+exceeds 512. A failed check sets ``STATUS.CONFIG_ERROR`` and
+``IRQ_STATUS.ERROR``; the engine then stays stopped with ``feat_ready`` at
+0 until ENABLE is written to 0, which clears CONFIG_ERROR.
+
+Writing ENABLE = 0 stops the engine after its current work. A frame whose
+first beat was accepted is completed: ``feat_ready`` stays 1 until its last
+beat, and the frame is processed. Then the engine finishes its pass,
+lowers ``feat_ready`` and clears BUSY and RUNNING. A write of ENABLE = 1
+before that is remembered: once the engine has stopped, it starts again
+with a new history clear, as after any enable.
+
+5.3 Resets
+----------
+
+Each reset acts alone. A reset is taken at the second rising edge of its
+own clock after it is asserted and released at the second rising edge
+after it is removed. It must be held for at least four cycles of its
+clock.
+
+========= ==================================================================
+Reset     Effect
+========= ==================================================================
+rst_n     Clears the engine, FIFOs, registers, descriptors and CONFIG. The
+          weight and history memories keep their contents, and no memory
+          is written from the assertion on. ``feat_ready``, ``res_valid`` and
+          ``irq`` are 0 while the reset is taken. The AXI interface accepts
+          no address or data while the core reset is taken or seen. An
+          AXI access in flight completes with SLVERR. After release the
+          engine is disabled.
+aresetn   Clears only the AXI interface. ``axi_*ready`` and ``axi_*valid``
+          outputs are 0 while the reset is taken. An access that has
+          reached the core completes there, and no response is given for
+          it. The engine keeps running.
+========= ==================================================================
+
+An access that starts in the first cycle after either reset ends is
+served normally. Neither reset produces a register access of its own.
+
+The front end and the result receiver must share ``rst_n``. Neither
+stream carries a frame marker: after a core reset the engine counts beats
+from 0, so a front end must restart at a frame boundary, and a result
+receiver must drop a partial result frame and count beats from 0.
+
+6 Ordering rules
+================
+
+Wherever two requests can meet on one address or resource, the outcome is
+fixed as listed below.
+
+============================================== ==================================================
+Case                                           Outcome
+============================================== ==================================================
+AXI read and write requests in the same cycle  the write is served first; one access at a time
+Write address and write data apart             the access waits for both; either order is legal
+Weight, descriptor or CONFIG write while busy  SLVERR, no effect
+Same, after ENABLE = 0 and BUSY = 0            OKAY, written
+IRQ_STATUS clear and a new event, same cycle   the event wins, the bit stays 1
+ENABLE = 0 in the middle of a feature frame    the frame is completed and processed, then stop
+ENABLE = 0 then 1 before the engine stops      the engine stops, then restarts with a history clear
+Ingress copy and write-back on one bank        never at once: the copy of a frame follows the
+                                               previous pass's last tap read, and the last layer
+                                               writes only the result FIFO
+Result FIFO without room for a result frame    the last layer waits; no result is dropped
+Core reset during an AXI access                SLVERR for that access
+AXI reset during an AXI access                 the core completes it silently
+============================================== ==================================================
