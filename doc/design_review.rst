@@ -1,0 +1,238 @@
+.. ====================================================================
+.. design_review.rst
+.. Failing cases found in the plan and their fixes
+.. ====================================================================
+
+======================
+Iseo-TCN design review
+======================
+
+1 Findings
+==========
+
+Before design work, the Iseo-TCN design specification went through a design
+review that worked concrete cases through it and recomputed its budgets,
+with only the requirements and the plan at hand. Each fault below was shown
+with a failing case, and the plan was corrected. High marks a case that
+gives wrong results or loses data without an error, and medium one that
+fails only in particular traffic or timing and has a local fix. The last
+column names the test or run that must cover the case. This document
+records no results, which are kept with the runs.
+
+The findings of the review are listed in the following table.
+
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| Case | Failing case                          | Severity | Fix                           | Covered by             |
++======+=======================================+==========+===============================+========================+
+| R1   | Core reset alone during an AXI        | high     | Either reset clears both ends | +test=core_reset,      |
+|      | access. After an odd number of        |          | of each pair, after detection | +test=axi_reset        |
+|      | accesses every toggle is 1. A weight  |          | is blocked in the other       |                        |
+|      | write toggles the request, and rst_n  |          | domain (S3). An access in     |                        |
+|      | clears only the core ends. The AXI    |          | flight at a core reset ends   |                        |
+|      | side sees its acknowledge change and  |          | with SLVERR, and the AXI      |                        |
+|      | answers OKAY for a write that the     |          | readies stay 0 while either   |                        |
+|      | reset cut, or the core repeats the    |          | reset is taken or seen.       |                        |
+|      | held request after release, or later  |          |                               |                        |
+|      | reads return data one response late.  |          |                               |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| R2   | Core reset in mid-frame. Three of     | high     | A core reset disables the     | +test=core_reset       |
+|      | eight beats are taken, then the core  |          | engine, and the beat count    |                        |
+|      | is reset while the front end still    |          | restarts at enable. The front |                        |
+|      | holds beat 3, which the ingress takes |          | end shares rst_n and restarts |                        |
+|      | as beat 0. All later frames are       |          | at a frame boundary.          |                        |
+|      | rotated by 12 channels, with no       |          |                               |                        |
+|      | error.                                |          |                               |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| R3   | Asynchronous reset during a weight    | high     | No register that drives a     | make check-floorplan,  |
+|      | write. rst_n falls inside the setup   |          | macro pin has a reset. The    | seen to fail on a      |
+|      | window of a macro enable (up to 1.0   |          | enables are cleared through   | broken copy with make  |
+|      | ns) or its hold window, and the write |          | the D input at a clock edge,  | check-floorplan-bad    |
+|      | lands in a wrong or mixed row that    |          | and the reset assertion is    |                        |
+|      | software does not reload.             |          | synchronous as well (S2).     |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| R4   | History is not cleared. Layer 0 with  | high     | Enabling the engine clears    | +test=first_frame.     |
+|      | d = 8 reads taps from banks not       |          | all history in 512 cycles     | Later, the same run on |
+|      | written since power-up for the first  |          | before feat_ready rises.      | the netlist from       |
+|      | 24 frames. A gate-level simulation    |          |                               | random and all-ones    |
+|      | starts its memories at random values, |          |                               | memory contents.       |
+|      | so results change from run to run and |          |                               |                        |
+|      | are not a causal convolution.         |          |                               |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| R5   | The 12-cycle bound lies between two   | high     | An assertion in the           | The assertion, in      |
+|      | SRAM events inside the block, which   |          | write-back unit fails any run | every testbench run.   |
+|      | the testbench may not observe, so it  |          | in which a write lands more   | Later, the probe       |
+|      | cannot be a testbench figure.         |          | than 12 cycles after its last | simulation in make     |
+|      |                                       |          | tap read. A latency probe     | signoff.               |
+|      |                                       |          | simulation prints the largest |                        |
+|      |                                       |          | figure for both revisions.    |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| R6   | Pin channels too narrow. A 100 um     | high     | Channels of 130 um (13 rows,  | make check-floorplan.  |
+|      | channel less two 40 um halos leaves   |          | about 8,900 um of row),       | Later, placement       |
+|      | five rows, about 3,400 um of row, for |          | capture registers within 300  | legality and the       |
+|      | about 180 registers (3,000 um) with   |          | um of their pins, write and   | electrical check of    |
+|      | tie cells and buffers (4,400 um in    |          | address registers at the      | the first placed and   |
+|      | all). Registers pushed out of the     |          | channel mouth, tie cells      | routed run.            |
+|      | channel break the 0.064 pF limit of   |          | serving several pins.         |                        |
+|      | the SRAM outputs.                     |          |                               |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| R7   | res_ready goes only into a register.  | medium   | res_ready drives only the     | +test=traffic          |
+|      | The output stage learns of a transfer |          | load enable of the output     |                        |
+|      | one cycle late and presents the same  |          | registers and the read        |                        |
+|      | beat again, so a six-beat result      |          | pointer of the result FIFO,   |                        |
+|      | frame arrives as seven beats.         |          | with about 4.3 ns inside the  |                        |
+|      |                                       |          | block.                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| R8   | No way to hold the engine idle. With  | medium   | An enable bit, CTRL.ENABLE.   | +test=busy_writes      |
+|      | frames back to back the engine is     |          | Clearing it lets the work     |                        |
+|      | never idle, so each weight write gets |          | finish and holds feat_ready   |                        |
+|      | SLVERR. At a lower frame rate a       |          | at 0. Weights and descriptors |                        |
+|      | weight load is split by a pass, and a |          | are open only while disabled  |                        |
+|      | descriptor write during a pass moves  |          | and idle, and an access       |                        |
+|      | one region into another.              |          | otherwise gets SLVERR and has |                        |
+|      |                                       |          | no effect.                    |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| R9   | The aclk tree is early. Its insertion | medium   | The aclk tree is built to the | Later, hold slack      |
+|      | is about 0.45 ns next to the aclk     |          | insertion delay of the clk    | between clk and aclk   |
+|      | pin, while the clk register mean is   |          | registers.                    | at both corners in the |
+|      | 1.2 to 2.0 ns, so about 55 request    |          |                               | first run with clock   |
+|      | bits from aclk to clk fail hold by    |          |                               | trees.                 |
+|      | 0.5 to 1.35 ns.                       |          |                               |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| R10  | The scale prefetch overwrites a scale | medium   | The prefetch starts after the | +test=scales           |
+|      | in use. With one-cycle output         |          | last channel has taken its    |                        |
+|      | channels (CIN x K = 16), channels     |          | scale and ends before the     |                        |
+|      | still between E1 and E6 when the      |          | first channel of the next     |                        |
+|      | layer gap starts would take the       |          | layer needs one.              |                        |
+|      | scales of the next layer.             |          |                               |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+
+2 Lesser notes
+==============
+
+The review also corrected the smaller points listed below.
+
++------+----------------------------------------------------+----------------------------+--------------------------+
+| Note | Correction                                         | Action                     | Covered by               |
++======+====================================================+============================+==========================+
+| L1   | The early SRAM clock branch drives 18 pins, two on | plan corrected             | Later, the first run     |
+|      | each history bank and one on each weight bank, not |                            | with clock trees.        |
+|      | ten.                                               |                            |                          |
++------+----------------------------------------------------+----------------------------+--------------------------+
+| L2   | The macro enables have a positive setup of up to   | plan corrected             | Timing of every placed   |
+|      | 1.0 ns. Only address and data have a negative      |                            | run.                     |
+|      | setup.                                             |                            |                          |
++------+----------------------------------------------------+----------------------------+--------------------------+
+| L3   | The aclk scan chain is shorter than the seven clk  | plan corrected             | make check-floorplan     |
+|      | chains.                                            |                            |                          |
++------+----------------------------------------------------+----------------------------+--------------------------+
+| L4   | clk and aclk must be declared related in the       | sign-off configuration     | The crossing check of    |
+|      | sign-off configuration, or the handshake paths are |                            | sign-off.                |
+|      | reported as unsynchronized crossings.              |                            |                          |
++------+----------------------------------------------------+----------------------------+--------------------------+
+| L5   | When an interrupt clear and a new event meet in    | Iseo-TCN interface,        | +test=ordering           |
+|      | one cycle, the event wins.                         | section 6                  |                          |
++------+----------------------------------------------------+----------------------------+--------------------------+
+
+3 Second reading
+================
+
+A second reading of the corrected plan found the five cases listed below.
+Their fixes are stated in the Iseo-TCN design specification, sections 2.2,
+2.3 and 3, and in the Iseo-TCN interface, sections 5.2 and 5.3.
+
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| Case | Failing case                          | Severity | Fix                           | Covered by             |
++======+=======================================+==========+===============================+========================+
+| S1   | ENABLE written to 0 in mid-frame. If  | high     | The started frame is          | +test=ordering         |
+|      | the engine stops at once, the front   |          | completed and processed       |                        |
+|      | end keeps the rest of the frame, and  |          | before the engine stops.      |                        |
+|      | after the next enable those beats     |          | feat_ready stays 1 until its  |                        |
+|      | start a frame, so all later frames    |          | last beat.                    |                        |
+|      | are shifted.                          |          |                               |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| S2   | Asynchronous core reset during a      | high     | Both resets assert and        | +test=core_reset       |
+|      | weight write. The row address         |          | release at clock edges        | (weights read back     |
+|      | register clears at once, while the    |          | through two plain flip-flops, | after a reset during a |
+|      | enable pin register, which has no     |          | so no register changes        | weight write), make    |
+|      | reset, holds its 1 until the next     |          | between edges. The enables    | check-floorplan        |
+|      | edge. At that edge the macro writes   |          | are forced to 0 at the edge   |                        |
+|      | row 0 of the weight bank, a row that  |          | at which the reset is taken.  |                        |
+|      | the reset is meant to keep.           |          |                               |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| S3   | A toggle cleared by one reset alone.  | high     | Each reset first blocks       | +test=axi_reset and    |
+|      | After an odd number of accesses an    |          | toggle detection in the other | +test=core_reset,      |
+|      | AXI reset clears the request toggle   |          | domain. Each toggle is        | after even and odd     |
+|      | while the copy in the register file   |          | cleared at least one edge of  | numbers of accesses    |
+|      | is 1, and the register file starts an |          | its own clock later.          |                        |
+|      | access that nobody made. A write      |          |                               |                        |
+|      | waiting with request 1 and response 0 |          |                               |                        |
+|      | is cut by a core reset that clears    |          |                               |                        |
+|      | the request toggle, and the AXI side  |          |                               |                        |
+|      | takes the match as a response and     |          |                               |                        |
+|      | answers OKAY.                         |          |                               |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| S4   | ENABLE written to 0 and then 1 before | high     | The write of 1 is remembered. | +test=ordering         |
+|      | the engine is idle. If the second     |          | The pass finishes, the engine |                        |
+|      | write starts the history clear at     |          | stops, and a new check and    |                        |
+|      | once, the clear overwrites regions    |          | history clear follow.         |                        |
+|      | that the running pass still reads,    |          |                               |                        |
+|      | and the pass returns wrong results.   |          |                               |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+| S5   | Result receiver after a core reset.   | medium   | None in the design. Settled   | +test=core_reset       |
+|      | The result stream carries no frame    |          | in the Iseo-TCN interface,    |                        |
+|      | marker, so a receiver that keeps      |          | section 5.3, where the        |                        |
+|      | counting beats across a core reset    |          | receiver shares rst_n, drops  |                        |
+|      | takes the rest of an old frame as the |          | a partial result frame and    |                        |
+|      | start of a new one.                   |          | counts beats from 0.          |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+
+
+4 Tests and runs
+================
+
+The cases are covered by the testbench runs and checks listed below. A run
+is selected by its plusarg. The later runs need a netlist or a layout.
+
++------------------------+------------------------------------------------------------------+
+| Run or check           | Covers                                                           |
++========================+==================================================================+
+| +test=workload         | Sustained throughput with frames back to back (FIGURE            |
+|                        | mac_busy_pct, at least 90), results of every frame, and the      |
+|                        | activity for power.                                              |
++------------------------+------------------------------------------------------------------+
+| +test=traffic          | R7. Random back-pressure on res_ready with long stalls, and      |
+|                        | random gaps on feat_valid.                                       |
++------------------------+------------------------------------------------------------------+
+| +test=core_reset       | R1, R2, S2, S3 and S5. A core reset in mid-frame and during an   |
+|                        | AXI write and read, an access in the first cycle after release,  |
+|                        | then enable and results from the first frame.                    |
++------------------------+------------------------------------------------------------------+
+| +test=axi_reset        | R1 and S3. An AXI reset during a write and during a read, after  |
+|                        | even and odd numbers of accesses, with the engine running.       |
++------------------------+------------------------------------------------------------------+
+| +test=busy_writes      | R8. Weight and descriptor writes while enabled or busy, then     |
+|                        | after disabling.                                                 |
++------------------------+------------------------------------------------------------------+
+| +test=first_frame      | R4. Random weights, results compared from the first frame after  |
+|                        | enable.                                                          |
++------------------------+------------------------------------------------------------------+
+| +test=scales           | R10. Layers of 4 input channels and 4 taps followed by a layer   |
+|                        | with other scales.                                               |
++------------------------+------------------------------------------------------------------+
+| +test=no_fit           | The capacity rule and the descriptor checks. CONFIG_ERROR, the   |
+|                        | ERROR interrupt, feat_ready held at 0, then a legal network.     |
++------------------------+------------------------------------------------------------------+
+| +test=edges            | One and 16 layers, dilation 64, 1 to 4 taps, 4 and 32 channels,  |
+|                        | shift 0 and 31, ReLU on and off.                                 |
++------------------------+------------------------------------------------------------------+
+| +test=ordering         | S1, S4 and L5, and the other cases of the Iseo-TCN interface,    |
+|                        | section 6.                                                       |
++------------------------+------------------------------------------------------------------+
+| latency assertion      | R5, in every testbench run.                                      |
++------------------------+------------------------------------------------------------------+
+| make check-floorplan   | R3, R6, S2 and L3 on the placed design. make check-floorplan-bad |
+|                        | runs it on a broken copy and passes only if the check fails.     |
++------------------------+------------------------------------------------------------------+
+| later runs             | R4 on the netlist, R5 by the latency probe in make signoff, R6   |
+|                        | in the first placed and routed run, R9 and L1 in the first run   |
+|                        | with clock trees, L4 in the crossing check of sign-off.          |
++------------------------+------------------------------------------------------------------+

@@ -1,0 +1,119 @@
+.. ====================================================================
+.. integration.rst
+.. What the chip must provide around Iseo-TCN
+.. ====================================================================
+
+===========================
+Iseo-TCN integration notes
+===========================
+
+1 Block
+=======
+
+Iseo-TCN is delivered as one hard block, ``iseo_tcn``, in IHP SG13G2. Its
+ports are specified in the Iseo-TCN interface, section 2. The outline is a
+3:2 rectangle of about 2420 x 1613 um, an estimate until RTL freeze, when
+it is fixed. The base and final revisions share the outline, the pin
+locations, the macro placements and the power grid.
+
+2 Clocks
+========
+
+``clk`` runs at 120 MHz and ``aclk`` at 60 MHz. ``aclk`` must be ``clk``
+divided by two in the clock unit of the chip, with its rising edges aligned
+to alternate rising edges of ``clk``. The block times every path between
+the two clocks in one ``clk`` period and has no synchronizer between them.
+The phase offset that the clock unit leaves between the two pins is
+modeled in the block constraints as clock uncertainty between ``clk`` and
+``aclk``. The chip must keep the offset at the pins within that value. The
+``aclk`` tree inside the block is built to the insertion delay of the
+``clk`` registers, so the two clock pins should be driven with equal
+latency. The insertion delays are given in the Liberty views.
+
+3 Resets
+========
+
+``rst_n`` and ``aresetn`` are active low and can change at any time. Each
+is synchronized inside the block and is taken at the second rising edge of
+its own clock. Assertion is synchronous as well as release, so the clock
+must run while a reset is asserted. A reset must be held for at least four
+cycles of its clock. Each reset acts alone, as the Iseo-TCN interface,
+section 5.3, specifies.
+
+The feature front end and the result receiver must share ``rst_n`` with
+the block, because neither stream carries a frame marker. After a core
+reset the front end restarts at a frame boundary, and the receiver drops a
+partial result frame and counts beats from 0.
+
+4 Port timing
+=============
+
+The port budgets are listed in the following table. They are the external
+input and output delays of the functional mode, measured from the mean
+clock arrival at the registers of the block. The last column gives the time
+left inside the block before the 0.25 ns of setup uncertainty.
+
+============ ======================== ===== ====== ======= ======= =======
+Interface    Ports                    Edge  Clock  Input   Output  Inside
+============ ======================== ===== ====== ======= ======= =======
+feature      feat_*                   west  clk    5.4 ns  5.4 ns  2.93 ns
+result       res_*                    east  clk    3.75 ns 3.75 ns 4.58 ns
+interrupt    irq                      east  clk            3.75 ns 4.58 ns
+AXI4-Lite    axi_*                    north aclk   6.7 ns  6.7 ns  9.97 ns
+AXI clock    aclk, aresetn            north
+scan         scan_*, in shift         south both   16 ns   16 ns   24 ns
+core clock   clk, rst_n               south
+============ ======================== ===== ====== ======= ======= =======
+
+Every input is assumed driven by a sg13g2_buf_4 and every output loaded
+with 20 fF. The feature stream is driven from unregistered FIFO outputs
+over a long route, and the 5.4 ns outside the block must cover both. Inside
+the block the feature, result and interrupt ports connect straight to
+registers, except ``res_ready``, which drives only the load enable of the
+output registers and the read pointer of the result FIFO.
+
+5 Power
+=======
+
+The supply pins (VDD and VSS) are straps on TopMetal1 across the block.
+The chip connects to them from TopMetal2. The block is characterized at
+1.08 V and 125 C (slow) and 1.32 V and -55 C (fast). The static IR drop
+inside the block stays within 3% of the supply on each net, from its
+TopMetal1 pins, at the power of the workload run. The drop of the chip
+grid adds to it, and the chip must budget its own share.
+
+6 Layers
+========
+
+The block uses Metal1 to Metal5 for signals and the grid, and TopMetal1
+for the supply straps. TopMetal2 is left free, and the chip can route over
+the block on TopMetal2 only.
+
+7 Scan
+======
+
+The block has eight scan chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``. Seven are on ``clk`` and one on ``aclk``. In shift mode
+both clock pins run at 25 MHz from the tester, ``scan_en`` and
+``scan_mode`` are 1, the clock gates are open, and the reset synchronizers
+are bypassed, so ``rst_n`` and ``aresetn`` must be held at 1 during shift.
+In functional mode ``scan_en`` and ``scan_mode`` must be 0, and
+``scan_out`` is 0. The chain report built with the netlist gives the clock
+and length of each chain.
+
+8 Hand-off views
+================
+
+The Makefile builds the following views of each revision from its routed
+layout.
+
+========= ==============================================================
+View      Contents
+========= ==============================================================
+GDS       full layout with the SRAM macros merged, nothing on TopMetal2
+LEF       outline, pins and blockages for the chip floorplan and router
+Liberty   timing of the ports at the slow and fast corners
+netlist   routed Verilog netlist with the scan chains
+SPEF      parasitics extracted from the routed layout
+SDC       constraints of the functional and shift modes
+========= ==============================================================

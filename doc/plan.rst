@@ -1,0 +1,631 @@
+.. ====================================================================
+.. plan.rst
+.. Iseo-TCN design, floorplan, clocking and budgets
+.. ====================================================================
+
+==============================
+Iseo-TCN design specification
+==============================
+
+1 Design
+========
+
+Iseo-TCN is the streaming dilated-convolution engine of an always-on audio
+and radar inference chip. For each feature frame it runs one pass of a
+causal temporal convolution network of up to 16 layers. Each layer reads up
+to four dilated taps of its own input history, multiplies them with int8
+weights, requantizes each output channel and writes it as the history of the
+next layer, or sends it on the result stream after the last layer. The layer
+arithmetic, the register map and the rules seen at the ports are given in
+the Iseo-TCN interface, sections 3 to 6, and are not repeated here.
+
+The block is built in IHP SG13G2 for 120 MHz as one flat level,
+``iseo_tcn``, of about 30,000 standard cells (an estimate) and ten SRAM
+macros. A partition would save no run time at this size, and a flat netlist
+lets the SRAM-to-register paths, which set the clock, be timed and placed
+together.
+
+Feature beats enter on the west edge and are copied into the history of
+layer 0 at the start of a pass. Eight history banks stand in two stacks on
+the west and east sides. Their read data passes through capture registers in
+the pin channels to a gather crossbar and a MAC array of 16 int8 products in
+the central column, which takes its weights from two weight banks at the
+north and south ends of the column. Results leave on the east edge.
+AXI4-Lite on the north edge loads weights, scales and layer descriptors and
+controls the engine.
+
+The MAC array is built with ``MAC_COLS`` = 16. The specification accepts 8
+to 16 columns after trial synthesis, with cycle counts scaling inversely,
+but only 16 is implemented and any other value stops elaboration.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, listed in the following table.
+
+====== ========= ========= ===============================================
+Clock  Frequency Period    Use
+====== ========= ========= ===============================================
+clk    120 MHz   8.333 ns  engine, memories and register file
+aclk   60 MHz    16.666 ns AXI4-Lite slave
+====== ========= ========= ===============================================
+
+``aclk`` is ``clk`` divided by two in the chip's clock unit, and its rising
+edges are aligned with alternate rising edges of ``clk``. The two clocks
+are related. The paths between them are timed in one ``clk`` period and no
+synchronizer stands between them. The sign-off configuration declares them
+related, because otherwise the handshake paths are reported as
+unsynchronized crossings. The phase offset that the clock unit can leave
+between the two pins is modeled as clock uncertainty between the clocks
+(Iseo-TCN integration notes, section 2).
+
+2.2 Resets
+----------
+
+Each reset pin enters a synchronizer of two plain flip-flops, which have
+no reset pin. A reset is therefore taken at the second rising edge of
+its clock after the pin falls and released at the second rising edge after
+the pin rises. Assertion is synchronous as well as release, so no register
+changes between clock edges and no SRAM pin can move inside its setup and
+hold window when a reset arrives. The registers that drive SRAM pins have no
+reset. While the core reset is taken, their enables are forced to 0 through
+the D input, so a reset cannot write a row.
+
+Each reset acts alone, as the following table shows. What the ports do
+during and after each reset is specified in the Iseo-TCN interface,
+section 5.3.
+
+======= ===================================================================
+Reset   Effect inside the block
+======= ===================================================================
+rst_n   Clears the sequencer, pipeline, ingress, result FIFO, register file,
+        descriptors and CONFIG. The weight and history memories keep their
+        contents. The engine is disabled after release.
+aresetn Clears the AXI4-Lite slave only. The engine keeps running, and an
+        access that has reached the register file completes there without
+        a response.
+======= ===================================================================
+
+2.3 Register handshake
+----------------------
+
+A register access crosses from ``aclk`` to ``clk`` and back by a toggle
+handshake. The AXI slave sets up the request payload and then toggles
+``request_toggle``. The register file serves a request when
+``request_toggle`` differs from its own copy, and answers by toggling
+``response_toggle`` with the response code and read data already stable.
+The handshake works at the 2:1 ratio without knowing the phase.
+
+Either reset must clear both toggles, or a request is repeated or a stale
+response is returned (Iseo-TCN design review, R1). Clearing one toggle while
+the other domain still compares them creates a false request or a false
+OKAY (S3), so the toggles are cleared in the following order:
+
+1. The reset first blocks toggle detection in the other domain. The register
+   file blocks detection while the synchronized AXI reset is 0, as seen
+   through a timed path, and for one cycle after it. The AXI slave blocks
+   detection while the synchronized core reset is 0.
+2. Each toggle is cleared at least one edge of its own clock after the other
+   domain has blocked detection.
+
+With this order neither reset creates a false request or a false OKAY,
+whatever the parity of the toggles. The AXI readies stay 0 while either
+reset is taken or seen. A request in flight when the core reset is taken
+ends with SLVERR on the AXI side. A request in flight at an AXI reset is
+completed by the register file, and its response toggle is not taken as a
+new response after the reset. The core reset must be held for at least four
+``clk`` cycles, so the synchronized core reset always spans an ``aclk``
+edge.
+
+2.4 Modes
+---------
+
+The block has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0.
+In ``shift``, both clock pins run at 25 MHz (40 ns) from the tester,
+``scan_en`` and ``scan_mode`` are 1 by case analysis, every clock gate is
+open through its test enable, and ``scan_mode`` bypasses both reset
+synchronizers so that ``rst_n`` and ``aresetn`` drive the registers
+directly.
+
+3 Engine control
+================
+
+The engine is started and stopped by ``CTRL.ENABLE`` (Iseo-TCN interface,
+section 5.2). The sequencer has the states listed below.
+
+========= ================================================================
+State     Action
+========= ================================================================
+stopped   ``feat_ready`` is 0. Weights, descriptors and CONFIG are open to
+          the AXI side.
+checking  The bank allocator checks the descriptors and computes the
+          region base of each layer, in about 16 cycles.
+clearing  All eight history banks are written with zeros through port A in
+          parallel, in 512 cycles. The layer pointers and the ingress beat
+          count return to 0.
+running   ``feat_ready`` is 1, and each complete frame starts a pass.
+stopping  A started frame is completed, the current pass finishes, and the
+          engine stops.
+========= ================================================================
+
+A failed check sets CONFIG_ERROR, and the engine stays stopped until
+ENABLE is written to 0. A write of ENABLE = 0 is latched as a stop request.
+A frame whose first beat was accepted is completed and processed before the
+engine stops, because the front end still holds the rest of that frame and
+would otherwise shift all later frames (Iseo-TCN design review, S1). A
+write of ENABLE = 1 during stopping is remembered. The pass finishes, the
+engine stops, and a new check and history clear follow. Starting the clear
+at once would overwrite regions that the running pass still reads (S4).
+
+4 Memories
+==========
+
+The ten macros are kit SRAMs behind wrapper modules, as listed in the
+following table. The history holds 16 KB and the weight memory 8 KB. A
+macro has all its pins on its lower edge in R0.
+
+================== =============================== =============== =============================================
+Instance           Macro                           Size (um)       Use
+================== =============================== =============== =============================================
+u_hist_bank[0..7]  RM_IHPSG13_2P_512x32_c2_bm_bist 685.49 x 219.77 history, one word holds four channels of one
+                                                                   time step. Port A writes with a bit mask set
+                                                                   per byte, port B reads.
+u_weight_bank[0]   RM_IHPSG13_1P_512x64_c2_bm_bist 784.48 x 191.34 bytes 0 to 7 of each 16-byte weight row
+u_weight_bank[1]   RM_IHPSG13_1P_512x64_c2_bm_bist 784.48 x 191.34 bytes 8 to 15 of each weight row
+================== =============================== =============== =============================================
+
+The macros decide the clock (section 13). Each SRAM output goes into a
+capture register with no logic between, placed within 300 um of its pin.
+Each SRAM input comes from a register at the mouth of the pin channel of
+its bank, since those paths have more than 5 ns of setup slack. The BIST
+pins and unused port pins are tied inactive through tie cells that serve
+several pins, and A_DLY and B_DLY are tied to 1. The macro does not allow a
+read and a write of one address on its two ports in the same cycle, and the
+schedule of section 6 does not produce one.
+
+The weight banks are read at E0 for weights and in the layer gaps for
+scales while the engine runs. The register file reaches them only while the
+engine is stopped and idle.
+
+5 Units
+=======
+
+The RTL has one module per unit, as listed in the following table. SRAMs,
+clock gates and reset synchronizers are instantiated only through their
+wrapper modules.
+
+================ ============================================================
+Module           Function
+================ ============================================================
+iseo_tcn         top level
+iseo_ingress     pin-side input registers and a frame buffer of up to eight
+                 beats (one frame of 32 channels)
+iseo_bank_alloc  descriptor checks, capacity check and the region base of
+                 each layer, at enable
+iseo_tap_agu     layer pointer (quarter and offset), its advance and wrap,
+                 row address, per-bank read enables and tap-to-bank select
+iseo_gather      capture registers for 8 x 32 read bits (E1) and the 8-to-4
+                 crossbar into the tap registers (E2)
+iseo_mac         16 int8 products (E3), adder tree (E4, E5) and the 24-bit
+                 accumulator
+iseo_requant     scale buffer (32 x int16), 24 x 16 scale multiply in two
+                 stages (E6, E7), rounding shift, saturation and ReLU (E8)
+iseo_writeback   history byte writes (E9, E10), result packing, the 16-beat
+                 result FIFO and the output registers. Holds the latency
+                 assertion.
+iseo_sequencer   engine state, pass, layer, channel and group loops, frame
+                 copy, layer gaps, scale prefetch, status and events
+iseo_regs        register file, descriptor table (16 entries) and
+                 weight-memory access, in the ``clk`` domain
+iseo_axi_slave   AXI4-Lite channels in the ``aclk`` domain and the toggle
+                 handshake to the register file
+iseo_hist_bank   wrapper of one history macro
+iseo_weight_bank wrapper of one weight macro
+iseo_clock_gate  wrapper of the clock-gate cell sg13g2_slgcp_1
+iseo_reset_sync  reset synchronizer with its ``scan_mode`` bypass
+================ ============================================================
+
+6 History mapping
+=================
+
+6.1 Bank sets and taps
+----------------------
+
+Layer ``l`` keeps its input history in bank set ``p = l mod 2``, the even
+banks for even layers and the odd banks for odd layers. Its region has four
+quarters of ``d`` slots, and quarter ``j`` lies in bank ``2j + p``. A slot
+holds one time step as ``G = CIN / 4`` words. Time step ``t`` uses slot
+``s = t mod 4d``, which lies in quarter ``q = floor(s / d)`` at offset
+``s mod d``. Tap ``k`` reads time step ``t - kd``, which lies in quarter
+``(q - k) mod 4`` at the same offset. All taps therefore share one row
+address, ``base + offset x G + g`` for input group ``g``, and differ only in
+bank.
+
+The tap unit keeps one pointer (quarter and offset) for each layer. The
+pointer starts at 0 when the engine is enabled and advances once a pass,
+after the last read of its layer, with the offset wrapping at ``d``. One
+pointer and one row address serve all four taps, which is how the advance,
+the wrap and the bank selects settle in one cycle and fan out to eight
+banks.
+
+A layer with fewer than four taps (``K`` < 4) leaves tap ports ``K`` to 3 at
+zero. Its region still has four quarters. Each output channel takes
+``CIN / 4`` cycles whatever ``K`` is, so a time step of the layer takes
+``COUT x CIN / 4`` cycles and the MAC array is busy ``K / 4`` of them.
+
+Taps and writes do not meet in a bank, for the following reasons:
+
+* The taps of layer ``l`` read four different banks of set ``p`` on port B.
+* The write-back of layer ``l`` writes bytes into the region of layer
+  ``l + 1``, which lies in the other set, on port A.
+* The frame copy writes the region of layer 0 only after the last tap read
+  of the previous pass, and the last layer writes only the result FIFO.
+* A layer starts reading only after the last history write of the layer
+  before it, so a slot is not read and written in one cycle.
+* The history clear runs only while the engine is stopped.
+
+6.2 Capacity
+------------
+
+A bank set holds 4 x 512 = 2048 words, and a layer takes ``d x G`` words in
+each of the four banks of its set. The bank allocator stacks the regions of
+a set in layer order, so the base of a layer is the sum of ``d x G`` over
+the earlier layers of its set. The regions of a set fit when the sum of
+``d x CIN / 4`` over its layers is at most 512, and the check of the
+Iseo-TCN interface, section 5.2, flags a network that does not. The
+following examples show the rule.
+
+======== ========= ====== ===================== ================== ====
+Channels Dilations Layers Set 0                 Set 1              Fits
+======== ========= ====== ===================== ================== ====
+32       1 to 32   6      (1+4+16) x 8 = 168    (2+8+32) x 8 = 336 yes
+16       1 to 64   7      (1+4+16+64) x 4 = 340 (2+8+32) x 4 = 168 yes
+32       1 to 64   7      (1+4+16+64) x 8 = 680 (2+8+32) x 8 = 336 no
+======== ========= ====== ===================== ================== ====
+
+The dilations double from layer to layer, starting at 1.
+
+The mapping is checked exhaustively by the reference model's mapping check
+(``make model-check``) over ``K`` = 1 to 4, ``d`` = 1 to 64, ``CIN`` = 4
+to 32 and every slot including the wrap.
+
+7 Pipeline and latency
+======================
+
+The pipeline is counted from edge E0, at which the banks sample the read
+address of a group. The address and enable pin registers are loaded in the
+cycle before E0. The stages are listed in the following table.
+
+====== ======================================================= ==============
+Edge   Stage                                                   Unit
+====== ======================================================= ==============
+E0     history and weight banks sample the read addresses      iseo_tap_agu
+E1     capture registers take the SRAM outputs                 iseo_gather
+E2     crossbar output into the tap registers, weights aligned iseo_gather
+E3     16 products                                             iseo_mac
+E4     adder tree, first half                                  iseo_mac
+E5     adder tree, second half, and accumulation               iseo_mac
+E6     scale multiply, two 24 x 8 partial products             iseo_requant
+E7     partial products and rounding constant added            iseo_requant
+E8     shift, saturation and ReLU                              iseo_requant
+E9     write registers beside the target bank                  iseo_writeback
+E10    the bank samples the write                              iseo_writeback
+====== ======================================================= ==============
+
+The specification bounds the time from the last tap read of an output
+channel to its history write at 12 cycles, without write contention. The
+last read of a channel is sampled at E0 and its write at E10, as worked
+below.
+
+.. code-block:: text
+
+   latency   E10 - E0 = 10 cycles
+   bound     12 cycles, 2 cycles spare
+   final     residual add in one spare cycle, write at E11, 11 cycles
+
+The base design has no write contention, because one writer at a time uses
+port A of a bank (section 6.1). Both ends of the bound are inside the block.
+The bound is therefore held by an assertion in the write-back unit, which
+fails any simulation run in which a write lands more than 12 cycles after
+its last tap read, and measured by the project's latency probe simulation
+for both revisions.
+
+8 Throughput
+============
+
+A time step of a layer takes ``COUT x CIN / 4`` cycles, one input group of
+four channels on each tap port in each cycle. Between layers the pipeline
+drains. The next layer may read only after the last history write of the
+layer before it has been sampled at E10, so its first read comes at E11,
+about 11 cycles after the last read. The scales of the next layer
+(``ceil(COUT / 8)`` rows) are read from the weight banks inside this gap,
+after the last channel of the current layer has taken its scale at E6 and
+before the first channel of the next layer needs one. A single scale buffer
+is then not overwritten while in use (Iseo-TCN design review, R10).
+
+Between passes the frame copy writes ``G = 8`` words into the region of
+layer 0. It starts right after the last read of the pass, because the last
+layer writes only the result FIFO, and the scale prefetch of layer 0
+overlaps it. Layer 0 reads after the last copy write has been sampled,
+which is expected 12 to 14 cycles after the last read. The last layer
+starts only when the result FIFO has room for a whole result frame.
+
+The sustained workload is the largest network that fits in the weight
+memory with 32 input channels and four taps on every layer: two layers of
+32 to 32 and 32 to 24 channels, with frames back to back and ``res_ready``
+held at 1. Its figures are worked below. The gaps are estimates until the
+workload run measures them.
+
+.. code-block:: text
+
+   layer 0              32 x 32 / 4          = 256 cycles
+   layer 1              24 x 32 / 4          = 192 cycles
+   MAC cycles a pass    256 + 192            = 448 cycles
+   weight memory        256 + 192 + 4 + 3    = 455 of 512 rows
+   90% busy             448 / (448 + x) >= 0.9, so x <= 49.8
+   overhead budget                             at most 49 cycles a pass
+   expected overhead    11 + 12 to 14        = 23 to 25 cycles
+   expected busy        448 / 473 to 448 / 471 = 94.7% to 95.1%
+
+The testbench computes the figure from the ports, as the MAC cycles of the
+network it programmed over the cycles between frame completions in steady
+state, and prints it as ``FIGURE mac_busy_pct``.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a 3:2 rectangle. Until RTL freeze it is taken from the
+estimate below, and at RTL freeze it is fixed from the base netlist at 51%
+starting utilization. Utilization counts cell and macro area over the core
+area.
+
+.. code-block:: text
+
+   history macros   8 x 685.49 x 219.77 um     = 1.205 mm2
+   weight macros    2 x 784.48 x 191.34 um     = 0.300 mm2
+   standard cells   about 30,000 cells         = 0.45 mm2 (estimate)
+   core at 51%      (1.505 + 0.45) / 0.51      = 3.83 mm2
+   core at 3:2      sqrt(1.5 x 3.83) = 2.40 mm wide, 1.60 mm high
+   die              2420 x 1613 um (estimate until RTL freeze)
+
+9.2 Macro placement
+-------------------
+
+The history banks form two stacks of four against the west and east core
+edges, centered vertically. Each stack has two facing pairs. In a pair the
+upper bank is in R0 and the lower one in MX, so the pins of both face one
+pin channel of 130 um, which is two 40 um halos and 50 um of rows. The two
+pairs stand back to back with only a power gap between them. The weight
+banks stand at the ends of the central column with their pins toward the
+MAC array, as listed below. Each macro has a 40 um halo.
+
+================= ===================================== =========== ==========
+Instances         Place                                 Orientation Pins face
+================= ===================================== =========== ==========
+history, upper    west and east stacks, upper in a pair R0          down
+history, lower    west and east stacks, lower in a pair MX          up
+u_weight_bank[0]  north end of the central column       R0          south
+u_weight_bank[1]  south end of the central column       MX          north
+================= ===================================== =========== ==========
+
+The sizes follow from the macros and the channels, as worked below.
+
+.. code-block:: text
+
+   pair             219.77 + 130 + 219.77        = 569.5 um
+   stack            2 x 569.5 + power gap        = about 1.16 mm
+   bands            (1.60 - 1.16) / 2            = about 0.22 mm above and below
+   central column   2.40 - 2 x 685.49 - 2 x 40   = about 0.95 mm
+   weight bank      784.48 + 2 x 40              = 864.5 um, fits the column
+   channel rows     50 / 3.78                    = 13 rows
+   channel row      13 x 685.5                   = about 8,900 um
+   channel need     two banks' registers, about 180 flip-flops (3,000 um),
+                    with tie cells and buffers   = about 4,400 um (estimate)
+
+The central column holds the crossbar, MAC array, requantizer and
+sequencer. The bands above and below the stacks hold the AXI slave and
+register file (north-west), the ingress (south-west) and the result port
+(south-east). The capture registers of a bank are placed in its pin
+channel, and its write and address registers at the mouth of the channel
+toward the central column. The 256 read bits and the write data cross the
+channel mouths to the central column, while 128 weight bits arrive from the
+north and south. Congestion at the mouths is judged at global routing
+before detailed routing.
+
+9.3 Pins
+--------
+
+The pins are placed by interface on the edges listed below, in bus order
+and spread along their edge. The port registers are placed beside their
+pins.
+
+================================= ======
+Ports                             Edge
+================================= ======
+feat_*                            west
+res_*, irq                        east
+axi_*, aclk, aresetn              north
+scan_*, clk, rst_n                south
+================================= ======
+
+10 Clock tree
+=============
+
+The clock trees have the branches listed below.
+
+================ ================================== ===========================
+Branch           Sinks                              Target
+================ ================================== ===========================
+clk registers    every ``clk`` register             balanced, port registers
+                                                    within the skew window of
+                                                    their ports
+clk SRAM branch  18 SRAM clock pins, two on each    about 0.7 ns ahead of the
+                 history bank and one on each       ``clk`` register mean
+                 weight bank
+aclk             every ``aclk`` register            insertion delay equal to
+                                                    the ``clk`` register mean
+================ ================================== ===========================
+
+The SRAM branch leaves the root early. The 0.7 ns gives the SRAM read its
+capture margin (section 13). It also covers most of the 1.0 ns input hold
+of the macros at the slow corner, because the data launched by the pin
+registers changes at least 0.7 ns plus a clock-to-output after the SRAM
+edge. Without it, the address and data pins would need delay cells. Hold
+into the capture registers is safe at the fast corner, where the SRAM
+clock-to-output is about 2.3 ns, or about 1.6 ns after the register edge.
+
+The ``aclk`` tree is built to the insertion delay of the ``clk`` registers,
+so that the paths between the domains need no hold repair (Iseo-TCN design
+review, R9).
+
+Clock gates are scan-enabled cells (sg13g2_slgcp_1) behind the clock-gate
+wrapper, with ``scan_en`` as test enable. They sit on the rarely written
+register groups: descriptor table, configuration, scale buffer, frame
+buffer, result FIFO storage, and the MAC pipeline registers while no valid
+data is in flight. A gated register behaves exactly as one with a load
+enable.
+
+11 Power grid
+=============
+
+The power grid uses the layers listed below.
+
+=========== =============================================================
+Layer       Use
+=========== =============================================================
+Metal1      rails along the standard-cell rows
+Metal5      straps across the core and over the macros, crossing the
+            Metal4 supply pins of the SRAMs (VDD!, VDDARRAY!, VSS!)
+TopMetal1   straps, which are the supply pins (VDD, VSS) of the block
+TopMetal2   none, left to the chip
+=========== =============================================================
+
+Signals use Metal2 to Metal5. The static IR drop must stay within 3% of the
+supply on each supply net, at the power given by the activity of the
+workload run. In the chip the drop of the chip grid adds to that of the
+block. The 3% is the share of the block, and the chip budgets the rest
+(Iseo-TCN integration notes, section 5). The strap pitch and width are sized
+for this limit in the power-grid script.
+
+12 Scan and test
+================
+
+Full scan uses eight chains stitched by location after a first global
+placement. Seven chains are on ``clk`` and balanced by length, and one
+shorter chain is on ``aclk``. No chain ends on the first stage of a
+synchronizer, so that this stage drives only the second stage. The shift
+runs at 25 MHz with a port budget of 16 ns (40% of 40 ns). Scripts of the
+project simulate the shift through every chain and run a four-state
+simulation in which no control output is unknown after reset.
+
+13 Sizes and margins
+====================
+
+The macros decide the clock. At the slow corner (1.08 V, 125 C) the kit
+Liberty gives an SRAM clock-to-output of 6.4 to 6.7 ns over the planned
+clock slews and loads. The read path is worked below.
+
+.. code-block:: text
+
+   period less setup uncertainty   8.333 - 0.25     = 8.083 ns
+   clock-to-output, 5% late derate 6.7 x 1.05       = 7.04 ns
+   left for wire and setup         8.083 - 7.04     = 1.05 ns
+   SRAM clock 0.7 ns early         1.05 + 0.7       = 1.75 ns
+
+The output pins of the macros allow 0.064 pF. At the flow's signal wire
+estimate of 0.173 fF/um, and less the 2.6 fF input of a capture register,
+this is (64 - 2.6) / 0.173 = 355 um of wire. Each capture register is
+placed within 300 um of its pin to leave room for detours.
+
+The port budgets leave the time inside the block worked below, before and
+after the 0.25 ns of setup uncertainty.
+
+.. code-block:: text
+
+   feature stream   8.333 - 5.4    = 2.93 ns    2.68 ns
+   result stream    8.333 - 3.75   = 4.58 ns    4.33 ns
+   AXI4-Lite        16.666 - 6.7   = 9.97 ns    9.72 ns
+   scan, shift      40 - 16        = 24 ns      23.75 ns
+
+The 2.93 ns of the feature stream holds only a pin buffer, the wire and a
+register. ``feat_valid`` and ``feat_data`` go straight into registers
+placed at the west pins, and ``feat_ready`` comes straight from a register.
+``res_valid``, ``res_data`` and ``irq`` come straight from registers, and
+``res_ready`` drives only the load enable of the output registers and the
+read pointer of the result FIFO.
+
+The main figures are collected in the following table.
+
+==================================== ============================ ==================
+Figure                               Derivation                   Value
+==================================== ============================ ==================
+cell count at first synthesis                                     to be measured
+standard cells, base (estimate)      specification                30,000
+standard cells, final (estimate)     specification                32,500
+macro area                           section 9.1                  1.505 mm2
+core area (estimate)                 section 9.1                  3.83 mm2
+die (estimate until RTL freeze)      section 9.1                  2420 x 1613 um
+utilization, base start              specification                51%
+utilization, final (estimate)        32,500 cells in the base     about 55%
+                                     outline
+pin channel                          2 x 40 + 50 um               130 um
+SRAM read margin                     8.083 - 7.04 + 0.7           1.75 ns
+capture register to SRAM pin         (64 - 2.6) fF / 0.173 fF/um  300 um at most
+feature stream inside                8.333 - 5.4                  2.93 ns
+latency                              E10 - E0                     10 of 12 cycles
+MAC cycles a pass, workload          256 + 192                    448
+overhead budget for 90%              448 / 0.9 - 448              49 cycles at most
+bank set capacity                    sum of d x CIN / 4           512 words a bank
+==================================== ============================ ==================
+
+14 Final drop
+=============
+
+The residual add is absorbed after base closure as a patch that the
+Makefile applies to a copy of the frozen RTL and testbench. Tap 0 is
+captured from the tap register at E2, the residual scale multiply runs
+beside the requantizer, and the saturating add takes one spare cycle, so
+the history write lands at E11, within the bound of 12. The layer gap grows
+by the same cycle. The expected overhead of the workload becomes 24 to 26
+cycles (94.5% to 94.9% busy). The outline, pins, macro placements and power
+grid of the base are kept, and the floorplan step of the final revision
+reads them instead of creating them. The final revision is a second variant
+of the sign-off configuration under the same limits, with its outline and
+pins frozen against the base layout.
+
+15 Decisions
+============
+
+The following decisions settle points that the first issue of this plan
+left open or stated otherwise. A case name in parentheses refers to the
+Iseo-TCN design review.
+
+==================== ======================================================
+Subject              Decision
+==================== ======================================================
+taps below four      Tap ports ``K`` to 3 stay idle. A time step takes
+                     ``COUT x CIN / 4`` cycles and the MAC array is busy
+                     ``K / 4`` of them. One pointer and one row address
+                     serve all values of ``K``.
+reset assertion      Both resets assert and release at clock edges through
+                     two plain flip-flops. No register changes between
+                     edges, and no SRAM row can be written by a reset
+                     assertion (S2).
+toggle handshake     Detection is blocked in the other domain before either
+                     toggle is cleared (S3).
+disable in mid-frame The started frame is completed and processed before
+                     the engine stops (S1).
+ENABLE 0 then 1      Remembered. The pass finishes and the engine restarts
+                     with a new history clear (S4).
+result receiver      Shares ``rst_n`` with the block and drops a partial
+                     result frame after a core reset (S5).
+region bases         Computed and checked once at enable, not at each
+                     frame.
+MAC columns          16 columns only.
+==================== ======================================================
