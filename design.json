@@ -1,0 +1,42 @@
+{
+  "top": "iseo_tcn",
+  "files": [
+    "rtl/iseo_reset_sync.sv",
+    "rtl/iseo_clock_gate.sv",
+    "rtl/iseo_hist_bank.sv",
+    "rtl/iseo_weight_bank.sv",
+    "rtl/iseo_axi_slave.sv",
+    "rtl/iseo_regs.sv",
+    "rtl/iseo_ingress.sv",
+    "rtl/iseo_bank_alloc.sv",
+    "rtl/iseo_tap_agu.sv",
+    "rtl/iseo_gather.sv",
+    "rtl/iseo_mac.sv",
+    "rtl/iseo_requant.sv",
+    "rtl/iseo_writeback.sv",
+    "rtl/iseo_sequencer.sv",
+    "rtl/iseo_tcn.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "aclk", "period_ns": 16.666, "target_ns": 16.666}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "iseo_tcn_tb",
+    "files": ["tb/iseo_tcn_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/iseo_model.py",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/iseo_tcn_func.sdc"]},
+  "goal": {"figure": "bench_mac_busy_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
