@@ -1,0 +1,20 @@
+# ====================================================================
+# checks.mk
+# Tool commands of the floorplan, four-state and equivalence checks
+# ====================================================================
+
+CHECK_TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+SIM_EXE      ?= /usr/local/bin/poppy
+
+# Layout database scripts
+PNR_SCRIPT = $(OPENROAD_EXE) -exit -no_splash -threads 4
+
+# Four-state simulation, from X, cell models without timing
+# $(call fourstate_sim,TOP,FILES)
+fourstate_sim = $(SIM_EXE) sim --threads 4 -nospecify --top $(1) $(2)
+
+# Equivalence of the placed netlist
+# $(call equiv_run,WORK_DIR,PLACED_DB,RTL_FILES)
+equiv_run = $(CHECK_TOOLS_DIR)/eqcheck/run_equiv.sh $(1) $(2) $(3)
