@@ -1,0 +1,133 @@
+# ====================================================================
+# checks.mk
+# Floorplan, four-state and equivalence checks
+# ====================================================================
+
+CHECKS_DIR   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+CHECKS_ROOT  := $(patsubst %/,%,$(dir $(CHECKS_DIR)))
+
+include $(CHECKS_ROOT)/tools/checks.mk
+
+CHECK_BUILD  = $(CHECKS_ROOT)/build/scan
+FLOW_CONFIG  = $(CHECKS_ROOT)/flow/config.mk
+FLOW_RESULTS ?= $(or $(RESULTS),$(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/iseo_tcn/base)
+FLOW_REPORTS ?= $(or $(REPORTS),$(CHECKS_ROOT)/build/flow/reports/ihp-sg13g2/iseo_tcn/base)
+
+PLACED_DB         ?= $(FLOW_RESULTS)/3_place.odb
+GLOBAL_PLACE_DB   ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+SCAN_CHAIN_REPORT ?= $(FLOW_REPORTS)/scan_chains.txt
+
+RTL_FILES ?= $(shell python3 -c 'import json, os; d = json.load(open("$(CHECKS_ROOT)/design.json")); \
+  print(" ".join(os.path.join("$(CHECKS_ROOT)", f) for f in d["files"]))')
+
+KIT_CELLS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAMS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_MODELS = $(KIT_CELLS)/verilog/sg13g2_udp.v \
+              $(KIT_CELLS)/verilog/sg13g2_stdcell.v \
+              $(KIT_SRAMS)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+              $(KIT_SRAMS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(KIT_SRAMS)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              $(KIT_SRAMS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SLOW_LIBS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(KIT_SRAMS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+              $(KIT_SRAMS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Settings as the layout flow resolves them
+flow_setting = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  print-$(1) | sed -n 's/^$(1): //p'
+
+.PHONY: check-floorplan check-floorplan-bad check-fourstate check-fourstate-bad \
+        check-fourstate-netlist check-equiv equiv equiv-bad
+
+# ====================================================================
+# Placed block
+# ====================================================================
+
+floorplan_check = CHECK_DB=$(1) SCAN_CHAIN_REPORT=$(SCAN_CHAIN_REPORT) \
+  MAX_ROUTING_LAYER="$$($(call flow_setting,MAX_ROUTING_LAYER))" \
+  MACRO_PLACE_HALO="$$($(call flow_setting,MACRO_PLACE_HALO))" \
+  $(PNR_SCRIPT) $(CHECKS_DIR)/check_floorplan.tcl > $(2) 2>&1
+
+check-floorplan: $(PLACED_DB)
+	@mkdir -p $(CHECK_BUILD)
+	@$(call floorplan_check,$(PLACED_DB),$(CHECK_BUILD)/check_floorplan.log); status=$$?; \
+	grep -v '^\[INFO' $(CHECK_BUILD)/check_floorplan.log; exit $$status
+
+# Broken copies, each of which must fail in its own group
+FLOORPLAN_BAD_CASES = macro_halo:halos orientation:orientation port_edge:ports layers:layers \
+                      macro_reset:macro_reset scan_break:scan utilization:utilization
+
+check-floorplan-bad: $(PLACED_DB)
+	@mkdir -p $(CHECK_BUILD)/floorplan_bad
+	@missed=0; \
+	for pair in $(FLOORPLAN_BAD_CASES); do \
+	  case=$${pair%%:*}; group=$${pair#*:}; \
+	  base=$(CHECK_BUILD)/floorplan_bad/$$case; \
+	  GOOD_DB=$(PLACED_DB) BAD_CASE=$$case BAD_DB=$$base.odb \
+	    $(PNR_SCRIPT) $(CHECKS_ROOT)/tests/cases/floorplan_bad.tcl > $$base.make.log 2>&1 \
+	    || { echo "$$case: broken copy not made"; tail -5 $$base.make.log; missed=1; continue; }; \
+	  grep '^floorplan_bad:' $$base.make.log; \
+	  $(call floorplan_check,$$base.odb,$$base.log); status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$group " $$base.log; then \
+	    echo "$$case: caught"; grep -A2 '^FAIL' $$base.log; \
+	  else \
+	    echo "$$case: NOT caught (exit $$status)"; missed=1; \
+	  fi; \
+	done; exit $$missed
+
+# ====================================================================
+# Four-state simulation
+# ====================================================================
+
+FOURSTATE_TB   = $(CHECKS_DIR)/fourstate_tb.sv
+FOURSTATE_TOP  = iseo_fourstate_tb
+FOURSTATE_DB  ?= $(PLACED_DB)
+
+# The failing copy: one output register loses its reset
+FOURSTATE_BAD_FILE ?= rtl/iseo_axi_slave.sv
+FOURSTATE_BAD_SED  ?= /^ *axi_awready *<= *1.b0;/d
+
+fourstate_run = cd $(1) && $(call fourstate_sim,$(FOURSTATE_TOP),$(FOURSTATE_TB) $(2) $(CELL_MODELS)) \
+  > sim.log 2>&1; status=$$?; grep -E '^(fourstate|ERROR)' sim.log || tail -20 sim.log
+
+check-fourstate:
+	@rm -rf $(CHECK_BUILD)/fourstate && mkdir -p $(CHECK_BUILD)/fourstate
+	@$(call fourstate_run,$(CHECK_BUILD)/fourstate,$(RTL_FILES)); \
+	[ $$status -eq 0 ] && grep -q '^fourstate: PASS' sim.log
+
+check-fourstate-netlist: $(FOURSTATE_DB)
+	@rm -rf $(CHECK_BUILD)/fourstate_netlist && mkdir -p $(CHECK_BUILD)/fourstate_netlist
+	@printf 'read_db %s\nwrite_verilog %s\n' $(FOURSTATE_DB) $(CHECK_BUILD)/fourstate_netlist/netlist.v \
+	  > $(CHECK_BUILD)/fourstate_netlist/write_netlist.tcl
+	@$(PNR_SCRIPT) $(CHECK_BUILD)/fourstate_netlist/write_netlist.tcl \
+	  > $(CHECK_BUILD)/fourstate_netlist/write_netlist.log 2>&1
+	@$(call fourstate_run,$(CHECK_BUILD)/fourstate_netlist,netlist.v); \
+	[ $$status -eq 0 ] && grep -q '^fourstate: PASS' sim.log
+
+check-fourstate-bad:
+	@rm -rf $(CHECK_BUILD)/fourstate_bad && mkdir -p $(CHECK_BUILD)/fourstate_bad/rtl
+	@cp $(RTL_FILES) $(CHECK_BUILD)/fourstate_bad/rtl/
+	@bad=$(CHECK_BUILD)/fourstate_bad/rtl/$(notdir $(FOURSTATE_BAD_FILE)); \
+	sed -i '$(FOURSTATE_BAD_SED)' $$bad; \
+	if cmp -s $$bad $(CHECKS_ROOT)/$(FOURSTATE_BAD_FILE); then \
+	  echo "check-fourstate-bad: '$(FOURSTATE_BAD_SED)' changed nothing in $(FOURSTATE_BAD_FILE)"; exit 1; fi; \
+	diff $(CHECKS_ROOT)/$(FOURSTATE_BAD_FILE) $$bad || true
+	@$(call fourstate_run,$(CHECK_BUILD)/fourstate_bad,$(addprefix rtl/,$(notdir $(RTL_FILES)))); \
+	if [ $$status -ne 0 ] && grep -q '^fourstate: FAIL' sim.log; then \
+	  echo "check-fourstate-bad: caught"; else echo "check-fourstate-bad: NOT caught"; exit 1; fi
+
+# ====================================================================
+# Equivalence after global placement
+# ====================================================================
+
+EQUIV_WALL_S ?= 3600
+export EQUIV_WALL_S
+
+check-equiv equiv: $(GLOBAL_PLACE_DB)
+	@EQUIV_LIBS="$(SLOW_LIBS)" $(call equiv_run,$(CHECK_BUILD)/equiv,$(GLOBAL_PLACE_DB),$(RTL_FILES))
+
+# Two flip-flops trade their D inputs in the netlist copy
+equiv-bad: $(GLOBAL_PLACE_DB)
+	@EQUIV_BREAK=1 EQUIV_LIBS="$(SLOW_LIBS)" \
+	  $(call equiv_run,$(CHECK_BUILD)/equiv_bad,$(GLOBAL_PLACE_DB),$(RTL_FILES)); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv-bad: caught"; else echo "equiv-bad: NOT caught (exit $$status)"; exit 1; fi
