@@ -1,0 +1,345 @@
+# ====================================================================
+# iseo_model.py
+# Iseo-TCN reference model at the port level
+# ====================================================================
+
+import json
+import random
+from dataclasses import dataclass, field
+from operator import mul
+
+# Sizes
+MAX_LAYERS = 16
+MAX_CHANNELS = 32
+MAX_TAPS = 4
+MAX_DILATION = 64
+WEIGHT_ROWS = 512
+ROW_BYTES = 16
+ROW_WORDS = ROW_BYTES // 4
+HISTORY_ROWS = 512
+BANK_SETS = 2
+
+# Register addresses
+ADDRESS_CONFIG = 0x0008
+ADDRESS_DESC_A = 0x0100
+ADDRESS_DESC_B = 0x0104
+ADDRESS_WEIGHT = 0x2000
+
+
+class ConfigError(Exception):
+    pass
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# --------------------------------------------------------------------
+# Streams
+# --------------------------------------------------------------------
+
+def pack_beats(values):
+    if len(values) % 4:
+        raise ValueError("a frame holds a multiple of 4 channels")
+    return [sum((values[4 * beat + i] & 0xFF) << (8 * i) for i in range(4))
+            for beat in range(len(values) // 4)]
+
+
+def unpack_beats(words):
+    return [to_signed(word >> (8 * i), 8) for word in words for i in range(4)]
+
+
+# --------------------------------------------------------------------
+# Network and registers
+# --------------------------------------------------------------------
+
+@dataclass
+class Layer:
+    cout: int
+    taps: int
+    dilation: int
+    shift: int = 0
+    relu: int = 0
+    weight_base: int = 0
+    scale_base: int = 0
+
+
+@dataclass
+class Network:
+    in_channels: int
+    layers: list = field(default_factory=list)
+
+    def cin(self, index):
+        return self.in_channels if index == 0 else self.layers[index - 1].cout
+
+    @property
+    def out_channels(self):
+        return self.layers[-1].cout
+
+
+def pack_config(in_channels, layer_count):
+    return ((layer_count - 1) & 0xF) | ((in_channels & 0x3F) << 8)
+
+
+def unpack_config(word):
+    return (word >> 8) & 0x3F, (word & 0xF) + 1
+
+
+def pack_desc_a(layer):
+    return ((layer.cout & 0x3F)
+            | (layer.taps & 0x7) << 8
+            | (layer.dilation & 0x7F) << 16
+            | (layer.shift & 0x1F) << 24
+            | (layer.relu & 0x1) << 31)
+
+
+def pack_desc_b(layer):
+    return (layer.weight_base & 0x1FF) | (layer.scale_base & 0x1FF) << 16
+
+
+def unpack_desc(word_a, word_b):
+    return Layer(cout=word_a & 0x3F,
+                 taps=(word_a >> 8) & 0x7,
+                 dilation=(word_a >> 16) & 0x7F,
+                 shift=(word_a >> 24) & 0x1F,
+                 relu=(word_a >> 31) & 0x1,
+                 weight_base=word_b & 0x1FF,
+                 scale_base=(word_b >> 16) & 0x1FF)
+
+
+def network_from_registers(config, descriptors):
+    in_channels, count = unpack_config(config)
+    return Network(in_channels, [unpack_desc(a, b) for a, b in descriptors[:count]])
+
+
+def register_writes(network, memory):
+    """AXI writes (address, data) that load the weights, descriptors and CONFIG."""
+    writes = []
+    for row in range(WEIGHT_ROWS):
+        for word, data in enumerate(memory.row_words(row)):
+            writes.append((ADDRESS_WEIGHT + ROW_BYTES * row + 4 * word, data))
+    for index, layer in enumerate(network.layers):
+        writes.append((ADDRESS_DESC_A + 8 * index, pack_desc_a(layer)))
+        writes.append((ADDRESS_DESC_B + 8 * index, pack_desc_b(layer)))
+    writes.append((ADDRESS_CONFIG, pack_config(network.in_channels, len(network.layers))))
+    return writes
+
+
+# --------------------------------------------------------------------
+# Weight memory
+# --------------------------------------------------------------------
+
+def pack_row(values):
+    return bytes(value & 0xFF for value in values)
+
+
+def row_to_words(row):
+    return [int.from_bytes(row[4 * word:4 * word + 4], "little") for word in range(ROW_WORDS)]
+
+
+def words_to_row(words):
+    return b"".join((word & 0xFFFFFFFF).to_bytes(4, "little") for word in words)
+
+
+class WeightMemory:
+    def __init__(self):
+        self.rows = [bytearray(ROW_BYTES) for _ in range(WEIGHT_ROWS)]
+
+    def row_words(self, row):
+        return row_to_words(self.rows[row % WEIGHT_ROWS])
+
+    def write_word(self, row, word, data, strobes=0xF):
+        for i in range(4):
+            if strobes >> i & 1:
+                self.rows[row % WEIGHT_ROWS][4 * word + i] = (data >> (8 * i)) & 0xFF
+
+    def weight(self, layer, cin, out, tap, channel):
+        row = (layer.weight_base + out * (cin // 4) + channel // 4) % WEIGHT_ROWS
+        return to_signed(self.rows[row][4 * tap + channel % 4], 8)
+
+    def scale(self, layer, out):
+        row = self.rows[(layer.scale_base + out // 8) % WEIGHT_ROWS]
+        j = out % 8
+        return to_signed(row[2 * j] | row[2 * j + 1] << 8, 16)
+
+    def store_layer(self, layer, cin, weights, scales):
+        """weights[o][k][c] for k < TAPS, scales[o]; unused tap bytes are left as they are."""
+        groups = cin // 4
+        for out in range(layer.cout):
+            for group in range(groups):
+                row = self.rows[(layer.weight_base + out * groups + group) % WEIGHT_ROWS]
+                for tap in range(layer.taps):
+                    for i in range(4):
+                        row[4 * tap + i] = weights[out][tap][4 * group + i] & 0xFF
+        for out in range(layer.cout):
+            row = self.rows[(layer.scale_base + out // 8) % WEIGHT_ROWS]
+            j = out % 8
+            row[2 * j] = scales[out] & 0xFF
+            row[2 * j + 1] = (scales[out] >> 8) & 0xFF
+
+
+# --------------------------------------------------------------------
+# Checks on enable
+# --------------------------------------------------------------------
+
+def legal_channels(value):
+    return value % 4 == 0 and 4 <= value <= MAX_CHANNELS
+
+
+def set_usage(network):
+    """History rows used in each bank of set 0 and set 1."""
+    usage = [0] * BANK_SETS
+    for index, layer in enumerate(network.layers):
+        usage[index % BANK_SETS] += layer.dilation * (network.cin(index) // 4)
+    return usage
+
+
+def check_network(network):
+    errors = []
+    if not 1 <= len(network.layers) <= MAX_LAYERS:
+        errors.append(f"{len(network.layers)} layers, not 1 to {MAX_LAYERS}")
+    if not legal_channels(network.in_channels):
+        errors.append(f"IN_CHANNELS {network.in_channels} is not a multiple of 4 from 4 to 32")
+    for index, layer in enumerate(network.layers):
+        if not legal_channels(layer.cout):
+            errors.append(f"layer {index} COUT {layer.cout} is not a multiple of 4 from 4 to 32")
+        if not 1 <= layer.taps <= MAX_TAPS:
+            errors.append(f"layer {index} TAPS {layer.taps} is not 1 to 4")
+        if not 1 <= layer.dilation <= MAX_DILATION:
+            errors.append(f"layer {index} DILATION {layer.dilation} is not 1 to 64")
+    for bank_set, rows in enumerate(set_usage(network)):
+        if rows > HISTORY_ROWS:
+            errors.append(f"bank set {bank_set} overflows with {rows} rows")
+    return errors
+
+
+# --------------------------------------------------------------------
+# Layer arithmetic
+# --------------------------------------------------------------------
+
+def requantize(acc, scale, shift, relu):
+    product = acc * scale
+    if shift:
+        product = (product + (1 << (shift - 1))) >> shift
+    value = min(max(product, -128), 127)
+    return max(value, 0) if relu else value
+
+
+def layer_weights(network, memory, index):
+    """Per output channel, the weights flattened in tap-major order, and the scales."""
+    layer = network.layers[index]
+    cin = network.cin(index)
+    weights = [[memory.weight(layer, cin, out, tap, channel)
+                for tap in range(layer.taps) for channel in range(cin)]
+               for out in range(layer.cout)]
+    scales = [memory.scale(layer, out) for out in range(layer.cout)]
+    return weights, scales
+
+
+class Engine:
+    """One enable of the engine: frames in, result frames out, history zero at t < 0."""
+
+    def __init__(self, network, memory):
+        errors = check_network(network)
+        if errors:
+            raise ConfigError("; ".join(errors))
+        self.network = network
+        self.weights = [layer_weights(network, memory, index)
+                        for index in range(len(network.layers))]
+        self.frame_beats = network.in_channels // 4
+        self.restart()
+
+    def restart(self):
+        self.time = 0
+        self.history = []
+        for index, layer in enumerate(self.network.layers):
+            depth = (layer.taps - 1) * layer.dilation + 1
+            self.history.append([[0] * self.network.cin(index) for _ in range(depth)])
+        self.pending = []
+
+    def frame(self, features):
+        if len(features) != self.network.in_channels:
+            raise ValueError("feature frame size differs from IN_CHANNELS")
+        x = [to_signed(value, 8) for value in features]
+        t = self.time
+        for index, layer in enumerate(self.network.layers):
+            history = self.history[index]
+            depth = len(history)
+            history[t % depth] = x
+            taps = []
+            for tap in range(layer.taps):
+                taps.extend(history[(t - tap * layer.dilation) % depth])
+            weights, scales = self.weights[index]
+            y = []
+            for out in range(layer.cout):
+                acc = sum(map(mul, weights[out], taps))
+
+                # Widths of interface section 3.2
+                assert -(1 << 23) <= acc < (1 << 23)
+                assert -(1 << 39) <= acc * scales[out] < (1 << 39)
+
+                y.append(requantize(acc, scales[out], layer.shift, layer.relu))
+            x = y
+        self.time += 1
+        return x
+
+    def beat(self, word):
+        """Feature beat in; the result beats of a completed frame out."""
+        self.pending.append(word)
+        if len(self.pending) < self.frame_beats:
+            return []
+        features = unpack_beats(self.pending)
+        self.pending = []
+        return pack_beats(self.frame(features))
+
+
+# --------------------------------------------------------------------
+# Test networks
+# --------------------------------------------------------------------
+
+EXTREME_BYTES = (-128, -127, -1, 0, 1, 126, 127)
+EXTREME_SCALES = (-32768, -32767, -1, 0, 1, 32766, 32767)
+
+
+def fill_memory(network, rng, style="random"):
+    memory = WeightMemory()
+    if style == "extreme":
+        byte = lambda: rng.choice(EXTREME_BYTES)
+        scale = lambda: rng.choice(EXTREME_SCALES)
+    else:
+        byte = lambda: rng.randint(-128, 127)
+        scale = lambda: rng.randint(-32768, 32767)
+    for index, layer in enumerate(network.layers):
+        cin = network.cin(index)
+        weights = [[[byte() for _ in range(cin)] for _ in range(layer.taps)]
+                   for _ in range(layer.cout)]
+        scales = [scale() for _ in range(layer.cout)]
+        memory.store_layer(layer, cin, weights, scales)
+    return memory
+
+
+def random_frames(network, rng, count, style="random"):
+    if style == "extreme":
+        return [[rng.choice(EXTREME_BYTES) for _ in range(network.in_channels)]
+                for _ in range(count)]
+    return [[rng.randint(-128, 127) for _ in range(network.in_channels)]
+            for _ in range(count)]
+
+
+def load_case(path):
+    """A network description: the network, its weight memory and feature frames."""
+    with open(path) as handle:
+        case = json.load(handle)
+    layers = [Layer(**{key: entry.get(key, 0) for key in Layer.__dataclass_fields__})
+              for entry in case["layers"]]
+    network = Network(case["in_channels"], layers)
+    rng = random.Random(case.get("seed", 1))
+    style = case.get("style", "random")
+    case["network"] = network
+    if check_network(network):
+        case["memory"], case["frames"] = WeightMemory(), []
+    else:
+        case["memory"] = fill_memory(network, rng, style)
+        case["frames"] = random_frames(network, rng, case.get("frame_count", 0), style)
+    return case
