@@ -19,3 +19,14 @@ SYNTH_COMMAND  = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 # The flow's stages and the project's own layout scripts run on the
 # OpenROAD command set of this tool.
 export OPENROAD_EXE = /usr/local/bin/laypnr
+
+# ====================================================================
+# Clock tree and routing
+# ====================================================================
+
+# The tree builder spends skew on timing unless -max_skew bounds it. Its
+# arguments replace the flow's own, so the cluster size is repeated.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15
+
+# Settings kept in the database, sourced once before the tree
+export LAYOUT_TOOL_TCL = $(TOOLS_DIR)/layout_settings.tcl
