@@ -86,8 +86,11 @@ set_output_delay {*}$axi_clock  -min 0.0  $axi_outputs
 
 # rst_n and aresetn are asynchronous and go only into the first stage of
 # two-flop synchronizers. The zero input delay only anchors their paths.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$axi_clock  0.0 [get_ports aresetn]
+# It is set against the clock's edge rather than the registers' mean
+# arrival, because behind the tree a reference pin adds the insertion
+# delay to the port's arrival, and the bound below would absorb it.
+set_input_delay -clock clk  0.0 [get_ports rst_n]
+set_input_delay -clock aclk 0.0 [get_ports aresetn]
 
 # rst_n changes at any time against clk, so its route to the synchronizer
 # is bounded to a quarter of the period instead of being timed to clk.

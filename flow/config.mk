@@ -77,3 +77,63 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chain stitching by location needs a first placement, which the flow
 # skips when the pins come placed from the floorplan.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(if $(wildcard $(FLOW_DIR)/scan_stitch.tcl),$(FLOW_DIR)/first_place.tcl)
+
+# ====================================================================
+# Clock tree
+# ====================================================================
+
+# Leaves drive eight sinks at most, the fanout limit of the Liberty.
+# CTS_BUF_DISTANCE is left unset because the tree builder buffers the
+# long root wire itself. With 160 or 200 um the register tree was 26 to
+# 38 levels deep and 2.8 to 3.3 ns late, against 7 to 8 levels and 1.5
+# to 1.6 ns without it.
+export CTS_CLUSTER_SIZE = 8
+
+# Timing is repaired in the post-tree hook, once the SDC is read again on
+# the built tree and the SRAM branch and the aclk delay are in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export TREE_SDC_FILE          = $(SYNTH_DIR)/$(DESIGN_NAME)_func.sdc
+export SHIFT_SDC_FILE         = $(SYNTH_DIR)/$(DESIGN_NAME)_shift.sdc
+
+# SRAM clock pins, on a branch of their own ahead of the register mean
+export SRAM_CLOCK_PINS = A_CLK B_CLK
+export SRAM_CLOCK_LEAD = 0.7
+
+# Hold margin of every repair, sized for the SRAM inputs
+export HOLD_SLACK_MARGIN = 0.1
+
+# ====================================================================
+# Global route
+# ====================================================================
+
+# Capacity held back by layer, set before global routing only, so that
+# placement does not see it. Crowding Metal2 slows detailed routing most.
+# At these values the router leaves 3 to 10 gcell edges one track over
+# the adjusted capacity, all with free tracks, in the central column,
+# where Metal2 and Metal3 run near their adjusted capacity and Metal4 and
+# Metal5 stay under 80%. Metal4 at 0.10 or Metal2 at 0.55 left 3 to 5
+# such edges, fewer on one tree and more on another, so these values
+# stand. The pin channels stay under 35% on average on every layer.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+
+# ====================================================================
+# Detailed route
+# ====================================================================
+
+# Fill cells alone, placed before detailed routing. Decap cells break
+# rule M1.b of the kit's deck.
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
+
+# A route that has not converged by then is stopped and fails
+export DETAILED_ROUTE_END_ITERATION = 30
+ROUTE_WALL_S = 3600
+
+# Detailed routing starts only from a global route with no gcell edge
+# short of tracks and with setup and hold within these slacks, in ns
+ROUTE_GATE_SETUP = -0.10
+ROUTE_GATE_HOLD  = -0.02

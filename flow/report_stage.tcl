@@ -13,7 +13,12 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(REPORT_ODB)
+
+# Behind the tree the clocks are propagated, and the port budgets count
+# from the registers' mean arrival.
+set ::clock_tree_built [expr {$stage ni {floorplan global_place detail_place}}]
 read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -52,7 +57,12 @@ puts $summary [format "%-22s %.1f %%" "Utilization" [expr {100.0 * ($cell_area +
 # ====================================================================
 
 if {$stage ne "floorplan"} {
-  estimate_parasitics -placement
+  set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
+  switch $parasitics {
+    placement      { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    default        { read_spef $parasitics }
+  }
 
   puts $summary [format "%-22s %.3f ns" "Worst slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $summary [format "%-22s %.3f ns" "TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
