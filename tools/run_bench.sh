@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# ====================================================================
+# run_bench.sh
+# Build and run the testbench in both simulators
+# ====================================================================
+
+# tools/run_bench.sh [verilator|poppy] [TEST ...], build products in build/tb/
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+simulator=${1:-verilator}
+shift || true
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(workload "traffic +seed=1" "traffic +seed=2" core_reset axi_reset registers
+         first_frame scales config_error edges ordering)
+fi
+
+build=build/tb/$simulator
+mkdir -p "$build"
+
+# RTL from the design list, kit models for the macros and the clock gate
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+# Only the clock-gate cell and its latch primitive, taken from the kit's
+# models at run time: the full cell library is slow to build.
+{
+  echo '`timescale 1ns/10ps'
+  sed -n '/^primitive ihp_latch (/,/^endprimitive/p' "$cells/sg13g2_udp.v"
+  awk '/^module sg13g2_slgcp_1 /,/^endmodule/' "$cells/sg13g2_stdcell.v"
+} > "$build/sg13g2_slgcp_1.v"
+
+cat > "$build/files.f" <<LIST
++define+FUNCTIONAL
+$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$build/sg13g2_slgcp_1.v
+$rtl
+$(cat tb/sim.f)
+LIST
+
+# Same period as the sign-off run
+period=+period_ns=8.333
+failed=0
+
+# A run passes when its last bench line is BENCH PASS and no line failed
+judge() {
+  verdict=$(grep -E 'BENCH (PASS|FAIL)' "$1" | tail -1 || true)
+  if [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$1"; then
+    failed=$((failed + 1))
+    verdict=${verdict:-"BENCH FAIL no verdict"}
+  fi
+}
+
+case $simulator in
+  verilator)
+    verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module iseo_tcn_tb \
+      -Mdir "$build/obj" -o iseo_tcn_tb -f "$build/files.f" > "$build/build.log" 2>&1 ||
+      { tail -30 "$build/build.log"; exit 1; }
+    for run in "${tests[@]}"; do
+      set -- $run
+      log=$build/$(echo "$run" | sed 's/[ +=]/_/g').log
+      start=$(date +%s%N)
+      "$build/obj/iseo_tcn_tb" +test=$1 "${@:2}" $period > "$log" 2>&1 || true
+      ms=$((($(date +%s%N) - start) / 1000000))
+      judge "$log"
+      printf '%-20s %-36s %6d ms\n' "$run" "$verdict" "$ms"
+    done
+    ;;
+  poppy)
+    for run in "${tests[@]}"; do
+      set -- $run
+      log=$build/$(echo "$run" | sed 's/[ +=]/_/g').log
+      poppy sim -f "$build/files.f" --top iseo_tcn_tb --seed 1 +test=$1 "${@:2}" $period > "$log" 2>&1 || true
+      judge "$log"
+      printf '%-20s %s\n' "$run" "$verdict"
+    done
+    ;;
+  *)
+    echo "unknown simulator $simulator" >&2
+    exit 2
+    ;;
+esac
+
+exit $((failed > 0))
