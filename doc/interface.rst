@@ -220,10 +220,12 @@ exceeds 512. A failed check sets ``STATUS.CONFIG_ERROR`` and
 ``IRQ_STATUS.ERROR``; the engine then stays stopped with ``feat_ready`` at
 0 until ENABLE is written to 0, which clears CONFIG_ERROR.
 
-Writing ENABLE = 0 stops the engine after its current work. A frame whose
-first beat was accepted is completed: ``feat_ready`` stays 1 until its last
-beat, and the frame is processed. Then the engine finishes its pass,
-lowers ``feat_ready`` and clears BUSY and RUNNING. A write of ENABLE = 1
+Writing ENABLE = 0 stops the engine after its current work. No new frame
+is started after the write. A frame whose first beat was accepted is
+completed: the engine accepts its beats up to the last one and processes
+the frame (``feat_ready`` may still fall for a cycle in between, as 3.1
+allows). Then the engine finishes its pass, lowers ``feat_ready`` and
+clears BUSY and RUNNING. A write of ENABLE = 1
 before that is remembered: once the engine has stopped, it starts again
 with a new history clear, as after any enable.
 

@@ -1,0 +1,6 @@
+// ====================================================================
+// sim.f
+// Testbench source files, package first
+// ====================================================================
+tb/iseo_tcn_tb_pkg.sv
+tb/iseo_tcn_tb.sv
