@@ -1,0 +1,371 @@
+# ====================================================================
+# Makefile
+# Synthesis and layout of iseo_tcn
+# ====================================================================
+
+include flow/config.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+RESULTS       = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+STAMPS        = $(WORK_HOME)/stamps
+REPORTS       = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LOGS          = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+IMAGES        = $(WORK_HOME)/images
+
+ifeq ($(origin SYNTH_RTL_FILES),undefined)
+SYNTH_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+
+# The stock flow, with this design's settings
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk
+
+# A script of our own in the flow's environment: $(call flow_script,SCRIPT,LOG)
+flow_script = $(FLOW) run RUN_SCRIPT=$(FLOW_DIR)/$(1) RUN_LOG_NAME_STEM=$(2) > /dev/null
+
+# Pictures need the open tool's viewer, which the layout tool lacks.
+IMAGE_EXE ?= /usr/local/bin/openroad
+# $(call flow_image,STAGE,PICTURE,GRID)
+flow_image = IMAGE_DEF=$(RESULTS)/$(1).def IMAGE_FILE=$(IMAGES)/$(2).png IMAGE_GRID=$(3) QT_QPA_PLATFORM=offscreen \
+  $(FLOW) run OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=$(2)_image > /dev/null
+
+.PHONY: synth floorplan place global-place cts global-route route final eco eco-report clock-report \
+        clock-report-bad \
+        ci-flow clean-flow FORCE
+
+# ====================================================================
+# Content stamps
+# ====================================================================
+
+# A stage reruns only when the hash of its inputs changes. The stamp is
+# rewritten only then, so make's dates follow the content. A missing
+# input fails the stamp.
+# $(call stamp,INPUT FILES,SETTINGS)
+stamp = @mkdir -p $(@D) && sha256sum $(1) > $@.list && echo '$(2)' >> $@.list && \
+  sha256sum < $@.list > $@.new && rm $@.list && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+
+# ====================================================================
+# Synthesis
+# ====================================================================
+
+SYNTH_SDC_FILES = constraints/iseo_tcn_func.sdc constraints/iseo_tcn_shift.sdc
+SYNTH_OUTPUTS   = $(SYNTH_NETLIST_FILES) $(SDC_FILE)
+
+synth: $(SYNTH_OUTPUTS)
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(SYNTH_RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_RTL_FILES))
+
+$(SYNTH_OUTPUTS) &: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	SYNTH_SDC_FILES="$(SYNTH_SDC_FILES)" SYNTH_RTL="$(SYNTH_RTL_FILES)" NUM_CORES=$(NUM_CORES) \
+	  $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
+
+# ====================================================================
+# Floorplan
+# ====================================================================
+
+FLOORPLAN_INPUTS = $(SYNTH_OUTPUTS) flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/pdn.tcl \
+                   flow/report_stage.tcl flow/image.tcl tools/tools.mk $(wildcard flow/scan_insert.tcl)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(SYNTH_OUTPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST_FILES) $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth > /dev/null
+	$(call flow_script,floorplan.tcl,2_0_floorplan_def)
+	$(FLOW) do-floorplan > /dev/null
+	REPORT_STAGE=floorplan REPORT_ODB=$@ $(call flow_script,report_stage.tcl,2_5_floorplan_report)
+	$(call flow_image,floorplan,floorplan,1)
+
+# ====================================================================
+# Placement
+# ====================================================================
+
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
+               flow/report_stage.tcl flow/check_flow.tcl flow/image.tcl \
+               $(wildcard flow/first_place.tcl flow/scan_stitch.tcl)
+
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+place: $(RESULTS)/3_place.odb
+
+$(STAMPS)/global_place.sha: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > /dev/null
+	REPORT_STAGE=global_place REPORT_ODB=$@ $(call flow_script,report_stage.tcl,3_3_place_gp_report)
+	@cat $(REPORTS)/global_place_summary.rpt
+
+$(STAMPS)/detail_place.sha: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb flow/config.mk flow/report_stage.tcl flow/check_flow.tcl flow/image.tcl)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > /dev/null
+	REPORT_STAGE=detail_place REPORT_ODB=$@ $(call flow_script,report_stage.tcl,3_6_place_report)
+	$(call flow_image,detail_place,placement,0)
+	@cat $(REPORTS)/detail_place_summary.rpt
+	$(call stage_checks,detail_place,$@)
+
+# ====================================================================
+# Clock tree
+# ====================================================================
+
+CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SYNTH_DIR)/iseo_tcn_func.sdc \
+             $(SYNTH_DIR)/iseo_tcn_shift.sdc flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl \
+             flow/modes.tcl flow/clock_balance.tcl flow/report_stage.tcl \
+             flow/report_timing.tcl scripts/clock_report.tcl scripts/run_record.py \
+             tools/tools.mk tools/layout_settings.tcl
+
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(FLOW) do-4_1_cts do-4_cts > /dev/null
+	@grep -E '^(pre_cts|clock_balance):' $(LOGS)/4_1_cts.log
+	REPORT_STAGE=cts REPORT_ODB=$@ $(call flow_script,report_stage.tcl,4_2_cts_report)
+	$(call corner_timing,cts,$@,placement)
+	$(call clock_report,cts,$@,placement)
+	$(call run_record,cts)
+
+# ====================================================================
+# Clock reports
+# ====================================================================
+
+# The tree's groups after the tree and after routing, with their checks
+clock-report: $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb
+	$(call clock_report,cts,$(RESULTS)/4_cts.odb,placement)
+	$(call clock_report,route,$(RESULTS)/5_route.odb,$(RESULTS)/5_route.spef)
+
+# A copy whose SRAM branch hangs on a register leaf must fail the lead
+clock-report-bad: $(RESULTS)/4_cts.odb
+	@rm -rf $(WORK_HOME)/clock_bad && mkdir -p $(WORK_HOME)/clock_bad
+	GOOD_DB=$(RESULTS)/4_cts.odb BAD_DB=$(WORK_HOME)/clock_bad/4_cts.odb \
+	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/clock_bad.tcl RUN_LOG_NAME_STEM=clock_bad > /dev/null
+	@CLOCK_ODB=$(WORK_HOME)/clock_bad/4_cts.odb CLOCK_PARASITICS=placement \
+	  CLOCK_SDC=$(SYNTH_DIR)/iseo_tcn_func.sdc CLOCK_REPORT=$(WORK_HOME)/clock_bad/clocks.rpt \
+	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_bad_report \
+	  > /dev/null 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(WORK_HOME)/clock_bad/clocks.rpt; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  sram-lead' $(WORK_HOME)/clock_bad/clocks.rpt; then \
+	  echo "clock-report-bad: caught"; else echo "clock-report-bad: NOT caught (exit $$status)"; exit 1; fi
+
+# ====================================================================
+# Global route
+# ====================================================================
+
+GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
+             flow/modes.tcl flow/clock_balance.tcl \
+             flow/report_stage.tcl flow/report_timing.tcl scripts/congestion_map.py \
+             scripts/run_record.py tools/tools.mk
+
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(FLOW) do-5_1_grt > /dev/null
+	REPORT_STAGE=grt REPORT_ODB=$@ REPORT_PARASITICS=global_routing $(call flow_script,report_stage.tcl,5_1_grt_report)
+	@mkdir -p $(IMAGES)
+	python3 scripts/congestion_map.py --guides $(RESULTS)/route.guide --def $(RESULTS)/grt.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(ADDITIONAL_LEFS) \
+	  --adjustments "$(GRT_LAYER_ADJUSTMENTS)" --overflow $(REPORTS)/congestion.rpt \
+	  --image $(IMAGES)/congestion.png --table $(REPORTS)/congestion_map.rpt
+	@grep -E '^clock_balance:|GRT-9011' $(LOGS)/5_1_grt.log
+	$(call corner_timing,grt,$@,global_routing)
+	$(call run_record,grt)
+
+# ====================================================================
+# Detailed route
+# ====================================================================
+
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk flow/pre_detail_route.tcl flow/extract.tcl \
+               scripts/route_gate.py scripts/clock_report.tcl
+
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+# Markers left by the router after its last pass
+route_markers = $$(grep -o 'Number of violations = [0-9]*' $(LOGS)/5_2_route.log | tail -1 | grep -o '[0-9]*$$')
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	python3 scripts/route_gate.py $(REPORTS)/grt_timing.rpt $(LOGS)/5_1_grt.log $(ROUTE_GATE_SETUP) $(ROUTE_GATE_HOLD)
+	timeout $(ROUTE_WALL_S) $(FLOW) do-5_2_route > /dev/null
+	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null
+	EXTRACT_ODB=$@ EXTRACT_SPEF=$(RESULTS)/5_route.spef $(call flow_script,extract.tcl,5_4_route_extract)
+	REPORT_STAGE=route REPORT_ODB=$@ REPORT_PARASITICS=$(RESULTS)/5_route.spef \
+	  $(call flow_script,report_stage.tcl,5_5_route_report)
+	$(call corner_timing,route,$@,$(RESULTS)/5_route.spef)
+	$(call clock_report,route,$@,$(RESULTS)/5_route.spef)
+	$(call run_record,route)
+	@markers=$(route_markers); echo "router markers: $${markers:-none found}"; [ "$${markers:-1}" -eq 0 ]
+
+# ====================================================================
+# Final database, DEF, GDS, netlist and pictures
+# ====================================================================
+
+FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/image.tcl flow/report_stage.tcl \
+               flow/report_timing.tcl flow/check_routes.tcl
+
+final: $(RESULTS)/6_final.gds
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > /dev/null
+	$(FLOW) do-gds > /dev/null
+	REPORT_STAGE=final REPORT_ODB=$(RESULTS)/6_final.odb REPORT_PARASITICS=$(RESULTS)/6_final.spef \
+	  $(call flow_script,report_stage.tcl,6_2_final_report)
+	$(call flow_image,final,route,0)
+	$(call corner_timing,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
+	@CHECK_ODB=$(RESULTS)/6_final.odb CHECK_REPORT=$(REPORTS)/6_final_drc.rpt \
+	  $(call flow_script,check_routes.tcl,6_3_final_check); echo $$? > $(REPORTS)/6_final_check.status; \
+	grep '^check_routes:' $(LOGS)/6_3_final_check.log || true
+	$(call run_record,final)
+	@exit $$(cat $(REPORTS)/6_final_check.status)
+	@ls -l $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
+	  $(RESULTS)/6_final.sdc $(IMAGES)/route.png
+
+# ====================================================================
+# ECO on the routed block
+# ====================================================================
+
+# A round runs only while setup, hold within its margin or a limit is
+# still missed. Its result is a variant of its own, reported and streamed
+# as the final database is.
+ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+
+eco: $(RESULTS)/6_final.gds
+	@rm -f $(ECO_RESULTS)/6_1_fill.odb
+	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(call flow_script,eco.tcl,7_1_eco)
+	@grep '^eco:' $(LOGS)/7_1_eco.log
+	@if [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then $(MAKE) --no-print-directory eco-report; fi
+
+eco-report:
+	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds > /dev/null
+	REPORT_STAGE=eco REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_PARASITICS=$(ECO_RESULTS)/6_final.spef \
+	  $(call flow_script,report_stage.tcl,7_3_eco_report)
+	$(call corner_timing,eco,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef)
+	@CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_REPORT=$(REPORTS)/7_eco_check_drc.rpt \
+	  $(call flow_script,check_routes.tcl,7_2_eco_check); echo $$? > $(REPORTS)/7_eco_check.status; \
+	grep '^check_routes:' $(LOGS)/7_2_eco_check.log || true
+	$(call run_record,eco)
+	@exit $$(cat $(REPORTS)/7_eco_check.status)
+
+# ====================================================================
+# Checks of a placed stage
+# ====================================================================
+
+# The constraints are read afresh in each mode, and any object that they
+# name and the timer does not find fails the run, as do unconstrained
+# endpoints, an illegal macro and an unconnected supply.
+# $(call stage_checks,STAGE,DATABASE)
+define stage_checks
+	@status=0; for mode in func shift; do \
+	  log=$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/$(1)_check_$$mode.log; \
+	  CHECK_STAGE=$(1) CHECK_MODE=$$mode CHECK_SDC=$(SYNTH_DIR)/iseo_tcn_$$mode.sdc CHECK_ODB=$(2) \
+	    $(call flow_script,check_flow.tcl,$(1)_check_$$mode) 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|  )' $$log | grep -v '^PASS  \(placed\|inside\|on-grid\|halo \)'; \
+	  if grep -iE 'not found|matches nothing' $$log; then \
+	    echo "FAIL  $$mode:names  the constraints name objects that do not exist"; status=1; fi; \
+	done; exit $$status
+endef
+
+# ====================================================================
+# Reports of a stage behind the tree
+# ====================================================================
+
+MODES = func shift
+
+# Setup and hold in each mode at each corner, one session each
+# $(call corner_timing,STAGE,DATABASE,PARASITICS)
+define corner_timing
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	  REPORT_STAGE=$(1) REPORT_ODB=$(2) REPORT_PARASITICS=$(3) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	  REPORT_SDC=$(SYNTH_DIR)/iseo_tcn_$$mode.sdc \
+	    $(call flow_script,report_timing.tcl,$(1)_timing_$${mode}_$${corner}) || exit 1; \
+	done; done
+	@printf '%-8s %-6s %-5s %9s %9s %9s %9s %6s\n' Stage Mode Corner Setup TNS Hold 'Hold TNS' Limits \
+	  > $(REPORTS)/$(1)_timing.rpt
+	@cat $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(REPORTS)/$(1)_timing_$(mode)_$(corner).txt)) \
+	  >> $(REPORTS)/$(1)_timing.rpt
+	@cat $(REPORTS)/$(1)_timing.rpt
+endef
+
+# Insertion delay and skew by sink group, with the tree's checks
+# $(call clock_report,STAGE,DATABASE,PARASITICS)
+define clock_report
+	@CLOCK_ODB=$(2) CLOCK_PARASITICS=$(3) CLOCK_SDC=$(SYNTH_DIR)/iseo_tcn_func.sdc \
+	  CLOCK_REPORT=$(REPORTS)/$(1)_clocks.rpt \
+	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(1)_clock_report \
+	  > /dev/null || { cat $(REPORTS)/$(1)_clocks.rpt; exit 1; }
+	@cat $(REPORTS)/$(1)_clocks.rpt
+endef
+
+# One line of key figures a stage, for the table of runs
+# $(call run_record,STAGE)
+run_record = @python3 scripts/run_record.py $(1) $(REPORTS) $(LOGS) $(WORK_HOME)/runs.txt
+
+# ====================================================================
+# CI: the flow through global placement, with its checks
+# ====================================================================
+
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(call stage_checks,global_place,$(RESULTS)/3_3_place_gp.odb)
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+# ====================================================================
+# Reference model, checks of the placed block, testbench
+# ====================================================================
+
+include model/model.mk
+include scripts/checks.mk
+include tools/bench.mk
+
+# ====================================================================
+# Sign-off
+# ====================================================================
+
+SIGNOFF_CONFIG = signoff/iseo_tcn.toml
+SIGNOFF_OUT    = build/signoff
+
+.PHONY: signoff-function signoff-early signoff ci
+
+# Lock, design rules and the testbench on the RTL, with mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed DEF, in every mode and corner
+signoff-early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/detail_place.def --out $(SIGNOFF_OUT)/early
+
+# Every check on the final layout
+signoff: $(RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/iseo_tcn
+
+# ====================================================================
+# CI
+# ====================================================================
+
+CI_STEPS = signoff-function model-check model-fault ci-flow place check-floorplan \
+           check-floorplan-bad equiv signoff-early check-fourstate check-fourstate-bad
+
+ci:
+	@scripts/ci.sh $(CI_STEPS)
