@@ -1,6 +1,6 @@
 # ====================================================================
 # checks.mk
-# Tool commands of the floorplan, four-state and equivalence checks
+# Tool commands of the layout, simulation and equivalence checks
 # ====================================================================
 
 CHECK_TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -14,6 +14,10 @@ PNR_SCRIPT = $(OPENROAD_EXE) -exit -no_splash -threads 4
 # Four-state simulation, from X, cell models without timing
 # $(call fourstate_sim,TOP,FILES)
 fourstate_sim = $(SIM_EXE) sim --threads 4 -nospecify --top $(1) $(2)
+
+# Scan shift through the final netlist, from X, cell models without timing
+# $(call scan_shift_sim,TOP,FILES)
+scan_shift_sim = $(SIM_EXE) sim --threads 4 -nospecify --top $(1) $(2)
 
 # Equivalence of the placed netlist
 # $(call equiv_run,WORK_DIR,PLACED_DB,RTL_FILES)
