@@ -1,6 +1,6 @@
 # ====================================================================
 # checks.mk
-# Floorplan, four-state and equivalence checks
+# Floorplan, four-state, scan shift and equivalence checks
 # ====================================================================
 
 CHECKS_DIR   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -37,7 +37,7 @@ flow_setting = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_C
   print-$(1) | sed -n 's/^$(1): //p'
 
 .PHONY: check-floorplan check-floorplan-bad check-fourstate check-fourstate-bad \
-        check-fourstate-netlist check-equiv equiv equiv-bad
+        check-fourstate-netlist check-scan-shift check-scan-shift-bad check-equiv equiv equiv-bad
 
 # ====================================================================
 # Placed block
@@ -115,6 +115,55 @@ check-fourstate-bad:
 	@$(call fourstate_run,$(CHECK_BUILD)/fourstate_bad,$(addprefix rtl/,$(notdir $(RTL_FILES)))); \
 	if [ $$status -ne 0 ] && grep -q '^fourstate: FAIL' sim.log; then \
 	  echo "check-fourstate-bad: caught"; else echo "check-fourstate-bad: NOT caught"; exit 1; fi
+
+# ====================================================================
+# Scan shift on the final netlist
+# ====================================================================
+
+SCAN_SHIFT_BUILD  = $(CHECKS_ROOT)/build/scanshift
+SCAN_SHIFT_TB     = $(CHECKS_DIR)/scan_shift_tb.sv
+SCAN_SHIFT_TOP    = iseo_scan_shift_tb
+SCAN_SHIFT_WALL_S ?= 600
+FINAL_DB          ?= $(FLOW_RESULTS)/6_final.odb
+
+scan_shift_report = test -f $(SCAN_CHAIN_REPORT) || \
+  { echo "scan_shift: FAIL, no chain report $(SCAN_CHAIN_REPORT)"; exit 1; }
+
+# $(call scan_shift_netlist,WORK_DIR)
+scan_shift_netlist = rm -rf $(1) && mkdir -p $(1) && \
+  printf 'read_db %s\nwrite_verilog %s\n' $(FINAL_DB) $(1)/netlist.v > $(1)/write_netlist.tcl && \
+  { $(PNR_SCRIPT) $(1)/write_netlist.tcl > $(1)/write_netlist.log 2>&1 && test -s $(1)/netlist.v || \
+    { echo "scan_shift: FAIL, no netlist from $(FINAL_DB)"; tail -5 $(1)/write_netlist.log; exit 1; }; }
+
+# $(call scan_shift_run,WORK_DIR,NETLIST)
+scan_shift_run = cd $(1) && timeout $(SCAN_SHIFT_WALL_S) \
+  $(call scan_shift_sim,$(SCAN_SHIFT_TOP),$(SCAN_SHIFT_TB) $(2) $(CELL_MODELS) +chains=$(SCAN_CHAIN_REPORT)) \
+  > sim.log 2>&1; status=$$?; grep -E '^(scan_shift|ERROR|FATAL)' sim.log || tail -20 sim.log; \
+  [ $$status -eq 0 ] || echo "scan_shift: simulator exit $$status"
+
+check-scan-shift: $(FINAL_DB)
+	@$(scan_shift_report)
+	@$(call scan_shift_netlist,$(SCAN_SHIFT_BUILD)/good)
+	@$(call scan_shift_run,$(SCAN_SHIFT_BUILD)/good,netlist.v); \
+	[ $$status -eq 0 ] && grep -q '^scan_shift: PASS' sim.log
+
+# Copies with chain 3 broken at its middle flip-flop, whose SCD is left
+# open (cut) or joined to the scan input of the one before (skip)
+SCAN_SHIFT_BAD_CASES = cut skip
+
+check-scan-shift-bad: $(FINAL_DB)
+	@$(scan_shift_report)
+	@$(call scan_shift_netlist,$(SCAN_SHIFT_BUILD)/bad)
+	@missed=0; \
+	for case in $(SCAN_SHIFT_BAD_CASES); do \
+	  work=$(SCAN_SHIFT_BUILD)/bad/$$case; mkdir -p $$work; \
+	  python3 $(CHECKS_ROOT)/tests/cases/scan_shift_bad.py --netlist $(SCAN_SHIFT_BUILD)/bad/netlist.v \
+	    --chains $(SCAN_CHAIN_REPORT) --case $$case --output $$work/netlist.v \
+	    || { echo "$$case: broken copy not made"; missed=1; continue; }; \
+	  ( $(call scan_shift_run,$$work,netlist.v); exit $$status ); status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^scan_shift: FAIL' $$work/sim.log; then \
+	    echo "$$case: caught"; else echo "$$case: NOT caught (exit $$status)"; missed=1; fi; \
+	done; exit $$missed
 
 # ====================================================================
 # Equivalence after global placement

@@ -50,3 +50,26 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flops are swapped after the floorplan and stitched after the first placement"
+
+# ====================================================================
+# Structure and crossings
+# ====================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, and the interface ignores the two low address bits"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage"]
+modes  = ["func"]
+reason = "the core reset pin is asynchronous and enters only the two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["aresetn"]
+to     = ["u_axi_reset.first_stage"]
+modes  = ["func"]
+reason = "the AXI reset pin is asynchronous and enters only the two-flop synchronizer on aclk"
