@@ -1,0 +1,29 @@
+.. ====================================================================
+.. runs.rst
+.. Table of layout and sign-off runs
+.. ====================================================================
+
+==================
+Iseo-TCN run table
+==================
+
+1 Runs
+======
+
+Every run that decided something is listed below with the stage it
+reached. Slack is the worst over modes and corners in nanoseconds, at the
+slow corner for setup. Overflow counts global-route edges over their
+adjusted capacity, DRC the router's markers, and area the standard-cell
+area with its utilization (cells and macros over the core). A dash means
+that the stage did not produce the figure.
+
+===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
+Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC   Area                   Record
+===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
+1     2026-12-20 16:10 9af6c41  detail place +0.694  0      \-      \-       \-    492,733 um2 (52.9 %)   `01_trial_placement.rst`
+2     2026-12-20 16:32 9af6c41  clock tree   -0.556  -0.993 -0.044  \-       \-    513,412 um2 (53.5 %)   `02_tree_reset_bound.rst`
+3     2026-12-20 17:01 a380945  final        +0.804  0      +0.063  2        0     516,901 um2 (53.6 %)   `03_first_route.rst`
+===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
+
+Run 2 used the flow of run 3 before its constraint change, so its commit
+is the last one before that change.
