@@ -309,7 +309,10 @@ module iseo_regs (
   // Configuration registers, clock gated
   // ------------------------------------------------------------------
 
-  assign config_enable = config_write_low || config_write_high || irq_enable_write;
+  // The gates open while the reset is taken, so that these registers also
+  // reset at a clock edge. A simulation from a random start can begin with
+  // the reset already low, and an edge-triggered model never sees it fall.
+  assign config_enable = config_write_low || config_write_high || irq_enable_write || !rst_core_n;
 
   iseo_clock_gate u_config_clock_gate (
     .clk         (clk),
@@ -359,7 +362,7 @@ module iseo_regs (
 
     iseo_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (write_a || write_b),
+      .enable      (write_a || write_b || !rst_core_n),
       .test_enable (scan_en),
       .gated_clk   (layer_clk)
     );
