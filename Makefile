@@ -338,6 +338,7 @@ clean-flow:
 include model/model.mk
 include scripts/checks.mk
 include tools/bench.mk
+include tools/probe.mk
 
 # ====================================================================
 # Sign-off
@@ -369,3 +370,10 @@ CI_STEPS = signoff-function model-check model-fault ci-flow place check-floorpla
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)
+
+# ====================================================================
+# Picture of the routed block for the README
+# ====================================================================
+
+runs/iseo_tcn_route.png: $(RESULTS)/6_final.gds
+	convert $(IMAGES)/route.png -resize 720x -colors 64 $@

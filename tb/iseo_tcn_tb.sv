@@ -1595,6 +1595,7 @@ module iseo_tcn_tb;
   task automatic test_registers();
     logic [15:0] unlisted[10] = '{16'h001C, 16'h0020, 16'h00FC, 16'h0180, 16'h01FC,
                                   16'h1000, 16'h1FFC, 16'h4000, 16'h8004, 16'hFFFC};
+    logic [31:0] patterns[4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5555_5555, 32'hAAAA_AAAA};
     logic [31:0] status;
 
     check_reset_values();
@@ -1646,6 +1647,25 @@ module iseo_tcn_tb;
     wr(ADDR_IRQ_ENABLE, 32'h0000_0001, 4'b1110);
     rd_check(ADDR_IRQ_ENABLE);
     wr(ADDR_IRQ_ENABLE, 0);
+
+    // Bit patterns, then every strobe set, on each descriptor word. Each
+    // strobed write inverts all bytes, so a byte written without its
+    // strobe shows in the read.
+    axi_fast = 1'b1;
+    for (int l = 0; l < 16; l++) begin
+      for (int word = 0; word < 2; word++) begin
+        logic [15:0] addr = word ? desc_b_addr(l) : desc_a_addr(l);
+        foreach (patterns[p]) begin
+          wr(addr, patterns[p]);
+          rd_check(addr);
+        end
+        for (int strobes = 0; strobes < 15; strobes++) begin
+          wr(addr, ~(word ? desc_b_m[l] : desc_a_m[l]), 4'(strobes));
+          rd_check(addr);
+        end
+      end
+    end
+    axi_fast = 1'b0;
 
     // Unlisted addresses
     foreach (unlisted[i]) begin
@@ -1954,6 +1974,31 @@ module iseo_tcn_tb;
     rx_mode = 0;
     enable_engine();
     run_frames(12);
+    disable_engine();
+
+    // Twelve four-tap layers, bank set 1 filled to 512 rows. A wrong tap
+    // pointer or region base of any layer then meets rows that another
+    // layer reads.
+    n_layers = 12;
+    n_in     = 8;
+    set_layer(0, 32, 4, 3, 1'b0);
+    set_layer(1, 4, 4, 10, 1'b0);
+    set_layer(2, 32, 4, 2, 1'b0);
+    set_layer(3, 4, 4, 11, 1'b0);
+    set_layer(4, 32, 4, 4, 1'b0);
+    set_layer(5, 4, 4, 11, 1'b0);
+    set_layer(6, 32, 4, 3, 1'b0);
+    set_layer(7, 4, 4, 10, 1'b0);
+    set_layer(8, 32, 4, 2, 1'b0);
+    set_layer(9, 4, 4, 11, 1'b0);
+    set_layer(10, 32, 4, 5, 1'b0);
+    set_layer(11, 8, 4, 11, 1'b0);
+    finish_network(rnd_range(0, 511));
+    // One more bit of gain on the wide layers, as the long chain loses level
+    for (int l = 0; l < 12; l += 2) n_shift[l]--;
+    program_network();
+    enable_engine();
+    run_frames(48);
     disable_engine();
 
     // Four input channels into 32, then 4
