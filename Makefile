@@ -347,26 +347,34 @@ include tools/probe.mk
 SIGNOFF_CONFIG = signoff/iseo_tcn.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: signoff-function signoff-early signoff ci
+.PHONY: signoff-function signoff-early signoff-run signoff ci
 
-# Lock, design rules and the testbench on the RTL, with mutants
+# Lock, design rules, the testbench, coverage and mutants on the RTL
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed DEF, in every mode and corner
 signoff-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/detail_place.def --out $(SIGNOFF_OUT)/early
 
 # Every check on the final layout
-signoff: $(RESULTS)/6_final.gds
+signoff-run: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/iseo_tcn
+
+# The sign-off command and the project's own checks of the final layout
+SIGNOFF_STEPS = signoff-run check-floorplan check-scan-shift check-fourstate \
+                check-fourstate-netlist latency-probe clock-report
+
+signoff: $(RESULTS)/6_final.gds
+	@scripts/ci.sh $(SIGNOFF_STEPS)
 
 # ====================================================================
 # CI
 # ====================================================================
 
-CI_STEPS = signoff-function model-check model-fault ci-flow place check-floorplan \
-           check-floorplan-bad equiv signoff-early check-fourstate check-fourstate-bad
+CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
+           ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
+           check-fourstate check-fourstate-bad
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)

@@ -12,9 +12,9 @@ Iseo-TCN integration notes
 
 Iseo-TCN is delivered as one hard block, ``iseo_tcn``, in IHP SG13G2. Its
 ports are specified in the Iseo-TCN interface, section 2. The outline is a
-3:2 rectangle of about 2420 x 1613 um, an estimate until RTL freeze, when
-it is fixed. The base and final revisions share the outline, the pin
-locations, the macro placements and the power grid.
+3:2 rectangle of 2400 x 1600 um, fixed at RTL freeze (Iseo-TCN design
+specification, section 9.1). The base and final revisions share the
+outline, the pin locations, the macro placements and the power grid.
 
 2 Clocks
 ========

@@ -20,8 +20,10 @@ arithmetic, the register map and the rules seen at the ports are given in
 the Iseo-TCN interface, sections 3 to 6, and are not repeated here.
 
 The block is built in IHP SG13G2 for 120 MHz as one flat level,
-``iseo_tcn``, of about 30,000 standard cells (an estimate) and ten SRAM
-macros. A partition would save no run time at this size, and a flat netlist
+``iseo_tcn``, of 21,539 synthesized standard cells and ten SRAM macros.
+The specification estimated 30,000 cells. With 16 MAC columns, the most it
+accepts, the first full synthesis came to about 21,500, so that count is
+the planned size and nothing is added to reach the estimate. A partition would save no run time at this size, and a flat netlist
 lets the SRAM-to-register paths, which set the clock, be timed and placed
 together.
 
@@ -380,19 +382,24 @@ state, and prints it as ``FIGURE mac_busy_pct``.
 9.1 Outline
 -----------
 
-The outline is a 3:2 rectangle. Until RTL freeze it is taken from the
-estimate below, and at RTL freeze it is fixed from the base netlist at 51%
-starting utilization. Utilization counts cell and macro area over the core
-area.
+The outline is a 3:2 rectangle, fixed at RTL freeze from the synthesized
+base netlist at 51% starting utilization. Utilization counts cell and
+macro area over the core area. The core keeps about 15 um all round for
+the pins and their buffers, rounded to whole sites (0.48 um) and rows
+(3.78 um). The derivation is worked below.
 
 .. code-block:: text
 
-   history macros   8 x 685.49 x 219.77 um     = 1.205 mm2
-   weight macros    2 x 784.48 x 191.34 um     = 0.300 mm2
-   standard cells   about 30,000 cells         = 0.45 mm2 (estimate)
-   core at 51%      (1.505 + 0.45) / 0.51      = 3.83 mm2
-   core at 3:2      sqrt(1.5 x 3.83) = 2.40 mm wide, 1.60 mm high
-   die              2420 x 1613 um (estimate until RTL freeze)
+   history macros   8 x 685.49 x 219.77 um     = 1,205,201 um2
+   weight macros    2 x 784.48 x 191.34 um     =   300,205 um2
+   standard cells   21,529 cells, synthesized  =   386,398 um2
+   core at 51%      1,891,804 / 0.51           = 3,709,420 um2
+   die at 3:2       2400 x 1600 um             = 3,840,000 um2
+   core             2369.28 x 1568.70 um       = 3,716,690 um2
+   start            1,891,804 / 3,716,690      = 50.9 %
+
+Before RTL freeze the trial runs used 2420 x 1613 um, taken from the
+estimate of 30,000 cells (0.45 mm2 of cells, 3.83 mm2 of core at 51%).
 
 9.2 Macro placement
 -------------------
@@ -565,13 +572,13 @@ The main figures are collected in the following table.
 ==================================== ============================ ==================
 Figure                               Derivation                   Value
 ==================================== ============================ ==================
-cell count at first synthesis                                     to be measured
+cell count at first synthesis        base netlist at RTL freeze   21,539
 standard cells, base (estimate)      specification                30,000
 standard cells, final (estimate)     specification                32,500
 macro area                           section 9.1                  1.505 mm2
-core area (estimate)                 section 9.1                  3.83 mm2
-die (estimate until RTL freeze)      section 9.1                  2420 x 1613 um
-utilization, base start              specification                51%
+core area                            section 9.1                  3.717 mm2
+die, fixed at RTL freeze             section 9.1                  2400 x 1600 um
+utilization, base start              section 9.1                  50.9%
 utilization, final (estimate)        32,500 cells in the base     about 55%
                                      outline
 pin channel                          2 x 40 + 50 um               130 um

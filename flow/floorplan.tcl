@@ -42,12 +42,14 @@ proc snap {value step {direction down}} {
 # Outline
 # ====================================================================
 
-# Die: a 3:2 rectangle of 3.90 mm2. The macros take 1.505 mm2 and the
-# cells about 0.45 mm2, which at 51% utilization asks for a core of about
-# 3.8 mm2. The core keeps 15 um all round for the pins and their buffers,
+# Die: a 3:2 rectangle fixed at RTL freeze. The synthesized base netlist
+# holds 1,891,804 um2 of cells and macros (1,505,406 um2 of it in the ten
+# SRAMs), which at 51% utilization asks for a core of 3,709,420 um2. A die
+# of 2400 x 1600 um gives a core of 2369.28 x 1568.70 um (3,716,690 um2,
+# 50.9%). The core keeps 15 um all round for the pins and their buffers,
 # rounded to whole sites and rows.
-set die_width   2420.0
-set die_height  1613.0
+set die_width   2400.0
+set die_height  1600.0
 set core_margin 15.0
 
 set core_x0 [snap $core_margin $site_width up]
