@@ -76,11 +76,12 @@ output registers and the read pointer of the result FIFO.
 =======
 
 The supply pins (VDD and VSS) are straps on TopMetal1 across the block.
-The chip connects to them from TopMetal2. The block is characterized at
-1.08 V and 125 C (slow) and 1.32 V and -55 C (fast). The static IR drop
-inside the block stays within 3% of the supply on each net, from its
-TopMetal1 pins, at the power of the workload run. The drop of the chip
-grid adds to it, and the chip must budget its own share.
+The chip connects to them from TopMetal2. The block is timed at 1.08 V
+and 125 C (slow) and 1.32 V and -40 C (fast, where the SRAM views are
+characterized at -55 C). The block's limit for static IR drop is 3% of
+the supply on each net, fed from its TopMetal1 pins at the power of the
+workload run. The drop of the chip grid adds to it, so the chip must keep
+its own grid's drop within what remains of its budget.
 
 6 Layers
 ========
@@ -104,16 +105,48 @@ and length of each chain.
 8 Hand-off views
 ================
 
-The Makefile builds the following views of each revision from its routed
-layout.
+The views of a revision are built from its routed layout by ``make
+handoff``, which writes them to the ``handoff`` folder of the build and
+then checks them. The target depends on the final GDS, so the whole flow
+runs first where a source has changed. The views are listed in the
+following table.
 
-========= ==============================================================
-View      Contents
-========= ==============================================================
-GDS       full layout with the SRAM macros merged, nothing on TopMetal2
-LEF       outline, pins and blockages for the chip floorplan and router
-Liberty   timing of the ports at the slow and fast corners
-netlist   routed Verilog netlist with the scan chains
-SPEF      parasitics extracted from the routed layout
-SDC       constraints of the functional and shift modes
-========= ==============================================================
+========= ================== ====================================== ====================================
+View      File               Made by                                Checked for
+========= ================== ====================================== ====================================
+GDS       iseo_tcn.gds       copy of the final GDS, SRAMs merged    present and not empty
+LEF       iseo_tcn.lef       abstract of the routed database, each  outline of 2400 x 1600 um, one
+                             layer in use blocked over the die      signal pin for each port bit of the
+                                                                    netlist, VDD and VSS on TopMetal1
+                                                                    alone, nothing on TopMetal2
+Liberty   iseo_tcn_slow.lib  timing model of the routed block with  clock-to-output of the first arc
+          iseo_tcn_typ.lib   the extracted parasitics, functional   falling from the slow view to the
+          iseo_tcn_fast.lib  mode, one corner a session             typical view to the fast view
+netlist   iseo_tcn.v         copy of the final Verilog netlist      port bits equal in number to the
+                                                                    LEF's signal pins (205)
+SPEF      iseo_tcn.spef      copy of the final extraction           present and not empty
+SDC       iseo_tcn_func.sdc  constraints of each mode, read on the  present and not empty
+          iseo_tcn_shift.sdc routed block and written back out
+========= ================== ====================================== ====================================
+
+The slow, typical and fast views are taken at 1.08 V and 125 C, 1.20 V
+and 25 C, and 1.32 V and -40 C, the corners of the standard cells. Each
+timing view is written in a session that loads its own corner alone,
+because with several corners loaded the fast view would carry the slow
+clock-to-output and hide hold misses at the chip. The timing views are
+written from a copy of the functional constraints without the input
+driving cell, which the timing model would otherwise count into every
+arc. The chip's own drivers are timed against the input transition
+tables instead. In functional mode ``scan_en``, ``scan_mode`` and ``scan_in``
+are held at 0, so the scan ports carry no arcs. Shift mode has no view of
+its own and is bounded by the budgets of section 4.
+
+The kit's extraction rules hold one model, so one SPEF serves every
+corner. The SDC files keep the driving cell and loads of section 4, and
+each port budget is written against the register clock pin nearest the
+mean arrival at the slow and fast corners, as the flow timed the block.
+
+Each check is run once on broken copies of the views by ``make
+handoff-bad``, and each must fail there: a LEF cut in half, a LEF with
+the wrong outline, supplies moved to TopMetal2, the slow Liberty in place
+of the fast one, and an empty SPEF.
