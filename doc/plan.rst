@@ -609,7 +609,7 @@ pins frozen against the base layout.
 15 Decisions
 ============
 
-The following decisions settle points that the first issue of this plan
+The following decisions settle points that the first version of this specification
 left open or stated otherwise. A case name in parentheses refers to the
 Iseo-TCN design review.
 
