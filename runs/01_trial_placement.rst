@@ -3,9 +3,9 @@
 .. First synthesis and placement of the full design
 .. ====================================================================
 
-===================================
+====================================
 Run 1: trial synthesis and placement
-===================================
+====================================
 
 1 Result
 ========

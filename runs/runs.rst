@@ -23,6 +23,8 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 1     2026-12-20 16:10 9af6c41  detail place +0.694  0      \-      \-       \-    492,733 um2 (52.9 %)   `01_trial_placement.rst`
 2     2026-12-20 16:32 9af6c41  clock tree   -0.556  -0.993 -0.044  \-       \-    513,412 um2 (53.5 %)   `02_tree_reset_bound.rst`
 3     2026-12-20 17:01 a380945  final        +0.804  0      +0.063  2        0     516,901 um2 (53.6 %)   `03_first_route.rst`
+4     2026-12-20 17:27 a380945  sign-off     +0.786  0      +0.045  \-       0     516,900 um2            `04_signoff_full1.rst`
+5     2026-12-20 18:03 811e0d8  final        +1.214  0      +0.045  2        0     516,843 um2 (54.4 %)   `05_frozen_outline.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 2 used the flow of run 3 before its constraint change, so its commit
