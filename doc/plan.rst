@@ -309,7 +309,7 @@ E1     capture registers take the SRAM outputs                 iseo_gather
 E2     crossbar output into the tap registers, weights aligned iseo_gather
 E3     16 products                                             iseo_mac
 E4     adder tree, first half                                  iseo_mac
-E5     adder tree, second half, and accumulation               iseo_mac
+E5     adder tree, second half, accumulation, scale selected   iseo_mac
 E6     scale multiply, two 24 x 8 partial products             iseo_requant
 E7     partial products and rounding constant added            iseo_requant
 E8     shift, saturation and ReLU                              iseo_requant
@@ -333,7 +333,14 @@ port A of a bank (section 6.1). Both ends of the bound are inside the block.
 The bound is therefore held by an assertion in the write-back unit, which
 fails any simulation run in which a write lands more than 12 cycles after
 its last tap read, and measured by the project's latency probe simulation
-for both revisions.
+for both revisions. The probe measured 10 cycles on every one of 192
+channels of the base design (``make latency-probe``).
+
+The channel's scale is selected from the scale buffer into a register at
+E5, so that the multiply of E6 starts from a register. The scale of the
+last channel of a layer is therefore taken one cycle earlier than the
+plan first assumed, which widens the margin of the scale prefetch (design
+review R10).
 
 8 Throughput
 ============
