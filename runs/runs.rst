@@ -25,7 +25,12 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 3     2026-12-20 17:01 a380945  final        +0.804  0      +0.063  2        0     516,901 um2 (53.6 %)   `03_first_route.rst`
 4     2026-12-20 17:27 a380945  sign-off     +0.786  0      +0.045  \-       0     516,900 um2            `04_signoff_full1.rst`
 5     2026-12-20 18:03 811e0d8  final        +1.214  0      +0.045  2        0     516,843 um2 (54.4 %)   `05_frozen_outline.rst`
+6     2026-12-20 18:08 cd90542  sign-off     +1.215  0      +0.006  \-       0     516,843 um2 (54.4 %)   `06_signoff_full2.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 2 used the flow of run 3 before its constraint change, so its commit
 is the last one before that change.
+
+``runs/signoff.csv`` holds the main figures of run 6, written by the
+sign-off command's ``--record`` option. The sign-off command compares
+every later whole run with it.
