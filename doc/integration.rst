@@ -23,12 +23,14 @@ outline, the pin locations, the macro placements and the power grid.
 divided by two in the clock unit of the chip, with its rising edges aligned
 to alternate rising edges of ``clk``. The block times every path between
 the two clocks in one ``clk`` period and has no synchronizer between them.
-The phase offset that the clock unit leaves between the two pins is
-modeled in the block constraints as clock uncertainty between ``clk`` and
-``aclk``. The chip must keep the offset at the pins within that value. The
+The block constraints give the paths between ``clk`` and ``aclk`` the same
+clock uncertainty as all other paths (0.25 ns for setup and 0.05 ns for
+hold) and no extra term for a phase offset between the two pins. The
 ``aclk`` tree inside the block is built to the insertion delay of the
-``clk`` registers, so the two clock pins should be driven with equal
-latency. The insertion delays are given in the Liberty views.
+``clk`` registers, so the chip must drive the two clock pins with equal
+latency, and any offset it leaves between them must be covered by the
+chip's own timing of these paths. The insertion delays are given in the
+Liberty views.
 
 3 Resets
 ========

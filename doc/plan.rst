@@ -60,9 +60,11 @@ edges are aligned with alternate rising edges of ``clk``. The two clocks
 are related. The paths between them are timed in one ``clk`` period and no
 synchronizer stands between them. The sign-off configuration declares them
 related, because otherwise the handshake paths are reported as
-unsynchronized crossings. The phase offset that the clock unit can leave
-between the two pins is modeled as clock uncertainty between the clocks
-(Iseo-TCN integration notes, section 2).
+unsynchronized crossings. The constraints give the paths between the two
+clocks the same uncertainty as all others (0.25 ns for setup and 0.05 ns
+for hold) and add none for a phase offset between the two pins, so the
+chip must drive both pins with equal latency (Iseo-TCN integration notes,
+section 2).
 
 2.2 Resets
 ----------
