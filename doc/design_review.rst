@@ -82,7 +82,7 @@ The findings of the review are listed in the following table.
 |      | frame arrives as seven beats.         |          | with about 4.3 ns inside the  |                        |
 |      |                                       |          | block.                        |                        |
 +------+---------------------------------------+----------+-------------------------------+------------------------+
-| R8   | No way to hold the engine idle. With  | medium   | An enable bit, CTRL.ENABLE.   | +test=busy_writes      |
+| R8   | No way to hold the engine idle. With  | medium   | An enable bit, CTRL.ENABLE.   | +test=registers        |
 |      | frames back to back the engine is     |          | Clearing it lets the work     |                        |
 |      | never idle, so each weight write gets |          | finish and holds feat_ready   |                        |
 |      | SLVERR. At a lower frame rate a       |          | at 0. Weights and descriptors |                        |
@@ -209,7 +209,7 @@ is selected by its plusarg. The later runs need a netlist or a layout.
 | +test=axi_reset        | R1 and S3. An AXI reset during a write and during a read, after  |
 |                        | even and odd numbers of accesses, with the engine running.       |
 +------------------------+------------------------------------------------------------------+
-| +test=busy_writes      | R8. Weight and descriptor writes while enabled or busy, then     |
+| +test=registers        | R8. Weight and descriptor writes while enabled or busy, then     |
 |                        | after disabling.                                                 |
 +------------------------+------------------------------------------------------------------+
 | +test=first_frame      | R4. Random weights, results compared from the first frame after  |
@@ -218,7 +218,7 @@ is selected by its plusarg. The later runs need a netlist or a layout.
 | +test=scales           | R10. Layers of 4 input channels and 4 taps followed by a layer   |
 |                        | with other scales.                                               |
 +------------------------+------------------------------------------------------------------+
-| +test=no_fit           | The capacity rule and the descriptor checks. CONFIG_ERROR, the   |
+| +test=config_error     | The capacity rule and the descriptor checks. CONFIG_ERROR, the   |
 |                        | ERROR interrupt, feat_ready held at 0, then a legal network.     |
 +------------------------+------------------------------------------------------------------+
 | +test=edges            | One and 16 layers, dilation 64, 1 to 4 taps, 4 and 32 channels,  |
@@ -236,3 +236,26 @@ is selected by its plusarg. The later runs need a netlist or a layout.
 |                        | in the first placed and routed run, R9 and L1 in the first run   |
 |                        | with clock trees, L4 in the crossing check of sign-off.          |
 +------------------------+------------------------------------------------------------------+
+
+3 Results
+=========
+
+The runs named above were made on the base design, and their outcome at
+RTL freeze is listed below. Each record in the runs folder gives the
+details.
+
+======================================== ====================================================
+Run or check                             Outcome
+======================================== ====================================================
+All eleven testbench runs, RTL           pass, with the latency assertion active (run 6)
+Same runs on the synthesized and final   pass from three random starts and from all ones
+netlists (R4 on the netlist)             (sign-off gatesim, run 6)
+Latency probe (R5)                       10 cycles on all 192 channels, bound 12
+Floorplan and scan check (R3, R6, S2)    pass, 552 registers drive macro inputs, none with a
+                                         live reset
+Placement, routing, electrical (R6)      pass, 0 router markers, no SRAM output over its
+                                         0.064 pF limit (run 6)
+Hold between clk and aclk (R9)           aclk register mean 16 ps from the clk register
+                                         mean, all hold slack positive (runs 5 and 6)
+Crossings (L4)                           pass, both reset synchronizers listed (run 6)
+======================================== ====================================================
