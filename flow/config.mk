@@ -101,8 +101,10 @@ export SHIFT_SDC_FILE         = $(SYNTH_DIR)/$(DESIGN_NAME)_shift.sdc
 export SRAM_CLOCK_PINS = A_CLK B_CLK
 export SRAM_CLOCK_LEAD = 0.7
 
-# Hold margin of every repair, sized for the SRAM inputs
-export HOLD_SLACK_MARGIN = 0.1
+# Hold margin of every repair, sized for the SRAM inputs. With 0.1 ns the
+# byte-mask pins of the history banks kept 45 ps in the flow's extraction
+# and 6 ps at sign-off, whose fast corner takes the minimum RC.
+export HOLD_SLACK_MARGIN = 0.15
 
 # ====================================================================
 # Global route
