@@ -11,33 +11,33 @@ AXI4-Lite.
 ![Routed block](runs/iseo_tcn_route.png)
 
 The base revision is **signed off**: a whole run of the sign-off command on the layout built by
-`make final` at commit cd90542 ended with SIGNOFF PASS (run 6, `runs/06_signoff_full2.rst`), and
-the project's own checks of that layout passed. The RTL is frozen at commit e3361a4, and the
+`make final` at commit 2d71caf ended with SIGNOFF PASS (run 7, `runs/07_signoff_hold_margin.rst`),
+and the project's own checks of that layout passed. The RTL is frozen at commit e3361a4, and the
 outline was fixed from it at 2400 x 1600 um. The final revision with the residual add is not
 built yet. The table below gives each target of the specification against the measured figure
 and the run that produced it.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 120 MHz, 0.25 ns uncertainty, 5 % OCV | +1.215 ns, TNS 0 | run 6 |
-| Hold at the slow and fast corners | 0.05 ns uncertainty | +0.180 ns slow, +0.006 ns fast (thin, see run 6) | run 6 |
-| AXI4-Lite clock | 60 MHz, divided from clk, synchronous | timed with clk as related clocks, aclk tree 16 ps from the clk register mean | runs 5, 6 |
-| Modes | func, and shift at 25 MHz | both timed at three corners; shift setup +17.6 ns | run 6 |
-| Feature stream budget | 5.4 ns in and out | met in the sign-off sdc and slack checks; port skew 0.086 ns | run 6 |
-| Result stream and irq budget | 3.75 ns | met in the sign-off sdc and slack checks | run 6 |
-| AXI4-Lite budget | 6.7 ns | met in the sign-off sdc and slack checks | run 6 |
-| Scan budget | 40 % of the shift period (16 ns) | met in the sign-off sdc and slack checks; eight chains shift correctly (`make check-scan-shift`) | run 6 |
-| Outline | 3:2, 51 % starting utilization on the base netlist | 2400 x 1600 um (3.84 mm2); 50.9 % at the start, 54.4 % routed | runs 5, 6 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5 only; supply pins on TopMetal1; nothing on TopMetal2 | run 6, `make handoff` |
-| Static IR drop | within 3 % per rail | VDD 0.068 %, VSS 0.071 % at 22.3 mW | run 6 |
+| Core clock, setup at the slow corner | 120 MHz, 0.25 ns uncertainty, 5 % OCV | +0.915 ns (reset input bound), data paths above +1.2 ns, TNS 0 | run 7 |
+| Hold at the slow and fast corners | 0.05 ns uncertainty | +0.282 ns slow, +0.066 ns fast | run 7 |
+| AXI4-Lite clock | 60 MHz, divided from clk, synchronous | timed with clk as related clocks; aclk register mean 66 ps from the clk register mean | run 7 |
+| Modes | func, and shift at 25 MHz | both timed at three corners; shift setup +17.5 ns | run 7 |
+| Feature stream budget | 5.4 ns in and out | met in the sign-off sdc and slack checks; port skew 0.097 ns | run 7 |
+| Result stream and irq budget | 3.75 ns | met in the sign-off sdc and slack checks | run 7 |
+| AXI4-Lite budget | 6.7 ns | met in the sign-off sdc and slack checks | run 7 |
+| Scan budget | 40 % of the shift period (16 ns) | met in the sign-off sdc and slack checks; eight chains shift correctly (`make check-scan-shift`) | run 7 |
+| Outline | 3:2, 51 % starting utilization on the base netlist | 2400 x 1600 um (3.84 mm2); 50.9 % at the start, 54.5 % routed | runs 5, 7 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5 only; supply pins on TopMetal1; nothing on TopMetal2 | run 7, `make handoff` |
+| Static IR drop | within 3 % per rail | VDD 0.067 %, VSS 0.070 % at 22.3 mW | run 7 |
 | Latency, last tap read to history write | at most 12 cycles | 10 cycles on all 192 channels of the probe (`make latency-probe`), RTL assertion in every bench run | e3361a4 |
-| Sustained MAC occupancy | at least 90 % | 95.1 % (471 cycles a pass for 448 MAC cycles) | run 6, bench workload |
-| Size | about 30,000 cells | 21,529 synthesized cells with 16 MAC columns | run 6 |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean (SRAMs as the kit's black boxes), 0 antenna violations | run 6 |
-| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 98.95 % lines, 98.08 % branches; 28 of 30 and 20 of 20 | run 6 |
+| Sustained MAC occupancy | at least 90 % | 95.1 % (471 cycles a pass for 448 MAC cycles) | run 7, bench workload |
+| Size | about 30,000 cells | 21,529 synthesized cells with 16 MAC columns | run 7 |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean (SRAMs as the kit's black boxes), 0 antenna violations | run 7 |
+| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 98.95 % lines, 98.08 % branches; 28 of 30 and 20 of 20 | run 7 |
 
-Open points: the fast-corner hold margin is 5.7 ps; the final revision (residual add) is not
-built; two mutants survive without a test that shows them (listed in run 6).
+Open points: the final revision (residual add) is not built; two mutants survive without a test
+that shows them, and 348 of 17,048 points of the RTL comparison rest on random cycles (run 7).
 
 ## Use
 
