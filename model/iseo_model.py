@@ -251,6 +251,11 @@ class Engine:
         self.restart()
 
     def restart(self):
+        """Enable, or a core reset: history zero, a partial feature frame dropped.
+
+        After a core reset the front end restarts at a frame boundary, and the
+        result receiver drops its partial result frame (ResultReceiver.reset).
+        """
         self.time = 0
         self.history = []
         for index, layer in enumerate(self.network.layers):
@@ -292,6 +297,31 @@ class Engine:
         features = unpack_beats(self.pending)
         self.pending = []
         return pack_beats(self.frame(features))
+
+
+class ResultReceiver:
+    """Receiver of the result stream, which carries no frame marker.
+
+    It shares rst_n with the block (Iseo-TCN interface, section 5.3): a core
+    reset drops the beats of a partial result frame and the beat count
+    restarts at 0.
+    """
+
+    def __init__(self, out_channels):
+        self.frame_beats = out_channels // 4
+        self.pending = []
+
+    def reset(self):
+        self.pending = []
+
+    def beat(self, word):
+        """Result beat in; the channels of a completed frame out, else None."""
+        self.pending.append(word)
+        if len(self.pending) < self.frame_beats:
+            return None
+        values = unpack_beats(self.pending)
+        self.pending = []
+        return values
 
 
 # --------------------------------------------------------------------
