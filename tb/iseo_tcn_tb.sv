@@ -1447,8 +1447,12 @@ module iseo_tcn_tb;
     axi_abort = 1'b0;
   endtask
 
+  function automatic bit axi_reset_ended();
+    return aresetn === 1'b1 && ar_q1 === 1'b1;
+  endfunction
+
   task automatic axi_reset_wait_end();
-    while (!(aresetn === 1'b1 && ar_q1 === 1'b1)) @(posedge aclk);
+    while (!axi_reset_ended()) @(posedge aclk);
   endtask
 
   task automatic test_axi_reset();
@@ -1459,6 +1463,9 @@ module iseo_tcn_tb;
     logic [1:0]  new_ien;
     int          stage;
     int          fc_low;
+    int          cut_row;
+    int          next_row;
+    int          answered;
 
     n_layers = 1;
     n_in     = 16;
@@ -1566,6 +1573,63 @@ module iseo_tcn_tb;
     if (data !== model.read_word(n_wbase[0], 2) && data !== ~model.read_word(n_wbase[0], 2))
       fail($sformatf("weight word %08h after an AXI reset during its write", data));
     model.write_word(n_wbase[0], 2, data, 4'hF);
+
+    // Weight read cut by a short AXI reset
+    cut_row  = (n_wbase[0] + weight_rows()) % ROWS;
+    next_row = (cut_row + 1) % ROWS;
+    for (int w = 0; w < 4; w++) begin
+      wr(row_addr(cut_row, w), 32'h5AC3_0000 | 32'(w));
+      wr(row_addr(next_row, w), 32'hA53C_0000 | 32'(w));
+    end
+    answered = 0;
+    // The pulses are shorter than the four cycles required of a reset, so
+    // that the next read reaches the core as soon after the cut one as it can.
+    for (int hold = 1; hold <= 3; hold++) begin
+      for (int start = 0; start <= 5; start++) begin
+        int          cut_word  = start % 4;
+        int          next_word = (start + hold) % 4;
+        logic [31:0] cut_data  = model.read_word(cut_row, cut_word);
+        logic [31:0] next_data = model.read_word(next_row, next_word);
+        bit          responded = 1'b0;
+
+        // Read address, reset start aclk cycles after its handshake
+        aclk_edge();
+        #(drive_delay);
+        axi_arvalid = 1'b1;
+        axi_araddr  = row_addr(cut_row, cut_word);
+        axi_rready  = 1'b1;
+        do @(posedge aclk); while (axi_arready !== 1'b1);
+        for (int i = 0; ; i++) begin
+          if (i > 0) begin
+            @(posedge aclk);
+            if (axi_rvalid === 1'b1 && axi_rready) begin
+              responded = 1'b1;
+              answered++;
+              if (axi_rresp !== RESP_OKAY || axi_rdata !== cut_data)
+                fail($sformatf("weight read answered %02b/%08h before the AXI reset was taken, OKAY/%08h expected",
+                               axi_rresp, axi_rdata, cut_data));
+            end
+            if (i > start + hold && axi_reset_ended()) break;
+          end
+          // rready is kept until the reset is taken, so that a response given
+          // before that is accepted and checked.
+          #(drive_delay);
+          if (i == 0) axi_arvalid = 1'b0;
+          if (responded || i == start + 2) axi_rready = 1'b0;
+          if (i == start) aresetn = 1'b0;
+          if (i == start + hold) aresetn = 1'b1;
+        end
+
+        // Weight read in the first cycle after the reset ends
+        axi_read(row_addr(next_row, next_word), data, resp, cls, 0);
+        if (resp !== RESP_OKAY || data !== next_data)
+          fail($sformatf("weight read after a %0d-cycle AXI reset at cut cycle %0d returned %02b/%08h, OKAY/%08h expected",
+                         hold, start, resp, data, next_data));
+        rd_check(ADDR_CTRL);
+      end
+    end
+    note($sformatf("%0d of 18 cut weight reads were answered before the AXI reset was taken", answered));
+
     check_descriptors();
     check_idle_registers();
     enable_engine();
