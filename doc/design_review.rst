@@ -207,7 +207,10 @@ is selected by its plusarg. The later runs need a netlist or a layout.
 |                        | then enable and results from the first frame.                    |
 +------------------------+------------------------------------------------------------------+
 | +test=axi_reset        | R1 and S3. An AXI reset during a write and during a read, after  |
-|                        | even and odd numbers of accesses, with the engine running.       |
+|                        | even and odd numbers of accesses, with the engine running. With  |
+|                        | the engine stopped, weight reads cut by AXI resets of 1 to 3     |
+|                        | cycles at each cycle up to the response, each followed by a      |
+|                        | weight read in the first cycle after the reset.                  |
 +------------------------+------------------------------------------------------------------+
 | +test=registers        | R8. Weight and descriptor writes while enabled or busy, then     |
 |                        | after disabling.                                                 |
@@ -259,3 +262,29 @@ Hold between clk and aclk (R9)           aclk register mean 16 ps from the clk r
                                          mean, all hold slack positive (runs 5 and 6)
 Crossings (L4)                           pass, both reset synchronizers listed (run 6)
 ======================================== ====================================================
+
+4 Surviving mutants
+===================
+
+Two mutants of the sign-off mutation check survive. Neither was proved
+equivalent by the tool, and the reasoning below was checked only by
+simulation of hand-made copies of each mutant in the axi_reset run, which
+passed on both.
+
+===================================== ==================================================
+Mutant                                Why no port-level test shows it
+===================================== ==================================================
+``request_wdata`` in the AXI slave    The register file reads the word only when it
+without reset                         accepts a request. Every request loads the word at
+                                      the edge that flips the request toggle, and after
+                                      an AXI reset both toggles are cleared before any
+                                      request is accepted. The reset value is never read.
+``read_waiting`` ignored in the       A weight read keeps ``read_waiting`` high for five
+request acceptance                    clk cycles. The AXI side has one access in flight,
+                                      so a new request can arrive before the response
+                                      only after an AXI reset. With the shortest reset
+                                      pulse of one aclk cycle, the next request reaches
+                                      the core at least 4 clk cycles after
+                                      ``read_waiting`` falls, and 10 with the four-cycle
+                                      reset that the interface requires.
+===================================== ==================================================

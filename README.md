@@ -12,7 +12,9 @@ AXI4-Lite.
 
 The base revision is **signed off**: a whole run of the sign-off command on the layout built by
 `make final` at commit 2d71caf ended with SIGNOFF PASS (run 7, `runs/07_signoff_hold_margin.rst`),
-and the project's own checks of that layout passed. The RTL is frozen at commit e3361a4, and the
+and the project's own checks of that layout passed. `make signoff` rebuilt the same layout from an
+empty build folder at commit 1250aad and passed again with version 1.6d of the sign-off command,
+with every figure unchanged (run 8, `runs/08_signoff_repeat.rst`). The RTL is frozen at commit e3361a4, and the
 outline was fixed from it at 2400 x 1600 um. The final revision with the residual add is not
 built yet. The table below gives each target of the specification against the measured figure
 and the run that produced it.
@@ -34,10 +36,12 @@ and the run that produced it.
 | Sustained MAC occupancy | at least 90 % | 95.1 % (471 cycles a pass for 448 MAC cycles) | run 7, bench workload |
 | Size | about 30,000 cells | 21,529 synthesized cells with 16 MAC columns | run 7 |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean (SRAMs as the kit's black boxes), 0 antenna violations | run 7 |
-| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 98.95 % lines, 98.08 % branches; 28 of 30 and 20 of 20 | run 7 |
+| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 % lines, 98.47 % branches; 28 of 30 and 20 of 20 | function checks at a755f27 (98.95 % and 98.08 % in runs 7 and 8, before the cut weight-read test) |
 
-Open points: the final revision (residual add) is not built; two mutants survive without a test
-that shows them, and 348 of 17,048 points of the RTL comparison rest on random cycles (run 7).
+Open points: the final revision (residual add) is not built. Two mutants survive, and neither was
+proved equivalent; the Iseo-TCN design review, section 4, gives the reasoning by which
+no port-level test can show them. 348 of 17,048 points of the RTL comparison rest on random cycles
+(runs 7 and 8).
 
 ## Use
 
