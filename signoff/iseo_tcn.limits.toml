@@ -97,3 +97,22 @@ load_ff   = 20
 [[goal]]
 figure = "bench_mac_busy_pct"
 min    = 90
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 3:2 at 51% starting utilization
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 3839000
+max    = 3841000
+
+[[goal]]
+figure = "die_width_um"
+min    = 2399.9
+max    = 2400.1
+
+[[goal]]
+figure = "die_height_um"
+min    = 1599.9
+max    = 1600.1
