@@ -455,6 +455,7 @@ include model/model.mk
 include scripts/checks.mk
 include tools/bench.mk
 include tools/probe.mk
+include eco/eco.mk
 
 # ====================================================================
 # Sign-off
