@@ -1,59 +1,159 @@
 # ====================================================================
 # probe.mk
-# Write-back latency probe in the two-state simulator
+# Write-back latency probe of both revisions
 # ====================================================================
 
 PROBE_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROBE_BUILD  = $(PROBE_ROOT)/build/probe
 PROBE_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PROBE_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-PROBE_RTL    = $(shell cd $(PROBE_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PROBE_JOBS   = 4
 
-# Three registers on the bank write pins of the bad copy: with one, the
-# latency is 11 cycles and still within the bound.
-PROBE_BAD_SED = /begin : g_hist/i\  logic [2:0][7:0] late_enable; logic [2:0][8*9-1:0] late_address; \
-  logic [2:0][8*32-1:0] late_data; logic [2:0][8*4-1:0] late_mask; \
-  always_ff @(posedge clk) begin \
-  late_enable <= {late_enable[1:0], hist_write_enable}; \
-  late_address <= {late_address[1:0], hist_write_address}; \
-  late_data <= {late_data[1:0], hist_write_data}; \
-  late_mask <= {late_mask[1:0], hist_write_mask}; end
-PROBE_BAD_PINS = s/(hist_write_\(enable\|address\|data\|mask\)\[/(late_\1[2][/
+# poppy, four-state, or verilator, two-state as in the sign-off bench
+PROBE_SIMULATOR ?= poppy
 
-.PHONY: latency-probe latency-probe-bad
+# Design lists of the two revisions
+probe_files = $(shell cd $(PROBE_ROOT) && python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-# $(call probe_run,WORK_DIR,RTL_FILES): builds and runs, leaves $$status
-define probe_run
+PROBE_BASE_RTL    = $(call probe_files,design.json)
+PROBE_BASE_BENCH  = tests/latency_probe.sv
+PROBE_FINAL_RTL   = $(call probe_files,eco/design_final.json)
+PROBE_FINAL_BENCH = $(FINAL_SRC)/tests/latency_probe.sv
+
+# Cycles from a channel's last tap read to its own history write
+PROBE_BASE_CYCLES  = 10
+PROBE_FINAL_CYCLES = 11
+
+# The final revision runs once without the residual and once for each
+# layer of the probe's network that has COUT = CIN
+PROBE_RESIDUAL_LAYERS = 0 2 4
+
+.PHONY: latency-probe latency-probe-final latency-probe-bad latency-probe-final-bad
+
+# ====================================================================
+# Build and run
+# ====================================================================
+
+ifeq ($(PROBE_SIMULATOR),verilator)
+probe_compile = verilator --binary --timing -j $(PROBE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module latency_probe -Mdir $(1)/obj -o latency_probe -f $(1)/files.f
+probe_command = $(1)/obj/latency_probe
+else ifeq ($(PROBE_SIMULATOR),poppy)
+probe_compile = poppy sim --lint-only --build-threads $(PROBE_JOBS) -f $(1)/files.f --top latency_probe
+probe_command = poppy sim --threads 1 --build-threads $(PROBE_JOBS) --seed 1 -f $(1)/files.f --top latency_probe
+else
+$(error PROBE_SIMULATOR is poppy or verilator, not '$(PROBE_SIMULATOR)')
+endif
+
+# $(call probe_build,FOLDER,RTL_FILES,BENCH)
+define probe_build
 mkdir -p $(1) && \
+[ -n "$(strip $(2))" ] || { echo "latency probe: empty RTL list"; exit 2; }; \
 { echo '`timescale 1ns/10ps'; \
   sed -n '/^primitive ihp_latch (/,/^endprimitive/p' $(PROBE_CELLS)/sg13g2_udp.v; \
   awk '/^module sg13g2_slgcp_1 /,/^endmodule/' $(PROBE_CELLS)/sg13g2_stdcell.v; } > $(1)/sg13g2_slgcp_1.v && \
 cd $(PROBE_ROOT) && \
-verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module latency_probe \
-  -Mdir $(1)/obj -o latency_probe \
+printf '%s\n' +define+FUNCTIONAL \
   $(PROBE_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(PROBE_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(PROBE_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(PROBE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(1)/sg13g2_slgcp_1.v $(2) tests/latency_probe.sv > $(1)/build.log 2>&1 || \
-  { tail -30 $(1)/build.log; exit 2; }; \
-timeout 120 $(1)/obj/latency_probe +period_ns=8.333 > $(1)/probe.log 2>&1; status=$$?; \
-grep -E '^latency_(min|max)_cycles|^latency_probe:' $(1)/probe.log
+  $(1)/sg13g2_slgcp_1.v $(2) $(3) > $(1)/files.f && \
+start=$$(date +%s) && \
+{ $(call probe_compile,$(1)) > $(1)/build.log 2>&1 || \
+  { tail -30 $(1)/build.log; echo "latency probe: build of $(1) failed"; exit 2; }; } && \
+echo "built $(1) in $$(( $$(date +%s) - start )) s"
 endef
 
-# Cycles from the last tap read of every channel of a non-last layer to
-# its history write, within the specification's 12
-latency-probe:
-	@$(call probe_run,$(PROBE_BUILD)/good,$(PROBE_RTL)); \
-	if [ $$status -eq 0 ] && grep -q '^latency_probe: PASS' $(PROBE_BUILD)/good/probe.log; then \
-	  echo "latency-probe: PASS"; else echo "latency-probe: FAIL (exit $$status)"; exit 1; fi
+# $(call probe_run,FOLDER,RUN,PLUSARGS): leaves $$status and the log
+define probe_run
+start=$$(date +%s%N); \
+timeout 120 $(call probe_command,$(1)) +period_ns=8.333 $(3) > $(1)/$(2).log 2>&1; status=$$?; \
+elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+printf '%-10s %s  %6d ms\n' $(2) "$$(grep -E '^latency_(min|max)_cycles|^latency_channels_matched' $(1)/$(2).log \
+  | awk '{ printf "%s %s  ", $$1, $$2 }')" $$elapsed; \
+grep '^latency_probe:' $(1)/$(2).log | awk '{ line[NR] = $$0 } \
+  END { for (i = 1; i <= NR; i++) if (i <= 3 || i == NR) print "  " line[i] }'
+endef
 
-# The probe must fail on a copy of the RTL with a slower write-back
+# $(call probe_verdict,FOLDER,RUN): a run passes on exit 0 with a PASS line and no FAIL line
+probe_verdict = [ $$status -eq 0 ] && grep -q '^latency_probe: PASS' $(1)/$(2).log \
+  && ! grep -q '^latency_probe: FAIL' $(1)/$(2).log
+
+latency-probe:
+	@rm -rf $(PROBE_BUILD)/base
+	@$(call probe_build,$(PROBE_BUILD)/base,$(PROBE_BASE_RTL),$(PROBE_BASE_BENCH))
+	@$(call probe_run,$(PROBE_BUILD)/base,plain,+expect_cycles=$(PROBE_BASE_CYCLES)); \
+	if $(call probe_verdict,$(PROBE_BUILD)/base,plain); then echo "latency-probe: PASS"; \
+	else echo "latency-probe: FAIL (exit $$status)"; exit 1; fi
+
+latency-probe-final: final-sources
+	@rm -rf $(PROBE_BUILD)/final
+	@$(call probe_build,$(PROBE_BUILD)/final,$(PROBE_FINAL_RTL),$(PROBE_FINAL_BENCH))
+	@failed=0; \
+	for run in plain $(PROBE_RESIDUAL_LAYERS); do \
+	  arguments=+expect_cycles=$(PROBE_FINAL_CYCLES); \
+	  [ $$run = plain ] || { arguments="$$arguments +residual_layer=$$run"; run=residual$$run; }; \
+	  $(call probe_run,$(PROBE_BUILD)/final,$$run,$$arguments); \
+	  $(call probe_verdict,$(PROBE_BUILD)/final,$$run) || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "latency-probe-final: PASS"; \
+	else echo "latency-probe-final: FAIL ($$failed runs)"; exit 1; fi
+
+# ====================================================================
+# Broken copies of the RTL
+# ====================================================================
+
+# late: one register stage on every write pin of the history banks, so a
+# channel's write comes one cycle late but still within the bound of 12.
+PROBE_LATE_SED = -e '/begin : g_hist/i\  logic [$$bits(hist_write_enable)-1:0] late_enable; \
+  logic [$$bits(hist_write_address)-1:0] late_address; logic [$$bits(hist_write_data)-1:0] late_data; \
+  logic [$$bits(hist_write_mask)-1:0] late_mask; always_ff @(posedge clk) begin \
+  late_enable <= hist_write_enable; late_address <= hist_write_address; \
+  late_data <= hist_write_data; late_mask <= hist_write_mask; end' \
+  -e 's/(hist_write_\(enable\|address\|data\|mask\)\[/(late_\1[/'
+PROBE_LATE_CHECK = [ $$(grep -c '(late_[a-z]*\[' $$top) -eq 4 ] && \
+  [ $$(grep -c 'late_enable <= hist_write_enable' $$top) -eq 1 ]
+
+# lane: a byte write of lane 1 lands in lane 0 of the same word, where the
+# channel before it was written one cycle earlier. Whole-word writes of
+# the clear and the frame copy are left alone.
+PROBE_LANE_SED = -e 's/\(\.write_mask *(\)\(hist_write_mask\[[^]]*\]\))/\1\2 >> (\2 == 2))/'
+PROBE_LANE_CHECK = [ $$(grep -c '\.write_mask *(hist_write_mask\[.*\] >> (hist_write_mask\[.*\] == 2))' $$top) -eq 1 ]
+
+# drop: byte writes of lane 2 never reach the bank, while the channel
+# after it is written one cycle later in a one-cycle layer
+PROBE_DROP_SED = -e 's/\(\.write_enable *(\)\(hist_write_enable\[[^]]*\]\))/\1\2 \&\& hist_write_mask[4*bank +: 4] != 4)/'
+PROBE_DROP_CHECK = [ $$(grep -c '\.write_enable *(hist_write_enable\[.*\] && hist_write_mask\[4\*bank +: 4\] != 4)' $$top) -eq 1 ]
+
+# Each case and the kind of failure it must raise
+PROBE_BAD_CASES = late:latency lane:lane drop:missing
+
+# $(call probe_bad,REVISION,RTL_FILES,BENCH,CYCLES,PLUSARGS)
+define probe_bad
+missed=0; \
+for pair in $(PROBE_BAD_CASES); do \
+  name=$${pair%%:*}; kind=$${pair#*:}; folder=$(PROBE_BUILD)/bad/$(1)-$$name; top=$$folder/rtl/iseo_tcn.sv; \
+  cd $(PROBE_ROOT) && rm -rf $$folder && mkdir -p $$folder/rtl && cp $(2) $$folder/rtl/ || exit 2; \
+  case $$name in \
+    late) sed $(PROBE_LATE_SED) $(filter %/iseo_tcn.sv,$(2)) > $$top; \
+          if ! { $(PROBE_LATE_CHECK); }; then echo "$@: the write pins of the late copy were not delayed"; exit 2; fi ;; \
+    lane) sed $(PROBE_LANE_SED) $(filter %/iseo_tcn.sv,$(2)) > $$top; \
+          if ! { $(PROBE_LANE_CHECK); }; then echo "$@: the write mask of the lane copy was not changed"; exit 2; fi ;; \
+    drop) sed $(PROBE_DROP_SED) $(filter %/iseo_tcn.sv,$(2)) > $$top; \
+          if ! { $(PROBE_DROP_CHECK); }; then echo "$@: the write enable of the drop copy was not changed"; exit 2; fi ;; \
+  esac; \
+  $(call probe_build,$$folder,$(addprefix $$folder/rtl/,$(notdir $(2))),$(3)); \
+  $(call probe_run,$$folder,$$name,+expect_cycles=$(4) $(5)); \
+  if ! { $(call probe_verdict,$$folder,$$name); } && grep -q "^latency_probe: FAIL $$kind:" $$folder/$$name.log; \
+  then echo "$@ $$name: caught"; \
+  else echo "$@ $$name: NOT caught (exit $$status)"; missed=1; fi; \
+done; exit $$missed
+endef
+
+# The probe must fail on each broken copy, and for the reason intended
 latency-probe-bad:
-	@rm -rf $(PROBE_BUILD)/bad && mkdir -p $(PROBE_BUILD)/bad/rtl
-	@bad=$(PROBE_BUILD)/bad/rtl/iseo_tcn.sv; \
-	sed -e '$(PROBE_BAD_SED)' -e '$(PROBE_BAD_PINS)' $(PROBE_ROOT)/rtl/iseo_tcn.sv > $$bad; \
-	if [ $$(grep -c 'late_[a-z]*\[2\]\[' $$bad) -ne 4 ]; then \
-	  echo "latency-probe-bad: the write pins of the copy were not delayed"; exit 1; fi
-	@$(call probe_run,$(PROBE_BUILD)/bad,$(subst rtl/iseo_tcn.sv,$(PROBE_BUILD)/bad/rtl/iseo_tcn.sv,$(PROBE_RTL))); \
-	max=$$(sed -n 's/^latency_max_cycles //p' $(PROBE_BUILD)/bad/probe.log); \
-	if [ $$status -ne 0 ] && [ -n "$$max" ] && [ "$$max" -gt 12 ]; then \
-	  echo "latency-probe-bad: caught"; else echo "latency-probe-bad: NOT caught (exit $$status)"; exit 1; fi
+	@$(call probe_bad,base,$(PROBE_BASE_RTL),$(PROBE_BASE_BENCH),$(PROBE_BASE_CYCLES),)
+
+latency-probe-final-bad: final-sources
+	@$(call probe_bad,final,$(PROBE_FINAL_RTL),$(PROBE_FINAL_BENCH),$(PROBE_FINAL_CYCLES),\
+	  +residual_layer=$(firstword $(PROBE_RESIDUAL_LAYERS)))
