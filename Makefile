@@ -3,21 +3,56 @@
 # Synthesis and layout of iseo_tcn
 # ====================================================================
 
-include flow/config.mk
+# ====================================================================
+# Revisions
+# ====================================================================
 
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
-RESULTS       = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-STAMPS        = $(WORK_HOME)/stamps
-REPORTS       = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-LOGS          = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-IMAGES        = $(WORK_HOME)/images
+# make REVISION=final TARGET runs a target on the final revision. The
+# base keeps every path and setting it was signed off with. The final
+# revision is a flow variant of its own, with the patched sources of the
+# ECO and the floorplan of the base layout.
+REVISION ?= base
 
-ifeq ($(origin SYNTH_RTL_FILES),undefined)
-SYNTH_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(REVISION),base)
+FLOW_CONFIG     = flow/config.mk
+LAYOUT_SETTINGS = flow/config.mk
+DESIGN_LIST     = design.json
+SOURCES         =
+REVISION_SUFFIX =
+ECO_VARIANT     = eco
+SIGNOFF_CONFIG  = signoff/iseo_tcn.toml
+LATENCY_PROBE   = latency-probe
+else ifeq ($(REVISION),final)
+FLOW_CONFIG     = flow/final.mk
+LAYOUT_SETTINGS = flow/config.mk flow/final.mk
+DESIGN_LIST     = eco/design_final.json
+SOURCES         = final-sources
+REVISION_SUFFIX = _final
+ECO_VARIANT     = final_eco
+SIGNOFF_CONFIG  = signoff/iseo_tcn_final.toml
+LATENCY_PROBE   = latency-probe-final
+else
+$(error REVISION is base or final, not '$(REVISION)')
 endif
 
+include $(FLOW_CONFIG)
+
+FLOW_VARIANT ?= base
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+RESULTS       = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+STAMPS        = $(WORK_HOME)/stamps$(REVISION_SUFFIX)
+REPORTS       = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+LOGS          = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+IMAGES        = $(WORK_HOME)/images$(REVISION_SUFFIX)
+RUN_RECORDS   = $(WORK_HOME)/runs$(REVISION_SUFFIX).txt
+
+ifeq ($(origin SYNTH_RTL_FILES),undefined)
+SYNTH_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_LIST)"))["files"]))')
+endif
+RTL_FILES = $(addprefix $(CURDIR)/,$(SYNTH_RTL_FILES))
+
 # The stock flow, with this design's settings
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG))
 
 # A script of our own in the flow's environment: $(call flow_script,SCRIPT,LOG)
 flow_script = $(FLOW) run RUN_SCRIPT=$(FLOW_DIR)/$(1) RUN_LOG_NAME_STEM=$(2) > /dev/null
@@ -53,7 +88,7 @@ SYNTH_OUTPUTS   = $(SYNTH_NETLIST_FILES) $(SDC_FILE)
 
 synth: $(SYNTH_OUTPUTS)
 
-$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/synth.sha: $(SOURCES) FORCE
 	$(call stamp,$(SYNTH_RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_RTL_FILES))
 
 $(SYNTH_OUTPUTS) &: $(STAMPS)/synth.sha
@@ -67,7 +102,27 @@ $(SYNTH_OUTPUTS) &: $(STAMPS)/synth.sha
 # Floorplan
 # ====================================================================
 
-FLOORPLAN_INPUTS = $(SYNTH_OUTPUTS) flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/pdn.tcl \
+# The base revision builds its floorplan and power grid. The final one
+# takes outline, rows, pins, SRAM places, halos and grid from the base's
+# routed database, so its grid step only joins the supplies and checks.
+FLOORPLAN_SCRIPTS_base  = flow/floorplan.tcl flow/tracks.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS_final = flow/floorplan_data.tcl flow/floorplan_final.tcl flow/floorplan_supplies.tcl \
+                          flow/tracks.tcl flow/pdn_final.tcl $(FLOORPLAN_ODB)
+
+define floorplan_base
+	$(call flow_script,floorplan.tcl,2_0_floorplan_def)
+	$(FLOW) do-floorplan > /dev/null
+endef
+
+define floorplan_final
+	$(call flow_script,floorplan_data.tcl,2_0_base_floorplan)
+	$(call flow_script,floorplan_final.tcl,2_0_floorplan_def)
+	$(FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell > /dev/null
+	$(call flow_script,pdn_final.tcl,2_4_floorplan_pdn)
+	$(FLOW) do-2_floorplan do-2_floorplan.sdc > /dev/null
+endef
+
+FLOORPLAN_INPUTS = $(SYNTH_OUTPUTS) $(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS_$(REVISION)) \
                    flow/report_stage.tcl flow/image.tcl tools/tools.mk $(wildcard flow/scan_insert.tcl)
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -80,8 +135,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	cp $(SYNTH_NETLIST_FILES) $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth > /dev/null
-	$(call flow_script,floorplan.tcl,2_0_floorplan_def)
-	$(FLOW) do-floorplan > /dev/null
+	$(floorplan_$(REVISION))
 	REPORT_STAGE=floorplan REPORT_ODB=$@ $(call flow_script,report_stage.tcl,2_5_floorplan_report)
 	$(call flow_image,floorplan,floorplan,1)
 
@@ -89,7 +143,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 # Placement
 # ====================================================================
 
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(LAYOUT_SETTINGS) \
                flow/report_stage.tcl flow/check_flow.tcl flow/image.tcl \
                $(wildcard flow/first_place.tcl flow/scan_stitch.tcl)
 
@@ -106,7 +160,7 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
 	@cat $(REPORTS)/global_place_summary.rpt
 
 $(STAMPS)/detail_place.sha: $(RESULTS)/3_3_place_gp.odb FORCE
-	$(call stamp,$(RESULTS)/3_3_place_gp.odb flow/config.mk flow/report_stage.tcl flow/check_flow.tcl flow/image.tcl)
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb $(LAYOUT_SETTINGS) flow/report_stage.tcl flow/check_flow.tcl flow/image.tcl)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > /dev/null
@@ -120,7 +174,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha
 # ====================================================================
 
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SYNTH_DIR)/iseo_tcn_func.sdc \
-             $(SYNTH_DIR)/iseo_tcn_shift.sdc flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl \
+             $(SYNTH_DIR)/iseo_tcn_shift.sdc $(LAYOUT_SETTINGS) flow/pre_cts.tcl flow/post_cts.tcl \
              flow/modes.tcl flow/clock_balance.tcl flow/report_stage.tcl \
              flow/report_timing.tcl scripts/clock_report.tcl scripts/run_record.py \
              tools/tools.mk tools/layout_settings.tcl
@@ -147,24 +201,26 @@ clock-report: $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb
 	$(call clock_report,cts,$(RESULTS)/4_cts.odb,placement)
 	$(call clock_report,route,$(RESULTS)/5_route.odb,$(RESULTS)/5_route.spef)
 
+CLOCK_BAD = $(WORK_HOME)/clock_bad$(REVISION_SUFFIX)
+
 # A copy whose SRAM branch hangs on a register leaf must fail the lead
 clock-report-bad: $(RESULTS)/4_cts.odb
-	@rm -rf $(WORK_HOME)/clock_bad && mkdir -p $(WORK_HOME)/clock_bad
-	GOOD_DB=$(RESULTS)/4_cts.odb BAD_DB=$(WORK_HOME)/clock_bad/4_cts.odb \
+	@rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD)
+	GOOD_DB=$(RESULTS)/4_cts.odb BAD_DB=$(CLOCK_BAD)/4_cts.odb \
 	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/clock_bad.tcl RUN_LOG_NAME_STEM=clock_bad > /dev/null
-	@CLOCK_ODB=$(WORK_HOME)/clock_bad/4_cts.odb CLOCK_PARASITICS=placement \
-	  CLOCK_SDC=$(SYNTH_DIR)/iseo_tcn_func.sdc CLOCK_REPORT=$(WORK_HOME)/clock_bad/clocks.rpt \
+	@CLOCK_ODB=$(CLOCK_BAD)/4_cts.odb CLOCK_PARASITICS=placement \
+	  CLOCK_SDC=$(SYNTH_DIR)/iseo_tcn_func.sdc CLOCK_REPORT=$(CLOCK_BAD)/clocks.rpt \
 	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_bad_report \
 	  > /dev/null 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL)' $(WORK_HOME)/clock_bad/clocks.rpt; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL  sram-lead' $(WORK_HOME)/clock_bad/clocks.rpt; then \
+	grep -E '^(PASS|FAIL)' $(CLOCK_BAD)/clocks.rpt; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  sram-lead' $(CLOCK_BAD)/clocks.rpt; then \
 	  echo "clock-report-bad: caught"; else echo "clock-report-bad: NOT caught (exit $$status)"; exit 1; fi
 
 # ====================================================================
 # Global route
 # ====================================================================
 
-GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
+GRT_INPUTS = $(RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/pre_global_route.tcl flow/post_global_route.tcl \
              flow/modes.tcl flow/clock_balance.tcl \
              flow/report_stage.tcl flow/report_timing.tcl scripts/congestion_map.py \
              scripts/run_record.py tools/tools.mk
@@ -174,13 +230,16 @@ global-route: $(RESULTS)/5_1_grt.odb
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(GRT_INPUTS))
 
+# The router writes its congestion report only when an edge overflows,
+# so the report of an earlier run is removed first.
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	rm -f $(REPORTS)/congestion.rpt
 	$(FLOW) do-5_1_grt > /dev/null
 	REPORT_STAGE=grt REPORT_ODB=$@ REPORT_PARASITICS=global_routing $(call flow_script,report_stage.tcl,5_1_grt_report)
 	@mkdir -p $(IMAGES)
 	python3 scripts/congestion_map.py --guides $(RESULTS)/route.guide --def $(RESULTS)/grt.def \
 	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(ADDITIONAL_LEFS) \
-	  --adjustments "$(GRT_LAYER_ADJUSTMENTS)" --overflow $(REPORTS)/congestion.rpt \
+	  --adjustments "$(GRT_LAYER_ADJUSTMENTS)" $$(test -f $(REPORTS)/congestion.rpt && echo --overflow $(REPORTS)/congestion.rpt) \
 	  --image $(IMAGES)/congestion.png --table $(REPORTS)/congestion_map.rpt
 	@grep -E '^clock_balance:|GRT-9011' $(LOGS)/5_1_grt.log
 	$(call corner_timing,grt,$@,global_routing)
@@ -190,7 +249,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 # Detailed route
 # ====================================================================
 
-ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk flow/pre_detail_route.tcl flow/extract.tcl \
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) flow/pre_detail_route.tcl flow/extract.tcl \
                scripts/route_gate.py scripts/clock_report.tcl
 
 route: $(RESULTS)/5_route.odb
@@ -217,7 +276,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 # Final database, DEF, GDS, netlist and pictures
 # ====================================================================
 
-FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/image.tcl flow/report_stage.tcl \
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/image.tcl flow/report_stage.tcl \
                flow/report_timing.tcl flow/check_routes.tcl
 
 final: $(RESULTS)/6_final.gds
@@ -247,7 +306,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 # A round runs only while setup, hold within its margin or a limit is
 # still missed. Its result is a variant of its own, reported and streamed
 # as the final database is.
-ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 
 eco: $(RESULTS)/6_final.gds
 	@rm -f $(ECO_RESULTS)/6_1_fill.odb
@@ -257,7 +316,7 @@ eco: $(RESULTS)/6_final.gds
 	@if [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then $(MAKE) --no-print-directory eco-report; fi
 
 eco-report:
-	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds > /dev/null
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > /dev/null
 	REPORT_STAGE=eco REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_PARASITICS=$(ECO_RESULTS)/6_final.spef \
 	  $(call flow_script,report_stage.tcl,7_3_eco_report)
 	$(call corner_timing,eco,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef)
@@ -277,7 +336,7 @@ eco-report:
 # $(call stage_checks,STAGE,DATABASE)
 define stage_checks
 	@status=0; for mode in func shift; do \
-	  log=$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/$(1)_check_$$mode.log; \
+	  log=$(LOGS)/$(1)_check_$$mode.log; \
 	  CHECK_STAGE=$(1) CHECK_MODE=$$mode CHECK_SDC=$(SYNTH_DIR)/iseo_tcn_$$mode.sdc CHECK_ODB=$(2) \
 	    $(call flow_script,check_flow.tcl,$(1)_check_$$mode) 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|  )' $$log | grep -v '^PASS  \(placed\|inside\|on-grid\|halo \)'; \
@@ -319,7 +378,7 @@ endef
 
 # One line of key figures a stage, for the table of runs
 # $(call run_record,STAGE)
-run_record = @python3 scripts/run_record.py $(1) $(REPORTS) $(LOGS) $(WORK_HOME)/runs.txt
+run_record = @python3 scripts/run_record.py $(1) $(REPORTS) $(LOGS) $(RUN_RECORDS)
 
 # ====================================================================
 # CI: the flow through global placement, with its checks
@@ -328,21 +387,26 @@ run_record = @python3 scripts/run_record.py $(1) $(REPORTS) $(LOGS) $(WORK_HOME)
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(call stage_checks,global_place,$(RESULTS)/3_3_place_gp.odb)
 
+# The final revision's clean leaves the base's results alone
+clean_flow_base  = $(WORK_HOME)
+clean_flow_final = $(SYNTH_DIR) $(STAMPS) $(IMAGES) $(RUN_RECORDS) $(RESULTS) $(REPORTS) $(LOGS) \
+                   $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT) $(dir $(FLOORPLAN_DEF))
+
 clean-flow:
-	rm -rf $(WORK_HOME)
+	rm -rf $(clean_flow_$(REVISION))
 
 # ====================================================================
 # Hand-off views
 # ====================================================================
 
-HANDOFF         = $(WORK_HOME)/handoff
+HANDOFF         = $(WORK_HOME)/handoff$(REVISION_SUFFIX)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_VIEWS   = $(DESIGN_NAME).gds $(DESIGN_NAME).lef \
                   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
                   $(DESIGN_NAME).v $(DESIGN_NAME).spef $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc
 HANDOFF_FILES   = $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 HANDOFF_INPUTS  = $(addprefix $(RESULTS)/6_final.,gds odb v spef) $(SYNTH_DIR)/iseo_tcn_func.sdc \
-                  $(SYNTH_DIR)/iseo_tcn_shift.sdc flow/config.mk flow/handoff.tcl
+                  $(SYNTH_DIR)/iseo_tcn_shift.sdc $(LAYOUT_SETTINGS) flow/handoff.tcl
 
 # Outline fixed at RTL freeze, in um
 HANDOFF_OUTLINE = 2400 1600
@@ -422,7 +486,7 @@ handoff_check = status=0; \
   exit $$status
 
 # Broken copies of the views, each of which must fail its own check
-HANDOFF_BAD = $(WORK_HOME)/handoff_bad
+HANDOFF_BAD = $(WORK_HOME)/handoff_bad$(REVISION_SUFFIX)
 HANDOFF_BAD_CASES = truncated:pins outline:outline supply:layers corners:corners empty:view
 
 handoff-bad: $(HANDOFF_FILES)
@@ -461,26 +525,26 @@ include eco/eco.mk
 # Sign-off
 # ====================================================================
 
-SIGNOFF_CONFIG = signoff/iseo_tcn.toml
-SIGNOFF_OUT    = build/signoff
+SIGNOFF_OUT  = build/signoff
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 .PHONY: signoff-function signoff-early signoff-run signoff ci
 
 # Lock, design rules, the testbench, coverage and mutants on the RTL
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function$(REVISION_SUFFIX)
 
 # Constraints and taps on the placed DEF, in every mode and corner
 signoff-early: $(RESULTS)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/detail_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/detail_place.def --out $(SIGNOFF_OUT)/early$(REVISION_SUFFIX)
 
 # Every check on the final layout
 signoff-run: $(RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/iseo_tcn
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 
 # The sign-off command and the project's own checks of the final layout
 SIGNOFF_STEPS = signoff-run check-floorplan check-scan-shift check-fourstate \
-                check-fourstate-netlist latency-probe clock-report
+                check-fourstate-netlist $(LATENCY_PROBE) clock-report
 
 signoff: $(RESULTS)/6_final.gds
 	@scripts/ci.sh $(SIGNOFF_STEPS)

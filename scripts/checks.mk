@@ -8,8 +8,8 @@ CHECKS_ROOT  := $(patsubst %/,%,$(dir $(CHECKS_DIR)))
 
 include $(CHECKS_ROOT)/tools/checks.mk
 
-CHECK_BUILD  = $(CHECKS_ROOT)/build/scan
-FLOW_CONFIG  = $(CHECKS_ROOT)/flow/config.mk
+CHECK_BUILD  = $(CHECKS_ROOT)/build/scan$(REVISION_SUFFIX)
+FLOW_CONFIG ?= $(CHECKS_ROOT)/flow/config.mk
 FLOW_RESULTS ?= $(or $(RESULTS),$(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/iseo_tcn/base)
 FLOW_REPORTS ?= $(or $(REPORTS),$(CHECKS_ROOT)/build/flow/reports/ihp-sg13g2/iseo_tcn/base)
 
@@ -33,7 +33,7 @@ SLOW_LIBS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
               $(KIT_SRAMS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Settings as the layout flow resolves them
-flow_setting = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+flow_setting = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   print-$(1) | sed -n 's/^$(1): //p'
 
 .PHONY: check-floorplan check-floorplan-bad check-fourstate check-fourstate-bad \
@@ -72,6 +72,64 @@ check-floorplan-bad: $(PLACED_DB)
 	    echo "$$case: caught"; grep -A2 '^FAIL' $$base.log; \
 	  else \
 	    echo "$$case: NOT caught (exit $$status)"; missed=1; \
+	  fi; \
+	done; exit $$missed
+
+# ====================================================================
+# Layout comparison
+# ====================================================================
+
+# Outline, pins, macros and supply straps of the final revision's routed
+# layout against those of the base. Each layout is first written out as
+# floorplan data by the flow's own script.
+COMPARE_BUILD   = $(CHECKS_ROOT)/build/compare
+COMPARE_RESULTS = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/iseo_tcn
+COMPARE_FIRST  ?= $(COMPARE_RESULTS)/base/6_final.odb
+COMPARE_SECOND ?= $(COMPARE_RESULTS)/final/6_final.odb
+
+# $(call floorplan_data,DATABASE,DATA)
+floorplan_data = FLOORPLAN_ODB=$(1) FLOORPLAN_DATA=$(2) \
+  $(PNR_SCRIPT) $(CHECKS_ROOT)/flow/floorplan_data.tcl > $(2).log 2>&1
+
+# $(call compare_run,FIRST_DATA,SECOND_DATA,LOG)
+compare_run = COMPARE_FIRST=$(1) COMPARE_SECOND=$(2) \
+  $(PNR_SCRIPT) $(CHECKS_DIR)/compare_layouts.tcl > $(3) 2>&1
+
+.PHONY: compare-layouts compare-layouts-bad
+
+compare-layouts: $(COMPARE_FIRST) $(COMPARE_SECOND)
+	@mkdir -p $(COMPARE_BUILD)
+	@for side in first second; do \
+	  database=$$([ $$side = first ] && echo $(COMPARE_FIRST) || echo $(COMPARE_SECOND)); \
+	  $(call floorplan_data,$$database,$(COMPARE_BUILD)/$$side.tcl) \
+	    || { echo "compare-layouts: no floorplan data from $$database"; tail -5 $(COMPARE_BUILD)/$$side.tcl.log; exit 2; }; \
+	done
+	@$(call compare_run,$(COMPARE_BUILD)/first.tcl,$(COMPARE_BUILD)/second.tcl,$(COMPARE_BUILD)/compare.log); \
+	status=$$?; grep -E '^(PASS|FAIL|  |compare_layouts)' $(COMPARE_BUILD)/compare.log; exit $$status
+
+# Copies of the first layout, each with one object moved, must fail in
+# that object's group and in no other
+COMPARE_BAD_CASES = macro:macros pin:pins strap:straps
+
+compare-layouts-bad: $(COMPARE_FIRST)
+	@mkdir -p $(COMPARE_BUILD)/bad
+	@$(call floorplan_data,$(COMPARE_FIRST),$(COMPARE_BUILD)/bad/good.tcl) \
+	  || { echo "compare-layouts-bad: no floorplan data from $(COMPARE_FIRST)"; exit 2; }
+	@missed=0; \
+	for pair in $(COMPARE_BAD_CASES); do \
+	  case=$${pair%%:*}; group=$${pair#*:}; \
+	  base=$(COMPARE_BUILD)/bad/$$case; \
+	  GOOD_DB=$(COMPARE_FIRST) BAD_CASE=$$case BAD_DB=$$base.odb \
+	    $(PNR_SCRIPT) $(CHECKS_ROOT)/tests/cases/layout_bad.tcl > $$base.make.log 2>&1 \
+	    || { echo "$$case: broken copy not made"; tail -5 $$base.make.log; missed=1; continue; }; \
+	  grep '^layout_bad:' $$base.make.log; \
+	  $(call floorplan_data,$$base.odb,$$base.tcl) \
+	    || { echo "$$case: no floorplan data from the copy"; missed=1; continue; }; \
+	  $(call compare_run,$(COMPARE_BUILD)/bad/good.tcl,$$base.tcl,$$base.log); status=$$?; \
+	  if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$base.log) -eq 1 ] && grep -q "^FAIL  $$group " $$base.log; then \
+	    echo "$$case: caught"; grep -E "^(FAIL|        )" $$base.log; \
+	  else \
+	    echo "$$case: NOT caught (exit $$status)"; grep '^FAIL' $$base.log; missed=1; \
 	  fi; \
 	done; exit $$missed
 
@@ -120,7 +178,7 @@ check-fourstate-bad:
 # Scan shift on the final netlist
 # ====================================================================
 
-SCAN_SHIFT_BUILD  = $(CHECKS_ROOT)/build/scanshift
+SCAN_SHIFT_BUILD  = $(CHECKS_ROOT)/build/scanshift$(REVISION_SUFFIX)
 SCAN_SHIFT_TB     = $(CHECKS_DIR)/scan_shift_tb.sv
 SCAN_SHIFT_TOP    = iseo_scan_shift_tb
 SCAN_SHIFT_WALL_S ?= 600

@@ -1,0 +1,38 @@
+# ====================================================================
+# final.mk
+# Layout flow settings of the final revision
+# ====================================================================
+
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+export FLOW_VARIANT = final
+
+# ====================================================================
+# Synthesis
+# ====================================================================
+
+export SYNTH_DIR = $(WORK_HOME)/synth_final
+
+# ====================================================================
+# Floorplan
+# ====================================================================
+
+# Outline, rows, pins, SRAM places, halos and power grid are those of the
+# base revision's routed database.
+BASE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+export FLOORPLAN_ODB  = $(BASE_RESULTS)/6_final.odb
+export FLOORPLAN_DATA = $(WORK_HOME)/floorplan_final/base_floorplan.tcl
+export FLOORPLAN_DEF  = $(WORK_HOME)/floorplan_final/$(DESIGN_NAME).def
+
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_supplies.tcl
+
+# ====================================================================
+# Placement
+# ====================================================================
+
+# The residual add puts more cells into the central column. At the base
+# revision's density of 0.60 (and at 0.58) two to eight gcell edges under
+# the TopMetal1 straps went over capacity at global route, where the via
+# stacks to the rails take vertical tracks. At 0.55 none did.
+export PLACE_DENSITY = 0.55
