@@ -28,6 +28,7 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 6     2026-12-20 18:08 cd90542  sign-off     +1.215  0      +0.006  \-       0     516,843 um2 (54.4 %)   `06_signoff_full2.rst`
 7     2026-12-20 19:00 2d71caf  sign-off     +0.915  0      +0.066  4        0     520,386 um2 (54.5 %)   `07_signoff_hold_margin.rst`
 8     2026-12-20 20:21 1250aad  sign-off     +0.915  0      +0.066  4        0     520,386 um2 (54.5 %)   `08_signoff_repeat.rst`
+9     2026-12-20 21:46 c028b57  sign-off     +0.915  0      +0.066  4        0     520,386 um2 (54.5 %)   `09_outline_goals.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 2 used the flow of run 3 before its constraint change, so its commit
