@@ -399,117 +399,7 @@ clean-flow:
 # Hand-off views
 # ====================================================================
 
-HANDOFF         = $(WORK_HOME)/handoff$(REVISION_SUFFIX)
-HANDOFF_CORNERS = slow typ fast
-HANDOFF_VIEWS   = $(DESIGN_NAME).gds $(DESIGN_NAME).lef \
-                  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
-                  $(DESIGN_NAME).v $(DESIGN_NAME).spef $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc
-HANDOFF_FILES   = $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-HANDOFF_INPUTS  = $(addprefix $(RESULTS)/6_final.,gds odb v spef) $(SYNTH_DIR)/iseo_tcn_func.sdc \
-                  $(SYNTH_DIR)/iseo_tcn_shift.sdc $(LAYOUT_SETTINGS) flow/handoff.tcl
-
-# Outline fixed at RTL freeze, in um
-HANDOFF_OUTLINE = 2400 1600
-
-.PHONY: handoff handoff-bad
-
-handoff: $(HANDOFF_FILES)
-	@$(call handoff_check,$(HANDOFF))
-
-$(STAMPS)/handoff.sha: $(RESULTS)/6_final.gds FORCE
-	$(call stamp,$(HANDOFF_INPUTS))
-
-# $(call handoff_view,VIEW,CORNERS,SDC,FILE,LOG)
-handoff_view = HANDOFF_VIEW=$(1) HANDOFF_CORNERS="$(2)" HANDOFF_SDC=$(3) HANDOFF_FILE=$(4) \
-  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef \
-  $(call flow_script,handoff.tcl,$(5))
-
-# The timing model counts the driving cell of the clock ports into every
-# arc, so the timing views are written from a copy of the functional SDC
-# without set_driving_cell. The SPEF serves every corner, because the
-# kit's extraction rules hold one model.
-$(HANDOFF_FILES) &: $(STAMPS)/handoff.sha
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN_NAME).spef
-	$(call handoff_view,abstract,slow,,$(HANDOFF)/$(DESIGN_NAME).lef,8_1_handoff_abstract)
-	grep -v '^set_driving_cell' $(SYNTH_DIR)/iseo_tcn_func.sdc > $(RESULTS)/handoff_views.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_view,timing,$$corner,$(RESULTS)/handoff_views.sdc,$(HANDOFF)/$(DESIGN_NAME)_$$corner.lib,8_2_handoff_$$corner) \
-	  || exit 1; \
-	done
-	@for mode in func shift; do \
-	  $(call handoff_view,constraints,$(CORNERS),$(SYNTH_DIR)/iseo_tcn_$$mode.sdc,$(HANDOFF)/$(DESIGN_NAME)_$$mode.sdc,8_3_handoff_$$mode) \
-	  || exit 1; \
-	done
-
-# Views present and not empty, the abstract's outline, signal pins and
-# supply layers, and the corners' clock-to-output in order. The corners
-# are compared on the first clock-to-output arc of each view.
-# $(call handoff_check,FOLDER)
-handoff_check = status=0; \
-  for view in $(HANDOFF_VIEWS); do \
-    if [ -s $(1)/$$view ]; then printf 'PASS  view      %-22s %10d bytes\n' $$view $$(stat -L -c %s $(1)/$$view); \
-    else echo "FAIL  view      $$view missing or empty"; status=1; fi; \
-  done; \
-  lef=$(1)/$(DESIGN_NAME).lef; \
-  size=$$(awk '$$1 == "SIZE" { print $$2 " x " $$4; exit }' $$lef); \
-  if awk -v outline="$(HANDOFF_OUTLINE)" 'BEGIN { split(outline, die) } \
-      $$1 == "SIZE" { found = ($$2 == die[1] && $$4 == die[2]) } END { exit !found }' $$lef; \
-  then echo "PASS  outline   $$size um"; \
-  else echo "FAIL  outline   '$$size' against $(word 1,$(HANDOFF_OUTLINE)) x $(word 2,$(HANDOFF_OUTLINE)) um"; status=1; fi; \
-  pins=$$(awk '$$1 == "PIN" { pin = $$2 } \
-      $$1 == "USE" && pin != "" { if ($$2 != "POWER" && $$2 != "GROUND") count++; pin = "" } \
-      END { print count + 0 }' $$lef); \
-  ports=$$(awk '$$1 ~ /^(input|output|inout)$$/ { if ($$2 ~ /^\[/) { split($$2, range, /[^0-9]+/); \
-        count += (range[2] > range[3] ? range[2] - range[3] : range[3] - range[2]) + 1 } else count++ } \
-      /^endmodule/ { exit } END { print count + 0 }' $(1)/$(DESIGN_NAME).v); \
-  if [ $$pins -gt 0 ] && [ $$pins -eq $$ports ]; then echo "PASS  pins      $$pins signal pins, $$ports port bits in the netlist"; \
-  else echo "FAIL  pins      $$pins signal pins, $$ports port bits in the netlist"; status=1; fi; \
-  if awk '$$1 == "PIN" { pin = $$2; supply = 0 } \
-      $$1 == "USE" { supply = ($$2 == "POWER" || $$2 == "GROUND"); supplies += supply } \
-      supply && $$1 == "LAYER" && $$2 != "TopMetal1" { wrong++ } \
-      $$1 == "END" && $$2 == pin { supply = 0 } END { exit !(supplies == 2 && !wrong) }' $$lef \
-      && ! grep -q TopMetal2 $$lef; \
-  then echo "PASS  layers    VDD and VSS on TopMetal1, nothing on TopMetal2"; \
-  else echo "FAIL  layers    supplies not on TopMetal1 alone, or shapes on TopMetal2"; status=1; fi; \
-  for corner in $(HANDOFF_CORNERS); do \
-    eval $$corner=$$(awk '/timing_type : rising_edge/ { arc = 1 } \
-      arc && /values\(/ { sub(/.*values\("/, ""); split($$0, value, ","); print value[1]; exit }' \
-      $(1)/$(DESIGN_NAME)_$$corner.lib); \
-  done; \
-  if awk -v slow="$$slow" -v typ="$$typ" -v fast="$$fast" \
-      'BEGIN { exit !(slow + 0 > typ + 0 && typ + 0 > fast + 0 && fast + 0 > 0) }'; \
-  then echo "PASS  corners   clock-to-output slow $$slow > typ $$typ > fast $$fast ns"; \
-  else echo "FAIL  corners   clock-to-output slow '$$slow', typ '$$typ', fast '$$fast' ns out of order"; status=1; fi; \
-  exit $$status
-
-# Broken copies of the views, each of which must fail its own check
-HANDOFF_BAD = $(WORK_HOME)/handoff_bad$(REVISION_SUFFIX)
-HANDOFF_BAD_CASES = truncated:pins outline:outline supply:layers corners:corners empty:view
-
-handoff-bad: $(HANDOFF_FILES)
-	@missed=0; \
-	for pair in $(HANDOFF_BAD_CASES); do \
-	  case=$${pair%%:*}; check=$${pair#*:}; bad=$(HANDOFF_BAD)/$$case; \
-	  rm -rf $$bad && mkdir -p $$bad; \
-	  for view in $(HANDOFF_VIEWS); do ln -s $(HANDOFF)/$$view $$bad/$$view; done; \
-	  lef=$(HANDOFF)/$(DESIGN_NAME).lef; \
-	  case $$case in \
-	    truncated) rm $$bad/$(DESIGN_NAME).lef; head -c $$(( $$(stat -c %s $$lef) / 2 )) $$lef > $$bad/$(DESIGN_NAME).lef ;; \
-	    outline)   rm $$bad/$(DESIGN_NAME).lef; sed 's/^\( *SIZE\) [0-9.]* BY [0-9.]*/\1 2420 BY 1613/' $$lef > $$bad/$(DESIGN_NAME).lef ;; \
-	    supply)    rm $$bad/$(DESIGN_NAME).lef; sed 's/LAYER TopMetal1/LAYER TopMetal2/' $$lef > $$bad/$(DESIGN_NAME).lef ;; \
-	    corners)   rm $$bad/$(DESIGN_NAME)_fast.lib; cp $(HANDOFF)/$(DESIGN_NAME)_slow.lib $$bad/$(DESIGN_NAME)_fast.lib ;; \
-	    empty)     rm $$bad/$(DESIGN_NAME).spef; : > $$bad/$(DESIGN_NAME).spef ;; \
-	  esac; \
-	  ( $(call handoff_check,$$bad) ) > $$bad.log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q "^FAIL  $$check " $$bad.log; then \
-	    echo "$$case: caught"; grep '^FAIL' $$bad.log; \
-	  else \
-	    echo "$$case: NOT caught (exit $$status)"; missed=1; \
-	  fi; \
-	done; exit $$missed
+include flow/handoff.mk
 
 # ====================================================================
 # Reference model, checks of the placed block, testbench
@@ -531,7 +421,7 @@ SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 .PHONY: signoff-function signoff-early signoff-run signoff ci
 
 # Lock, design rules, the testbench, coverage and mutants on the RTL
-signoff-function:
+signoff-function: $(SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function$(REVISION_SUFFIX)
 
 # Constraints and taps on the placed DEF, in every mode and corner
@@ -542,20 +432,28 @@ signoff-early: $(RESULTS)/3_place.odb
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 
-# The sign-off command and the project's own checks of the final layout
-SIGNOFF_STEPS = signoff-run check-floorplan check-scan-shift check-fourstate \
-                check-fourstate-netlist $(LATENCY_PROBE) clock-report
+# The sign-off command and the project's own checks of the final layout of
+# each revision, the base first, then the comparison of the two layouts
+REVISION_CHECKS = signoff-run check-floorplan check-scan-shift check-fourstate \
+                  check-fourstate-netlist clock-report
+SIGNOFF_STEPS   = $(REVISION_CHECKS) latency-probe \
+                  $(addprefix final:,$(REVISION_CHECKS)) latency-probe-final compare-layouts
 
-signoff: $(RESULTS)/6_final.gds
+signoff:
 	@scripts/ci.sh $(SIGNOFF_STEPS)
 
 # ====================================================================
 # CI
 # ====================================================================
 
+# Function checks, placement and its checks for each revision
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
            ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
-           check-fourstate check-fourstate-bad
+           check-fourstate check-fourstate-bad \
+           final:signoff-function residual-check residual-fault \
+           latency-probe-final latency-probe-final-bad \
+           final:ci-flow final:place final:check-floorplan final:equiv final:signoff-early \
+           final:check-fourstate
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)

@@ -23,3 +23,13 @@ $(FINAL_SRC)/.patched: $(ECO_PATCH) $(ECO_BASE_FILES)
 	  || { cat patch.log; echo "final-sources: $(ECO_PATCH) does not apply"; exit 1; }
 	@grep -c '^patching file' $(FINAL_SRC)/patch.log | xargs printf 'final-sources: %s files patched\n'
 	@touch $@
+
+# ====================================================================
+# Reference model of the final revision
+# ====================================================================
+
+.PHONY: residual-check residual-fault
+
+# Residual arithmetic over every input and factor, and its planted faults
+residual-check residual-fault: final-sources
+	@$(MAKE) --no-print-directory -f $(FINAL_SRC)/model/model.mk $@

@@ -10,10 +10,14 @@ passed=0
 failed=0
 failures=()
 
+# A step is a target, or REVISION:TARGET for a target of that revision
 for step in "$@"; do
-    log=build/ci/$step.log
+    target=${step#*:}
+    settings=()
+    [ "$target" = "$step" ] || settings=("REVISION=${step%%:*}")
+    log=build/ci/${step/:/-}.log
     start=$(date +%s)
-    if make --no-print-directory "$step" > "$log" 2>&1; then
+    if make --no-print-directory "${settings[@]}" "$target" > "$log" 2>&1; then
         result=PASS
         passed=$((passed + 1))
     else
