@@ -9,8 +9,7 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_NETS    = VDD VSS
 HANDOFF_THREADS = 4
 
-HANDOFF_LAYOUT  = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.v .odb .def .gds .lef \
-                    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(MODES),_$(mode).sdc))
+HANDOFF_LAYOUT  = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.v .odb .def .gds .lef $(foreach mode,$(MODES),_$(mode).sdc))
 HANDOFF_INPUTS  = $(addprefix $(RESULTS)/6_final.,v odb def gds spef) \
                   $(foreach mode,$(MODES),$(SYNTH_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
                   $(LAYOUT_SETTINGS) flow/handoff.tcl flow/handoff.mk
@@ -31,27 +30,17 @@ HANDOFF_NAMES = --design $(DESIGN_NAME) --corners $(HANDOFF_CORNERS) --modes $(M
 $(STAMPS)/handoff.sha: $(RESULTS)/6_final.gds FORCE
 	$(call stamp,$(HANDOFF_INPUTS))
 
-# $(call handoff_view,VIEW,CORNERS,SDC,FILE,LOG)
-handoff_view = HANDOFF_VIEW=$(1) HANDOFF_CORNERS="$(2)" HANDOFF_SDC=$(3) HANDOFF_FILE=$(4) \
-  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef \
-  $(FLOW) run NUM_CORES=$(HANDOFF_THREADS) RUN_SCRIPT=$(FLOW_DIR)/handoff.tcl RUN_LOG_NAME_STEM=$(5) > /dev/null
+# $(call handoff_view,VIEW,CORNERS,SDC,SPEF,FILE,LOG)
+handoff_view = HANDOFF_VIEW=$(1) HANDOFF_CORNERS="$(2)" HANDOFF_SDC=$(3) HANDOFF_SPEF=$(4) HANDOFF_FILE=$(5) \
+  HANDOFF_ODB=$(RESULTS)/6_final.odb \
+  $(FLOW) run NUM_CORES=$(HANDOFF_THREADS) RUN_SCRIPT=$(FLOW_DIR)/handoff.tcl RUN_LOG_NAME_STEM=$(6) > /dev/null
 
-# The timing model counts the driving cell of the clock ports into every
-# arc, so the timing views are written from a copy of the functional SDC
-# without set_driving_cell. They read the flow's own extraction, so that
-# they exist before the sign-off run, whose parasitics are handed off
-# beside them.
 $(HANDOFF_LAYOUT) &: $(STAMPS)/handoff.sha
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	$(foreach kind,v odb def gds,cp $(RESULTS)/6_final.$(kind) $(HANDOFF)/$(DESIGN_NAME).$(kind) &&) true
-	$(call handoff_view,abstract,slow,,$(HANDOFF)/$(DESIGN_NAME).lef,8_1_handoff_abstract)
-	grep -v '^set_driving_cell' $(SYNTH_DIR)/$(DESIGN_NAME)_func.sdc > $(RESULTS)/handoff_views.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_view,timing,$$corner,$(RESULTS)/handoff_views.sdc,$(HANDOFF)/$(DESIGN_NAME)_$$corner.lib,8_2_handoff_$$corner) \
-	  || exit 1; \
-	done
+	$(call handoff_view,abstract,slow,,,$(HANDOFF)/$(DESIGN_NAME).lef,8_1_handoff_abstract)
 	@for mode in $(MODES); do \
-	  $(call handoff_view,constraints,$(CORNERS),$(SYNTH_DIR)/$(DESIGN_NAME)_$$mode.sdc,$(HANDOFF)/$(DESIGN_NAME)_$$mode.sdc,8_3_handoff_$$mode) \
+	  $(call handoff_view,constraints,$(CORNERS),$(SYNTH_DIR)/$(DESIGN_NAME)_$$mode.sdc,$(RESULTS)/6_final.spef,$(HANDOFF)/$(DESIGN_NAME)_$$mode.sdc,8_2_handoff_$$mode) \
 	  || exit 1; \
 	done
 
@@ -73,9 +62,19 @@ handoff_import = python3 scripts/handoff_import.py $(1) $(2) $(HANDOFF_NAMES) \
 # and the sources, netlist and constraints of the project as they are.
 HANDOFF_RUN = $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 
+# Each timing view reads its own corner's SPEF of the accepted run, so
+# that its arcs carry the parasitics the sign-off timed, and is therefore
+# written only after the import. The timing model counts the driving cell
+# of the clock ports into every arc, so the views are written from a copy
+# of the functional SDC without set_driving_cell.
 handoff: $(HANDOFF_LAYOUT)
 	@$(call handoff_check,$(HANDOFF),layout)
 	@$(call handoff_import,$(HANDOFF_RUN),$(HANDOFF))
+	@grep -v '^set_driving_cell' $(SYNTH_DIR)/$(DESIGN_NAME)_func.sdc > $(RESULTS)/handoff_views.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_view,timing,$$corner,$(RESULTS)/handoff_views.sdc,$(HANDOFF)/$(DESIGN_NAME)_$$corner.spef,$(HANDOFF)/$(DESIGN_NAME)_$$corner.lib,8_3_handoff_$$corner) \
+	  || exit 1; \
+	done
 	@$(call handoff_check,$(HANDOFF),signoff)
 
 # ====================================================================

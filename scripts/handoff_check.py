@@ -61,10 +61,10 @@ def run(check, body):
 
 
 layout_views = [f"{design}.{kind}" for kind in ("v", "odb", "def", "gds", "lef")]
-layout_views += [f"{design}_{corner}.lib" for corner in args.corners]
 layout_views += [f"{design}_{mode}.sdc" for mode in args.modes]
 
 signoff_views = [f"{design}_{corner}.spef" for corner in args.corners]
+signoff_views += [f"{design}_{corner}.lib" for corner in args.corners]
 signoff_views += [f"timing/{mode}_{corner}_{kind}.rpt"
                   for mode in args.modes for corner in args.corners for kind in ("setup", "hold")]
 signoff_views += [f"ir/{net}.rpt" for net in args.nets] + [f"ir/{net}_voltage.csv" for net in args.nets]
@@ -282,10 +282,10 @@ def ir():
 
 
 if args.views in ("layout", "all"):
-    for check, body in (("outline", outline), ("pins", pins), ("layers", layers), ("corners", corners)):
+    for check, body in (("outline", outline), ("pins", pins), ("layers", layers)):
         run(check, body)
 if args.views in ("signoff", "all"):
-    for check, body in (("signoff", signoff), ("spef", spef), ("timing", timing), ("ir", ir)):
+    for check, body in (("signoff", signoff), ("spef", spef), ("corners", corners), ("timing", timing), ("ir", ir)):
         run(check, body)
 
 sys.exit(1 if failed else 0)

@@ -44,10 +44,11 @@ def one(pattern, where):
     return found[0]
 
 
-# Views of an earlier import go first, so that a refused run leaves none
+# Views of an earlier import, and the timing views written from its
+# parasitics, go first, so that a refused run leaves none
 for old in [folder / "timing", folder / "ir"]:
     shutil.rmtree(old, ignore_errors=True)
-for old in folder.glob(f"{design}_*.spef"):
+for old in [*folder.glob(f"{design}_*.spef"), *folder.glob(f"{design}_*.lib")]:
     old.unlink()
 (folder / f"{design}_signoff.json").unlink(missing_ok=True)
 
