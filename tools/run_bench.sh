@@ -14,18 +14,23 @@ cd "$root"
 simulator=${1:-verilator}
 shift || true
 tests=("$@")
+
+# Design list of the revision, and its runs unless some are named
+design=${DESIGN_LIST:-design.json}
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload "traffic +seed=1" "traffic +seed=2" core_reset axi_reset registers
-         first_frame scales config_error edges ordering)
+  mapfile -t tests < <(python3 -c 'import json, sys
+for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(run.replace("+test=", "", 1))' "$design")
 fi
 
-build=build/tb/$simulator
+build=build/tb/$simulator${BENCH_SUFFIX:-}
 mkdir -p "$build"
 
 # RTL from the design list, kit models for the macros and the clock gate
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+bench=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 
 # Only the clock-gate cell and its latch primitive, taken from the kit's
 # models at run time: the full cell library is slow to build.
@@ -43,7 +48,7 @@ $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $build/sg13g2_slgcp_1.v
 $rtl
-$(cat tb/sim.f)
+$bench
 LIST
 
 # Same period as the sign-off run
