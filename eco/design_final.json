@@ -62,7 +62,11 @@
       "+test=scales",
       "+test=config_error",
       "+test=edges",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=residual",
+      "+test=res_limits",
+      "+test=res_check",
+      "+test=desc_c"
     ]
   },
   "spec": "doc/plan.rst",
