@@ -22,6 +22,8 @@ REVISION_SUFFIX =
 ECO_VARIANT     = eco
 SIGNOFF_CONFIG  = signoff/iseo_tcn.toml
 LATENCY_PROBE   = latency-probe
+CTS_HOOKS       =
+PLACE_HOOKS     =
 else ifeq ($(REVISION),final)
 FLOW_CONFIG     = flow/final.mk
 LAYOUT_SETTINGS = flow/config.mk flow/final.mk
@@ -31,6 +33,8 @@ REVISION_SUFFIX = _final
 ECO_VARIANT     = final_eco
 SIGNOFF_CONFIG  = signoff/iseo_tcn_final.toml
 LATENCY_PROBE   = latency-probe-final
+CTS_HOOKS       = flow/post_cts_final.tcl
+PLACE_HOOKS     = flow/pre_global_place_final.tcl
 else
 $(error REVISION is base or final, not '$(REVISION)')
 endif
@@ -145,7 +149,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(LAYOUT_SETTINGS) \
                flow/report_stage.tcl flow/check_flow.tcl flow/image.tcl \
-               $(wildcard flow/first_place.tcl flow/scan_stitch.tcl)
+               $(wildcard flow/first_place.tcl flow/scan_stitch.tcl) $(PLACE_HOOKS)
 
 global-place: $(RESULTS)/3_3_place_gp.odb
 
@@ -174,7 +178,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha
 # ====================================================================
 
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SYNTH_DIR)/iseo_tcn_func.sdc \
-             $(SYNTH_DIR)/iseo_tcn_shift.sdc $(LAYOUT_SETTINGS) flow/pre_cts.tcl flow/post_cts.tcl \
+             $(SYNTH_DIR)/iseo_tcn_shift.sdc $(LAYOUT_SETTINGS) flow/pre_cts.tcl flow/post_cts.tcl $(CTS_HOOKS) \
              flow/modes.tcl flow/clock_balance.tcl flow/report_stage.tcl \
              flow/report_timing.tcl scripts/clock_report.tcl scripts/run_record.py \
              tools/tools.mk tools/layout_settings.tcl

@@ -35,4 +35,12 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_supplies.tcl
 # revision's density of 0.60 (and at 0.58) two to eight gcell edges under
 # the TopMetal1 straps went over capacity at global route, where the via
 # stacks to the rails take vertical tracks. At 0.55 none did.
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.60
+
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place_final.tcl
+
+# ====================================================================
+# Clock tree
+# ====================================================================
+
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts_final.tcl
