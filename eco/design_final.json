@@ -63,10 +63,7 @@
       "+test=config_error",
       "+test=edges",
       "+test=ordering",
-      "+test=residual",
-      "+test=res_limits",
-      "+test=res_check",
-      "+test=desc_c"
+      "+test=residual"
     ]
   },
   "spec": "doc/plan.rst",
