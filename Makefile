@@ -466,5 +466,5 @@ ci:
 # Picture of the routed block for the README
 # ====================================================================
 
-runs/iseo_tcn_route.png: $(RESULTS)/6_final.gds
+runs/iseo_tcn$(REVISION_SUFFIX)_route.png: $(RESULTS)/6_final.gds
 	convert $(IMAGES)/route.png -resize 720x -colors 64 $@
