@@ -230,7 +230,8 @@ is selected by its plusarg. The later runs need a netlist or a layout.
 | +test=ordering         | S1, S4 and L5, and the other cases of the Iseo-TCN interface,    |
 |                        | section 6.                                                       |
 +------------------------+------------------------------------------------------------------+
-| latency assertion      | R5, in every testbench run.                                      |
+| latency assertion      | R5, in every testbench run. The base assertion does not tell the |
+|                        | channels apart (section 7, F4). The latency probe does.          |
 +------------------------+------------------------------------------------------------------+
 | make check-floorplan   | R3, R6, S2 and L3 on the placed design. make check-floorplan-bad |
 |                        | runs it on a broken copy and passes only if the check fails.     |
@@ -240,7 +241,7 @@ is selected by its plusarg. The later runs need a netlist or a layout.
 |                        | with clock trees, L4 in the crossing check of sign-off.          |
 +------------------------+------------------------------------------------------------------+
 
-3 Results
+5 Results
 =========
 
 The runs named above were made on the base design, and their outcome at
@@ -253,7 +254,7 @@ Run or check                             Outcome
 All eleven testbench runs, RTL           pass, with the latency assertion active (run 6)
 Same runs on the synthesized and final   pass from three random starts and from all ones
 netlists (R4 on the netlist)             (sign-off gatesim, run 6)
-Latency probe (R5)                       10 cycles on all 192 channels, bound 12
+Latency probe (R5)                       10 cycles on all 1,680 channels, bound 12
 Floorplan and scan check (R3, R6, S2)    pass, 552 registers drive macro inputs, none with a
                                          live reset
 Placement, routing, electrical (R6)      pass, 0 router markers, no SRAM output over its
@@ -263,7 +264,7 @@ Hold between clk and aclk (R9)           aclk register mean 16 ps from the clk r
 Crossings (L4)                           pass, both reset synchronizers listed (run 6)
 ======================================== ====================================================
 
-4 Surviving mutants
+6 Surviving mutants
 ===================
 
 Two mutants of the sign-off mutation check survive. Neither was proved
@@ -288,3 +289,65 @@ request acceptance                    clk cycles. The AXI side has one access in
                                       ``read_waiting`` falls, and 10 with the four-cycle
                                       reset that the interface requires.
 ===================================== ==================================================
+
+7 Final revision
+================
+
+The residual add changes the architecture, so section 14 of the Iseo-TCN
+design specification was reviewed again before design work, with the
+requirements, the plan and the base design's specification and RTL at
+hand. The ordinary cases worked through held: one-cycle channels of 4
+channels, 32 channels, ``K`` of 1 and 4, a residual on layer 0 and on the
+last layer, the range of the residual term and the 11-bit clamp, the scale
+prefetch and frame copy with the longer pipeline, a latency of 11 cycles
+and 94.9% busy. The faults found are listed in the following table, with
+the outcome on the design as built.
+
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| Case | Failing case                          | Severity | Fix                           | Covered by             | As built               |
++======+=======================================+==========+===============================+========================+========================+
+| R11  | The final revision as a second        | medium   | A configuration of its own,   | make signoff, both     | held: the lock check   |
+|      | variant of the base sign-off          |          | ``signoff/iseo_tcn_final``,   | configurations in one  | accepts the new        |
+|      | configuration. Included files cannot  |          | with the same locked limits,  | run from a clean       | configuration, and     |
+|      | override each other, so a variant     |          | its own design list, files,   | checkout               | each revision keeps    |
+|      | that sets another design or layout is |          | frozen table and run record   |                        | its own report folder  |
+|      | a configuration error. One name for   |          | rows. The base configuration  |                        | and record rows        |
+|      | both empties the other revision's     |          | is left as it is.             |                        |                        |
+|      | reports, and the record holds one set |          |                               |                        |                        |
+|      | of rows, which the final's larger     |          |                               |                        |                        |
+|      | cell area misses by more than 2%.     |          |                               |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R12  | Both revisions report the same ID.    | medium   | The final revision's ID reads | +test=registers and    | held: 0x15E0_7C02 in   |
+|      | Firmware for the residual model on a  |          | 0x15E0_7C02.                  | +test=residual of each | the final, 0x15E0_7C01 |
+|      | base part writes DESC_C, gets SLVERR, |          |                               | revision               | in the base, each      |
+|      | and a driver that ignores BRESP runs  |          |                               |                        | checked by its own     |
+|      | the network without the residual.     |          |                               |                        | bench                  |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+
+The review also corrected the smaller points listed below.
+
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| Note | Correction                                         | Action                     | Covered by               | As built                 |
++======+====================================================+============================+==========================+==========================+
+| F1   | The power grid must stay fixed, but the frozen     | layout comparison          | make compare-layouts,    | held: die, core, 207     |
+|      | table of the sign-off command holds only the       | script                     | seen to fail with a      | pins, 10 macros and the  |
+|      | outline and the pins.                              |                            | moved macro, pin or      | Metal5 and TopMetal1     |
+|      |                                                    |                            | strap                    | straps equal             |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F2   | The plan still described layers with fewer taps    | plan corrected             | +test=edges,             | held: tap ports ``K`` to |
+|      | spreading groups over free banks. The tap-0        |                            | +test=residual (K = 1    | 3 stay idle, and tap 0   |
+|      | capture depends on the built rule.                 |                            | and K = 4)               | reads time step ``t``    |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F3   | The workload sets no residual, so the throughput   | final workload sets        | +test=workload of the    | held: RESIDUAL on layer  |
+|      | figure and the activity for power would miss the   | RESIDUAL on layer 0        | final revision           | 0 with factor 90         |
+|      | new logic.                                         |                            |                          |                          |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F4   | The base latency assertion checks only that some   | channel by channel         | latency probe of both    | held in the final RTL    |
+|      | bank write lands 10 cycles after a last read. With | assertion in the final,    | revisions in make        | and the probe. The base  |
+|      | one-cycle channels a neighbouring channel's write  | probe of both revisions    | signoff, seen to fail on | assertion stays as it    |
+|      | satisfies it.                                      |                            | a write one cycle late   | is, with this weakness   |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F5   | ``make eco`` and the flow's eco results already    | flow variant named         | make REVISION=final      | held: results of the     |
+|      | name the base's timing-repair round.               | ``final``                  | final                    | final revision in their  |
+|      |                                                    |                            |                          | own folders              |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+

@@ -284,3 +284,70 @@ Result FIFO without room for a result frame    the last layer waits; no result i
 Core reset during an AXI access                SLVERR for that access
 AXI reset during an AXI access                 the core completes it silently
 ============================================== ==================================================
+
+7 Final revision
+================
+
+The final revision adds a residual term to the layer arithmetic. Everything
+in sections 1 to 6 holds for it, except for the points listed in this
+section. Software tells the revisions apart by the ID register, which reads
+without a bus error in both.
+
+7.1 Registers
+-------------
+
+The final revision has a third descriptor word for each layer and its own
+ID value, as listed below.
+
+=============== ============== ====== ============================================
+Address         Name           Access Function
+=============== ============== ====== ============================================
+0x0000          ID             RO     0x15E0_7C02 (base revision 0x15E0_7C01)
+0x0180 + 4l     DESC_C[l]      RW*    residual of layer l, l = 0 to 15
+=============== ============== ====== ============================================
+
+DESC_C follows the rules of the other descriptor words in section 4.1. In
+the base revision the addresses 0x0180 to 0x01BC are not listed, so an
+access to them completes with SLVERR and reads as 0. The fields of DESC_C
+are given in the following table.
+
+=========== ======= ==================== ======= =====================================================
+Register    Bits    Field                Reset   Function
+=========== ======= ==================== ======= =====================================================
+DESC_C      7:0     RES_SCALE            0       signed factor of the residual term, 64 is 1.0
+DESC_C      8       RESIDUAL             0       1 adds the residual term to the layer's outputs
+=========== ======= ==================== ======= =====================================================
+
+7.2 Layer arithmetic
+--------------------
+
+A layer with RESIDUAL set adds its own input of the same channel and time
+step, scaled by RES_SCALE, to ``r`` of section 3.2 before the saturation.
+The steps after ``r`` become:
+
+.. code-block:: text
+
+   e   = (x[t][o] * RES_SCALE + 32) >> 6      when RESIDUAL = 1, arithmetic shift
+   e   = 0                                    otherwise
+   y   = min(max(r + e, -128), 127)
+   y   = max(y, 0)                            when RELU = 1
+
+``x[t][o]`` is the input that the layer's tap 0 reads, which is the feature
+frame for layer 0 and the previous layer's output otherwise. ``e`` lies
+between -254 and 256. With RESIDUAL clear a layer computes exactly what the
+base revision computes. The last layer applies the same steps to the
+results it sends on the result stream.
+
+7.3 Checks
+----------
+
+The check at enable of section 5.2 also fails, with the same effects, when
+a layer from 0 to LAYERS_M1 sets RESIDUAL and its COUT differs from its
+CIN.
+
+7.4 Throughput
+--------------
+
+The residual add takes one more pipeline cycle, so each layer gap grows by
+one cycle. The sustained workload of section 5.1 still uses at least 90% of
+the MAC slots with RESIDUAL set on layer 0.

@@ -332,11 +332,20 @@ below.
 
 The base design has no write contention, because one writer at a time uses
 port A of a bank (section 6.1). Both ends of the bound are inside the block.
-The bound is therefore held by an assertion in the write-back unit, which
-fails any simulation run in which a write lands more than 12 cycles after
-its last tap read, and measured by the project's latency probe simulation
-for both revisions. The probe measured 10 cycles on every one of 192
-channels of the base design (``make latency-probe``).
+The bound is therefore measured by the project's latency probe simulation
+for both revisions, which matches each channel's history write to that
+channel's own last tap read, in order, and checks the bank, row and byte
+lane of the write. The probe measured 10 cycles on every one of 1,680
+channels of the base design (``make latency-probe``) and 11 cycles on
+every one of 1,680 channels of the final revision (``make
+latency-probe-final``), with and without residual layers.
+
+The base RTL also carries an assertion in the write-back unit, which fails
+a simulation run when no bank write is sampled 10 cycles after a last tap
+read. It does not tell the channels apart. With one-cycle channels (``CIN x
+K = 16``) a write of the neighbouring channel satisfies it, so it is not a
+check of the bound channel by channel. The final revision's assertion
+matches each channel's own write (section 14.2).
 
 The channel's scale is selected from the scale buffer into a register at
 E5, so that the multiply of E6 starts from a register. The scale of the
@@ -600,20 +609,115 @@ overhead budget for 90%              448 / 0.9 - 448              49 cycles at m
 bank set capacity                    sum of d x CIN / 4           512 words a bank
 ==================================== ============================ ==================
 
-14 Final drop
-=============
+14 Final revision
+=================
 
-The residual add is absorbed after base closure as a patch that the
-Makefile applies to a copy of the frozen RTL and testbench. Tap 0 is
-captured from the tap register at E2, the residual scale multiply runs
-beside the requantizer, and the saturating add takes one spare cycle, so
-the history write lands at E11, within the bound of 12. The layer gap grows
-by the same cycle. The expected overhead of the workload becomes 24 to 26
-cycles (94.5% to 94.9% busy). The outline, pins, macro placements and power
-grid of the base are kept, and the floorplan step of the final revision
-reads them instead of creating them. The final revision is a second variant
-of the sign-off configuration under the same limits, with its outline and
-pins frozen against the base layout.
+The final revision adds a per-layer residual to the write-back. It is
+absorbed after base closure and delivered beside the base, which keeps
+shipping with the current keyword model. The base RTL, testbench, model and
+layout scripts stay as they are, so that make still rebuilds the base
+database. The change is the patch ``eco/final.patch``, which the Makefile
+applies to a copy of the RTL, testbench and model in the build folder, and
+its layout is the flow variant ``final`` with results of its own.
+
+14.1 Function
+-------------
+
+A layer whose descriptor sets RESIDUAL must have equal input and output
+channels. For output channel ``o`` at time step ``t`` it adds its own tap-0
+input, scaled by the signed Q1.6 factor RES_SCALE with rounding, to the
+requantized value ``r`` before saturation and ReLU. The arithmetic, the
+descriptor word DESC_C, the ID value 0x15E0_7C02 and the check at enable
+are specified in the Iseo-TCN interface, section 7.
+
+The residual term ``e`` lies between -254 and 256. The sum can therefore be
+formed from ``r`` clamped to 11 bits (-1024 to 1023) without changing the
+saturated result, as worked below, so no 40-bit adder is needed.
+
+.. code-block:: text
+
+   x * RES_SCALE          -16,256 to 16,384
+   e                      (-16,256 + 32) >> 6 = -254 to (16,384 + 32) >> 6 = 256
+   r >= 1023              r + e >= 769, saturates to 127 either way
+   r <= -1024             r + e <= -768, saturates to -128 either way
+
+The reference model computes both revisions, and its residual arithmetic
+is checked against a bit-level form of the hardware's over every input
+value and every factor (``make residual-check`` on the final sources).
+
+14.2 Pipeline and latency
+-------------------------
+
+Tap 0 of a layer always reads time step ``t``, whatever ``K`` is, and the
+tap register of port 0 holds input group ``g`` at E2. Channel ``o`` needs
+byte ``o mod 4`` of group ``o / 4``, which passes once during the channel's
+``G`` cycles and never after its last read. The stages of the final
+revision that differ from section 7 are listed in the following table.
+
+====== ======================================================= ==============
+Edge   Stage                                                   Unit
+====== ======================================================= ==============
+E2     tap-0 byte of the channel captured, handed to the        iseo_gather,
+       channel's pipeline tag with its last group               iseo_mac
+E6     residual product, 8 x 8 bits, beside the scale multiply  iseo_requant
+E7     rounding constant added to the residual product         iseo_requant
+E8     shift, ``r`` clamped to 11 bits, ``e`` registered         iseo_requant
+E9     saturating add and ReLU                                 iseo_requant
+E10    write registers beside the target bank                  iseo_writeback
+E11    the bank samples the write                              iseo_writeback
+====== ======================================================= ==============
+
+RES_SCALE and RESIDUAL are held in layer registers like SHIFT and RELU. The
+history write lands at E11, so the latency is 11 of the 12 cycles allowed.
+The write-back assertion of the final revision checks each channel's own
+write, at its bank, row and byte lane, 11 cycles after the channel's last
+tap read, so a neighbouring channel's write cannot satisfy it. The latency
+probe runs on both revisions in ``make signoff``.
+
+No new memory access is made. The residual reuses the tap-0 read, so the
+bank mapping, the frame copy and the scale prefetch keep their rules.
+
+14.3 Throughput
+---------------
+
+Each layer gap grows by the extra pipeline cycle. The workload of the final
+revision sets RESIDUAL on layer 0, whose 32 input and 32 output channels
+allow it, so that the measured figure and the activity for power include
+the new logic. Its figures are worked below from section 8.
+
+.. code-block:: text
+
+   MAC cycles a pass    256 + 192            = 448 cycles
+   expected overhead    12 + 12 to 14        = 24 to 26 cycles
+   expected busy        448 / 474 to 448 / 472 = 94.5% to 94.9%
+
+14.4 Size and layout
+--------------------
+
+The change adds about 150 descriptor flip-flops, one 8 x 8 multiplier, an
+11-bit saturating adder and a few pipeline registers. That is less than the
+8% of the specification's estimate of 32,500 cells for the final revision.
+The netlist is implemented as synthesized and not padded.
+
+The final revision is placed in the base outline. Its floorplan step reads
+the die, core, rows, pins, macro placements, halos and power grid from the
+base's routed database instead of creating them. The added logic sits in
+the central column beside the requantizer. The starting utilization stays
+near 51% and the routed figure is expected near 55%. A comparison script
+(``make compare-layouts``) shows on the two routed databases that die and
+core area, every pin, every macro's location and orientation, and the
+Metal5 and TopMetal1 straps are equal.
+
+14.5 Sign-off
+-------------
+
+The final revision has its own sign-off configuration,
+``signoff/iseo_tcn_final.toml``. It includes the same locked limits as the
+base, and has its own design list (the patched copy), its own files and its
+own rows in the run record. Its ``[frozen]`` table holds the outline, the
+pins and their order against the base's routed layout. The base
+configuration is left as it is, so each revision keeps its own reports and
+recorded figures.
 
 15 Decisions
 ============

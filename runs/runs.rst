@@ -29,10 +29,15 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 7     2026-12-20 19:00 2d71caf  sign-off     +0.915  0      +0.066  4        0     520,386 um2 (54.5 %)   `07_signoff_hold_margin.rst`
 8     2026-12-20 20:21 1250aad  sign-off     +0.915  0      +0.066  4        0     520,386 um2 (54.5 %)   `08_signoff_repeat.rst`
 9     2026-12-20 21:46 c028b57  sign-off     +0.915  0      +0.066  4        0     520,386 um2 (54.5 %)   `09_outline_goals.rst`
+10    2026-12-20 22:24 65b1e6e  sign-off     +0.329  0      +0.090  0        0     548,537 um2 (55.3 %)   `10_final_first_layout.rst`
+11    2026-12-20 23:14 5411a55  final        +0.812  0      +0.058  0        0     549,489 um2 (55.3 %)   `11_final_strap_columns.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 2 used the flow of run 3 before its constraint change, so its commit
-is the last one before that change.
+is the last one before that change. Runs 1 to 9 are of the base revision
+and runs 10 onwards of the final revision. Run 10's sign-off ran only the
+logic, timing and layout groups, and its RTL was the ECO patch as it
+stood before commit 3821071, equal to it but for comments.
 
 ``runs/signoff.csv`` holds the main figures of run 7, written by the
 sign-off command's ``--record`` option. The sign-off command compares
