@@ -432,9 +432,12 @@ signoff-function: $(SOURCES)
 signoff-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/detail_place.def --out $(SIGNOFF_OUT)/early$(REVISION_SUFFIX)
 
-# Every check on the final layout
+# Every check on the final layout. SIGNOFF_FLAGS=--release applies the
+# release bars, under which nothing may be open.
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 
 # The sign-off command and the project's own checks of the final layout of
 # each revision, the base first, then the comparison of the two layouts

@@ -10,11 +10,17 @@ Iseo-TCN integration notes
 1 Block
 =======
 
-Iseo-TCN is delivered as one hard block, ``iseo_tcn``, in IHP SG13G2. Its
-ports are specified in the Iseo-TCN interface, section 2. The outline is a
-3:2 rectangle of 2400 x 1600 um, fixed at RTL freeze (Iseo-TCN design
-specification, section 9.1). The base and final revisions share the
-outline, the pin locations, the macro placements and the power grid.
+Iseo-TCN is delivered as one hard block, ``iseo_tcn``, in IHP SG13G2, in
+two revisions. The base revision ships with the current keyword model.
+The final revision adds the per-layer residual add for the residual
+keyword model. Both have the ports of the Iseo-TCN interface, section 2,
+and differ at the ports only in the ID value and the DESC_C registers
+(section 9). The outline is a 3:2 rectangle of 2400 x 1600 um, fixed at
+RTL freeze (Iseo-TCN design specification, section 9.1). The final
+revision is placed into the base's outline, pin locations, macro
+placements and power grid, so either can be dropped into the same place
+on the chip. The layout comparison record of each release run shows that
+these are equal.
 
 2 Clocks
 ========
@@ -82,8 +88,22 @@ The chip connects to them from TopMetal2. The block is timed at 1.08 V
 and 125 C (slow) and 1.32 V and -40 C (fast, where the SRAM views are
 characterized at -55 C). The block's limit for static IR drop is 3% of
 the supply on each net, fed from its TopMetal1 pins at the power of the
-workload run. The drop of the chip grid adds to it, so the chip must keep
-its own grid's drop within what remains of its budget.
+workload run. The drop of the chip grid adds to it, so the limit is shared
+between the two levels as listed below.
+
+=============================== ============= ==================================
+Share of the 3% on each net     Budget        Measured in the block
+=============================== ============= ==================================
+block, TopMetal1 pins to cells  0.5%          base 0.067% VDD, 0.070% VSS at
+                                              22.3 mW (run 9), final 0.081% VDD,
+                                              0.058% VSS at 22.95 mW (run 12)
+chip grid, TopMetal2 down to    2.5%          not part of the block
+the block's TopMetal1 pins
+=============================== ============= ==================================
+
+The chip connects to the block's TopMetal1 straps from TopMetal2 above
+them, at 16 straps of each net spaced 150 um apart, and must keep the drop
+of its own grid at the block's pins within 2.5% of the supply.
 
 6 Layers
 ========
@@ -101,54 +121,144 @@ both clock pins run at 25 MHz from the tester, ``scan_en`` and
 ``scan_mode`` are 1, the clock gates are open, and the reset synchronizers
 are bypassed, so ``rst_n`` and ``aresetn`` must be held at 1 during shift.
 In functional mode ``scan_en`` and ``scan_mode`` must be 0, and
-``scan_out`` is 0. The chain report built with the netlist gives the clock
-and length of each chain.
+``scan_out`` is 0. The chains are stitched by location, so their order
+differs between the revisions. The lengths are listed below, and the chain
+report built with each netlist names the first and last flip-flop of each
+chain.
+
+======= ======= ============= ==============
+Chain   Clock   Base length   Final length
+======= ======= ============= ==============
+0       clk     639           673
+1       clk     639           673
+2       clk     639           673
+3       clk     639           672
+4       clk     638           672
+5       clk     638           672
+6       clk     638           672
+7       aclk    166           166
+======= ======= ============= ==============
 
 8 Hand-off views
 ================
 
-The views of a revision are built from its routed layout by ``make
-handoff``, which writes them to the ``handoff`` folder of the build and
-then checks them. The target depends on the final GDS, so the whole flow
-runs first where a source has changed. The views are listed in the
-following table.
+8.1 Views
+---------
 
-========= ================== ====================================== ====================================
-View      File               Made by                                Checked for
-========= ================== ====================================== ====================================
-GDS       iseo_tcn.gds       copy of the final GDS, SRAMs merged    present and not empty
-LEF       iseo_tcn.lef       abstract of the routed database, each  outline of 2400 x 1600 um, one
-                             layer in use blocked over the die      signal pin for each port bit of the
-                                                                    netlist, VDD and VSS on TopMetal1
-                                                                    alone, nothing on TopMetal2
-Liberty   iseo_tcn_slow.lib  timing model of the routed block with  clock-to-output of the first arc
-          iseo_tcn_typ.lib   the extracted parasitics, functional   falling from the slow view to the
-          iseo_tcn_fast.lib  mode, one corner a session             typical view to the fast view
-netlist   iseo_tcn.v         copy of the final Verilog netlist      port bits equal in number to the
-                                                                    LEF's signal pins (205)
-SPEF      iseo_tcn.spef      copy of the final extraction           present and not empty
-SDC       iseo_tcn_func.sdc  constraints of each mode, read on the  present and not empty
-          iseo_tcn_shift.sdc routed block and written back out
-========= ================== ====================================== ====================================
+Each revision is handed off as a set of views in a folder of its own,
+``build/handoff/base`` for the base and ``build/handoff/final`` for the
+final revision. The layout views are taken from the routed layout of the
+revision. The parasitics, the timing and drop reports and the sign-off
+record are copied from a passed sign-off run of that same layout, and the
+Liberty views are written from the parasitics of that run. The views are
+listed in the following table with their files in
+``build/handoff/<revision>/``.
+
+======== ============================ ====================================== ======================================
+View     File                         Made by                                Checked for
+======== ============================ ====================================== ======================================
+GDS      iseo_tcn.gds                 copy of the final GDS, SRAMs merged    present, and the GDS that the sign-off
+                                                                             run read
+DEF      iseo_tcn.def                 copy of the final DEF                  present, and the DEF that the sign-off
+                                                                             run read
+database iseo_tcn.odb                 copy of the routed database            present and not empty
+netlist  iseo_tcn.v                   copy of the final Verilog netlist      port bits equal in number to the
+                                                                             LEF's signal pins (205)
+LEF      iseo_tcn.lef                 abstract of the routed database, each  outline of 2400 x 1600 um, one signal
+                                      layer in use blocked over the die      pin for each port bit of the netlist,
+                                                                             VDD and VSS on TopMetal1 alone,
+                                                                             nothing on TopMetal2
+SDC      iseo_tcn_func.sdc            constraints of each mode, read on the  present and not empty
+         iseo_tcn_shift.sdc           routed block and written back out
+SPEF     iseo_tcn_slow.spef           copy of the sign-off run's extraction  wire capacitance equal to the sign-off
+         iseo_tcn_typ.spef            at each corner                         figure of its corner, and falling from
+         iseo_tcn_fast.spef                                                  the slow to the typical to the fast
+                                                                             view
+Liberty  iseo_tcn_slow.lib            timing model of the routed block on    clock-to-output of the first arc
+         iseo_tcn_typ.lib             its own corner's sign-off SPEF,        falling from the slow view to the
+         iseo_tcn_fast.lib            functional mode, one corner a session  typical view to the fast view
+timing   timing/MODE_CORNER_setup.rpt copy of the sign-off run's path        worst slack not negative and equal to
+         timing/MODE_CORNER_hold.rpt  reports of each mode at each corner    the sign-off figure, setup paths in
+                                                                             the setup reports and hold paths in
+                                                                             the hold reports
+IR drop  ir/VDD.rpt                   copy of the sign-off run's static      worst drop of each net within 3% of
+         ir/VSS.rpt                   drop report and voltage map of each    the supply
+         ir/VDD_voltage.csv           supply net
+         ir/VSS_voltage.csv
+record   iseo_tcn_signoff.json        copy of the sign-off run's report      verdict PASS with no check left out,
+                                                                             made on the DEF and GDS handed off
+======== ============================ ====================================== ======================================
+
+8.2 Parasitics and timing
+-------------------------
 
 The slow, typical and fast views are taken at 1.08 V and 125 C, 1.20 V
-and 25 C, and 1.32 V and -40 C, the corners of the standard cells. Each
-timing view is written in a session that loads its own corner alone,
-because with several corners loaded the fast view would carry the slow
-clock-to-output and hide hold misses at the chip. The timing views are
-written from a copy of the functional constraints without the input
-driving cell, which the timing model would otherwise count into every
-arc. The chip's own drivers are timed against the input transition
-tables instead. In functional mode ``scan_en``, ``scan_mode`` and ``scan_in``
-are held at 0, so the scan ports carry no arcs. Shift mode has no view of
-its own and is bounded by the budgets of section 4.
+and 25 C, and 1.32 V and -40 C, the corners of the standard cells. The
+kit's extraction rules hold one model, so the sign-off run extracts the
+layout once and writes one SPEF for each corner, with the wire
+capacitance scaled by 1.12 at the slow corner, 1.0 at the typical corner
+and 0.88 at the fast corner. The timing reports of the hand-off are the
+sign-off run's reports on these files.
 
-The kit's extraction rules hold one model, so one SPEF serves every
-corner. The SDC files keep the driving cell and loads of section 4, and
-each port budget is written against the register clock pin nearest the
-mean arrival at the slow and fast corners, as the flow timed the block.
+Each Liberty view is written from the SPEF of its own corner, so that the
+chip times the block on the parasitics it was signed off with. Each is
+written in a session that loads its own corner alone, because with several
+corners loaded the fast view would carry the slow clock-to-output and hide
+hold misses at the chip. The Liberty views are written from a copy of the
+functional constraints without the input driving cell, which the timing
+model would otherwise count into every arc. The chip's own drivers are
+timed against the input transition tables instead. In functional mode
+``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0, so the scan ports
+carry no arcs. Shift mode has no view of its own and is bounded by the
+budgets of section 4.
 
-Each check is run once on broken copies of the views by ``make
-handoff-bad``, and each must fail there: a LEF cut in half, a LEF with
-the wrong outline, supplies moved to TopMetal2, the slow Liberty in place
-of the fast one, and an empty SPEF.
+The SDC files keep the driving cell and loads of section 4, and each port
+budget is written against the register clock pin nearest the mean arrival
+at the slow and fast corners, as the flow timed the block.
+
+8.3 Building the views
+----------------------
+
+``make handoff`` builds the views of the base, and ``make REVISION=final
+handoff`` those of the final revision. The target depends on the final
+GDS, so the whole flow runs first where a source has changed. It writes
+and checks the layout views, then takes the revision's last whole
+sign-off run from ``build/signoff``, or the run folder given in
+``HANDOFF_RUN``. A sign-off run takes most of an hour, so the hand-off
+never starts one. It accepts the run only if the run passed with no check
+left out, read the same DEF and GDS as the views, and read sources, a
+netlist and constraints that are all still unchanged. Only then does it
+copy the run's views, write the Liberty views from the run's SPEF files
+and check them all. A refused run leaves no parasitics, reports or Liberty
+views in the folder, and the message names the command that makes a new
+run. Until the final revision has a passed sign-off run of its own layout,
+``make REVISION=final handoff`` stops after the layout views.
+
+``make handoff-bad`` builds the views and then breaks copies of them, and
+each broken copy must fail its own check. The copies hold a LEF cut in
+half, a LEF with the wrong outline, supplies moved to TopMetal2, the slow
+Liberty view in place of the fast one, an empty SPEF, the slow SPEF in
+place of the fast one, a violated setup slack, a setup report in place of
+a hold report, a VSS drop above the limit, and a sign-off record of
+another DEF or of a failed run. It also breaks copies of the run folder,
+and the hand-off must refuse each of them. These are a missing run, a
+failed run, a run on another GDS and a run whose design list has changed
+since.
+
+9 Revisions
+===========
+
+Software tells the revisions apart by the ID register, which reads
+0x15E0_7C01 in the base and 0x15E0_7C02 in the final revision. The final
+revision adds one descriptor word for each layer, DESC_C at 0x0180 + 4l,
+which holds the residual factor and its enable. In the base revision these
+addresses answer SLVERR. A driver for the residual model must check the ID
+before it writes DESC_C. Every other register, the weight memory, the
+streams, the resets and the port timing are the same in both revisions
+(Iseo-TCN interface, section 7).
+
+The final revision takes one more pipeline cycle in each layer, which
+lowers the sustained MAC occupancy of the workload from 95.1% to 94.9%.
+Its power at the same workload is higher by the new logic, and its timing
+views differ from the base's, so the chip is timed with the views of the
+revision it carries.
