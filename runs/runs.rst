@@ -31,6 +31,8 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 9     2026-12-20 21:46 c028b57  sign-off     +0.915  0      +0.066  4        0     520,386 um2 (54.5 %)   `09_outline_goals.rst`
 10    2026-12-20 22:24 65b1e6e  sign-off     +0.329  0      +0.090  0        0     548,537 um2 (55.3 %)   `10_final_first_layout.rst`
 11    2026-12-20 23:14 5411a55  final        +0.812  0      +0.058  0        0     549,489 um2 (55.3 %)   `11_final_strap_columns.rst`
+12    2026-12-20 23:16 cd7b521  sign-off     +0.786  0      +0.033  0        0     549,489 um2 (55.3 %)   `12_final_signoff.rst`
+13    2026-12-21 00:05 cd7b521  record       +0.786  0      +0.033  \-       \-    549,489 um2            `13_final_record.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 2 used the flow of run 3 before its constraint change, so its commit
@@ -39,6 +41,7 @@ and runs 10 onwards of the final revision. Run 10's sign-off ran only the
 logic, timing and layout groups, and its RTL was the ECO patch as it
 stood before commit 3821071, equal to it but for comments.
 
-``runs/signoff.csv`` holds the main figures of run 7, written by the
-sign-off command's ``--record`` option. The sign-off command compares
-every later whole run with it.
+``runs/signoff.csv`` holds the main figures of run 7 for the base
+revision and of run 13 for the final revision, written by the sign-off
+command's ``--record`` option. The sign-off command compares every later
+whole run of each configuration with its own rows.
