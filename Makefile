@@ -453,10 +453,12 @@ signoff:
 # CI
 # ====================================================================
 
-# Function checks, placement and its checks for each revision
+# Function checks, placement and its checks for each revision. The final
+# revision's floorplan is read from the base's routed database, so the base
+# layout is finished before the final steps.
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
            ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
-           check-fourstate check-fourstate-bad \
+           check-fourstate check-fourstate-bad final \
            final:signoff-function residual-check residual-fault \
            latency-probe-final latency-probe-final-bad \
            final:ci-flow final:place final:check-floorplan final:equiv final:signoff-early \
