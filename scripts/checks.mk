@@ -230,11 +230,70 @@ check-scan-shift-bad: $(FINAL_DB)
 EQUIV_WALL_S ?= 3600
 export EQUIV_WALL_S
 
-check-equiv equiv: $(GLOBAL_PLACE_DB)
+# Each revision checks its own sources and layout. The final revision's
+# sources are the patched copy, made first.
+check-equiv equiv: $(SOURCES) $(GLOBAL_PLACE_DB)
 	@EQUIV_LIBS="$(SLOW_LIBS)" $(call equiv_run,$(CHECK_BUILD)/equiv,$(GLOBAL_PLACE_DB),$(RTL_FILES))
 
 # Two flip-flops trade their D inputs in the netlist copy
-equiv-bad: $(GLOBAL_PLACE_DB)
+equiv-bad: $(SOURCES) $(GLOBAL_PLACE_DB)
 	@EQUIV_BREAK=1 EQUIV_LIBS="$(SLOW_LIBS)" \
 	  $(call equiv_run,$(CHECK_BUILD)/equiv_bad,$(GLOBAL_PLACE_DB),$(RTL_FILES)); status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equiv-bad: caught"; else echo "equiv-bad: NOT caught (exit $$status)"; exit 1; fi
+
+# Synthesized netlist, guided by the stages that synthesis writes
+EQUIV_NETLIST ?= $(SYNTH_DIR)/iseo_tcn.v
+EQUIV_STAGES  ?= $(SYNTH_DIR)/stages
+
+.PHONY: equiv-synth
+
+equiv-synth: $(SOURCES) $(EQUIV_NETLIST)
+	@test -d $(EQUIV_STAGES) || { echo "equiv-synth: no stages in $(EQUIV_STAGES)"; exit 1; }
+	@EQUIV_HINTS=$(EQUIV_STAGES) EQUIV_LIBS="$(SLOW_LIBS)" \
+	  $(call equiv_run,$(CHECK_BUILD)/equiv_synth,$(EQUIV_NETLIST),$(RTL_FILES))
+
+# ====================================================================
+# Mutant proofs on the base RTL
+# ====================================================================
+
+# Mutants that no test kills are proved equal to the design at its ports,
+# from reset, with every input free. aclk runs at half the clk rate with
+# aligned edges, as the clock unit drives it. The engine's modules are
+# compared at their pins, so each proof holds for any engine behind them.
+MUTANT_BUILD      = $(CHECKS_ROOT)/build/equiv_work/mutants
+MUTANT_CASES      = $(CHECKS_ROOT)/tests/cases/mutants.txt
+MUTANT_BOXES      = iseo_ingress iseo_bank_alloc iseo_tap_agu iseo_gather iseo_mac iseo_requant \
+                    iseo_writeback iseo_hist_bank iseo_weight_bank
+MUTANT_RTL_FILES  = $(shell python3 -c 'import json, os; d = json.load(open("$(CHECKS_ROOT)/design.json")); \
+  print(" ".join(os.path.join("$(CHECKS_ROOT)", f) for f in d["files"]))')
+MUTANT_WALL_S       ?= 600
+MUTANT_CHECK_WALL_S ?= 1800
+
+mutant_names = $(shell awk '$$2 == "$(1)" { print $$1 }' $(MUTANT_CASES))
+
+# $(call mutant_run,CASE)
+mutant_run = EQUIV_LIBS="$(SLOW_LIBS)" MUTANT_BOXES="$(MUTANT_BOXES)" MUTANT_WALL_S=$(MUTANT_WALL_S) \
+  MUTANT_CHECK_WALL_S=$(MUTANT_CHECK_WALL_S) \
+  $(call mutant_proof,$(MUTANT_BUILD)/$(1),$(1),$(MUTANT_CASES),$(MUTANT_RTL_FILES)) \
+  > $(MUTANT_BUILD)/$(1).log 2>&1
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_BUILD)
+	@test -n "$(call mutant_names,equal)" || { echo "mutant-proofs: no cases in $(MUTANT_CASES)"; exit 1; }
+	@failed=0; \
+	for case in $(call mutant_names,equal); do \
+	  $(call mutant_run,$$case); status=$$?; grep '^mutant_proof:' $(MUTANT_BUILD)/$$case.log; \
+	  [ $$status -eq 0 ] || { echo "$$case: NOT proved (exit $$status)"; failed=1; }; \
+	done; exit $$failed
+
+# Mutants that a port sees must fail the proof with a difference
+mutant-proofs-bad:
+	@mkdir -p $(MUTANT_BUILD)
+	@test -n "$(call mutant_names,differ)" || { echo "mutant-proofs-bad: no cases in $(MUTANT_CASES)"; exit 1; }
+	@missed=0; \
+	for case in $(call mutant_names,differ); do \
+	  $(call mutant_run,$$case); status=$$?; grep '^mutant_proof:' $(MUTANT_BUILD)/$$case.log; \
+	  if [ $$status -eq 1 ]; then echo "$$case: caught"; else echo "$$case: NOT caught (exit $$status)"; missed=1; fi; \
+	done; exit $$missed
