@@ -22,3 +22,7 @@ scan_shift_sim = $(SIM_EXE) sim --threads 4 -nospecify --top $(1) $(2)
 # Equivalence of the placed netlist
 # $(call equiv_run,WORK_DIR,PLACED_DB,RTL_FILES)
 equiv_run = $(CHECK_TOOLS_DIR)/eqcheck/run_equiv.sh $(1) $(2) $(3)
+
+# Sequential proof of one RTL mutant against the design
+# $(call mutant_proof,WORK_DIR,CASE,CASE_FILE,RTL_FILES)
+mutant_proof = $(CHECK_TOOLS_DIR)/eqcheck/mutant_proof.sh $(1) $(2) $(3) $(4)

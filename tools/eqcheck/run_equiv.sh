@@ -4,7 +4,7 @@
 # Placed netlist against the RTL with eqcheck
 # ====================================================================
 #
-# run_equiv.sh WORK_DIR PLACED_DB RTL_FILE...
+# run_equiv.sh WORK_DIR PLACED_DB|NETLIST RTL_FILE...
 # EQUIV_LIBS (Liberty files), EQUIV_WALL_S, EQUIV_HINTS, EQUIV_BREAK
 
 set -euo pipefail
@@ -31,22 +31,30 @@ cd "$work"
 rm -rf in job.yaml report.json eqcheck.log run.log
 mkdir in
 
-# Reference without the scan outputs
+# A placed database has scan chains, whose outputs leave both designs.
+# A synthesized netlist still ties them to 0, as the RTL does.
+remove_ports=(--remove-port scan_out)
+case $db in *.v) remove_ports=() ;; esac
+
 lib_args=()
 liberty=()
 for lib in $EQUIV_LIBS; do
   lib_args+=(--lib "$(realpath "$lib")")
   liberty+=("'$(realpath "$lib")'")
 done
-gatesyn ref --threads 4 --top iseo_tcn "${lib_args[@]}" --remove-port scan_out \
+gatesyn ref --threads 4 --top iseo_tcn "${lib_args[@]}" "${remove_ports[@]}" \
   --findings in/ref.findings -o in/ref.v "${rtl[@]}" > ref.log 2>&1 \
   || { tail -20 ref.log; echo "run_equiv: reference not written" >&2; exit 4; }
 
 # Netlist copy without the scan outputs
-EQUIV_DB=$db EQUIV_NETLIST=in/net.v \
-  "${OPENROAD_EXE:-laypnr}" -exit -no_splash -threads 4 "$here/netlist_copy.tcl" > netlist.log 2>&1 \
-  || { tail -20 netlist.log; echo "run_equiv: netlist copy failed" >&2; exit 5; }
-grep '^netlist_copy:' netlist.log
+if [ ${#remove_ports[@]} -eq 0 ]; then
+  cp "$db" in/net.v
+else
+  EQUIV_DB=$db EQUIV_NETLIST=in/net.v \
+    "${OPENROAD_EXE:-laypnr}" -exit -no_splash -threads 4 "$here/netlist_copy.tcl" > netlist.log 2>&1 \
+    || { tail -20 netlist.log; echo "run_equiv: netlist copy failed" >&2; exit 5; }
+  grep '^netlist_copy:' netlist.log
+fi
 
 # Where the RTL leaves a value open, an x of the reference may take any
 # value. The verdict line names this.
