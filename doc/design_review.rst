@@ -267,28 +267,44 @@ Crossings (L4)                           pass, both reset synchronizers listed (
 6 Surviving mutants
 ===================
 
-Two mutants of the sign-off mutation check survive. Neither was proved
-equivalent by the tool, and the reasoning below was checked only by
-simulation of hand-made copies of each mutant in the axi_reset run, which
-passed on both.
+Two mutants of the sign-off mutation check survive, in both revisions.
+``make mutant-proofs`` proves each equal to the base design at its ports,
+from reset, with every input free, and ``make mutant-proofs-bad`` shows
+that the same script finds a difference where a port can see one. The
+equivalence tool gave no answer on either mutant within its budget (about
+550 s), so the open tools stand in: a miter of the design and the mutant,
+proved by a sequential model checker. Modules and registers that are cut
+for the proof are compared at their inputs with free outputs, which only
+adds behaviours, so a proof holds for the design. The outcome is listed
+below.
 
 ===================================== ==================================================
-Mutant                                Why no port-level test shows it
+Mutant                                Outcome
 ===================================== ==================================================
-``request_wdata`` in the AXI slave    The register file reads the word only when it
-without reset                         accepts a request. Every request loads the word at
-                                      the edge that flips the request toggle, and after
-                                      an AXI reset both toggles are cleared before any
-                                      request is accepted. The reset value is never read.
-``read_waiting`` ignored in the       A weight read keeps ``read_waiting`` high for five
-request acceptance                    clk cycles. The AXI side has one access in flight,
-                                      so a new request can arrive before the response
-                                      only after an AXI reset. With the shortest reset
-                                      pulse of one aclk cycle, the next request reaches
-                                      the core at least 4 clk cycles after
-                                      ``read_waiting`` falls, and 10 with the four-cycle
-                                      reset that the interface requires.
+``request_wdata`` in the AXI slave    Proved equal with resets of any length (114 s).
+without reset                         The register file reads the word only when it
+                                      accepts a request, and every request loads the
+                                      word first.
+``read_waiting`` ignored in the       Proved equal when ``rst_n`` is held for at least
+request acceptance                    four clk cycles, as the Iseo-TCN interface,
+                                      section 5.3, requires (137 s). With a pulse of one
+                                      cycle it differs at the ports: the register
+                                      file's copy of the request toggle is cleared
+                                      while the AXI side never sees the reset, the next
+                                      request is taken twice, and the mutant answers
+                                      the repeat before the weight read completes, so
+                                      ``axi_bvalid`` differs. This trace was read but
+                                      not replayed in simulation.
+``read_waiting`` held at 1, a         Shown to differ by the equivalence tool in 12 s.
+killable mutant (bad input)
+``read_waiting`` ignored, with        Shown to differ by the model checker in frame 28.
+``rst_n`` pulses of any length (bad
+input)
 ===================================== ==================================================
+
+The proofs start from all registers at 0, the state of both synchronizers
+in reset, and not from arbitrary power-up values. No test can kill either
+mutant, so both stay listed by the sign-off command as survivors.
 
 7 Final revision
 ================

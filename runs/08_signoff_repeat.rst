@@ -68,4 +68,4 @@ As in run 7, the SRAMs are black boxes in DRC and LVS, the IR drop is
 static and fed over the block's own TopMetal1 pins, density was not
 checked, and 348 of 17,048 compare points of the rtl check rest on
 20,000 random cycles. The two surviving mutants are discussed in the
-Iseo-TCN design review, section 4.
+Iseo-TCN design review, section 6.
