@@ -33,6 +33,8 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 11    2026-12-20 23:14 5411a55  final        +0.812  0      +0.058  0        0     549,489 um2 (55.3 %)   `11_final_strap_columns.rst`
 12    2026-12-20 23:16 cd7b521  sign-off     +0.786  0      +0.033  0        0     549,489 um2 (55.3 %)   `12_final_signoff.rst`
 13    2026-12-21 00:05 cd7b521  record       +0.786  0      +0.033  \-       \-    549,489 um2            `13_final_record.rst`
+14    2026-12-21 00:18 efd5dc5  release base +0.915  0      +0.066  4        0     520,386 um2 (54.5 %)   `14_release.rst`
+14    2026-12-21 00:39 efd5dc5  release fin. +0.786  0      +0.033  0        0     549,489 um2 (55.3 %)   `14_release.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 2 used the flow of run 3 before its constraint change, so its commit
