@@ -5,8 +5,8 @@
 
 CHECK_TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
-OPENROAD_EXE ?= /usr/local/bin/laypnr
-SIM_EXE      ?= /usr/local/bin/poppy
+OPENROAD_EXE ?= $(shell command -v laypnr)
+SIM_EXE      ?= $(shell command -v poppy)
 
 # Layout database scripts
 PNR_SCRIPT = $(OPENROAD_EXE) -exit -no_splash -threads 4

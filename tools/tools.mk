@@ -9,7 +9,7 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 # Synthesis
 # ====================================================================
 
-SYNTH_EXE     ?= /usr/local/bin/gatesyn
+SYNTH_EXE     ?= $(shell command -v gatesyn)
 SYNTH_COMMAND  = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 
 # ====================================================================
@@ -18,7 +18,7 @@ SYNTH_COMMAND  = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 
 # The flow's stages and the project's own layout scripts run on the
 # OpenROAD command set of this tool.
-export OPENROAD_EXE = /usr/local/bin/laypnr
+export OPENROAD_EXE := $(shell command -v laypnr)
 
 # ====================================================================
 # Clock tree and routing

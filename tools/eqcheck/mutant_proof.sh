@@ -194,7 +194,7 @@ EOF
   # TMPDIR is long, and leaves files in its folder, so it runs in one of
   # its own under /tmp.
   local scratch
-  scratch=$(mktemp -d /tmp/mutant.XXXXXX)
+  scratch=$(mktemp -d)
   local status=0
   local start=$SECONDS
   (cd "$scratch" && TMPDIR=/tmp TERM=xterm timeout $((check_wall + 120)) yosys-abc -c \
