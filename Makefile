@@ -62,7 +62,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 flow_script = $(FLOW) run RUN_SCRIPT=$(FLOW_DIR)/$(1) RUN_LOG_NAME_STEM=$(2) > /dev/null
 
 # Pictures need the open tool's viewer, which the layout tool lacks.
-IMAGE_EXE ?= /usr/local/bin/openroad
+IMAGE_EXE ?= $(shell command -v openroad)
 # $(call flow_image,STAGE,PICTURE,GRID)
 flow_image = IMAGE_DEF=$(RESULTS)/$(1).def IMAGE_FILE=$(IMAGES)/$(2).png IMAGE_GRID=$(3) QT_QPA_PLATFORM=offscreen \
   $(FLOW) run OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=$(2)_image > /dev/null
