@@ -19,8 +19,8 @@ and differ at the ports only in the ID value and the DESC_C registers
 RTL freeze (Iseo-TCN design specification, section 9.1). The final
 revision is placed into the base's outline, pin locations, macro
 placements and power grid, so either can be dropped into the same place
-on the chip. The layout comparison record of each release run shows that
-these are equal.
+on the chip. The layout comparison of the release run's two routed
+databases shows that these are equal (run 14 record, section 3).
 
 2 Clocks
 ========

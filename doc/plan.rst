@@ -697,7 +697,10 @@ the new logic. Its figures are worked below from section 8.
 The change adds about 150 descriptor flip-flops, one 8 x 8 multiplier, an
 11-bit saturating adder and a few pipeline registers. That is less than the
 8% of the specification's estimate of 32,500 cells for the final revision.
-The netlist is implemented as synthesized and not padded.
+The netlist is implemented as synthesized and not padded. Synthesis gave
+22,877 cells, 6.3% more than the base's 21,529, and the equivalence tool
+proved the synthesized and the placed netlists equal to the patched RTL
+(``make REVISION=final equiv-synth`` and ``equiv``).
 
 The final revision is placed in the base outline. Its floorplan step reads
 the die, core, rows, pins, macro placements, halos and power grid from the
