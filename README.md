@@ -19,7 +19,9 @@ release bars on each, with the project's own checks and the layout comparison pa
 (run 14, `runs/14_release.rst`). The figures below are those of run 14. They equal those of the
 base's run 9 (commit c028b57) and the final revision's run 12 (commit cd7b521). The hand-off
 views of both revisions were built from run 14 and passed their checks. The base RTL is frozen
-at commit e3361a4, and the final revision is the ECO patch `eco/final.patch` on it.
+at commit e3361a4, and the final revision is the ECO patch `eco/final.patch` on it. The commits after
+efd5dc5 change documents, run records, CI, the equivalence and mutant-proof scripts and the way
+the tools are found (by PATH), and no design source, constraint or layout script.
 
 Open points, none of which the sign-off command holds open: two mutants survive in each
 revision. Both are proved equal to the design from reset by `make mutant-proofs`, one of them
