@@ -16,8 +16,8 @@ set ::clock_pad_cell sg13g2_buf_2
 proc clock_arrival {pin clock corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
   set pattern "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
-  if {![regexp $pattern $text -> early late]} {
-    error "no rising $clock arrival at [get_full_name $pin]"
+  if {![regexp $pattern $text -> early late] || ![string is double -strict $early] || ![string is double -strict $late]} {
+    error "no rising $clock arrival at [get_full_name $pin]: $text"
   }
   return [expr {($early + $late) / 2.0}]
 }

@@ -1,6 +1,6 @@
 # ====================================================================
 # first_place.tcl
-# First global placement, then scan chain stitching
+# First global placement, spare cells, then scan chain stitching
 # ====================================================================
 
 # The pins come placed from the floorplan, so the flow makes no placement
@@ -9,6 +9,10 @@
 global_placement -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+# Spare cells for metal-only ECOs, placed by the first placement and
+# fixed before the stitch, which chains their flops with the others
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -1,6 +1,6 @@
 # ====================================================================
 # checks.mk
-# Floorplan, four-state, scan shift and equivalence checks
+# Floorplan, spare cell, four-state, scan shift and equivalence checks
 # ====================================================================
 
 CHECKS_DIR   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -72,6 +72,53 @@ check-floorplan-bad: $(PLACED_DB)
 	    echo "$$case: caught"; grep -A2 '^FAIL' $$base.log; \
 	  else \
 	    echo "$$case: NOT caught (exit $$status)"; missed=1; \
+	  fi; \
+	done; exit $$missed
+
+# ====================================================================
+# Spare cells
+# ====================================================================
+
+# The spare clusters of flow/spare_cells.tcl in the final DEF: each full
+# (18 cells, inputs on its tie nets, outputs unloaded), its flops clocked
+# from a clock port, and no standard cell farther than SPARE_LIMIT_UM from
+# the centre of a full cluster.
+SPARE_BUILD    = $(CHECKS_ROOT)/build/spare$(REVISION_SUFFIX)
+SPARE_DEF     ?= $(FLOW_RESULTS)/6_final.def
+SPARE_LEF      = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_LIMIT_UM = 200
+
+# --allow-used for a layout after a metal-only ECO: spares that the ECO
+# wired into the logic are then listed, not failed
+SPARE_REPORT_FLAGS ?=
+
+spare_report = python3 $(CHECKS_DIR)/spare_report.py --lef $(SPARE_LEF) --limit $(SPARE_LIMIT_UM) $(SPARE_REPORT_FLAGS)
+
+.PHONY: spare-report spare-report-bad
+
+spare-report: $(SPARE_DEF)
+	@mkdir -p $(SPARE_BUILD)
+	@$(spare_report) --def $(SPARE_DEF) --report $(SPARE_BUILD)/spare_report.rpt
+
+# Broken copies of the DEF, each of which must fail in its own group: one
+# cluster's cells removed, a spare flop moved 1000 um from its cluster, a
+# spare gate input taken off its tie net
+SPARE_BAD_CASES = missing:clusters moved:clusters untied:ties
+
+spare-report-bad: $(SPARE_DEF)
+	@mkdir -p $(SPARE_BUILD)/bad
+	@missed=0; \
+	for pair in $(SPARE_BAD_CASES); do \
+	  case=$${pair%%:*}; group=$${pair#*:}; \
+	  base=$(SPARE_BUILD)/bad/$$case; \
+	  python3 $(CHECKS_DIR)/spare_report.py --def $(SPARE_DEF) --break $$case --output $$base.def \
+	    || { echo "$$case: broken copy not made"; missed=1; continue; }; \
+	  $(spare_report) --def $$base.def > $$base.log 2>&1; status=$$?; \
+	  rm -f $$base.def; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$group " $$base.log; then \
+	    echo "$$case: caught"; grep -A2 '^FAIL' $$base.log; \
+	  else \
+	    echo "$$case: NOT caught (exit $$status)"; grep '^FAIL' $$base.log; missed=1; \
 	  fi; \
 	done; exit $$missed
 

@@ -1,0 +1,564 @@
+#!/usr/bin/env python3
+# ====================================================================
+# spare_report.py
+# Spare cell clusters of a placed or routed DEF, and their checks
+# ====================================================================
+
+"""Spare cell clusters of a layout, and their checks."""
+
+import argparse
+import io
+import math
+import re
+import sys
+from collections import defaultdict
+
+# Type, cell and count of one cluster, as flow/spare_cells.tcl builds it
+CONTENT = [
+    ("nand2", "sg13g2_nand2_1", 2),
+    ("nor2", "sg13g2_nor2_1", 2),
+    ("and2", "sg13g2_and2_1", 1),
+    ("or2", "sg13g2_or2_1", 1),
+    ("inv", "sg13g2_inv_1", 1),
+    ("xor2", "sg13g2_xor2_1", 1),
+    ("xnor2", "sg13g2_xnor2_1", 1),
+    ("mux2", "sg13g2_mux2_1", 1),
+    ("a21oi", "sg13g2_a21oi_1", 1),
+    ("o21ai", "sg13g2_o21ai_1", 1),
+    ("buf", "sg13g2_buf_2", 2),
+    ("dff", "sg13g2_sdfrbpq_1", 2),
+    ("tiehi", "sg13g2_tiehi", 1),
+    ("tielo", "sg13g2_tielo", 1),
+]
+TYPES = [t for t, _, _ in CONTENT]
+CELL_OF = {t: c for t, c, _ in CONTENT}
+COUNT_OF = {t: n for t, _, n in CONTENT}
+CLUSTER_SIZE = sum(COUNT_OF.values())
+
+SPARE_NAME = re.compile(r"^spare_(\d{2})_(%s)_(\d+)$" % "|".join(TYPES))
+TIE_NET = re.compile(r"^spare_(\d{2})_(lo|hi)$")
+CLOCK_PORTS = ("clk", "aclk")
+
+# A cluster's cells lie within this distance of its centre, in um
+CLUSTER_SPAN_UM = 60.0
+DEFAULT_LIMIT_UM = 200.0
+
+# LEF classes that are not logic
+NOT_LOGIC_CLASSES = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP", "ENDCAP", "BLOCK", "PAD", "COVER")
+NOT_LOGIC_NAMES = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
+
+
+class InputError(Exception):
+    pass
+
+
+# ====================================================================
+# LEF
+# ====================================================================
+
+def read_lef(paths):
+    """Cells: name -> {'size': (w, h) in um, 'class': str, 'pins': {pin: direction}, 'use': {pin: use}}"""
+    cells = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise InputError(f"cannot read {path}: {error}")
+        macro = None
+        pin = None
+        for line in text.splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                macro = {"size": (0.0, 0.0), "class": "", "pins": {}, "use": {}}
+                cells[words[1]] = macro
+                pin = None
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = " ".join(w for w in words[1:] if w != ";")
+            elif words[0] == "SIZE" and len(words) >= 4:
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+                macro["pins"][pin] = "INPUT"
+                macro["use"][pin] = "SIGNAL"
+            elif words[0] == "DIRECTION" and pin is not None:
+                macro["pins"][pin] = words[1]
+            elif words[0] == "USE" and pin is not None:
+                macro["use"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] == pin:
+                pin = None
+    if not cells:
+        raise InputError("no MACRO in the LEF files")
+    return cells
+
+
+# ====================================================================
+# DEF
+# ====================================================================
+
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*)$")
+PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+))?")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+class Layout:
+    def __init__(self):
+        self.dbu = 1000.0
+        self.components = {}   # name -> [master, status, x, y, orient]
+        self.pins_of = defaultdict(dict)   # component -> {pin: net}
+        self.nets = {}         # net -> [(component or 'PIN', pin)]
+
+
+def read_def(path):
+    layout = Layout()
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    section = None
+    entry = None
+    with handle:
+        for line in handle:
+            stripped = line.strip()
+            if section is None:
+                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                    layout.dbu = float(stripped.split()[3])
+                elif stripped.startswith("COMPONENTS "):
+                    section = "COMPONENTS"
+                    entry = None
+                elif stripped.startswith("NETS "):
+                    section = "NETS"
+                    entry = None
+                continue
+            if stripped.startswith("END " + section):
+                if entry is not None:
+                    finish_entry(layout, section, entry)
+                section = None
+                entry = None
+                continue
+            if stripped.startswith("- "):
+                if entry is not None:
+                    finish_entry(layout, section, entry)
+                entry = [stripped, stripped.endswith(";")]
+            elif entry is not None and not entry[1]:
+                # Components: every line to the end. Nets: the connections
+                # only, which come before the first '+'.
+                if section == "NETS" and stripped.startswith("+"):
+                    entry[1] = True
+                else:
+                    entry[0] += " " + stripped
+                    entry[1] = stripped.endswith(";")
+    if not layout.components:
+        raise InputError(f"no COMPONENTS in {path}")
+    if not layout.nets:
+        raise InputError(f"no NETS in {path}")
+    return layout
+
+
+def finish_entry(layout, section, entry):
+    text = entry[0]
+    if section == "COMPONENTS":
+        match = COMPONENT.match(text)
+        if not match:
+            return
+        name, master, rest = match.groups()
+        status, x, y, orient = "UNPLACED", None, None, None
+        place = PLACEMENT.search(rest)
+        if place:
+            status = place.group(1)
+            if place.group(2) is not None:
+                x, y, orient = int(place.group(2)), int(place.group(3)), place.group(4)
+        layout.components[name] = [master, status, x, y, orient]
+    else:
+        body = text[2:].split(" + ")[0].rstrip(" ;")
+        words = body.split(None, 1)
+        if not words:
+            return
+        net = words[0]
+        connections = CONNECTION.findall(words[1]) if len(words) > 1 else []
+        layout.nets[net] = connections
+        for component, pin in connections:
+            if component != "PIN":
+                layout.pins_of[component][pin] = net
+
+
+# ====================================================================
+# Clusters
+# ====================================================================
+
+def center_um(layout, lef, name):
+    master, status, x, y, orient = layout.components[name]
+    if x is None:
+        return None
+    w, h = lef[master]["size"] if master in lef else (0.0, 0.0)
+    if orient in ("W", "E", "FW", "FE"):
+        w, h = h, w
+    return (x / layout.dbu + w / 2.0, y / layout.dbu + h / 2.0)
+
+
+def signal_pins(lef, master, direction):
+    cell = lef.get(master)
+    if cell is None:
+        return []
+    return [pin for pin, d in cell["pins"].items()
+            if d == direction and cell["use"].get(pin, "SIGNAL") not in ("POWER", "GROUND")]
+
+
+def driver_of(layout, lef, net):
+    for component, pin in layout.nets.get(net, []):
+        if component == "PIN":
+            return ("PIN", pin)
+        master = layout.components.get(component, [None])[0]
+        if master in lef and lef[master]["pins"].get(pin) == "OUTPUT":
+            return (component, pin)
+    return None
+
+
+def clock_root(layout, lef, net):
+    """The port at the root of a clock net, through buffers, inverters and clock gates"""
+    for _ in range(64):
+        if net is None:
+            return None
+        source = driver_of(layout, lef, net)
+        if source is None:
+            return None
+        component, pin = source
+        if component == "PIN":
+            return pin
+        master = layout.components[component][0]
+        inputs = signal_pins(lef, master, "INPUT")
+        if "GCLK" in lef[master]["pins"] and "CLK" in inputs:
+            follow = "CLK"
+        elif len(inputs) == 1 and len(signal_pins(lef, master, "OUTPUT")) == 1:
+            follow = inputs[0]
+        else:
+            return None
+        net = layout.pins_of[component].get(follow)
+    return None
+
+
+def loads_besides(layout, net, component, pin):
+    return [c for c in layout.nets.get(net, []) if c != (component, pin)]
+
+
+def analyse(layout, lef, span_um):
+    members = defaultdict(dict)   # cluster -> {(type, k): name}
+    for name in layout.components:
+        match = SPARE_NAME.match(name)
+        if match:
+            index, kind, k = match.group(1), match.group(2), int(match.group(3))
+            members[index][(kind, k)] = name
+
+    # A cluster is known by its cells, by its tie nets, and by its number
+    # between those of others
+    for net in layout.nets:
+        match = TIE_NET.match(net)
+        if match:
+            members.setdefault(match.group(1), {})
+    if members:
+        for number in range(max(int(i) for i in members) + 1):
+            members.setdefault(f"{number:02d}", {})
+
+    clusters = []
+    for index in sorted(members):
+        cells = members[index]
+        lo, hi = f"spare_{index}_lo", f"spare_{index}_hi"
+        problems = []
+        untied = []   # inputs on no net
+        used = []     # inputs on other nets, outputs loaded: taken by an ECO
+        clocks = []
+
+        counts = {t: 0 for t in TYPES}
+        for (kind, k), name in cells.items():
+            counts[kind] += 1
+            if k >= COUNT_OF[kind]:
+                problems.append(f"{name} is not part of the cluster content")
+        for kind in TYPES:
+            for k in range(COUNT_OF[kind]):
+                if (kind, k) not in cells:
+                    problems.append(f"spare_{index}_{kind}_{k} missing")
+
+        centers = {}
+        for (kind, k), name in cells.items():
+            master, status, x, y, orient = layout.components[name]
+            if master != CELL_OF[kind]:
+                problems.append(f"{name} is a {master}, not a {CELL_OF[kind]}")
+            if status != "FIXED":
+                problems.append(f"{name} is {status}, not FIXED")
+            c = center_um(layout, lef, name)
+            if c is not None:
+                centers[name] = c
+
+        location = None
+        if centers:
+            xs = sorted(c[0] for c in centers.values())
+            ys = sorted(c[1] for c in centers.values())
+            middle = (xs[len(xs) // 2], ys[len(ys) // 2])
+            near = [c for c in centers.values() if math.hypot(c[0] - middle[0], c[1] - middle[1]) <= span_um]
+            location = (sum(c[0] for c in near) / len(near), sum(c[1] for c in near) / len(near))
+            for name, c in sorted(centers.items()):
+                distance = math.hypot(c[0] - location[0], c[1] - location[1])
+                if distance > span_um:
+                    problems.append(f"{name} is {distance:.0f} um from its cluster (at most {span_um:.0f})")
+
+        for (kind, k), name in sorted(cells.items()):
+            master = layout.components[name][0]
+            pins = layout.pins_of.get(name, {})
+            if kind == "tielo":
+                if pins.get("L_LO") != lo:
+                    problems.append(f"{name}/L_LO does not drive {lo}")
+            elif kind == "tiehi":
+                if pins.get("L_HI") != hi:
+                    problems.append(f"{name}/L_HI does not drive {hi}")
+            elif kind == "dff":
+                for pin, tie in (("D", lo), ("RESET_B", hi)):
+                    net = pins.get(pin)
+                    if net != tie:
+                        (untied if net is None else used).append(f"{name}/{pin} on {net or 'no net'}, not {tie}")
+                root = clock_root(layout, lef, pins.get("CLK"))
+                clocks.append(root or "none")
+            else:
+                for pin in signal_pins(lef, master, "INPUT"):
+                    net = pins.get(pin)
+                    if net != lo:
+                        (untied if net is None else used).append(f"{name}/{pin} on {net or 'no net'}, not {lo}")
+                for pin in signal_pins(lef, master, "OUTPUT"):
+                    net = pins.get(pin)
+                    if net is not None and loads_besides(layout, net, name, pin):
+                        used.append(f"{name}/{pin} drives {net}")
+
+        # Nothing but the cluster's own cells on its tie nets
+        for net in (lo, hi):
+            for component, pin in layout.nets.get(net, []):
+                if component == "PIN" or not component.startswith(f"spare_{index}_"):
+                    used.append(f"{net} reaches {component}/{pin}")
+
+        clusters.append({
+            "index": index,
+            "location": location,
+            "counts": counts,
+            "cells": len(cells),
+            "clocks": clocks,
+            "problems": problems,
+            "untied": untied,
+            "used": used,
+            "complete": not problems and len(cells) == CLUSTER_SIZE,
+            "full": not problems and not untied and not used and len(cells) == CLUSTER_SIZE,
+        })
+    return clusters
+
+
+def largest_distance(layout, lef, clusters, allow_used=False):
+    key = "complete" if allow_used else "full"
+    full = [c for c in clusters if c[key] and not c["untied"] and c["location"] is not None]
+    worst = (0.0, None, None, None)
+    count = 0
+    for name, (master, status, x, y, orient) in layout.components.items():
+        if x is None or name.startswith("spare_") or SPARE_NAME.match(name):
+            continue
+        cell = lef.get(master)
+        if cell is None or NOT_LOGIC_NAMES.match(master) or cell["class"] in NOT_LOGIC_CLASSES:
+            continue
+        count += 1
+        c = center_um(layout, lef, name)
+        if not full:
+            return count, (math.inf, name, c, None)
+        distance, nearest = min((math.hypot(c[0] - u["location"][0], c[1] - u["location"][1]), u["index"])
+                                for u in full)
+        if distance > worst[0]:
+            worst = (distance, name, c, nearest)
+    return count, worst
+
+
+# ====================================================================
+# Report
+# ====================================================================
+
+def report(layout, lef, limit, span_um, out, allow_used=False):
+    clusters = analyse(layout, lef, span_um)
+    failures = 0
+    lines = []
+
+    def verdict(group, ok, text, items=()):
+        nonlocal failures
+        lines.append(f"{'PASS' if ok else 'FAIL'}  {group:<10} {text}")
+        if not ok:
+            failures += 1
+            for item in list(items)[:20]:
+                lines.append(f"        {item}")
+            if len(items) > 20:
+                lines.append(f"        ... {len(items) - 20} more")
+
+    head = f"{'Cluster':<8}{'x um':>8}{'y um':>8}  " + " ".join(f"{t:>5}" for t in TYPES) + \
+           f" {'cells':>5}  {'full':<5} clocks"
+    body = [head]
+    totals = {t: 0 for t in TYPES}
+    for c in clusters:
+        x, y = c["location"] if c["location"] else (float("nan"), float("nan"))
+        for t in TYPES:
+            totals[t] += c["counts"][t]
+        body.append(f"{c['index']:<8}{x:8.1f}{y:8.1f}  " + " ".join(f"{c['counts'][t]:>5}" for t in TYPES) +
+                    f" {c['cells']:>5}  {'yes' if c['full'] else 'used' if c['complete'] and not c['untied'] else 'NO':<5}"
+                    f" {' '.join(c['clocks']) or '-'}")
+    body.append(f"{'total':<24}  " + " ".join(f"{totals[t]:>5}" for t in TYPES) +
+                f" {sum(totals.values()):>5}  {sum(c['full'] for c in clusters)} of {len(clusters)} full")
+
+    full = [c for c in clusters if c["full"]]
+    incomplete = [f"cluster {c['index']}: {p}" for c in clusters for p in c["problems"]]
+    verdict("clusters", len(clusters) > 0 and not incomplete,
+            f"{len(clusters)} clusters, {len(full)} full with {CLUSTER_SIZE} cells each", incomplete)
+
+    untied = [f"cluster {c['index']}: {p}" for c in clusters for p in c["untied"]]
+    used = [f"cluster {c['index']}: {p}" for c in clusters for p in c["used"]]
+    gates = sum(c["counts"][t] for c in clusters for t in TYPES if t not in ("tiehi", "tielo"))
+    if allow_used:
+        verdict("ties", not untied,
+                f"{gates} spare gates and flops: no input open; {len(used)} pins of spares in use", untied)
+        for item in used[:40]:
+            lines.append(f"INFO  used       {item}")
+    else:
+        verdict("ties", not untied and not used,
+                f"{gates} spare gates and flops: inputs on their cluster's tie nets, gate outputs unloaded",
+                untied + used)
+
+    clock_count = defaultdict(int)
+    unclocked = []
+    for c in clusters:
+        for clock in c["clocks"]:
+            clock_count[clock] += 1
+            if clock not in CLOCK_PORTS:
+                unclocked.append(f"cluster {c['index']}: a flop's clock traces to {clock}")
+    verdict("clocks", not unclocked and sum(clock_count.values()) > 0,
+            f"{sum(clock_count.values())} spare flops: " +
+            ", ".join(f"{n} on {clock}" for clock, n in sorted(clock_count.items())), unclocked)
+
+    count, (distance, name, where, nearest) = largest_distance(layout, lef, clusters, allow_used)
+    if name is None:
+        text = f"no standard cell found among {len(layout.components)} components"
+        verdict("distance", False, text)
+    else:
+        place = f"({where[0]:.1f}, {where[1]:.1f})" if where else "(unplaced)"
+        text = (f"largest {distance:.1f} um from a standard cell to the nearest "
+                f"{'complete' if allow_used else 'full'} cluster, "
+                f"{name} at {place}" + (f" to cluster {nearest}" if nearest else "") +
+                f", over {count} cells, limit {limit:.0f} um")
+        verdict("distance", distance <= limit, text)
+
+    print("\n".join(body), file=out)
+    print("", file=out)
+    print("\n".join(lines), file=out)
+    print(f"spare_report: {'all checks passed' if not failures else f'{failures} checks failed'}", file=out)
+    return failures
+
+
+# ====================================================================
+# Broken copies
+# ====================================================================
+
+def break_def(path, case, output, cluster=None):
+    """A copy of the DEF with one cluster broken: missing, moved or untied"""
+    layout_text = open(path).read().split("\n")
+    names = sorted({m.group(1) for line in layout_text for m in [re.match(r"^\s*-\s+(spare_(\d{2})_\S+)\s", line)] if m})
+    indices = sorted({SPARE_NAME.match(n).group(1) for n in names if SPARE_NAME.match(n)})
+    if not indices:
+        raise InputError(f"no spare cell in {path}")
+    index = cluster if cluster is not None else indices[len(indices) // 2]
+    if index not in indices:
+        raise InputError(f"no cluster {index} in {path}")
+    prefix = f"spare_{index}_"
+    out = []
+    changed = 0
+    section = None
+    for line in layout_text:
+        stripped = line.strip()
+        if stripped.startswith("COMPONENTS ") or stripped.startswith("NETS "):
+            section = stripped.split()[0]
+        elif stripped.startswith("END COMPONENTS") or stripped.startswith("END NETS"):
+            section = None
+        if case == "missing":
+            if section == "COMPONENTS" and re.match(rf"^-\s+{prefix}\S+\s", stripped):
+                changed += 1
+                continue
+            if section == "NETS" and stripped.startswith("- "):
+                new = re.sub(rf"\(\s*{prefix}\S+\s+\S+\s*\)\s*", "", line)
+                line = new
+        elif case == "moved":
+            if section == "COMPONENTS" and re.match(rf"^-\s+{prefix}dff_0\s", stripped):
+                def far(m):
+                    x, y = int(m.group(2)), int(m.group(3))
+                    return f"{m.group(1)}( {x + 1000000 if x < 1200000 else x - 1000000} {y} )"
+                line = re.sub(r"(\+\s+(?:PLACED|FIXED)\s+)\(\s*(-?\d+)\s+(-?\d+)\s*\)", far, line)
+                changed += 1
+        elif case == "untied":
+            if section == "NETS" and re.match(rf"^-\s+{prefix}lo\s", stripped) and not changed:
+                new = re.sub(rf"\(\s*{prefix}nand2_0\s+A\s*\)\s*", "", line, count=1)
+                if new != line:
+                    changed += 1
+                line = new
+        else:
+            raise InputError(f"unknown case {case}")
+        out.append(line)
+    if changed == 0:
+        raise InputError(f"case {case} changed nothing in cluster {index}")
+    if case == "missing":
+        text = "\n".join(out)
+        count = len(re.findall(r"^\s*-\s+\S+\s+\S+.*;", text.split("\nCOMPONENTS ", 1)[1].split("END COMPONENTS")[0], re.M))
+        text = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count} ;", text, count=1, flags=re.M)
+    else:
+        text = "\n".join(out)
+    open(output, "w").write(text)
+    print(f"spare_report: {case} copy of cluster {index} in {output} ({changed} lines changed)")
+
+
+# ====================================================================
+# Main
+# ====================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--limit", type=float, default=DEFAULT_LIMIT_UM,
+                        help="largest distance in um from a standard cell to a full cluster (default 200)")
+    parser.add_argument("--span", type=float, default=CLUSTER_SPAN_UM,
+                        help="largest distance in um of a cluster's cell from its centre (default 60)")
+    parser.add_argument("--allow-used", action="store_true",
+                        help="spares taken by a metal ECO (inputs on other nets, outputs loaded) are listed, "
+                             "not failed; the distance counts complete clusters")
+    parser.add_argument("--report", help="also write the report here")
+    parser.add_argument("--break", dest="case", choices=("missing", "moved", "untied"))
+    parser.add_argument("--cluster", help="cluster to break, two digits (default: the middle one)")
+    parser.add_argument("--output", help="broken copy to write")
+    args = parser.parse_args()
+
+    try:
+        if args.case:
+            if not args.output:
+                parser.error("--break needs --output")
+            break_def(args.def_file, args.case, args.output, args.cluster)
+            return 0
+        if not args.lef:
+            parser.error("--lef is needed for the report")
+        lef = read_lef(args.lef)
+        layout = read_def(args.def_file)
+    except (InputError, OSError) as error:
+        print(f"spare_report: {error}", file=sys.stderr)
+        return 2
+
+    print(f"spare_report: {args.def_file}")
+    if args.report:
+        buffer = io.StringIO()
+        failures = report(layout, lef, args.limit, args.span, buffer, args.allow_used)
+        text = f"spare_report: {args.def_file}\n" + buffer.getvalue()
+        open(args.report, "w").write(text)
+        sys.stdout.write(buffer.getvalue())
+    else:
+        failures = report(layout, lef, args.limit, args.span, sys.stdout, args.allow_used)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
