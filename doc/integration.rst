@@ -11,11 +11,13 @@ Iseo-TCN integration notes
 =======
 
 Iseo-TCN is delivered as one hard block, ``iseo_tcn``, in IHP SG13G2, in
-two revisions. The base revision ships with the current keyword model.
+three revisions. The base revision ships with the current keyword model.
 The final revision adds the per-layer residual add for the residual
-keyword model. Both have the ports of the Iseo-TCN interface, section 2,
-and differ at the ports only in the ID value and the DESC_C registers
-(section 9). The outline is a 3:2 rectangle of 2400 x 1600 um, fixed at
+keyword model. The metal revision is the base revision with the
+RESULTS_SENT interrupt event, made as a metal-only change of the base
+layout. All three have the ports of the Iseo-TCN interface, section 2, and
+differ at the ports only in the ID value, the DESC_C registers and the
+RESULTS_SENT bits (sections 9 and 10). The outline is a 3:2 rectangle of 2400 x 1600 um, fixed at
 RTL freeze (Iseo-TCN design specification, section 9.1). The final
 revision is placed into the base's outline, pin locations, macro
 placements and power grid, so either can be dropped into the same place
@@ -262,3 +264,71 @@ lowers the sustained MAC occupancy of the workload from 95.1% to 94.9%.
 Its power at the same workload is higher by the new logic, and its timing
 views differ from the base's, so the chip is timed with the views of the
 revision it carries.
+
+10 Metal revision
+=================
+
+The metal revision is the base revision with a third interrupt event,
+RESULTS_SENT, which is set when no result beat is left inside the block
+(Iseo-TCN interface, section 8). It is a metal-only change of the base
+layout, so it has the base's outline, pins, macros and power grid, and its
+ports and port budgets are those of section 4. ``res_ready`` also drives
+the two registers of the event beside the result port, and ``irq`` still
+comes straight from a register. The final revision does not have
+RESULTS_SENT in release 1.1.
+
+10.1 Feature bits
+-----------------
+
+Bits 7:0 of the ID are feature bits. The following table gives the ID of
+each revision and the features that its bits show.
+
+======== =========== ===================== =================== ====================
+Revision ID          Bit 0, base function  Bit 1, residual add Bit 2, RESULTS_SENT
+======== =========== ===================== =================== ====================
+base     0x15E0_7C01 1                     0                   0
+final    0x15E0_7C02 0                     1                   0
+metal    0x15E0_7C05 1                     0                   1
+======== =========== ===================== =================== ====================
+
+A driver tests the bit of the feature that it needs and never compares the
+whole ID. The final revision keeps the ID of its first release, so its bit
+0 is 0 although it has the base function. A driver for the residual model
+tests bit 1 before it writes DESC_C. A driver that uses RESULTS_SENT tests
+bit 2. On a part whose bit 2 is 0 the event never comes, and the
+controller must learn from the result receiver that every beat has
+arrived.
+
+10.2 Stopping the result receiver
+---------------------------------
+
+FRAME_DONE is set when the last pass has put its last beat into the result
+FIFO, and up to 17 beats (16 FIFO entries and the output register) can
+then still be inside the block. A controller that stops the result
+receiver's clock or powers the receiver down on FRAME_DONE, or on
+``STATUS.BUSY`` = 0, loses them. It waits for RESULTS_SENT instead, in the
+following order:
+
+1. Stop the front end after its last frame, write ``CTRL.ENABLE`` = 0 and
+   poll STATUS until BUSY is 0. No result beat is pushed into the FIFO
+   after that.
+2. Wait until ``IRQ_STATUS.RESULTS_SENT`` is 1, by ``irq`` with
+   ``IRQ_ENABLE`` bit 2 set or by polling. The receiver must keep taking
+   beats meanwhile, because only a transfer sets the event.
+3. Write 1 to ``IRQ_STATUS`` bit 2 to clear the event.
+4. Stop the receiver's clock or power the receiver down.
+
+The bit stays 1 until it is cleared, and an event covers every frame whose
+last beat was pushed before it. Step 2 is therefore exact only when the bit
+was 0 when the last pass ended, that is when the event of the frames before
+the last one had been set and cleared by then. This holds when frames
+arrive further apart than a pass, the receiver's time for a result frame
+and the controller's response to the event together. When frames follow
+each other closely, that event can be set while the last pass still runs,
+and a bit of 1 in step 2 then does not show that the last frame has left
+the block. Such a controller keeps the receiver running until the receiver
+has counted every beat of the last frame.
+
+An AXI reset during the sequence does not touch the event, which is read
+back afterwards. A core reset drops the beats inside the block without an
+event, and the receiver then drops its partial result frame (section 3).

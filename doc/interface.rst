@@ -351,3 +351,124 @@ CIN.
 The residual add takes one more pipeline cycle, so each layer gap grows by
 one cycle. The sustained workload of section 5.1 still uses at least 90% of
 the MAC slots with RESIDUAL set on layer 0.
+
+8 Metal revision
+================
+
+The metal revision adds a third interrupt event, RESULTS_SENT, to the base
+revision. FRAME_DONE is set when a pass has put its last result beat into
+the result FIFO, so with ``res_ready`` held at 0 up to 17 beats (16 FIFO
+entries and the output register) can still be inside the block. RESULTS_SENT
+is set when none is left. Everything in sections 1 to 6 holds for the metal
+revision, except for the points listed in this section. It has neither the
+DESC_C registers nor the residual add of section 7.
+
+8.1 Identification
+------------------
+
+Bits 7:0 of the ID register are feature bits in every revision. Each bit
+names a function that the part has, as listed below.
+
+=== ====================================================================
+Bit Feature
+=== ====================================================================
+0   base function, sections 1 to 6
+1   residual add and DESC_C, section 7
+2   RESULTS_SENT, this section
+=== ====================================================================
+
+The ID of each revision is given in the following table.
+
+=============== =========== ============
+Revision        ID          Bits 7:0
+=============== =========== ============
+base            0x15E0_7C01 0000_0001
+final           0x15E0_7C02 0000_0010
+metal           0x15E0_7C05 0000_0101
+=============== =========== ============
+
+The final revision keeps the ID of its first release, in which bit 0 is 0
+although the final revision has the base function. Software tests the bit
+of the feature that it needs and never compares the whole value. In
+particular, it waits for RESULTS_SENT only when bit 2 is 1.
+
+8.2 Registers
+-------------
+
+The metal revision adds bit 2 to IRQ_STATUS and to IRQ_ENABLE, as listed
+below. The fields follow the conventions of section 4.2.
+
+=========== ======= ==================== ======= =====================================================
+Register    Bits    Field                Reset   Function
+=========== ======= ==================== ======= =====================================================
+IRQ_STATUS  2       RESULTS_SENT         0       set when a beat is transferred on the result stream
+                                                 (``res_valid`` and ``res_ready`` 1 at one edge), no
+                                                 beat is pushed into the result FIFO in that cycle,
+                                                 the FIFO is then empty, and the last beat of a
+                                                 result frame has been pushed since the event was
+                                                 last set
+IRQ_ENABLE  2       RESULTS_SENT         0       enable of the bit above
+=========== ======= ==================== ======= =====================================================
+
+RESULTS_SENT is written 1 to clear like the other IRQ_STATUS bits, and
+``irq`` is 1 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1, bit 2
+included. The event is registered inside the block like FRAME_DONE. The bit,
+and ``irq`` when the bit is enabled, are set at the first rising edge of
+``clk`` after the edge that transfers the beat, which is at least two cycles after FRAME_DONE of the
+last frame that the event covers. When the event is set, no result beat is
+left in the FIFO or the output register, and every beat of every result
+frame whose last beat had been pushed has been transferred. FRAME_COUNT
+still counts FRAME_DONE events only.
+
+In the base and final revisions bit 2 of both registers reads 0 and
+ignores writes, like any unused field.
+
+8.3 Result traffic
+------------------
+
+The event follows the traffic on the result stream. The cases are listed
+in the following table.
+
+============================================== ==================================================
+Traffic                                        Event
+============================================== ==================================================
+``res_ready`` at 1                             one after every result frame, one cycle after its
+                                               last beat is transferred
+``res_ready`` at 0 while several frames end    one for all frames whose last beat is pushed
+                                               before the FIFO drains, after the last of their
+                                               beats
+Earlier frames drained within a later frame    set between two beats of the later frame,
+                                               after the beat that empties the block, and the
+                                               later frame has an event of its own after its
+                                               last beat
+Last beat sent at the edge of a new push       none at that edge, and the event comes once the
+                                               new beat and any later ones have been transferred
+============================================== ==================================================
+
+8.4 Ordering rules
+------------------
+
+The rules of section 6 hold for bit 2 as for the other bits. The cases that
+concern RESULTS_SENT are listed below.
+
+============================================== ==================================================
+Case                                           Outcome
+============================================== ==================================================
+Clear of bit 2 and RESULTS_SENT, same cycle    the event wins, the bit stays 1
+Core reset alone                               RESULTS_SENT, its enable and the pending frame
+                                               end are cleared, and the beats inside are
+                                               dropped without an event
+AXI reset alone                                the core registers are not touched, so the event
+                                               still comes after the last beat and the bit
+                                               reads back after the reset
+Clear of bit 2 in the core at an AXI reset     the clear takes effect without a response, as
+                                               section 5.3 specifies for any access
+ENABLE = 0 after the last frame                the engine stops, the FIFO still drains as
+                                               ``res_ready`` allows, and the event comes after
+                                               the last beat
+IRQ_ENABLE bit 2 at 0 when the event comes     the bit is set, and ``irq`` stays 0 for it until
+                                               the enable is set
+============================================== ==================================================
+
+The ports, their timing and every other register are those of the base
+revision.

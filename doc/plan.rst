@@ -722,7 +722,83 @@ pins and their order against the base's routed layout. The base
 configuration is left as it is, so each revision keeps its own reports and
 recorded figures.
 
-15 Decisions
+15 Metal revision
+=================
+
+The metal revision adds the RESULTS_SENT interrupt event to the base
+revision in release 1.1. It is built as a metal-only ECO of the base
+layout. Every cell of the base layout, its place and the fill stay as they
+are, the new logic is mapped onto spare cells of the base layout, and only
+metal and via layers change. The RTL change is the patch
+``eco/metal.patch``, which ``make metal-sources`` applies to a copy of the
+base RTL, testbench and model in ``build/metal/src``, as for the final
+revision. The base sources are not changed by it. The revision has its own
+sign-off configuration, ``signoff/iseo_tcn_metal.toml``, whose frozen table
+holds the base layers, outline and pins of the base's routed layout.
+
+The final revision does not carry RESULTS_SENT in release 1.1. It keeps its
+ID 0x15E0_7C02, whose bit 2 is 0, and the event remains open for it until
+its next layout.
+
+15.1 Function
+-------------
+
+The event, its register bits, the feature bits of the ID (0x15E0_7C05 in
+the metal revision) and the ordering rules are specified in the Iseo-TCN
+interface, section 8. In the write-back a pending flag is set by the push
+of a result frame's last beat, taken from the push and the last-channel
+tag rather than from the FRAME_DONE pulse, and cleared when the event is
+set. The event is registered in the write-back like FRAME_DONE, so the wire
+to the register file starts at a flip-flop. The register file keeps
+IRQ_STATUS bit 2 with the other status bits, and ``irq`` stays the
+registered OR of the next values of IRQ_STATUS and IRQ_ENABLE.
+
+The change adds the four flip-flops listed below, with their names in the
+flattened netlist. Each is a plain flip-flop on the ungated ``clk`` with
+the asynchronous core reset, so that a spare scan flip-flop can implement
+it. The enable is therefore a register of its own, outside the clock-gated
+configuration group that holds IRQ_ENABLE bits 1:0.
+
+============================== ============== ===================================================
+Register                       Unit           Next value
+============================== ============== ===================================================
+u_writeback.results_pending    iseo_writeback 1 at the push of a frame's last beat, 0 when the
+                                              event is set, held otherwise
+u_writeback.event_results_sent iseo_writeback ``res_valid && res_ready && !push && fifo_empty
+                                              && results_pending``
+u_regs.irq_status[2]           iseo_regs      1 with the event, 0 on an IRQ_STATUS write with
+                                              bit 2 set and no event, held otherwise
+u_regs.irq_enable_sent         iseo_regs      bit 2 of an IRQ_ENABLE write, held otherwise
+============================== ============== ===================================================
+
+The remaining logic is the event condition, the set, clear and enable terms
+of bit 2, and bit 2 of the ID, IRQ_STATUS and IRQ_ENABLE read data, which
+is estimated at 25 to 30 gates.
+
+15.2 Timing
+-----------
+
+``res_ready`` drives the D inputs of the two write-back registers as well
+as the load enable of the output registers and the read pointer of section
+13. Both registers sit in the write-back beside the result port, a few
+gates behind ``res_ready``, within the 4.33 ns that its budget leaves. The
+event crosses the block from the write-back register to the IRQ_STATUS and
+``irq`` registers of the register file in one ``clk`` period. ``irq`` still
+comes straight from a register, and no other path changes.
+
+15.3 Reference model
+--------------------
+
+The reference model computes all three revisions, selected by the revision
+name. For the final revision it adds the residual arithmetic of section
+14, and for the metal revision it gives the ID with its feature bits and a
+cycle model of the result FIFO, the output register and the event. The
+event model is checked against the set condition stated from the ports,
+over random traffic and the cases of the Iseo-TCN interface, section 8.3,
+and each of its planted faults must fail that check (``results-check`` and
+``results-fault`` of ``build/metal/src/model/model.mk``).
+
+16 Decisions
 ============
 
 The following decisions settle points that the first version of this specification
