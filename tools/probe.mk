@@ -1,6 +1,6 @@
 # ====================================================================
 # probe.mk
-# Write-back latency probe of both revisions
+# Write-back latency probe of every revision
 # ====================================================================
 
 PROBE_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -12,7 +12,7 @@ PROBE_JOBS   = 4
 # poppy, four-state, or verilator, two-state as in the sign-off bench
 PROBE_SIMULATOR ?= poppy
 
-# Design lists of the two revisions
+# Design lists of the revisions
 probe_files = $(shell cd $(PROBE_ROOT) && python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -20,16 +20,20 @@ PROBE_BASE_RTL    = $(call probe_files,design.json)
 PROBE_BASE_BENCH  = tests/latency_probe.sv
 PROBE_FINAL_RTL   = $(call probe_files,eco/design_final.json)
 PROBE_FINAL_BENCH = $(FINAL_SRC)/tests/latency_probe.sv
+PROBE_METAL_RTL   = $(call probe_files,eco/design_metal.json)
+PROBE_METAL_BENCH = $(METAL_SRC)/tests/latency_probe.sv
 
 # Cycles from a channel's last tap read to its own history write
 PROBE_BASE_CYCLES  = 10
 PROBE_FINAL_CYCLES = 11
+PROBE_METAL_CYCLES = 10
 
 # The final revision runs once without the residual and once for each
 # layer of the probe's network that has COUT = CIN
 PROBE_RESIDUAL_LAYERS = 0 2 4
 
-.PHONY: latency-probe latency-probe-final latency-probe-bad latency-probe-final-bad
+.PHONY: latency-probe latency-probe-final latency-probe-metal latency-probe-bad latency-probe-final-bad \
+        latency-probe-metal-bad
 
 # ====================================================================
 # Build and run
@@ -99,6 +103,13 @@ latency-probe-final: final-sources
 	if [ $$failed -eq 0 ]; then echo "latency-probe-final: PASS"; \
 	else echo "latency-probe-final: FAIL ($$failed runs)"; exit 1; fi
 
+latency-probe-metal: metal-sources
+	@rm -rf $(PROBE_BUILD)/metal
+	@$(call probe_build,$(PROBE_BUILD)/metal,$(PROBE_METAL_RTL),$(PROBE_METAL_BENCH))
+	@$(call probe_run,$(PROBE_BUILD)/metal,plain,+expect_cycles=$(PROBE_METAL_CYCLES)); \
+	if $(call probe_verdict,$(PROBE_BUILD)/metal,plain); then echo "latency-probe-metal: PASS"; \
+	else echo "latency-probe-metal: FAIL (exit $$status)"; exit 1; fi
+
 # ====================================================================
 # Broken copies of the RTL
 # ====================================================================
@@ -157,3 +168,6 @@ latency-probe-bad:
 latency-probe-final-bad: final-sources
 	@$(call probe_bad,final,$(PROBE_FINAL_RTL),$(PROBE_FINAL_BENCH),$(PROBE_FINAL_CYCLES),\
 	  +residual_layer=$(firstword $(PROBE_RESIDUAL_LAYERS)))
+
+latency-probe-metal-bad: metal-sources
+	@$(call probe_bad,metal,$(PROBE_METAL_RTL),$(PROBE_METAL_BENCH),$(PROBE_METAL_CYCLES),)
