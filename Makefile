@@ -7,10 +7,12 @@
 # Revisions
 # ====================================================================
 
-# make REVISION=final TARGET runs a target on the final revision. The
-# base keeps every path and setting it was signed off with. The final
-# revision is a flow variant of its own, with the patched sources of the
-# ECO and the floorplan of the base layout.
+# make REVISION=final TARGET runs a target on the final revision, and
+# REVISION=metal on the metal revision. The base keeps every path and
+# setting it was signed off with. The final revision is a flow variant of
+# its own, with the patched sources of the ECO and the floorplan of the
+# base layout. The metal revision is the base layout with a change on its
+# spare cells, made by a scripted stage on the base's routed database.
 REVISION ?= base
 
 ifeq ($(REVISION),base)
@@ -35,8 +37,26 @@ SIGNOFF_CONFIG  = signoff/iseo_tcn_final.toml
 LATENCY_PROBE   = latency-probe-final
 CTS_HOOKS       = flow/post_cts_final.tcl
 PLACE_HOOKS     = flow/pre_global_place_final.tcl
+else ifeq ($(REVISION),metal)
+FLOW_CONFIG     = flow/metal.mk
+LAYOUT_SETTINGS = flow/config.mk flow/metal.mk
+DESIGN_LIST     = eco/design_metal.json
+SOURCES         = metal-sources
+REVISION_SUFFIX = _metal
+ECO_VARIANT     = metal_eco
+SIGNOFF_CONFIG  = signoff/iseo_tcn_metal.toml
+LATENCY_PROBE   = latency-probe-metal
+CTS_HOOKS       =
+PLACE_HOOKS     =
+# No placement or tree of its own: the checks read the ECO layout, with
+# the base's chains
+PLACED_DB         = $(RESULTS)/6_final.odb
+GLOBAL_PLACE_DB   = $(RESULTS)/6_final.odb
+SCAN_CHAIN_REPORT = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/scan_chains.txt
+# The spares that the change uses are listed as used
+SPARE_REPORT_FLAGS = --allow-used
 else
-$(error REVISION is base or final, not '$(REVISION)')
+$(error REVISION is base, final or metal, not '$(REVISION)')
 endif
 
 include $(FLOW_CONFIG)
@@ -149,7 +169,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(LAYOUT_SETTINGS) \
                flow/report_stage.tcl flow/check_flow.tcl flow/image.tcl \
-               $(wildcard flow/first_place.tcl flow/scan_stitch.tcl) $(PLACE_HOOKS)
+               $(wildcard flow/first_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl) $(PLACE_HOOKS)
 
 global-place: $(RESULTS)/3_3_place_gp.odb
 
@@ -201,9 +221,14 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 # ====================================================================
 
 # The tree's groups after the tree and after routing, with their checks
+ifneq ($(REVISION),metal)
 clock-report: $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb
 	$(call clock_report,cts,$(RESULTS)/4_cts.odb,placement)
 	$(call clock_report,route,$(RESULTS)/5_route.odb,$(RESULTS)/5_route.spef)
+else
+clock-report: $(RESULTS)/6_final.gds
+	$(call clock_report,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
+endif
 
 CLOCK_BAD = $(WORK_HOME)/clock_bad$(REVISION_SUFFIX)
 
@@ -280,6 +305,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 # Final database, DEF, GDS, netlist and pictures
 # ====================================================================
 
+ifneq ($(REVISION),metal)
+
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/image.tcl flow/report_stage.tcl \
                flow/report_timing.tcl flow/check_routes.tcl
 
@@ -302,6 +329,55 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	@exit $$(cat $(REPORTS)/6_final_check.status)
 	@ls -l $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
 	  $(RESULTS)/6_final.sdc $(IMAGES)/route.png
+
+else
+
+# The metal revision's layout is the base's routed database with the
+# change mapped onto free spares, only the changed nets routed again and
+# every other wire held. Its cells, their places and the fill are the
+# base's.
+METAL_ECO_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.sdc \
+                   $(LAYOUT_SETTINGS) flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_load.tcl \
+                   scripts/eco_splice.py flow/image.tcl flow/report_stage.tcl flow/report_timing.tcl \
+                   flow/check_routes.tcl
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef: $(RESULTS)/6_final.gds
+	@test -f $@
+
+$(STAMPS)/metal_eco.sha: $(SYNTH_OUTPUTS) FORCE
+	@test -f $(BASE_RESULTS)/6_final.odb || { echo "metal: the base layout is not built (make final)"; exit 1; }
+	$(call stamp,$(METAL_ECO_INPUTS))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/metal_eco.sha
+	@rm -rf $(RESULTS) && mkdir -p $(RESULTS) $(REPORTS) $(IMAGES)
+	ECO_ODB=$(BASE_RESULTS)/6_final.odb ECO_DEF=$(RESULTS)/7_1_eco_patched.def ECO_NETS=$(RESULTS)/7_1_eco_nets.txt \
+	  ECO_TAPS=$(RESULTS)/7_1_eco_taps.txt ECO_MAP=$(REPORTS)/eco_map.rpt $(call flow_script,eco_metal.tcl,7_1_eco_map)
+	@grep '^eco_metal:' $(LOGS)/7_1_eco_map.log
+	ECO_DEF=$(RESULTS)/7_1_eco_patched.def ECO_NETS=$(RESULTS)/7_1_eco_nets.txt ECO_TAPS=$(RESULTS)/7_1_eco_taps.txt \
+	  ECO_BRANCHES=$(RESULTS)/7_2_eco_branches.txt ECO_DRC=$$(realpath $(REPORTS))/7_2_eco_drc.rpt \
+	  ECO_ROUTED_DEF=$(RESULTS)/7_2_eco_routed.def $(call flow_script,eco_metal_route.tcl,7_2_eco_route)
+	@grep -E '^eco_metal_route:|Completing 100%|Total wire length =' $(LOGS)/7_2_eco_route.log | tail -5
+	python3 scripts/eco_splice.py $(RESULTS)/7_1_eco_patched.def $(RESULTS)/7_2_eco_routed.def \
+	  $(RESULTS)/7_1_eco_nets.txt $(RESULTS)/7_3_eco.def --branches $(RESULTS)/7_2_eco_branches.txt
+	ECO_DEF=$(RESULTS)/7_3_eco.def ECO_OUT=$(RESULTS)/6_1_fill.odb $(call flow_script,eco_metal_load.tcl,7_3_eco_load)
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
+	$(FLOW) do-6_report do-gds > /dev/null
+	REPORT_STAGE=final REPORT_ODB=$(RESULTS)/6_final.odb REPORT_PARASITICS=$(RESULTS)/6_final.spef \
+	  $(call flow_script,report_stage.tcl,6_2_final_report)
+	$(call flow_image,final,route,0)
+	$(call corner_timing,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
+	@CHECK_ODB=$(RESULTS)/6_final.odb CHECK_REPORT=$(REPORTS)/6_final_drc.rpt \
+	  $(call flow_script,check_routes.tcl,6_3_final_check); echo $$? > $(REPORTS)/6_final_check.status; \
+	grep '^check_routes:' $(LOGS)/6_3_final_check.log || true
+	$(call run_record,final)
+	@exit $$(cat $(REPORTS)/6_final_check.status)
+	@ls -l $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
+	  $(RESULTS)/6_final.sdc $(IMAGES)/route.png
+
+endif
 
 # ====================================================================
 # ECO on the routed block
@@ -411,6 +487,7 @@ include flow/handoff.mk
 
 include model/model.mk
 include scripts/checks.mk
+include scripts/masks.mk
 include tools/bench.mk
 include tools/probe.mk
 include eco/eco.mk
@@ -440,11 +517,14 @@ signoff-run: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 
 # The sign-off command and the project's own checks of the final layout of
-# each revision, the base first, then the comparison of the two layouts
+# each revision, the base first. Then the final layout against the base's,
+# and the metal revision's masks against the base's.
 REVISION_CHECKS = signoff-run check-floorplan check-scan-shift check-fourstate \
-                  check-fourstate-netlist clock-report
+                  check-fourstate-netlist clock-report spare-report
 SIGNOFF_STEPS   = $(REVISION_CHECKS) latency-probe \
-                  $(addprefix final:,$(REVISION_CHECKS)) latency-probe-final compare-layouts
+                  $(addprefix final:,$(REVISION_CHECKS)) latency-probe-final compare-layouts \
+                  $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal metal:equiv metal:equiv-synth \
+                  compare-masks
 
 signoff:
 	@scripts/ci.sh $(SIGNOFF_STEPS)

@@ -1,0 +1,135 @@
+# ====================================================================
+# masks.mk
+# Mask comparison of the metal revision against the base
+# ====================================================================
+
+MASKS_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+MASKS_ROOT    := $(patsubst %/,%,$(dir $(MASKS_DIR)))
+
+MASKS_BUILD    = $(MASKS_ROOT)/build/masks
+MASKS_RESULTS  = $(MASKS_ROOT)/build/flow/results/ihp-sg13g2/iseo_tcn
+MASKS_START   ?= $(MASKS_RESULTS)/base/6_final.gds
+MASKS_CHANGED ?= $(MASKS_RESULTS)/metal/6_final.gds
+MASKS_DEF     ?= $(basename $(MASKS_START)).def
+MASKS_TEST     = $(MASKS_BUILD)/test/6_final.gds
+MASKS_LAYERS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASKS_ALLOW   ?= Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+MASKS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+MASKS_WALL_S  ?= 900
+
+.PHONY: compare-masks compare-masks-bad masks-test-copy
+
+# $(call masks_compare,START,CHANGED,REPORT)
+masks_compare = timeout $(MASKS_WALL_S) $(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py $(1) $(2) \
+  --layers $(MASKS_LAYERS) --allow $(MASKS_ALLOW) --report $(3)
+
+# ====================================================================
+# Base against metal revision
+# ====================================================================
+
+# The GDS files are read as they are. Neither is a prerequisite, so
+# this target never starts a layout run.
+compare-masks:
+	@mkdir -p $(MASKS_BUILD)
+	@$(call masks_compare,$(MASKS_START),$(MASKS_CHANGED),$(MASKS_BUILD)/compare.rpt); status=$$?; \
+	[ $$status -ne 124 ] || echo "compare-masks: FAIL, no result within $(MASKS_WALL_S) s"; exit $$status
+
+# ====================================================================
+# Copies of a layout, changed by one edit each
+# ====================================================================
+
+# Arguments: source GDS, target GDS, case, site width in dbu. The wires
+# case is the test copy that stands in for the metal revision until it
+# is built: Metal2 and Metal3 shapes removed and added, one Via2 via
+# cell instance removed.
+define masks_copy
+import sys
+import klayout.db as db
+
+source, target, case, site = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
+layout = db.Layout()
+layout.read(source)
+top = layout.top_cell()
+box = top.bbox()
+x, y = box.center().x, box.center().y
+logic = [instance for instance in top.each_inst() if instance.cell.name.startswith("sg13g2_")
+         and not any(word in instance.cell.name for word in ("fill", "decap", "antenna"))]
+chosen = min(logic, key=lambda instance: (str(instance.property(1)), instance.cell.name))
+
+if case == "wires":
+    for layer, count in ((10, 3), (30, 2)):
+        shapes = top.shapes(layout.layer(layer, 0))
+        for shape in list(shapes.each())[:count]:
+            shapes.erase(shape)
+    top.shapes(layout.layer(10, 0)).insert(db.Box(x, y, x + 200, y + 2000))
+    top.shapes(layout.layer(10, 0)).insert(db.Box(x + 960, y, x + 1160, y + 2000))
+    top.shapes(layout.layer(30, 0)).insert(db.Box(x, y + 3780, x + 2000, y + 3980))
+    via = next(instance for instance in top.each_inst() if instance.cell.name == "VIA_Via2_YX")
+    via.delete()
+    print("masks_copy: 3 Metal2 and 2 Metal3 shapes removed, 2 Metal2 and 1 Metal3 added, 1 VIA_Via2_YX removed")
+
+elif case == "cell":
+    chosen.transform(db.Trans(db.Vector(site, 0)))
+    print(f"masks_copy: {chosen.property(1)} ({chosen.cell.name}) moved by {site} dbu in x")
+
+elif case == "master":
+    chosen.cell.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 160, 160))
+    print(f"masks_copy: one Metal1 box added inside {chosen.cell.name}")
+
+elif case == "metal5":
+    top.shapes(layout.layer(67, 0)).insert(db.Box(x, y, x + 1600, y + 1600))
+    print("masks_copy: one Metal5 box added at the middle of the block")
+
+else:
+    sys.exit(f"masks_copy: no case '{case}'")
+
+layout.write(target)
+endef
+export masks_copy
+
+# $(call masks_make_copy,SOURCE,TARGET,CASE)
+masks_make_copy = site=$$(awk '$$1 == "ROW" { print $$(NF - 2); exit }' $(MASKS_DEF)); \
+  [ -n "$$site" ] || { echo "no site width in the rows of $(MASKS_DEF)"; false; } && \
+  mkdir -p $(dir $(2)) && $(MASKS_PYTHON) -c "$$masks_copy" $(1) $(2) $(3) $$site
+
+# The test copy is made again whenever the start layout is newer
+masks-test-copy:
+	@test -f $(MASKS_START) || { echo "masks-test-copy: no start layout $(MASKS_START)"; exit 2; }
+	@if [ ! $(MASKS_TEST) -nt $(MASKS_START) ]; then $(call masks_make_copy,$(MASKS_START),$(MASKS_TEST),wires); fi
+
+# ====================================================================
+# Broken copies
+# ====================================================================
+
+# The metal revision, or the test copy while it is not built, with one
+# standard cell moved by a site, one Metal5 box added, or one Metal1 box
+# added inside a standard cell. Each must fail in its own group and in
+# no other.
+MASKS_BAD_CASES = cell:instances:moved metal5:layers:Metal5.drawing master:cells:differs
+
+ifneq ($(wildcard $(MASKS_CHANGED)),)
+MASKS_BAD_SOURCE = $(MASKS_CHANGED)
+MASKS_BAD_PREREQUISITE =
+else
+MASKS_BAD_SOURCE = $(MASKS_TEST)
+MASKS_BAD_PREREQUISITE = masks-test-copy
+endif
+
+compare-masks-bad: $(MASKS_BAD_PREREQUISITE)
+	@mkdir -p $(MASKS_BUILD)/bad
+	@echo "compare-masks-bad: broken copies of $(MASKS_BAD_SOURCE)"
+	@missed=0; \
+	for entry in $(MASKS_BAD_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; group=$${rest%%:*}; word=$${rest#*:}; \
+	  base=$(MASKS_BUILD)/bad/$$case; \
+	  { $(call masks_make_copy,$(MASKS_BAD_SOURCE),$$base.gds,$$case); } > $$base.make.log 2>&1 \
+	    || { echo "$$case: broken copy not made"; tail -5 $$base.make.log; missed=1; continue; }; \
+	  grep '^masks_copy:' $$base.make.log; \
+	  $(call masks_compare,$(MASKS_START),$$base.gds,$$base.rpt) > /dev/null 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$base.rpt) -eq 1 ] \
+	     && grep -A1 "^FAIL  $$group " $$base.rpt | grep -q "$$word"; then \
+	    echo "$$case: caught"; grep -A1 '^FAIL' $$base.rpt; \
+	  else \
+	    echo "$$case: NOT caught (exit $$status)"; grep -E '^(FAIL|compare_masks: (PASS|FAIL))' $$base.rpt; missed=1; \
+	  fi; \
+	done; exit $$missed
