@@ -471,6 +471,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 clean_flow_base  = $(WORK_HOME)
 clean_flow_final = $(SYNTH_DIR) $(STAMPS) $(IMAGES) $(RUN_RECORDS) $(RESULTS) $(REPORTS) $(LOGS) \
                    $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT) $(dir $(FLOORPLAN_DEF))
+clean_flow_metal = $(SYNTH_DIR) $(STAMPS) $(IMAGES) $(RUN_RECORDS) $(RESULTS) $(REPORTS) $(LOGS)
 
 clean-flow:
 	rm -rf $(clean_flow_$(REVISION))
@@ -524,7 +525,7 @@ REVISION_CHECKS = signoff-run check-floorplan check-scan-shift check-fourstate \
 SIGNOFF_STEPS   = $(REVISION_CHECKS) latency-probe \
                   $(addprefix final:,$(REVISION_CHECKS)) latency-probe-final compare-layouts \
                   $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal metal:equiv metal:equiv-synth \
-                  compare-masks
+                  bench-metal-bad compare-masks
 
 signoff:
 	@scripts/ci.sh $(SIGNOFF_STEPS)
@@ -534,15 +535,19 @@ signoff:
 # ====================================================================
 
 # Function checks, placement and its checks for each revision. The final
-# revision's floorplan is read from the base's routed database, so the base
-# layout is finished before the final steps.
+# revision's floorplan and the metal revision's ECO start from the base's
+# routed database, so the base layout is finished before their steps. The
+# metal revision's ECO and its mask comparison run here too; its sign-off
+# run and equivalence proofs are left to make signoff.
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
            ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
            check-fourstate check-fourstate-bad final \
            final:signoff-function residual-check residual-fault \
            latency-probe-final latency-probe-final-bad \
            final:ci-flow final:place final:check-floorplan final:equiv final:signoff-early \
-           final:check-fourstate
+           final:check-fourstate spare-report spare-report-bad \
+           metal:signoff-function results-check results-fault latency-probe-metal latency-probe-metal-bad \
+           metal:final metal:spare-report compare-masks compare-masks-bad
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)

@@ -129,14 +129,25 @@ proc reset_net {name point} {
   return $best
 }
 
-# An input port's net past its port buffer
+# An input port's net past its port buffer. An antenna diode on the port
+# net is no load.
 proc port_signal {name} {
   set net [[$::block findBTerm $name] getNet]
-  set loads [signal_loads $net]
-  if {[llength $loads] == 1 && [string match "*buf*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [output_net [[lindex $loads 0] getInst]]
+  set buffers {}
+  foreach load [signal_loads $net] {
+    set master [[[$load getInst] getMaster] getName]
+    if {[string match "sg13g2_antenna*" $master]} {
+      continue
+    }
+    if {![string match "sg13g2_buf*" $master]} {
+      error "eco_metal: port $name drives $master, not only its port buffer"
+    }
+    lappend buffers [$load getInst]
   }
-  return $net
+  if {[llength $buffers] != 1} {
+    error "eco_metal: port $name has [llength $buffers] port buffers"
+  }
+  return [output_net [lindex $buffers 0]]
 }
 
 # ====================================================================

@@ -209,9 +209,13 @@ set placed_macros [lmap macro $macros { expr { [$macro isPlaced] ? $macro : [con
 # Utilization
 # ====================================================================
 
+# Fill cells are left out, so that a routed database reads as placed
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [$master getType] == "CORE_SPACER" } {
+    continue
+  }
   set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] }]
 }
 set core_area [expr { double([$core dx]) * [$core dy] }]
