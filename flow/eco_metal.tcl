@@ -240,6 +240,8 @@ set gates {
   event_far     buf   {event_near}                              0.67
 
   address2_copy buf   {address2}                                regs
+  address4_copy buf   {address4}                                regs
+  write_copy    buf   {request_write}                           regs
   request_live  xor2  {request_toggle request_seen}             regs
   block_a       nor2  {address15 address14}                     regs
   block_b       nor2  {address13 address12}                     regs
@@ -263,13 +265,13 @@ set gates {
 
   index0_n      inv   {address2_copy}                           regs
   status_enable mux2  {sent_status enable_sent address2_copy}   regs
-  read_select   mux2  {index0_n status_enable address4}         regs
-  read_only     mux2  {read_select 0 request_write}             regs
+  read_select   mux2  {index0_n status_enable address4_copy}    regs
+  read_only     mux2  {read_select 0 write_copy}                regs
   read_bit      and2  {hit_copy read_only}                      regs
   rdata_next    or2   {rdata_old read_bit}                      rdata
 
-  write_strobe  and2  {request_write wstrb0}                    regs
-  write_irq     and2  {write_strobe address4}                   regs
+  write_strobe  and2  {write_copy wstrb0}                       regs
+  write_irq     and2  {write_strobe address4_copy}              regs
   write_enable  and2  {write_irq address2_copy}                 regs
   clear_data    and2  {index0_n wdata2}                         regs
   write_clear   and2  {write_irq clear_data}                    regs
@@ -409,7 +411,7 @@ set implementations {
   nor2  {{nor2 {A B}}      {o21ai {A1 A2 B1=1}} {a21oi {A1 A2=1 B1}}}
   and2  {{and2 {A B}}      {mux2 {S A1 A0=0}}}
   or2   {{or2 {A B}}       {mux2 {S A0 A1=1}}}
-  inv   {{inv {A}}         {nand2 {A B=1}} {nor2 {A B=0}} {xor2 {A B=1}} {xnor2 {A B=0}}}
+  inv   {{inv {A}}         {nand2 {A B=1}} {nor2 {A B=0}}}
   xor2  {{xor2 {A B}}}
   xnor2 {{xnor2 {A B}}}
   mux2  {{mux2 {A0 A1 S}}}
@@ -651,6 +653,7 @@ proc total_wire {} {
   return $total
 }
 
+set regs_reach_um 350
 set before_um [expr {[total_wire] / double($dbu)}]
 for {set round 1} {$round <= 6} {incr round} {
   set moves 0
@@ -662,10 +665,18 @@ for {set round 1} {$round <= 6} {incr round} {
     set current [gate_cost $output]
     set best ""
 
-    # A free spare that can take the function
+    # A free spare that can take the function, and for the register file's
+    # logic one within reach of the interrupt register
     foreach implementation [dict get $implementations $function] {
       lassign $implementation candidate_type candidate_pins
       foreach candidate [dict get $free $candidate_type] {
+        if {$home eq "regs"} {
+          lassign [center $candidate] cx cy
+          lassign [center $irq_flop] hx hy
+          if {abs($cx - $hx) + abs($cy - $hy) > $regs_reach_um * $dbu} {
+            continue
+          }
+        }
         dict set place $output [center $candidate]
         set cost [gate_cost $output]
         if {$candidate_type ne [lindex [lindex [dict get $implementations $function] 0] 0]} {
@@ -720,6 +731,78 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts [format "eco_metal: new wires %.0f um by half perimeter after the greedy mapping, %.0f um after %d rounds" \
   $before_um [expr {[total_wire] / double($dbu)}] $round]
+
+# ====================================================================
+# Repeaters
+# ====================================================================
+
+set repeat_um  250
+set cluster_um 60
+set source_um  120
+
+# A register of the base that feeds the change from far away does so
+# through a free spare buffer beside it, so that its own net gains only a
+# short branch and the buffer drives the long wire.
+set sources 0
+dict for {name net} $signals {
+  if {![dict exists $place $name] || [dict exists $gate_choice $name] || $name in {irq_old rdata_old}} {
+    continue
+  }
+  set users {}
+  foreach {output function inputs home} $gates {
+    if {$name in $inputs} {
+      lappend users [dict get $place $output]
+    }
+  }
+  if {[llength $users] == 0 || [span [concat [list [dict get $place $name]] $users]] < $repeat_um * $dbu} {
+    continue
+  }
+  lassign [nearest buf [dict get $place $name]] inst distance
+  if {$inst eq "" || $distance > $source_um * $dbu} {
+    continue
+  }
+  take buf $inst
+  set driven ${name}_far
+  set renamed {}
+  foreach {gate_output gate_function gate_inputs gate_home} $gates {
+    lappend renamed $gate_output $gate_function [lmap input $gate_inputs {expr {$input eq $name ? $driven : $input}}] $gate_home
+  }
+  set gates [concat $renamed [list $driven buf [list $name] inputs]]
+  dict set gate_choice $driven [list $inst buf {A}]
+  dict set place $driven [center $inst]
+  incr sources
+}
+puts "eco_metal: $sources registers of the base feed the change through spare buffers beside them"
+
+# A gate of the spares drives a long new net through a free spare buffer
+# of its own cluster, where there is one, so that the long wire is driven
+# by a buffer and not by a small gate.
+set repeaters  0
+foreach {output function inputs home} $gates {
+  if {$function eq "buf" || [span [gate_points $output]] < $repeat_um * $dbu} {
+    continue
+  }
+  lassign [nearest buf [dict get $place $output]] inst distance
+  if {$inst eq "" || $distance > $cluster_um * $dbu} {
+    continue
+  }
+  take buf $inst
+  set driven ${output}_drive
+  set renamed {}
+  foreach {gate_output gate_function gate_inputs gate_home} $gates {
+    lappend renamed $gate_output $gate_function [lmap input $gate_inputs {expr {$input eq $output ? $driven : $input}}] $gate_home
+  }
+  set gates [concat $renamed [list $driven buf [list $output] inputs]]
+  set flops [lmap {register d reset clock near} $flops {list $register [expr {$d eq $output ? $driven : $d}] $reset $clock $near}]
+  set flops [concat {*}$flops]
+  set widened [lmap {flop_inst flop_input} $widened {list $flop_inst [expr {$flop_input eq $output ? $driven : $flop_input}]}]
+  set widened [concat {*}$widened]
+  dict set gate_choice $driven [list $inst buf {A}]
+  dict set place $driven [center $inst]
+  incr repeaters
+}
+puts "eco_metal: $repeaters new nets of over $repeat_um um driven through spare buffers"
+
 
 set chosen [dict merge $chosen $gate_choice]
 

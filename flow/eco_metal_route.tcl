@@ -55,6 +55,11 @@ foreach inst [$block getInsts] {
 set dbu        [$block getDbUnitsPerMicron]
 set branch_layers {Metal2 Metal3 Metal4}
 
+# A branch that joins its net high up keeps the net's lower wires off the
+# new gate while those layers are made, so that the antenna check of the
+# branch alone holds for the joined net. Lower pieces count as farther.
+set branch_penalty {Metal2 300 Metal3 150 Metal4 0}
+
 set branches {}
 set cut_pieces [dict create]
 set shape [odb::dbShape]
@@ -84,9 +89,10 @@ while {[gets $channel line] >= 0} {
 
   # Nearest point on a long enough straight piece, with a shorter pin and
   # gaps where the net has no long piece. Each remainder keeps 0.8 um or
-  # more, above the minimum area of Metal2 to Metal4 at their width.
+  # more, above the minimum area of Metal2 to Metal4 at their width, and
+  # each gap leaves room for the branch's via on the pin.
   set best ""
-  foreach sizes {{0.5 0.9 1.9} {0.25 0.5 1.3}} {
+  foreach sizes {{0.5 1.3 2.3} {0.25 0.8 1.6}} {
     lassign $sizes pin_um gap_um margin_um
     set pin_half   [expr {round($pin_um * $dbu)}]
     set gap_half   [expr {round($gap_um * $dbu)}]
@@ -113,9 +119,10 @@ while {[gets $channel line] >= 0} {
         set cx [expr {($x1 + $x2) / 2}]
         set cy [expr {min(max($py, $y1 + $end_margin), $y2 - $end_margin)}]
       }
-      set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+      set layer_name [[$shape getTechLayer] getName]
+      set distance [expr {abs($cx - $px) + abs($cy - $py) + [dict get $branch_penalty $layer_name] * $dbu}]
       if {$best eq "" || $distance < $best_distance} {
-        set best [list $shape_id [[$shape getTechLayer] getName] $x1 $y1 $x2 $y2 $horizontal $cx $cy]
+        set best [list $shape_id $layer_name $x1 $y1 $x2 $y2 $horizontal $cx $cy]
         set best_distance $distance
       }
     }
@@ -124,7 +131,7 @@ while {[gets $channel line] >= 0} {
     }
   }
   if {$best eq ""} {
-    error "eco_metal_route: $name has no straight wire of 2.6 um on Metal2 to Metal4"
+    error "eco_metal_route: $name has no straight wire of 3.2 um on Metal2 to Metal4"
   }
   lassign $best shape_id layer_name x1 y1 x2 y2 horizontal cx cy
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -232,8 +239,15 @@ if {[llength $unrouted] > 0} {
 # bridges alone, because a diode would be a new cell.
 set_routing_layers -signal Metal2-Metal4
 global_route -verbose
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 \
-  -output_drc $::env(ECO_DRC) -droute_end_iter 30 -or_seed $::env(OR_SEED) -verbose 1 -bridge_antennas
+set route_args [list -bottom_routing_layer Metal1 -top_routing_layer Metal4 \
+  -output_drc $::env(ECO_DRC) -droute_end_iter 30 -or_seed $::env(OR_SEED) -verbose 1 -bridge_antennas]
+detailed_route {*}$route_args
+
+# A branch's antenna ratio here leaves out its net's wires of the base,
+# which add to it in the patched DEF, so every net is bridged 30% below
+# the limits and routed again.
+repair_antennas sg13g2_antennanp -jumper_only -ratio_margin 30
+detailed_route {*}$route_args
 
 # Only the changed nets' wires are taken from here. Some held patches
 # have odd sizes that a special wire in DEF cannot express, so the held
