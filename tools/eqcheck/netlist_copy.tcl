@@ -20,9 +20,20 @@ puts "netlist_copy: $removed scan outputs removed"
 # Two flip-flops trade their D inputs, for the failing run
 if { [info exists ::env(EQUIV_BREAK)] && $::env(EQUIV_BREAK) } {
   set flops {}
+  # A spare flip-flop's D hangs on a tie cell, and two of them swapped
+  # change nothing, so only flops with a driven D are taken
   foreach inst [$block getInsts] {
     set pin [$inst findITerm D]
-    if { [$inst findITerm SCD] != "NULL" && [$pin getNet] != "NULL" } {
+    if { [$inst findITerm SCD] == "NULL" || [$pin getNet] == "NULL" } {
+      continue
+    }
+    set tied 0
+    foreach iterm [[$pin getNet] getITerms] {
+      if { [$iterm isOutputSignal] && [string match "*tie*" [[[$iterm getInst] getMaster] getName]] } {
+        set tied 1
+      }
+    }
+    if { !$tied } {
       lappend flops $inst
     }
   }
