@@ -367,3 +367,100 @@ The review also corrected the smaller points listed below.
 |      | name the base's timing-repair round.               | ``final``                  | final                    | final revision in their  |
 |      |                                                    |                            |                          | own folders              |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+
+8 Release 1.1
+=============
+
+The spare cells and the metal-only change of the base were reviewed once
+before design work, with the requirements, the plan, the base's interface
+document, its write-back and register-file RTL and the sign-off command's
+notes at hand. The four traffic cases worked through held under the
+plan's wording: one frame with a fast receiver, two frames with
+``res_ready`` held low, frames back to back, and the last beat accepted in
+the cycle of a new push. The faults found are listed in the following
+table, with the outcome on the design as built.
+
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| Case | Failing case                          | Severity | Fix                           | Covered by             | As built               |
++======+=======================================+==========+===============================+========================+========================+
+| R13  | An ID of 0x15E0_7C03 for the metal    | high     | Bits 7:0 of the ID are        | +test=registers of     | held: 0x15E0_7C01,     |
+|      | revision lets the residual driver,    |          | feature bits (base function,  | each revision,         | 0x15E0_7C02 and        |
+|      | which refuses only 0x15E0_7C01, write |          | residual add, RESULTS_SENT).  | +test=results_sent,    | 0x15E0_7C05, each      |
+|      | DESC_C on a part without the residual |          | The metal revision reads      | interface section 8.1, | checked by its own     |
+|      | add. A driver that tests for any ID   |          | 0x15E0_7C05, and drivers test | integration notes      | bench. Bit 0 of the    |
+|      | but the base's takes the final        |          | the bit they need.            | section 10             | final's ID is 0, as    |
+|      | revision for one with RESULTS_SENT    |          |                               |                        | specified              |
+|      | and waits for an event that never     |          |                               |                        |                        |
+|      | comes.                                |          |                               |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R14  | An event formed from res_ready in the | medium   | The event is registered in    | setup and slew of the  | @R14@                  |
+|      | write-back and carried to the         |          | the write-back like           | metal revision's       |                        |
+|      | register file and back to the irq     |          | FRAME_DONE, so each crossing  | sign-off run           |                        |
+|      | register crosses the block twice, 4   |          | starts at a flip-flop, with   |                        |                        |
+|      | to 6 mm and about 1 pF, inside the    |          | spare buffers as repeaters.   |                        |                        |
+|      | 4.33 ns that res_ready leaves.        |          |                               |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R15  | Spare scan flip-flops added after the | medium   | Spare flip-flops are inserted | make check-floorplan   | held: 4,708 scan       |
+|      | stitch are on no chain, and the       |          | before the stitch, which      | and make               | flip-flops on 8 chains |
+|      | placed-design scan check fails them.  |          | chains them by place. Only D  | check-scan-shift on    | in base and metal,     |
+|      |                                       |          | and reset are tied, so an ECO | all three revisions    | spares included,       |
+|      |                                       |          | rewires only those.           |                        | shifted on every chain |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R16  | With 1% of the cells as spares, a 100 | medium   | Full clusters of about 16     | make spare-report, and | held: 36 clusters in   |
+|      | um rule needs about 225 clusters of   |          | cells on a pitch of about 300 | the ECO's use of the   | the base (648 cells)   |
+|      | about one cell each, so the nearest   |          | um, every cell within about   | spares                 | and 38 in the final,   |
+|      | spare of a needed type lies several   |          | 200 um of one, and clusters   |                        | every cell within      |
+|      | pitches away.                         |          | beside the register file, the |                        | 194.3 um and 189.5 um  |
+|      |                                       |          | AXI slave and the write-back. |                        | of a full one. The     |
+|      |                                       |          |                               |                        | change took spares     |
+|      |                                       |          |                               |                        | from 14 clusters       |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R17  | The ID is a constant of the read-data | medium   | Each changed read bit gets    | +test=registers and    | held, larger than      |
+|      | case, folded into the read-data OR of |          | its own decode and OR gate    | +test=results_sent of  | counted: 56 gates, 18  |
+|      | the other registers, so no tie cell   |          | from spares, unless a decode  | the metal revision,    | spare buffers and 4    |
+|      | stands for an ID bit.                 |          | net of the base netlist can   | equivalence of its     | flip-flops, because no |
+|      |                                       |          | be reused. Counted at 25 to   | netlist with the       | decode net of the base |
+|      |                                       |          | 30 gates and four flip-flops. | patched RTL            | netlist has a name.    |
+|      |                                       |          |                               |                        | Equivalent to the      |
+|      |                                       |          |                               |                        | patched RTL (make      |
+|      |                                       |          |                               |                        | REVISION=metal equiv)  |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+
+The review also corrected the smaller points listed below.
+
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| Note | Correction                                         | Action                     | Covered by               | As built                 |
++======+====================================================+============================+==========================+==========================+
+| F6   | Up to 17 beats, not 16, are inside the block (16   | interface section 8 states | +test=results_sent       | held: two frames share   |
+|      | FIFO entries and the output register), and with    | both                       | (res_ready held low,     | one event, 18 one-beat   |
+|      | one-beat frames an event can fall inside the next  |                            | one-beat frames, the     | frames share the first,  |
+|      | frame.                                             |                            | sweep of the last beat)  | events fell inside a     |
+|      |                                                    |                            |                          | frame in the sweep       |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F7   | The event condition includes no push in that       | RTL and interface section  | +test=results_sent, make | held. A copy whose flag  |
+|      | cycle, and the pending flag is set by the push of  | 8.2                        | bench-metal-bad          | is set by FRAME_DONE     |
+|      | a frame's last beat, not by the FRAME_DONE pulse.  |                            |                          | passes every run. It is  |
+|      |                                                    |                            |                          | argued to behave alike,  |
+|      |                                                    |                            |                          | but that is not proved   |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F8   | The tree builder buffers only nets that reach a    | clocks wired to clk, or    | make clock-report, make  | held: 70 spare           |
+|      | sink, so the spare flip-flops' clock pins must be  | aclk beside the AXI slave  | spare-report             | flip-flops on clk and 2  |
+|      | wired at insertion.                                |                            |                          | on aclk, balanced as     |
+|      |                                                    |                            |                          | ordinary sinks           |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F9   | The held layers include the vias to Metal5 and     | frozen layers Metal5,      | signoff frozen check,    | held: Metal5, TopMetal1, |
+|      | TopMetal1, and the base's Metal5 signal wires must | TopMetal1, Via4 and        | make compare-masks       | Via4, TopVia1 and every  |
+|      | stay as they are.                                  | TopVia1; branches to nets  |                          | front-end layer          |
+|      |                                                    | of the base                |                          | unchanged. The first ECO |
+|      |                                                    |                            |                          | routed whole nets of the |
+|      |                                                    |                            |                          | base again and removed   |
+|      |                                                    |                            |                          | 69 Via4 and 138 Metal5   |
+|      |                                                    |                            |                          | shapes, so nets that     |
+|      |                                                    |                            |                          | only gain loads get      |
+|      |                                                    |                            |                          | branches                 |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F10  | The base and final rows of the run record must be  | records renewed, one new   | record check of each     | held: base and final     |
+|      | recorded again after the spares go in, and the     | run                        | sign-off run, design     | rows recorded again, 12  |
+|      | metal revision's bench must stay within the 12     |                            | check                    | runs in the metal bench  |
+|      | runs that sign-off allows.                         |                            |                          |                          |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+

@@ -126,19 +126,20 @@ In functional mode ``scan_en`` and ``scan_mode`` must be 0, and
 ``scan_out`` is 0. The chains are stitched by location, so their order
 differs between the revisions. The lengths are listed below, and the chain
 report built with each netlist names the first and last flip-flop of each
-chain.
+chain. The lengths include the spare flip-flops of section 10.3, and the
+metal revision has the base's chains.
 
 ======= ======= ============= ==============
 Chain   Clock   Base length   Final length
 ======= ======= ============= ==============
-0       clk     639           673
-1       clk     639           673
-2       clk     639           673
-3       clk     639           672
-4       clk     638           672
-5       clk     638           672
-6       clk     638           672
-7       aclk    166           166
+0       clk     649           683
+1       clk     649           683
+2       clk     649           683
+3       clk     649           683
+4       clk     648           683
+5       clk     648           683
+6       clk     648           683
+7       aclk    168           168
 ======= ======= ============= ==============
 
 8 Hand-off views
@@ -332,3 +333,22 @@ has counted every beat of the last frame.
 An AXI reset during the sequence does not touch the event, which is read
 back afterwards. A core reset drops the beats inside the block without an
 event, and the receiver then drops its partial result frame (section 3).
+
+10.3 Layout and masks
+---------------------
+
+The metal revision's layout is the base revision's routed layout with the
+change made on spare cells that the base already holds. Every cell, its
+place and the fill are the base's. The change is on Metal1 to Metal4 and
+Via1 to Via3 only, so a chip that carries the base revision needs new
+masks for these seven layers alone. Metal5, TopMetal1, Via4, TopVia1 and
+every front-end layer are unchanged. The mask comparison of the release
+run lists the shapes added and removed on each layer (run 17 record,
+section 3). Both the base and the final layout hold spare cells for later
+changes of this kind, in clusters of 18 cells within 200 um of every
+standard cell (Iseo-TCN design specification, section 15.4).
+
+The metal revision has the base's scan chains, so the chain lengths of
+section 7 hold for it. Its hand-off views are built like the others'
+(``make REVISION=metal handoff``) and are to be used in place of the base's
+when the chip carries the metal revision.

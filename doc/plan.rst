@@ -772,8 +772,11 @@ u_regs.irq_enable_sent         iseo_regs      bit 2 of an IRQ_ENABLE write, held
 ============================== ============== ===================================================
 
 The remaining logic is the event condition, the set, clear and enable terms
-of bit 2, and bit 2 of the ID, IRQ_STATUS and IRQ_ENABLE read data, which
-is estimated at 25 to 30 gates.
+of bit 2, and bit 2 of the ID, IRQ_STATUS and IRQ_ENABLE read data. It was
+estimated at 25 to 30 gates. Mapped onto spares it takes 56 gates and 4
+buffers (section 15.5), because the synthesized base netlist names no net
+of its address decode or request acceptance, so the register block decode
+and the acceptance of a request are built again from register outputs.
 
 15.2 Timing
 -----------
@@ -797,6 +800,83 @@ event model is checked against the set condition stated from the ports,
 over random traffic and the cases of the Iseo-TCN interface, section 8.3,
 and each of its planted faults must fail that check (``results-check`` and
 ``results-fault`` of ``build/metal/src/model/model.mk``).
+
+15.4 Spare cells
+----------------
+
+Both layouts, base and final, hold clusters of 18 spare cells for changes
+in the metal layers. The mix of a cluster, listed below, follows the
+changes expected in this design: register and status bits, a missed
+enable, an inverted condition and a pipeline bit.
+
+================ ===== ==============================================================
+Cell             Count Use
+================ ===== ==============================================================
+sg13g2_nand2_1   2     logic
+sg13g2_nor2_1    2     logic
+sg13g2_and2_1    1     logic
+sg13g2_or2_1     1     logic
+sg13g2_inv_1     1     logic
+sg13g2_xor2_1    1     comparisons
+sg13g2_xnor2_1   1     comparisons
+sg13g2_mux2_1    1     enables and selects
+sg13g2_a21oi_1   1     logic
+sg13g2_o21ai_1   1     logic
+sg13g2_buf_2     2     repeaters
+sg13g2_sdfrbpq_1 2     registers, the design's scan flip-flop with asynchronous reset
+sg13g2_tiehi     1     tie of the reset inputs
+sg13g2_tielo     1     tie of every other input
+================ ===== ==============================================================
+
+The clusters are placed after the first global placement, on a staggered
+grid of 300 um pitch over the standard-cell area (rows 260 um apart), with
+one cluster each beside the register file, the AXI slave and the
+write-back, and more where a standard cell of the first placement would be
+over 200 um from a cluster. Each cluster stands fixed on legal sites, clear
+of the macro halos and 4 um clear of the TopMetal1 straps. The gates have
+their inputs on the cluster's tie-low net and are dont_touch. The
+flip-flops have D on tie-low, RESET_B on tie-high and their clock on
+``clk`` (``aclk`` in the AXI slave's cluster). They are inserted before the
+scan stitch, which chains them by place like every other flip-flop, so an
+ECO rewires only D and RESET_B. Spares are not counted in the synthesized
+size.
+
+The base layout holds 36 clusters (648 cells, 72 flip-flops of which 2 on
+``aclk``) and the final layout 38 (684 cells). Every standard cell lies
+within 194.3 um of a full cluster in the base and 189.5 um in the final
+(``make spare-report``, limit 200 um).
+
+15.5 Layout of the change
+-------------------------
+
+The metal revision's layout is made by ``make REVISION=metal final`` from
+the base's routed database of the same build, in three steps.
+
+1. ``flow/eco_metal.tcl`` finds the signals of the change by query
+   (register outputs, the synchronized resets at leaves of their buffer
+   trees, ``res_ready`` past its port buffer) and maps the change's gates
+   onto free spares: a spare of the gate's type or of a type that can take
+   its function with a tied input, nearest to its place, then moved or
+   traded while that shortens the new wires. The deep logic of the
+   register file is kept beside the interrupt register, and the ORs into
+   the existing ``irq`` and read-data registers stand beside them, because
+   those paths already use most of the period. The event crosses from the
+   write-back through two spare buffers. No instance is added, removed,
+   renamed or moved.
+2. ``flow/eco_metal_route.tcl`` routes, in a scratch database, the new nets
+   and the nets that lost a pin, and a branch for each net of the base that
+   only gained pins, from its new pins to a pin placed on a straight piece
+   of its own wire. Every other wire is held as a fixed shape. Routing is
+   limited to Metal1 to Metal4, and antenna violations are cured with metal
+   bridges alone.
+3. ``scripts/eco_splice.py`` takes these wires into the patched DEF, where
+   each branch joins its net's unchanged wire, and the report steps write
+   the database, GDS and timing reports as for the other revisions.
+
+``make compare-masks`` compares the base and metal GDS layer by layer and
+fails on a moved or changed cell or a change outside Metal1 to Metal4 and
+Via1 to Via3. The scan chains are the base's, so the chain report and the
+scan shift test of the base apply to the metal revision unchanged.
 
 16 Decisions
 ============
