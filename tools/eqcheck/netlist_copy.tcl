@@ -21,10 +21,11 @@ puts "netlist_copy: $removed scan outputs removed"
 if { [info exists ::env(EQUIV_BREAK)] && $::env(EQUIV_BREAK) } {
   set flops {}
   # A spare flip-flop's D hangs on a tie cell, and two of them swapped
-  # change nothing, so only flops with a driven D are taken
+  # change nothing, so only the design's own flops with a driven D are
+  # taken
   foreach inst [$block getInsts] {
     set pin [$inst findITerm D]
-    if { [$inst findITerm SCD] == "NULL" || [$pin getNet] == "NULL" } {
+    if { [$inst findITerm SCD] == "NULL" || [$pin getNet] == "NULL" || [string match "spare_*" [$inst getName]] } {
       continue
     }
     set tied 0
