@@ -525,7 +525,7 @@ REVISION_CHECKS = signoff-run check-floorplan check-scan-shift check-fourstate \
 SIGNOFF_STEPS   = $(REVISION_CHECKS) latency-probe \
                   $(addprefix final:,$(REVISION_CHECKS)) latency-probe-final compare-layouts \
                   $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal metal:equiv metal:equiv-synth \
-                  bench-metal-bad compare-masks
+                  bench-metal-bad eco-slack eco-slack-bad compare-masks
 
 signoff:
 	@scripts/ci.sh $(SIGNOFF_STEPS)
