@@ -393,12 +393,17 @@ table, with the outcome on the design as built.
 |      | and waits for an event that never     |          |                               |                        |                        |
 |      | comes.                                |          |                               |                        |                        |
 +------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
-| R14  | An event formed from res_ready in the | medium   | The event is registered in    | setup and slew of the  | @R14@                  |
-|      | write-back and carried to the         |          | the write-back like           | metal revision's       |                        |
-|      | register file and back to the irq     |          | FRAME_DONE, so each crossing  | sign-off run           |                        |
-|      | register crosses the block twice, 4   |          | starts at a flip-flop, with   |                        |                        |
-|      | to 6 mm and about 1 pF, inside the    |          | spare buffers as repeaters.   |                        |                        |
-|      | 4.33 ns that res_ready leaves.        |          |                               |                        |                        |
+| R14  | An event formed from res_ready in the | medium   | The event is registered in    | setup and slew of the  | held: the event leaves |
+|      | write-back and carried to the         |          | the write-back like           | metal revision's       | a spare flip-flop of   |
+|      | register file and back to the irq     |          | FRAME_DONE, so each crossing  | sign-off run           | the write-back through |
+|      | register crosses the block twice, 4   |          | starts at a flip-flop, with   |                        | two spare buffers. The |
+|      | to 6 mm and about 1 pF, inside the    |          | spare buffers as repeaters.   |                        | change has setup       |
+|      | 4.33 ns that res_ready leaves.        |          |                               |                        | +0.715 ns or more and  |
+|      |                                       |          |                               |                        | hold +0.168 ns or more |
+|      |                                       |          |                               |                        | in every mode and      |
+|      |                                       |          |                               |                        | corner, with slew and  |
+|      |                                       |          |                               |                        | load within limits     |
+|      |                                       |          |                               |                        | (run 17)               |
 +------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
 | R15  | Spare scan flip-flops added after the | medium   | Spare flip-flops are inserted | make check-floorplan   | held: 4,708 scan       |
 |      | stitch are on no chain, and the       |          | before the stitch, which      | and make               | flip-flops on 8 chains |

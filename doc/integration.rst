@@ -21,8 +21,8 @@ RESULTS_SENT bits (sections 9 and 10). The outline is a 3:2 rectangle of 2400 x 
 RTL freeze (Iseo-TCN design specification, section 9.1). The final
 revision is placed into the base's outline, pin locations, macro
 placements and power grid, so either can be dropped into the same place
-on the chip. The layout comparison of the release run's two routed
-databases shows that these are equal (run 14 record, section 3).
+on the chip. The layout comparison of the release run's routed databases
+shows that these are equal (run 17 record, section 2).
 
 2 Clocks
 ========

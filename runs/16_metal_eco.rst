@@ -78,10 +78,11 @@ next.
    leaves out its net's wires of the base.
 6. Spares under another net's Metal2 wire could not be reached without
    moving that wire (one short left). Fix: 79 such spares are left out.
-7. The first whole sign-off (run 16a) failed the port buffer check (a gate
-   on the ``res_ready`` port net, whose antenna diode hid the port buffer)
-   and setup by 0.244 ns (address bit 8 to irq, small gates driving 0.08
-   to 0.11 pF). Fix: ``res_ready`` is taken past its buffer, long new nets
+7. The first whole sign-off was stopped after it failed the port buffer
+   check (a gate on the ``res_ready`` port net, whose antenna diode hid the
+   port buffer). With ``res_ready`` taken past its buffer, the second
+   (commit 4c28d0e) failed setup by 0.244 ns, address bit 8 to irq, where
+   small gates drove 0.08 to 0.11 pF. Fix: long new nets
    are driven by a buffer of the driving gate's cluster, far registers of
    the base are read through a buffer beside them, the register logic
    stays within 350 um of the interrupt register, and address bit 4 and the
@@ -111,4 +112,9 @@ left 0 markers and 0 antenna violations, and ``make compare-masks``:
    PASS  cells     358 sub-cells with equal content, new via cells VIA_Via3_XY_s
    compare_masks: PASS, 3 of 3 groups equal or allowed (44 s)
 
-The sign-off command's timing and layout groups on this layout gave setup +0.715 ns and hold +0.060 ns (record run at commit 06ce721), and its other groups passed in a whole run that was stopped in the extra DRC rules (run 16b). The release figures are those of run 17.
+On this layout the sign-off command's timing and layout groups gave setup
++0.715 ns and hold +0.060 ns (the record run at commit 06ce721). A whole
+run on it passed every other check it reached, LVS and the RTL comparison
+included, and was stopped in the kit's extra DRC rules, which a run that
+is not a release takes over an hour for at this size. The release
+figures are those of run 17.

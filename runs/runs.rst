@@ -35,15 +35,30 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 13    2026-12-21 00:05 cd7b521  record       +0.786  0      +0.033  \-       \-    549,489 um2            `13_final_record.rst`
 14    2026-12-21 00:18 efd5dc5  release base +0.915  0      +0.066  4        0     520,386 um2 (54.5 %)   `14_release.rst`
 14    2026-12-21 00:39 efd5dc5  release fin. +0.786  0      +0.033  0        0     549,489 um2 (55.3 %)   `14_release.rst`
+15    2026-12-21 03:07 6d9d3d0  final base   +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `15_spare_cells.rst`
+15    2026-12-21 02:54 6d9d3d0  final fin.   +0.534  0      +0.031  0        0     562,961 um2 (55.7 %)   `15_spare_cells.rst`
+16    2026-12-21 03:42 4c28d0e  sign-off met -0.244  -0.244 +0.060  \-       0     532,289 um2 (54.8 %)   `16_metal_eco.rst`
+16    2026-12-21 04:38 06ce721  record metal +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `16_metal_eco.rst`
+17    2026-12-21 04:45 6f5619b  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `17_release.rst`
+17    2026-12-21 05:11 6f5619b  release fin. +0.534  0      +0.031  0        0     562,961 um2 (55.7 %)   `17_release.rst`
+17    2026-12-21 05:32 6f5619b  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `17_release.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
-Run 2 used the flow of run 3 before its constraint change, so its commit
-is the last one before that change. Runs 1 to 9 are of the base revision
-and runs 10 onwards of the final revision. Run 10's sign-off ran only the
-logic, timing and layout groups, and its RTL was the ECO patch as it
-stood before commit 3821071, equal to it but for comments.
+Runs 15 and 16 give the sign-off command's figures from its timing and
+layout groups (run 15's base and final, and run 16's second line, which
+wrote the record rows), and the first metal run's whole sign-off, which
+failed on setup. Run 15's layouts were built with commit 6d9d3d0's spare
+cells before it was committed. Run 2 used the flow of run 3 before its
+constraint change, so its commit is the last one before that change. Runs
+1 to 9 are of the base revision, runs 10 to 13 of the final revision,
+run 14 of both, run 15 of both with spare cells, run 16 of the metal
+revision and run 17 of all three.
+Run 10's sign-off ran only the logic, timing and layout groups, and its
+RTL was the ECO patch as it stood before commit 3821071, equal to it but
+for comments.
 
-``runs/signoff.csv`` holds the main figures of run 7 for the base
-revision and of run 13 for the final revision, written by the sign-off
-command's ``--record`` option. The sign-off command compares every later
-whole run of each configuration with its own rows.
+``runs/signoff.csv`` holds the main figures of run 15 for the base and
+final revisions with their spare cells and of run 16 for the metal
+revision, written by the sign-off command's ``--record`` option. The
+sign-off command compares every later whole run of each configuration
+with its own rows.
