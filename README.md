@@ -20,7 +20,9 @@ sign-off command ended with SIGNOFF PASS under the release bars on each, with th
 checks, the layout comparison of the final against the base and the mask comparison of the metal
 against the base passing (run 17, `runs/17_release.rst`).
 The hand-off views of all three revisions were built from run 17 and passed their checks.
-Release 1.0 is commit efd5dc5 (run 14). Against it, both layouts now hold spare cells
+The commits after 6f5619b add the slack report of the metal change (`make eco-slack`, run on
+the release run's output) and the records of run 17, and change no design source, constraint or
+layout script. Release 1.0 is commit efd5dc5 (run 14). Against it, both layouts now hold spare cells
 (`runs/15_spare_cells.rst`), and the metal revision is new (`runs/16_metal_eco.rst`).
 
 The metal revision's change is on Metal1 to Metal4 and Via1 to Via3 only. Every cell, its place
@@ -46,6 +48,13 @@ Open points, none of which the sign-off command holds open:
   were not run. IR drop is static.
 - The final revision's setup margin fell from +0.786 to +0.534 ns with the spares, and its fast
   hold margin is +0.031 ns.
+- The layouts hold 36 and 38 spare clusters, not the plan's about 20, because a 200 um reach
+  over the channels, corners and port areas of this floorplan needs that many. The metal change
+  took 56 gates, 18 buffers and 4 flip-flops, against the plan's count of 25 to 30 gates.
+- The mutant proofs ran on the base RTL. The metal revision's two surviving mutants are the
+  same two, and were not proved again on its RTL.
+- A whole `make signoff` without the release bars, which runs the kit's extra DRC rules for
+  over an hour a revision at this size, was not run for release 1.1.
 
 The figures below are those of run 17.
 
