@@ -91,8 +91,8 @@ metal revision's ECO stage on the routed base and the mask comparison. Each proj
 runs once on a bad input, where it must fail. The run ends with a count of passed and failed
 steps. The metal revision's whole sign-off, its equivalence proofs, the broken-RTL cases of its
 bench and the slack report of its change are left to `make signoff`. `.ci/run` passed its 36
-steps in 24 minutes in a fresh clone of commit 6f5619b with an empty HOME, while the release run
-shared the machine, which is over the aim of about 20 minutes.
+steps in a fresh clone with an empty HOME in 24 minutes at commit 6f5619b, while the release run
+shared the machine, and in 22 minutes at commit 2075030 alone, over the aim of about 20 minutes.
 
 `make REVISION=final TARGET` and `make REVISION=metal TARGET` run a target on the final or the
 metal revision. Their sources are the base RTL, bench and model with `eco/final.patch` or
