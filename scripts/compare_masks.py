@@ -6,6 +6,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import sys
 import time
@@ -405,18 +406,111 @@ def compare(start, changed, names, allowed, report):
     report.verdict("cells", not items, text, items)
 
 
+
+# ====================================================================
+# Digest of released layouts
+# ====================================================================
+
+# Each layer's shapes, the top's instances and each sub-cell reduce to
+# a count and a SHA-256, so a committed file can hold a whole layout.
+def side_digest(side, names):
+    layers = {}
+    for key, counter in sorted(side.shapes.items()):
+        count = sum(counter.values())
+        if count == 0:
+            continue
+        digest = hashlib.sha256()
+        for shape in sorted(counter.elements(), key=shape_order):
+            digest.update(repr(shape).encode())
+        layers[f"{layer_name(key, names)} {layer_text(key)}"] = {"shapes": count, "sha256": digest.hexdigest()}
+    digest = hashlib.sha256()
+    for key in sorted(side.instances.elements()):
+        digest.update(repr((key, side.instance_names.get(key))).encode())
+    vias = hashlib.sha256()
+    for key in sorted(side.vias.elements()):
+        vias.update(repr(key).encode())
+    return {
+        "top": side.top.name,
+        "dbu": side.dbu,
+        "layers": layers,
+        "instances": {"count": sum(side.instances.values()), "sha256": digest.hexdigest()},
+        "vias": {"count": sum(side.vias.values()), "sha256": vias.hexdigest()},
+        "cells": dict(sorted(side.cell_digests.items())),
+    }
+
+
+def compare_digest(name, found, expected, report):
+    report.add(f"Layout '{name}' against its released digest")
+    report.add("")
+    report.add(f"{'Layer':<28} {'Released':>9} {'Rebuilt':>9}  Content")
+    keys = sorted(set(found["layers"]) | set(expected["layers"]))
+    changed = []
+    for key in keys:
+        first = expected["layers"].get(key, {"shapes": 0, "sha256": None})
+        second = found["layers"].get(key, {"shapes": 0, "sha256": None})
+        same = first == second
+        if not same:
+            changed.append(key)
+        report.add(f"{key:<28} {first['shapes']:>9} {second['shapes']:>9}  {'equal' if same else 'CHANGED'}")
+    report.add("")
+    text = (f"{len(keys)} layers equal to the release" if not changed
+            else f"{len(changed)} of {len(keys)} layers changed: " + ", ".join(key.split()[0] for key in changed))
+    report.verdict("layers", not changed, text)
+
+    items = []
+    for group in ("instances", "vias"):
+        if found[group] != expected[group]:
+            items.append(f"{group}: {expected[group]['count']} released, {found[group]['count']} rebuilt, content differs")
+    text = (f"{found['instances']['count']} cell instances and {found['vias']['count']} via instances equal"
+            if not items else f"{len(items)} instance groups differ")
+    report.verdict("instances", not items, text, items)
+
+    items = []
+    for key in ("top", "dbu"):
+        if found[key] != expected[key]:
+            items.append(f"{key} {expected[key]} released, {found[key]} rebuilt")
+    for cell in sorted(set(found["cells"]) | set(expected["cells"])):
+        first, second = expected["cells"].get(cell), found["cells"].get(cell)
+        if first == second:
+            continue
+        if first is None:
+            items.append(f"{cell} only in the rebuilt layout")
+        elif second is None:
+            items.append(f"{cell} only in the released layout")
+        else:
+            items.append(f"{cell} differs in content")
+    text = (f"{len(found['cells'])} sub-cells equal" if not items
+            else f"{len(items)} {'difference' if len(items) == 1 else 'differences'} in the sub-cells or the top")
+    report.verdict("cells", not items, text, items)
+
 # ====================================================================
 # Main
 # ====================================================================
 
+def named_layouts(items):
+    pairs = []
+    for item in items:
+        name, separator, path = item.partition("=")
+        if not separator or not name or not path:
+            raise InputError(f"'{item}' is not NAME=GDS")
+        if not os.path.isfile(path):
+            raise InputError(f"{path} is not a file")
+        pairs.append((name, path))
+    return pairs
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Compare the masks of two GDS files, start and changed.")
-    parser.add_argument("start")
-    parser.add_argument("changed")
+    parser = argparse.ArgumentParser(description="Compare the masks of two GDS files, start and changed, "
+                                                 "or of each NAME=GDS with a digest of released layouts.")
+    parser.add_argument("layouts", nargs="+", metavar="GDS",
+                        help="START CHANGED, or NAME=GDS with --digest and --write-digest")
     parser.add_argument("--allow", nargs="+", default=DEFAULT_ALLOWED, metavar="LAYER",
                         help="layers that may change: NAME, NAME.PURPOSE or LAYER/DATATYPE")
     parser.add_argument("--layers", help="the kit's layer properties, by default sg13g2.lyp under PDK_ROOT")
     parser.add_argument("--report", help="file for the report, which is also printed")
+    parser.add_argument("--digest", help="digest to compare each NAME=GDS with, allowing no change")
+    parser.add_argument("--write-digest", help="write the digest of each NAME=GDS to this file")
+    parser.add_argument("--source", default="", help="what the layouts of --write-digest were built from")
     arguments = parser.parse_args()
 
     if arguments.layers is None and os.environ.get("PDK_ROOT"):
@@ -424,22 +518,62 @@ def main():
 
     began = time.time()
     report = Report()
-    report.add(f"compare_masks: start    {arguments.start}")
-    report.add(f"compare_masks: changed  {arguments.changed}")
-    report.add(f"compare_masks: layers   {arguments.layers}")
     try:
+        if arguments.digest and arguments.write_digest:
+            raise InputError("--digest and --write-digest exclude each other")
         if arguments.layers is None:
             raise InputError("no layer table: PDK_ROOT is not set and --layers is not given")
         names = read_layer_table(arguments.layers)
-        allowed = allowed_layers(arguments.allow, names)
-        report.add("compare_masks: allowed  " + " ".join(layer_name(key, names) for key in sorted(allowed)))
-        report.add("")
-        for path in (arguments.start, arguments.changed):
-            if not os.path.isfile(path):
-                raise InputError(f"{path} is not a file")
-        start = Side(arguments.start, names)
-        changed = Side(arguments.changed, names)
-        compare(start, changed, names, allowed, report)
+
+        if arguments.write_digest:
+            layouts = {}
+            for name, path in named_layouts(arguments.layouts):
+                report.add(f"compare_masks: digest of {name} from {path}")
+                layouts[name] = side_digest(Side(path, names), names)
+            content = {
+                "generated": "written by scripts/compare_masks.py --write-digest (make release-digest), not edited by hand",
+                "source": arguments.source,
+                "layouts": layouts,
+            }
+            with open(arguments.write_digest, "w") as stream:
+                json.dump(content, stream, indent=1)
+                stream.write("\n")
+            report.add(f"compare_masks: wrote {arguments.write_digest} ({time.time() - began:.0f} s)")
+            report.write(arguments.report)
+            return 0
+
+        if arguments.digest:
+            report.add(f"compare_masks: digest   {arguments.digest}")
+            try:
+                with open(arguments.digest) as stream:
+                    released = json.load(stream)["layouts"]
+            except (OSError, ValueError, KeyError) as error:
+                raise InputError(f"cannot read the digest {arguments.digest}: {error}")
+            pairs = named_layouts(arguments.layouts)
+            for name, path in pairs:
+                if name not in released:
+                    raise InputError(f"the digest holds no layout '{name}', only {', '.join(sorted(released))}")
+            for name, path in pairs:
+                report.add(f"compare_masks: {name:<8} {path}")
+                report.add("")
+                compare_digest(name, side_digest(Side(path, names), names), released[name], report)
+                report.add("")
+        else:
+            if len(arguments.layouts) != 2:
+                raise InputError(f"two layouts, start and changed, are compared, not {len(arguments.layouts)}")
+            start_path, changed_path = arguments.layouts
+            report.add(f"compare_masks: start    {start_path}")
+            report.add(f"compare_masks: changed  {changed_path}")
+            report.add(f"compare_masks: layers   {arguments.layers}")
+            allowed = allowed_layers(arguments.allow, names)
+            report.add("compare_masks: allowed  " + " ".join(layer_name(key, names) for key in sorted(allowed)))
+            report.add("")
+            for path in (start_path, changed_path):
+                if not os.path.isfile(path):
+                    raise InputError(f"{path} is not a file")
+            start = Side(start_path, names)
+            changed = Side(changed_path, names)
+            compare(start, changed, names, allowed, report)
     except Exception as error:
         message = str(error) if isinstance(error, InputError) else f"{type(error).__name__}: {error}"
         report.add(f"FAIL  input     {message}")

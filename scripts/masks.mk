@@ -1,6 +1,6 @@
 # ====================================================================
 # masks.mk
-# Mask comparison of the metal revision against the base
+# Mask comparisons of the base and metal layouts
 # ====================================================================
 
 MASKS_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -16,8 +16,10 @@ MASKS_LAYERS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 MASKS_ALLOW   ?= Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
 MASKS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 MASKS_WALL_S  ?= 900
+MASKS_RELEASE ?= $(MASKS_ROOT)/eco/release_1_1_masks.json
 
-.PHONY: compare-masks compare-masks-bad masks-test-copy
+.PHONY: compare-masks compare-masks-bad masks-test-copy compare-release compare-release-base \
+        compare-release-bad release-digest
 
 # $(call masks_compare,START,CHANGED,REPORT)
 masks_compare = timeout $(MASKS_WALL_S) $(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py $(1) $(2) \
@@ -133,3 +135,58 @@ compare-masks-bad: $(MASKS_BAD_PREREQUISITE)
 	    echo "$$case: NOT caught (exit $$status)"; grep -E '^(FAIL|compare_masks: (PASS|FAIL))' $$base.rpt; missed=1; \
 	  fi; \
 	done; exit $$missed
+
+# ====================================================================
+# Base and metal layouts against release 1.1
+# ====================================================================
+
+# The metal revision's masks are made against the base of release 1.1,
+# and every other check compares the metal revision with the base of the
+# same build. Both layouts are therefore held to a committed digest of
+# each layer, instance and cell of the released GDS, with no change
+# allowed.
+# $(call masks_release,NAME=GDS ...,REPORT)
+masks_release = timeout $(MASKS_WALL_S) $(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py $(1) \
+  --layers $(MASKS_LAYERS) --digest $(MASKS_RELEASE) --report $(2)
+
+compare-release:
+	@mkdir -p $(MASKS_BUILD)
+	@$(call masks_release,base=$(MASKS_START) metal=$(MASKS_CHANGED),$(MASKS_BUILD)/release.rpt); status=$$?; \
+	[ $$status -ne 124 ] || echo "compare-release: FAIL, no result within $(MASKS_WALL_S) s"; exit $$status
+
+# The base alone, where the metal revision is not built
+compare-release-base:
+	@mkdir -p $(MASKS_BUILD)
+	@$(call masks_release,base=$(MASKS_START),$(MASKS_BUILD)/release_base.rpt); status=$$?; \
+	[ $$status -ne 124 ] || echo "compare-release-base: FAIL, no result within $(MASKS_WALL_S) s"; exit $$status
+
+# Copies of the base with one cell moved by a site, one Metal5 box added,
+# or one Metal1 box added inside a standard cell. Each must fail against
+# the released base in its own group and in no other.
+RELEASE_BAD_CASES = cell:instances:content metal5:layers:Metal5.drawing master:cells:differs
+
+compare-release-bad:
+	@mkdir -p $(MASKS_BUILD)/release-bad
+	@test -f $(MASKS_START) || { echo "compare-release-bad: no base layout $(MASKS_START)"; exit 2; }
+	@missed=0; \
+	for entry in $(RELEASE_BAD_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; group=$${rest%%:*}; word=$${rest#*:}; \
+	  base=$(MASKS_BUILD)/release-bad/$$case; \
+	  { $(call masks_make_copy,$(MASKS_START),$$base.gds,$$case); } > $$base.make.log 2>&1 \
+	    || { echo "$$case: broken copy not made"; tail -5 $$base.make.log; missed=1; continue; }; \
+	  grep '^masks_copy:' $$base.make.log; \
+	  $(call masks_release,base=$$base.gds,$$base.rpt) > /dev/null 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$base.rpt) -eq 1 ] \
+	     && grep -A1 "^FAIL  $$group " $$base.rpt | grep -q "$$word"; then \
+	    echo "$$case: caught"; grep -A1 '^FAIL' $$base.rpt; \
+	  else \
+	    echo "$$case: NOT caught (exit $$status)"; grep -E '^(FAIL|compare_masks: (PASS|FAIL))' $$base.rpt; missed=1; \
+	  fi; \
+	done; exit $$missed
+
+# Writes the digest from a build of the release commit. Run by hand only.
+release-digest:
+	@test -n "$(RELEASE_COMMIT)" || { echo "release-digest: give RELEASE_COMMIT, the commit that built the layouts"; exit 2; }
+	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py base=$(MASKS_START) metal=$(MASKS_CHANGED) \
+	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_RELEASE) \
+	  --source "release 1.1, the base and metal GDS built from commit $(RELEASE_COMMIT) by make signoff"
