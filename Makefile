@@ -517,15 +517,36 @@ SIGNOFF_FLAGS ?=
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 
-# The sign-off command and the project's own checks of the final layout of
-# each revision, the base first. Then the final layout against the base's,
-# and the metal revision's masks against the base's.
+# The kit's extra DRC rules, which a release run of this size leaves out,
+# on the layout of one revision
+drc-extra: $(RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only drc --out $(SIGNOFF_OUT)/drc-extra-$(SIGNOFF_NAME)
+
+# The same for the three revisions, in the background beside the other
+# sign-off steps, and collected at the end
+DRC_EXTRA_CONFIGS = iseo_tcn iseo_tcn_final iseo_tcn_metal
+
+.PHONY: drc-extra drc-extra-start drc-extra-wait
+
+drc-extra-start:
+	@scripts/drc_extra.sh start $(DRC_EXTRA_CONFIGS)
+
+drc-extra-wait:
+	@scripts/drc_extra.sh wait $(DRC_EXTRA_CONFIGS)
+
+# The three layouts first, the base and metal held to release 1.1 and the
+# extra DRC rules started on all three. Then the sign-off command and the
+# project's own checks of each revision, the final layout against the
+# base's, and the metal revision's function, change and masks against the
+# base's.
 REVISION_CHECKS = signoff-run check-floorplan check-scan-shift check-fourstate \
                   check-fourstate-netlist clock-report spare-report
-SIGNOFF_STEPS   = $(REVISION_CHECKS) latency-probe \
+SIGNOFF_STEPS   = final final:final metal:final compare-release drc-extra-start \
+                  $(REVISION_CHECKS) latency-probe \
                   $(addprefix final:,$(REVISION_CHECKS)) latency-probe-final compare-layouts \
-                  $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal metal:equiv metal:equiv-synth \
-                  bench-metal-bad eco-slack eco-slack-bad compare-masks
+                  $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal latency-probe-metal-bad \
+                  results-check results-fault metal:equiv metal:equiv-synth bench-metal-bad \
+                  eco-slack eco-slack-bad compare-masks compare-masks-bad drc-extra-wait
 
 signoff:
 	@scripts/ci.sh $(SIGNOFF_STEPS)
@@ -535,19 +556,18 @@ signoff:
 # ====================================================================
 
 # Function checks, placement and its checks for each revision. The final
-# revision's floorplan and the metal revision's ECO start from the base's
-# routed database, so the base layout is finished before their steps. The
-# metal revision's ECO and its mask comparison run here too; its sign-off
-# run and equivalence proofs are left to make signoff.
+# revision's floorplan starts from the base's routed database, so the base
+# layout is finished before its steps, and the base is then held to the
+# digest of release 1.1. The metal revision's function, ECO and mask
+# steps are left to make signoff, which also holds the metal layout to
+# release 1.1.
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
            ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
-           check-fourstate check-fourstate-bad final \
+           check-fourstate check-fourstate-bad final compare-release-base compare-release-bad \
            final:signoff-function residual-check residual-fault \
            latency-probe-final latency-probe-final-bad \
            final:ci-flow final:place final:check-floorplan final:equiv final:signoff-early \
-           final:check-fourstate spare-report spare-report-bad \
-           metal:signoff-function results-check results-fault latency-probe-metal latency-probe-metal-bad \
-           metal:final metal:spare-report compare-masks compare-masks-bad
+           final:check-fourstate spare-report spare-report-bad
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)
