@@ -35,21 +35,13 @@ $(METAL_SRC)/.patched: $(ECO_DIR)/metal.patch $(ECO_BASE_FILES)
 	$(call patched_copy,$(ECO_DIR)/metal.patch,$(METAL_SRC),metal-sources)
 
 # ====================================================================
-# Reference model of the final revision
+# Model checks on the patched copies
 # ====================================================================
 
-.PHONY: residual-check residual-fault
-
-# Residual arithmetic over every input and factor, and its planted faults
+# The Makefile also reads model/model.mk, which holds the recipes of these
+# targets. Only their model folder is set here, to avoid a second recipe.
 residual-check residual-fault: final-sources
-	@$(MAKE) --no-print-directory -f $(FINAL_SRC)/model/model.mk $@
+residual-check residual-fault: MODEL_DIR = $(FINAL_SRC)/model
 
-# ====================================================================
-# Reference model of the metal revision
-# ====================================================================
-
-.PHONY: results-check results-fault
-
-# RESULTS_SENT rule over the result path's cycle model, and its planted faults
 results-check results-fault: metal-sources
-	@$(MAKE) --no-print-directory -f $(METAL_SRC)/model/model.mk $@
+results-check results-fault: MODEL_DIR = $(METAL_SRC)/model

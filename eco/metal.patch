@@ -1,1139 +1,3 @@
-diff --git a/model/check_residual.py b/model/check_residual.py
-new file mode 100644
-index 0000000..a5821ab
---- /dev/null
-+++ b/model/check_residual.py
-@@ -0,0 +1,313 @@
-+#!/usr/bin/env python3
-+# ====================================================================
-+# check_residual.py
-+# Exhaustive check of the residual add arithmetic
-+# ====================================================================
-+
-+import sys
-+
-+sys.dont_write_bytecode = True
-+
-+import argparse
-+import random
-+import time
-+import traceback
-+
-+import iseo_model
-+from iseo_model import (ConfigError, Engine, Layer, Network, WeightMemory, check_network,
-+                        output_value, requantize, residual_term, to_signed)
-+
-+SHOWN_FAILURES = 5
-+EXIT_FAILED = 1
-+EXIT_NOT_RUN = 2
-+
-+# Widths of the final datapath
-+PRODUCT_BITS = 40
-+RESIDUAL_PRODUCT_BITS = 16
-+RESIDUAL_BITS = 10
-+CLAMP_BITS = 11
-+SUM_BITS = 12
-+
-+# y follows r only while r + e lies in -128..127. With e in -254..256 that
-+# needs r in -384..381, and the 11-bit clamp bounds of -1024 and 1023 lie
-+# well outside. Every r from -WINDOW to WINDOW is taken, which holds both
-+# clamp edges and the first values that an 11-bit wrap would corrupt.
-+WINDOW = 1280
-+RANDOM_R = 2000
-+
-+FAULTS = {
-+    "no-rounding": "e without the rounding constant 32",
-+    "no-sign-extension": "bits 15:6 of the residual product taken unsigned",
-+    "clamp-9-bits": "r clamped to -256..255",
-+    "clamp-10-bits": "r clamped to -512..511",
-+    "wrap-11-bits": "r cut to its low 11 bits without the clamp",
-+    "relu-before-add": "ReLU applied to r before e is added",
-+    "truncating-model": "the model's e rounded toward zero instead of floor",
-+}
-+
-+
-+class Section:
-+    def __init__(self, name):
-+        self.name = name
-+        self.passed = 0
-+        self.failed = 0
-+        self.failures = []
-+        self.note = ""
-+
-+    def record(self, label, error):
-+        if error:
-+            self.failed += 1
-+            if len(self.failures) < SHOWN_FAILURES:
-+                self.failures.append(f"{label}: {error}")
-+        else:
-+            self.passed += 1
-+
-+    def report(self, seconds):
-+        for line in self.failures:
-+            print(f"  FAIL {line}")
-+        if self.failed > len(self.failures):
-+            print(f"  ... {self.failed - len(self.failures)} more failures")
-+        note = f", {self.note}" if self.note else ""
-+        print(f"{self.name}: {self.passed} passed, {self.failed} failed ({seconds:.1f} s{note})")
-+
-+
-+# --------------------------------------------------------------------
-+# Bit-level datapath
-+# --------------------------------------------------------------------
-+
-+def bits(value, width):
-+    return value & ((1 << width) - 1)
-+
-+
-+class Datapath:
-+    """The residual add as the RTL forms it, on two's complement bit fields."""
-+
-+    def __init__(self, fault=None):
-+        self.fault = fault
-+
-+    def residual(self, x, res_scale, enabled=True):
-+        """E6 product of the masked byte and RES_SCALE, E7 rounding, 10-bit e."""
-+        byte = bits(x, 8) if enabled else 0
-+        product = bits(to_signed(byte, 8) * to_signed(bits(res_scale, 8), 8), RESIDUAL_PRODUCT_BITS)
-+        rounding = 0 if self.fault == "no-rounding" else 32
-+        field = bits(product + rounding, RESIDUAL_PRODUCT_BITS) >> 6
-+        if self.fault == "no-sign-extension":
-+            return field
-+        return to_signed(field, RESIDUAL_BITS)
-+
-+    def clamp(self, r):
-+        """E8 register: r clamped to 11 bits from the 40-bit shifted product."""
-+        word = bits(r, PRODUCT_BITS)
-+        if self.fault == "wrap-11-bits":
-+            return to_signed(word, CLAMP_BITS)
-+        width = {"clamp-9-bits": 9, "clamp-10-bits": 10}.get(self.fault, CLAMP_BITS)
-+        sign = word >> (PRODUCT_BITS - 1)
-+        upper = (word >> (width - 1)) & ((1 << (PRODUCT_BITS - width)) - 1)
-+        if not sign and upper != 0:
-+            return (1 << (width - 1)) - 1
-+        if sign and upper != (1 << (PRODUCT_BITS - width)) - 1:
-+            return -(1 << (width - 1))
-+        return to_signed(word, width)
-+
-+    def output(self, clamped, e, relu):
-+        """E9: 12-bit sum, saturation on bits 10:7, ReLU."""
-+        if self.fault == "relu-before-add" and relu:
-+            clamped = max(clamped, 0)
-+        total = bits(clamped + e, SUM_BITS)
-+        sign = total >> (SUM_BITS - 1)
-+        high = (total >> 7) & 0xF
-+        if not sign and high != 0:
-+            value = 127
-+        elif sign and high != 0xF:
-+            value = -128
-+        else:
-+            value = to_signed(total, 8)
-+        if relu and value < 0:
-+            value = 0
-+        return value
-+
-+    def requantize(self, acc, scale, shift, relu, e):
-+        """E6 to E9 from the accumulator, with the 40-bit rounding shift."""
-+        rounding = (1 << (shift - 1)) if shift else 0
-+        product = to_signed(bits(acc * scale + rounding, PRODUCT_BITS), PRODUCT_BITS)
-+        return self.output(self.clamp(product >> shift), e, relu)
-+
-+
-+def model_residual(x, res_scale, fault):
-+    if fault == "truncating-model":
-+        value = x * res_scale + 32
-+        return -(-value // 64) if value < 0 else value // 64
-+    return residual_term(x, res_scale)
-+
-+
-+# --------------------------------------------------------------------
-+# Sections
-+# --------------------------------------------------------------------
-+
-+def check_terms(datapath, fault):
-+    """Every x and every RES_SCALE: model e against the datapath's e."""
-+    section = Section("residual term")
-+    terms = {}
-+    for x in range(-128, 128):
-+        for res_scale in range(-128, 128):
-+            expected = model_residual(x, res_scale, fault)
-+            found = datapath.residual(x, res_scale)
-+            label = f"x {x} RES_SCALE {res_scale}"
-+            if found != expected:
-+                section.record(label, f"datapath e {found}, model e {expected}")
-+            elif not -254 <= expected <= 256:
-+                section.record(label, f"e {expected} outside -254..256")
-+            elif datapath.residual(x, res_scale, enabled=False) != 0:
-+                section.record(label, "e is not 0 with RESIDUAL clear")
-+            else:
-+                section.record(label, None)
-+            terms.setdefault(expected, (x, res_scale))
-+    low, high = min(terms), max(terms)
-+    if (low, high) != (-254, 256):
-+        section.record("range", f"e spans {low}..{high}, not exactly -254..256")
-+    section.note = f"{len(terms)} distinct e from {low} to {high}"
-+    return section, terms
-+
-+
-+def r_values():
-+    """The window, the clamp edges, every power of two of the 40-bit word
-+    with its neighbours, and random values."""
-+    values = set(range(-WINDOW, WINDOW + 1))
-+    for power in range(PRODUCT_BITS):
-+        for value in (1 << power, -(1 << power)):
-+            values.update((value - 1, value, value + 1))
-+    rng = random.Random(7)
-+    values.update(rng.randrange(-(1 << 39), 1 << 39) for _ in range(RANDOM_R))
-+    return sorted(v for v in values if -(1 << 39) <= v < (1 << 39))
-+
-+
-+def check_outputs(datapath, terms):
-+    """Every distinct e against every r of r_values, with and without ReLU.
-+    The output depends on x and RES_SCALE only through e, so this covers every
-+    x, RES_SCALE and r in the list."""
-+    section = Section("residual add")
-+    clamp_section = Section("11-bit clamp register")
-+    values = r_values()
-+    for r in values:
-+        clamped = datapath.clamp(r)
-+        expected_clamp = min(max(r, -1024), 1023)
-+        clamp_section.record(f"r {r}", None if clamped == expected_clamp
-+                             else f"register {clamped}, {expected_clamp} expected")
-+        for e, (x, res_scale) in terms.items():
-+            for relu in (0, 1):
-+                expected = output_value(r, e, relu)
-+                found = datapath.output(clamped, e, relu)
-+                section.record(f"r {r} e {e} (x {x} RES_SCALE {res_scale}) RELU {relu}",
-+                               None if found == expected else f"datapath y {found}, model y {expected}")
-+    section.note = f"{len(values)} values of r from {values[0]} to {values[-1]}"
-+    return [clamp_section, section]
-+
-+
-+def check_requantize(datapath, fault):
-+    """Model requantize against the datapath from the accumulator, edge cases
-+    of acc, scale and SHIFT, with a random e."""
-+    section = Section("requantizer with residual")
-+    rng = random.Random(3)
-+    accs = [-(1 << 23), -(1 << 23) + 1, -1, 0, 1, (1 << 23) - 1]
-+    scales = [-(1 << 15), -(1 << 15) + 1, -1, 0, 1, (1 << 15) - 1]
-+    cases = [(a, s, shift) for a in accs for s in scales for shift in (0, 1, 6, 17, 31)]
-+    cases += [(rng.randrange(-(1 << 23), 1 << 23), rng.randrange(-(1 << 15), 1 << 15),
-+               rng.randrange(32)) for _ in range(20000)]
-+    for acc, scale, shift in cases:
-+        x, res_scale = rng.randrange(-128, 128), rng.randrange(-128, 128)
-+        relu = rng.randrange(2)
-+        e = model_residual(x, res_scale, fault)
-+        expected = requantize(acc, scale, shift, relu, e)
-+        found = datapath.requantize(acc, scale, shift, relu, datapath.residual(x, res_scale))
-+        section.record(f"acc {acc} scale {scale} SHIFT {shift} x {x} RES_SCALE {res_scale}",
-+                       None if found == expected else f"datapath y {found}, model y {expected}")
-+    return section
-+
-+
-+def check_engine(datapath):
-+    """Engine with zero weights, so r = 0 and y is e saturated: every x of a
-+    frame against the datapath, tap 0 at time step t with K = 4 and d = 3.
-+    Also the enable check and the base and metal revisions, which have no
-+    residual add."""
-+    section = Section("engine")
-+    memory = WeightMemory()
-+    layer = Layer(cout=32, taps=4, dilation=3, residual=1)
-+    network = Network(32, [layer])
-+    rng = random.Random(9)
-+    for res_scale in range(-128, 128):
-+        layer.res_scale = res_scale
-+        engine = Engine(network, memory, "final")
-+        base = Engine(network, memory)
-+        metal = Engine(network, memory, "metal")
-+        values = list(range(-128, 128))
-+        rng.shuffle(values)
-+        for start in range(0, 256, 32):
-+            frame = values[start:start + 32]
-+            result = engine.frame(frame)
-+            expected = [datapath.output(0, datapath.residual(x, res_scale), 0) for x in frame]
-+            section.record(f"RES_SCALE {res_scale} frame {start // 32}",
-+                           None if result == expected else f"engine {result[:4]}, datapath {expected[:4]}")
-+            section.record(f"base revision RES_SCALE {res_scale}",
-+                           None if base.frame(frame) == [0] * 32 else "base revision adds e")
-+            section.record(f"metal revision RES_SCALE {res_scale}",
-+                           None if metal.frame(frame) == [0] * 32 else "metal revision adds e")
-+
-+    checks = [(Network(16, [Layer(cout=8, taps=1, dilation=1, residual=1)]), "final", True),
-+              (Network(16, [Layer(cout=16, taps=1, dilation=1, residual=1)]), "final", False),
-+              (Network(16, [Layer(cout=16, taps=1, dilation=1),
-+                            Layer(cout=8, taps=2, dilation=2, residual=1)]), "final", True),
-+              (Network(16, [Layer(cout=8, taps=1, dilation=1, residual=1)]), "base", False),
-+              (Network(16, [Layer(cout=8, taps=1, dilation=1, residual=1)]), "metal", False)]
-+    for number, (net, revision, fails) in enumerate(checks):
-+        errors = check_network(net, revision)
-+        failed = any("RESIDUAL" in error for error in errors)
-+        raised = False
-+        try:
-+            Engine(net, WeightMemory(), revision)
-+        except ConfigError:
-+            raised = True
-+        section.record(f"enable check {number} ({revision})",
-+                       None if failed == fails == raised else f"check gave {errors}")
-+    return section
-+
-+
-+# --------------------------------------------------------------------
-+# Main
-+# --------------------------------------------------------------------
-+
-+def main():
-+    parser = argparse.ArgumentParser(description="Residual add check")
-+    parser.add_argument("--fault", choices=sorted(FAULTS), help="run with a planted fault")
-+    options = parser.parse_args()
-+
-+    if options.fault:
-+        print(f"fault {options.fault}: {FAULTS[options.fault]}")
-+    datapath = Datapath(None if options.fault == "truncating-model" else options.fault)
-+
-+    sections = []
-+    start = time.monotonic()
-+    section, terms = check_terms(datapath, options.fault)
-+    section.report(time.monotonic() - start)
-+    sections.append(section)
-+    for run in (lambda: check_outputs(datapath, terms),
-+                lambda: [check_requantize(datapath, options.fault)],
-+                lambda: [check_engine(datapath)]):
-+        start = time.monotonic()
-+        results = run()
-+        for section in results:
-+            section.report(time.monotonic() - start)
-+        sections.extend(results)
-+
-+    passed = sum(section.passed for section in sections)
-+    failed = sum(section.failed for section in sections)
-+    print(f"check_residual: {passed} passed, {failed} failed")
-+    return EXIT_FAILED if failed else 0
-+
-+
-+if __name__ == "__main__":
-+    try:
-+        sys.exit(main())
-+    except Exception:
-+        traceback.print_exc()
-+        print("check_residual: could not run")
-+        sys.exit(EXIT_NOT_RUN)
-diff --git a/model/check_results_sent.py b/model/check_results_sent.py
-new file mode 100644
-index 0000000..f3b09d6
---- /dev/null
-+++ b/model/check_results_sent.py
-@@ -0,0 +1,439 @@
-+#!/usr/bin/env python3
-+# ====================================================================
-+# check_results_sent.py
-+# Check of the RESULTS_SENT event and the feature bits
-+# ====================================================================
-+
-+import sys
-+
-+sys.dont_write_bytecode = True
-+
-+import argparse
-+import random
-+import time
-+import traceback
-+
-+from iseo_model import (FEATURE_BASE, FEATURE_RESIDUAL, FEATURE_RESULTS_SENT, FIFO_DEPTH,
-+                        IDENTITY, IRQ_ERROR, IRQ_FRAME_DONE, IRQ_RESULTS_SENT, REVISIONS,
-+                        ConfigError, Engine, InterruptRegisters, Layer, Network, ResultPath,
-+                        WeightMemory, check_network, features, irq_bits)
-+
-+SHOWN_FAILURES = 5
-+EXIT_FAILED = 1
-+EXIT_NOT_RUN = 2
-+
-+RANDOM_RUNS = 400
-+RUN_CYCLES = 3000
-+
-+# Cycles between two beats of a frame with CIN = 4, the shortest
-+BEAT_SPACING = 4
-+
-+FAULTS = {
-+    "no-push-term": "event also in a cycle that pushes a beat",
-+    "pending-every-push": "pending flag set by every push, not only a frame's last",
-+    "no-pending": "event at every drain, without the pending flag",
-+    "fifo-empty-only": "event when the last beat leaves the FIFO, still in the output register",
-+    "late-event": "event through a second register, one cycle late",
-+    "clear-wins": "an IRQ_STATUS clear wins over a new event in the same cycle",
-+    "id-final-feature": "metal ID with the residual bit",
-+}
-+
-+
-+class Section:
-+    def __init__(self, name):
-+        self.name = name
-+        self.passed = 0
-+        self.failed = 0
-+        self.failures = []
-+        self.note = ""
-+
-+    def record(self, label, error):
-+        if error:
-+            self.failed += 1
-+            if len(self.failures) < SHOWN_FAILURES:
-+                self.failures.append(f"{label}: {error}")
-+        else:
-+            self.passed += 1
-+
-+    def report(self, seconds):
-+        for line in self.failures:
-+            print(f"  FAIL {line}")
-+        if self.failed > len(self.failures):
-+            print(f"  ... {self.failed - len(self.failures)} more failures")
-+        note = f", {self.note}" if self.note else ""
-+        print(f"{self.name}: {self.passed} passed, {self.failed} failed ({seconds:.1f} s{note})")
-+
-+
-+# --------------------------------------------------------------------
-+# Planted faults
-+# --------------------------------------------------------------------
-+
-+class FaultyResultPath(ResultPath):
-+    """The model's result path with one planted fault."""
-+
-+    def __init__(self, revision, fault):
-+        self.fault = fault
-+        super().__init__(revision)
-+
-+    def reset(self):
-+        super().reset()
-+        self.early = False
-+
-+    def step(self, push=False, last=False, res_ready=False):
-+        transfer = self.res_valid and res_ready
-+        if self.fault == "no-push-term":
-+            drained = transfer and self.fifo == 0
-+        elif self.fault == "fifo-empty-only":
-+            drained = self.fifo == 1 and not push and (not self.res_valid or res_ready)
-+        else:
-+            drained = transfer and not push and self.fifo == 0
-+        armed = self.pending or self.fault == "no-pending"
-+        event = self.sends_event and drained and armed
-+        if self.fault == "late-event":
-+            self.event, self.early = self.early, event
-+        else:
-+            self.event = event
-+        if push and (last or self.fault == "pending-every-push"):
-+            self.pending = True
-+        elif drained:
-+            self.pending = False
-+        if not self.res_valid or res_ready:
-+            self.res_valid = self.fifo > 0
-+            if self.fifo:
-+                self.fifo -= 1
-+        if push:
-+            if self.fifo == FIFO_DEPTH:
-+                raise OverflowError("push into a full result FIFO")
-+            self.fifo += 1
-+        return transfer
-+
-+
-+class FaultyInterruptRegisters(InterruptRegisters):
-+    def step(self, events=0, clear=None, enable=None):
-+        status = (self.status | events) & ~(clear or 0)
-+        if enable is not None:
-+            self.enable = enable & self.bits
-+        self.status = status & self.bits
-+        self.irq = bool(self.status & self.enable)
-+
-+
-+def make_path(revision, fault):
-+    return FaultyResultPath(revision, fault) if fault in FAULTS else ResultPath(revision)
-+
-+
-+def make_registers(revision, fault):
-+    return FaultyInterruptRegisters(revision) if fault == "clear-wins" else InterruptRegisters(revision)
-+
-+
-+def identity(revision, fault):
-+    if fault == "id-final-feature" and revision == "metal":
-+        return IDENTITY[revision] | FEATURE_RESIDUAL
-+    return IDENTITY[revision]
-+
-+
-+# --------------------------------------------------------------------
-+# Traffic
-+# --------------------------------------------------------------------
-+
-+class Traffic:
-+    """Result frames as the engine pushes them. frames holds (beats, cycles
-+    after the last push). A frame starts only when the FIFO has room for all
-+    its beats, as the engine reserves it, and its beats come spacing cycles
-+    apart. ready(cycle) gives res_ready."""
-+
-+    def __init__(self, frames, ready, spacing=BEAT_SPACING):
-+        self.frames = list(frames)
-+        self.ready = ready
-+        self.spacing = spacing
-+        self.left = 0
-+        self.gap = 0
-+        self.wait = 0
-+
-+    def inputs(self, path, cycle):
-+        push = last = False
-+        if self.wait:
-+            self.wait -= 1
-+        elif self.left == 0 and self.frames and FIFO_DEPTH - path.fifo >= self.frames[0][0]:
-+            self.left, self.gap = self.frames.pop(0)
-+        if self.left and self.wait == 0:
-+            push = True
-+            self.left -= 1
-+            last = self.left == 0
-+            self.wait = (self.gap if last else self.spacing) - 1
-+        return push, last, self.ready(cycle)
-+
-+
-+def run(path, traffic, cycles, start=0):
-+    """Steps the path and returns a trace of (cycle, push, last, ready, transfer,
-+    event after the edge, beats inside after the edge)."""
-+    trace = []
-+    for cycle in range(start, start + cycles):
-+        push, last, ready = traffic.inputs(path, cycle)
-+        transfer = path.step(push, last, ready)
-+        trace.append((cycle, push, last, ready, transfer, path.event, path.inside))
-+    return trace
-+
-+
-+def rule_errors(trace):
-+    """The event rule stated from the ports: after a transfer no beat is left
-+    inside, and a frame's last beat has been pushed since the last event. The
-+    event register is 1 in the cycle after that transfer."""
-+    pushed = sent = 0
-+    armed = False
-+    for cycle, push, last, ready, transfer, event, inside in trace:
-+        pushed += push
-+        sent += transfer
-+        if inside != pushed - sent:
-+            return [f"cycle {cycle}: {inside} beats inside, {pushed - sent} by count"]
-+        if inside > FIFO_DEPTH + 1:
-+            return [f"cycle {cycle}: {inside} beats inside"]
-+        expected = transfer and pushed == sent and armed
-+        if event != expected:
-+            return [f"cycle {cycle}: event {int(event)}, {int(expected)} expected"]
-+        if expected:
-+            armed = False
-+        if push and last:
-+            armed = True
-+    return []
-+
-+
-+def events_at(trace):
-+    return [entry[0] for entry in trace if entry[5]]
-+
-+
-+def last_pushes(trace):
-+    return [entry[0] for entry in trace if entry[2]]
-+
-+
-+# --------------------------------------------------------------------
-+# Sections
-+# --------------------------------------------------------------------
-+
-+def check_rule(fault):
-+    """Random frames and receivers against the rule stated from the ports."""
-+    section = Section("event rule")
-+    rng = random.Random(11)
-+    most = 0
-+    for number in range(RANDOM_RUNS):
-+        mode = number % 4
-+        stall = rng.randrange(20, 200)
-+        if mode == 0:
-+            ready = lambda cycle: True
-+        elif mode == 1:
-+            chance = rng.random()
-+            ready = lambda cycle, chance=chance: rng.random() < chance
-+        elif mode == 2:
-+            ready = lambda cycle, stall=stall: (cycle // stall) % 2 == 1
-+        else:
-+            ready = lambda cycle: rng.random() < 0.05
-+        frames = [(rng.randint(1, 8), rng.randint(1, 30)) for _ in range(rng.randint(1, 40))]
-+        traffic = Traffic(frames, ready, spacing=rng.randint(1, 8))
-+        path = make_path("metal", fault)
-+        trace = run(path, traffic, RUN_CYCLES)
-+
-+        # Drain at the end, so that every frame is sent
-+        traffic.ready = lambda cycle: True
-+        trace += run(path, traffic, RUN_CYCLES, RUN_CYCLES)
-+        errors = rule_errors(trace)
-+        if not errors and (traffic.frames or traffic.left or path.inside):
-+            errors = ["frames left after the drain"]
-+        ends, events = last_pushes(trace), events_at(trace)
-+        if not errors and ends and (not events or events[-1] < ends[-1]):
-+            errors = ["no event after the last frame"]
-+        most = max([most] + [entry[6] for entry in trace])
-+        section.record(f"run {number} receiver mode {mode}", errors[0] if errors else None)
-+    if most != FIFO_DEPTH + 1:
-+        section.record("occupancy", f"at most {most} beats inside, {FIFO_DEPTH + 1} expected")
-+    section.note = f"{RANDOM_RUNS} runs of {RUN_CYCLES} cycles, up to {most} beats inside"
-+    return section
-+
-+
-+def check_receivers(fault):
-+    """The documented cases of fast and stalled receivers."""
-+    section = Section("receiver cases")
-+
-+    # Fast receiver: one event after every frame, two edges after its last
-+    # push, and before the next frame starts
-+    for beats in range(1, 9):
-+        path = make_path("metal", fault)
-+        trace = run(path, Traffic([(beats, 12)] * 10, lambda cycle: True), 600)
-+        events = events_at(trace)
-+        ends = last_pushes(trace)
-+        errors = rule_errors(trace)
-+        if not errors and events != [end + 2 for end in ends]:
-+            errors = [f"events at {events[:4]}, last pushes at {ends[:4]}"]
-+        section.record(f"fast receiver, frames of {beats} beats", errors[0] if errors else None)
-+
-+    # Stalled receiver: 17 one-beat frames fill the block, then share one event
-+    path = make_path("metal", fault)
-+    trace = run(path, Traffic([(1, 1)] * 17, lambda cycle: cycle >= 200), 260)
-+    events = events_at(trace)
-+    most = max(entry[6] for entry in trace)
-+    error = None
-+    if most != FIFO_DEPTH + 1:
-+        error = f"{most} beats inside at most"
-+    elif len(events) != 1 or events[0] != 200 + FIFO_DEPTH + 1 - 1:
-+        error = f"events at {events}"
-+    section.record("stalled receiver, 17 frames share one event", error)
-+
-+    # Receiver released while the next frame is pushed: the event comes after
-+    # that frame's first beat and before its last push, and it has its own
-+    frames = [(2, 1), (4, 1)]
-+    path = make_path("metal", fault)
-+    trace = run(path, Traffic(frames, lambda cycle: cycle >= 8, spacing=8), 120)
-+    events = events_at(trace)
-+    ends = last_pushes(trace)
-+    error = rule_errors(trace)[:1]
-+    if not error and not (len(events) == 2 and ends[0] < events[0] < ends[1] < events[1]):
-+        error = [f"events at {events}, last pushes at {ends}"]
-+    section.record("event inside the next frame", error[0] if error else None)
-+
-+    # Last beat accepted in the cycle of a new push: no event then, one
-+    # after the new beat
-+    path = make_path("metal", fault)
-+    steps = [(True, True, False), (False, False, False), (True, True, True),
-+             (False, False, True), (False, False, True), (False, False, True)]
-+    seen = []
-+    for push, last, ready in steps:
-+        path.step(push, last, ready)
-+        seen.append(int(path.event))
-+    section.record("last accept with a new push", None if seen == [0, 0, 0, 0, 1, 0]
-+                   else f"event register {seen}, [0, 0, 0, 0, 1, 0] expected")
-+
-+    # Core reset with a frame inside: no event from it afterwards
-+    path = make_path("metal", fault)
-+    run(path, Traffic([(3, 1)], lambda cycle: False), 20)
-+    path.reset()
-+    trace = run(path, Traffic([], lambda cycle: True), 20)
-+    section.record("core reset clears the pending flag",
-+                   None if not events_at(trace) and path.inside == 0 else "event after a core reset")
-+
-+    # Base and final revisions never raise it
-+    for revision in ("base", "final"):
-+        path = make_path(revision, fault)
-+        trace = run(path, Traffic([(2, 12)] * 5, lambda cycle: True), 200)
-+        section.record(f"{revision} revision", None if not events_at(trace) else "event raised")
-+    return section
-+
-+
-+def check_interrupts(fault):
-+    """IRQ_STATUS bit 2 and its enable beside the other bits."""
-+    section = Section("interrupt registers")
-+
-+    def cycle(registers, path, **writes):
-+        registers.step(IRQ_RESULTS_SENT if path.event else 0, **writes)
-+
-+    # Event, irq and the RW1C clear
-+    registers, path = make_registers("metal", fault), make_path("metal", fault)
-+    registers.step(enable=IRQ_RESULTS_SENT)
-+    states = []
-+    for push, last, ready in [(True, True, False), (False, False, True), (False, False, True),
-+                              (False, False, False), (False, False, False)]:
-+        cycle(registers, path)
-+        path.step(push, last, ready)
-+        states.append((registers.status, int(registers.irq)))
-+    registers.step(clear=IRQ_RESULTS_SENT)
-+    states.append((registers.status, int(registers.irq)))
-+    expected = [(0, 0), (0, 0), (0, 0), (4, 1), (4, 1), (0, 0)]
-+    section.record("event sets bit 2 and irq a cycle after the event register",
-+                   None if states == expected else f"{states}, {expected} expected")
-+
-+    # A clear and a new event in one cycle
-+    registers = make_registers("metal", fault)
-+    registers.step(IRQ_RESULTS_SENT)
-+    registers.step(IRQ_RESULTS_SENT, clear=IRQ_RESULTS_SENT)
-+    section.record("clear and event in one cycle",
-+                   None if registers.status == IRQ_RESULTS_SENT else "the clear won")
-+
-+    # Enable written 0: the bit still sets, irq stays 0 until it is enabled
-+    registers = make_registers("metal", fault)
-+    registers.step(IRQ_RESULTS_SENT, enable=0)
-+    low = registers.irq
-+    registers.step(enable=IRQ_RESULTS_SENT)
-+    section.record("enable 0, then 1",
-+                   None if (registers.status, low, registers.irq) == (IRQ_RESULTS_SENT, False, True)
-+                   else "irq does not follow IRQ_ENABLE")
-+
-+    # Core reset clears the bit and its enable
-+    registers.reset()
-+    section.record("core reset", None if (registers.status, registers.enable, registers.irq) == (0, 0, False)
-+                   else "bits left after a core reset")
-+
-+    # The other bits are unchanged, and bit 2 is absent from base and final
-+    for revision in REVISIONS:
-+        registers = make_registers(revision, fault)
-+        registers.step(IRQ_FRAME_DONE | IRQ_ERROR | IRQ_RESULTS_SENT, enable=0x7)
-+        expected = irq_bits(revision)
-+        section.record(f"{revision} revision IRQ bits",
-+                       None if (registers.status, registers.enable) == (expected, expected)
-+                       else f"status {registers.status:#x}, enable {registers.enable:#x}")
-+    return section
-+
-+
-+def check_identity(fault):
-+    """ID per revision, its feature bits and the residual add they name."""
-+    section = Section("identity")
-+    expected = {"base": (0x15E07C01, FEATURE_BASE),
-+                "final": (0x15E07C02, FEATURE_RESIDUAL),
-+                "metal": (0x15E07C05, FEATURE_BASE | FEATURE_RESULTS_SENT)}
-+    for revision in REVISIONS:
-+        value = identity(revision, fault)
-+        error = None
-+        if (value, value & 0xFF) != expected[revision] or features(revision) != value & 0xFF:
-+            error = f"ID {value:#010x}"
-+        section.record(f"{revision} ID", error)
-+
-+    # The residual add follows bit 1: a residual layer adds e in the final
-+    # revision alone, and only the final revision checks RESIDUAL at enable
-+    memory = WeightMemory()
-+    layer = Layer(cout=4, taps=1, dilation=1, residual=1, res_scale=64)
-+    for revision in REVISIONS:
-+        engine = Engine(Network(4, [layer]), memory, revision)
-+        adds = engine.frame([10, -20, 30, -40]) != [0] * 4
-+        residual = bool(identity(revision, fault) & FEATURE_RESIDUAL)
-+        section.record(f"{revision} residual add", None if adds == residual
-+                       else f"adds e {adds}, feature bit {residual}")
-+        wrong = Network(4, [Layer(cout=8, taps=1, dilation=1, residual=1)])
-+        flagged = any("RESIDUAL" in error for error in check_network(wrong, revision))
-+        try:
-+            Engine(wrong, memory, revision)
-+            raised = False
-+        except ConfigError:
-+            raised = True
-+        section.record(f"{revision} enable check", None if flagged == raised == residual
-+                       else f"check {flagged}, raised {raised}")
-+    return section
-+
-+
-+# --------------------------------------------------------------------
-+# Main
-+# --------------------------------------------------------------------
-+
-+def main():
-+    parser = argparse.ArgumentParser(description="RESULTS_SENT and feature bit check")
-+    parser.add_argument("--fault", choices=sorted(FAULTS), help="run with a planted fault")
-+    options = parser.parse_args()
-+
-+    if options.fault:
-+        print(f"fault {options.fault}: {FAULTS[options.fault]}")
-+
-+    sections = []
-+    for check in (check_rule, check_receivers, check_interrupts, check_identity):
-+        start = time.monotonic()
-+        section = check(options.fault)
-+        section.report(time.monotonic() - start)
-+        sections.append(section)
-+
-+    passed = sum(section.passed for section in sections)
-+    failed = sum(section.failed for section in sections)
-+    print(f"check_results_sent: {passed} passed, {failed} failed")
-+    return EXIT_FAILED if failed else 0
-+
-+
-+if __name__ == "__main__":
-+    try:
-+        sys.exit(main())
-+    except Exception:
-+        traceback.print_exc()
-+        print("check_results_sent: could not run")
-+        sys.exit(EXIT_NOT_RUN)
-diff --git a/model/iseo_model.py b/model/iseo_model.py
-index 2662863..d16c1d8 100644
---- a/model/iseo_model.py
-+++ b/model/iseo_model.py
-@@ -19,12 +19,38 @@ ROW_WORDS = ROW_BYTES // 4
- HISTORY_ROWS = 512
- BANK_SETS = 2
- 
-+# Revisions and their ID values
-+REVISIONS = ("base", "final", "metal")
-+IDENTITY = {"base": 0x15E07C01, "final": 0x15E07C02, "metal": 0x15E07C05}
-+
-+# Feature bits, ID bits 7:0. The final revision's ID is that of release
-+# 1.0, whose bit 0 is clear although it has the base function.
-+FEATURE_BASE = 0x01
-+FEATURE_RESIDUAL = 0x02
-+FEATURE_RESULTS_SENT = 0x04
-+FEATURE_MASK = 0xFF
-+
- # Register addresses
-+ADDRESS_ID = 0x0000
- ADDRESS_CONFIG = 0x0008
-+ADDRESS_IRQ_STATUS = 0x0010
-+ADDRESS_IRQ_ENABLE = 0x0014
- ADDRESS_DESC_A = 0x0100
- ADDRESS_DESC_B = 0x0104
-+ADDRESS_DESC_C = 0x0180
- ADDRESS_WEIGHT = 0x2000
- 
-+# Residual scale in Q1.6
-+RESIDUAL_FRACTION = 6
-+
-+# IRQ_STATUS and IRQ_ENABLE bits
-+IRQ_FRAME_DONE = 0x1
-+IRQ_ERROR = 0x2
-+IRQ_RESULTS_SENT = 0x4
-+
-+# Result FIFO entries, not counting the output register
-+FIFO_DEPTH = 16
-+
- 
- class ConfigError(Exception):
-     pass
-@@ -35,6 +61,31 @@ def to_signed(value, bits):
-     return value - (1 << bits) if value >> (bits - 1) else value
- 
- 
-+def check_revision(revision):
-+    if revision not in REVISIONS:
-+        raise ValueError(f"unknown revision {revision}, not one of {REVISIONS}")
-+    return revision
-+
-+
-+def features(revision):
-+    """Feature bits of the revision's ID."""
-+    return IDENTITY[check_revision(revision)] & FEATURE_MASK
-+
-+
-+def has_residual(revision):
-+    return bool(features(revision) & FEATURE_RESIDUAL)
-+
-+
-+def has_results_sent(revision):
-+    return bool(features(revision) & FEATURE_RESULTS_SENT)
-+
-+
-+def irq_bits(revision):
-+    """IRQ_STATUS and IRQ_ENABLE bits that the revision implements."""
-+    bits = IRQ_FRAME_DONE | IRQ_ERROR
-+    return bits | IRQ_RESULTS_SENT if has_results_sent(revision) else bits
-+
-+
- # --------------------------------------------------------------------
- # Streams
- # --------------------------------------------------------------------
-@@ -63,6 +114,8 @@ class Layer:
-     relu: int = 0
-     weight_base: int = 0
-     scale_base: int = 0
-+    res_scale: int = 0
-+    residual: int = 0
- 
- 
- @dataclass
-@@ -98,23 +151,36 @@ def pack_desc_b(layer):
-     return (layer.weight_base & 0x1FF) | (layer.scale_base & 0x1FF) << 16
- 
- 
--def unpack_desc(word_a, word_b):
-+def pack_desc_c(layer):
-+    return (layer.res_scale & 0xFF) | (layer.residual & 0x1) << 8
-+
-+
-+def unpack_desc(word_a, word_b, word_c=0):
-+    """Layer fields of DESC_A, DESC_B and, in the final revision, DESC_C."""
-     return Layer(cout=word_a & 0x3F,
-                  taps=(word_a >> 8) & 0x7,
-                  dilation=(word_a >> 16) & 0x7F,
-                  shift=(word_a >> 24) & 0x1F,
-                  relu=(word_a >> 31) & 0x1,
-                  weight_base=word_b & 0x1FF,
--                 scale_base=(word_b >> 16) & 0x1FF)
-+                 scale_base=(word_b >> 16) & 0x1FF,
-+                 res_scale=to_signed(word_c, 8),
-+                 residual=(word_c >> 8) & 0x1)
-+
-+
-+def desc_c_address(index):
-+    return ADDRESS_DESC_C + 4 * index
- 
- 
- def network_from_registers(config, descriptors):
-+    """descriptors holds (DESC_A, DESC_B) or (DESC_A, DESC_B, DESC_C) per layer."""
-     in_channels, count = unpack_config(config)
--    return Network(in_channels, [unpack_desc(a, b) for a, b in descriptors[:count]])
-+    return Network(in_channels, [unpack_desc(*words) for words in descriptors[:count]])
- 
- 
--def register_writes(network, memory):
-+def register_writes(network, memory, revision="base"):
-     """AXI writes (address, data) that load the weights, descriptors and CONFIG."""
-+    check_revision(revision)
-     writes = []
-     for row in range(WEIGHT_ROWS):
-         for word, data in enumerate(memory.row_words(row)):
-@@ -122,6 +188,8 @@ def register_writes(network, memory):
-     for index, layer in enumerate(network.layers):
-         writes.append((ADDRESS_DESC_A + 8 * index, pack_desc_a(layer)))
-         writes.append((ADDRESS_DESC_B + 8 * index, pack_desc_b(layer)))
-+        if has_residual(revision):
-+            writes.append((desc_c_address(index), pack_desc_c(layer)))
-     writes.append((ADDRESS_CONFIG, pack_config(network.in_channels, len(network.layers))))
-     return writes
- 
-@@ -195,7 +263,8 @@ def set_usage(network):
-     return usage
- 
- 
--def check_network(network):
-+def check_network(network, revision="base"):
-+    check_revision(revision)
-     errors = []
-     if not 1 <= len(network.layers) <= MAX_LAYERS:
-         errors.append(f"{len(network.layers)} layers, not 1 to {MAX_LAYERS}")
-@@ -208,6 +277,9 @@ def check_network(network):
-             errors.append(f"layer {index} TAPS {layer.taps} is not 1 to 4")
-         if not 1 <= layer.dilation <= MAX_DILATION:
-             errors.append(f"layer {index} DILATION {layer.dilation} is not 1 to 64")
-+        if has_residual(revision) and layer.residual and layer.cout != network.cin(index):
-+            errors.append(f"layer {index} RESIDUAL with COUT {layer.cout} "
-+                          f"and CIN {network.cin(index)}")
-     for bank_set, rows in enumerate(set_usage(network)):
-         if rows > HISTORY_ROWS:
-             errors.append(f"bank set {bank_set} overflows with {rows} rows")
-@@ -218,14 +290,27 @@ def check_network(network):
- # Layer arithmetic
- # --------------------------------------------------------------------
- 
--def requantize(acc, scale, shift, relu):
--    product = acc * scale
-+def residual_term(x, res_scale):
-+    """e = (x * RES_SCALE + 32) >> 6, floor, for the layer's own input x."""
-+    return (x * res_scale + (1 << (RESIDUAL_FRACTION - 1))) >> RESIDUAL_FRACTION
-+
-+
-+def rounding_shift(product, shift):
-     if shift:
--        product = (product + (1 << (shift - 1))) >> shift
--    value = min(max(product, -128), 127)
-+        return (product + (1 << (shift - 1))) >> shift
-+    return product
-+
-+
-+def output_value(r, e, relu):
-+    value = min(max(r + e, -128), 127)
-     return max(value, 0) if relu else value
- 
- 
-+def requantize(acc, scale, shift, relu, residual=0):
-+    """residual is e, 0 for a layer without the residual add."""
-+    return output_value(rounding_shift(acc * scale, shift), residual, relu)
-+
-+
- def layer_weights(network, memory, index):
-     """Per output channel, the weights flattened in tap-major order, and the scales."""
-     layer = network.layers[index]
-@@ -240,11 +325,12 @@ def layer_weights(network, memory, index):
- class Engine:
-     """One enable of the engine: frames in, result frames out, history zero at t < 0."""
- 
--    def __init__(self, network, memory):
--        errors = check_network(network)
-+    def __init__(self, network, memory, revision="base"):
-+        errors = check_network(network, revision)
-         if errors:
-             raise ConfigError("; ".join(errors))
-         self.network = network
-+        self.residual = [has_residual(revision) and layer.residual == 1 for layer in network.layers]
-         self.weights = [layer_weights(network, memory, index)
-                         for index in range(len(network.layers))]
-         self.frame_beats = network.in_channels // 4
-@@ -284,7 +370,9 @@ class Engine:
-                 assert -(1 << 23) <= acc < (1 << 23)
-                 assert -(1 << 39) <= acc * scales[out] < (1 << 39)
- 
--                y.append(requantize(acc, scales[out], layer.shift, layer.relu))
-+                # Tap 0 of channel o at time step t, whatever K is
-+                e = residual_term(x[out], layer.res_scale) if self.residual[index] else 0
-+                y.append(requantize(acc, scales[out], layer.shift, layer.relu, e))
-             x = y
-         self.time += 1
-         return x
-@@ -324,6 +412,88 @@ class ResultReceiver:
-         return values
- 
- 
-+# --------------------------------------------------------------------
-+# Result path and interrupts, one clk cycle a step
-+# --------------------------------------------------------------------
-+
-+class ResultPath:
-+    """Result FIFO, output register and RESULTS_SENT event of the write-back.
-+
-+    step() takes the inputs of one clk cycle and leaves the state after its
-+    rising edge. A push puts a beat into the FIFO at that edge, and last marks
-+    the last beat of a result frame. The engine reserves room for a whole
-+    result frame before it starts one, so a push into a full FIFO is an error.
-+    """
-+
-+    def __init__(self, revision="base"):
-+        self.sends_event = has_results_sent(revision)
-+        self.reset()
-+
-+    def reset(self):
-+        """Core reset."""
-+        self.fifo = 0
-+        self.res_valid = False
-+        self.pending = False
-+        self.event = False
-+
-+    @property
-+    def inside(self):
-+        """Beats in the FIFO and the output register."""
-+        return self.fifo + int(self.res_valid)
-+
-+    def step(self, push=False, last=False, res_ready=False):
-+        """One rising edge of clk. Returns True when a beat was transferred."""
-+        if last and not push:
-+            raise ValueError("last without a push")
-+        transfer = self.res_valid and res_ready
-+        drained = transfer and not push and self.fifo == 0
-+
-+        # Event registered like FRAME_DONE
-+        self.event = self.sends_event and drained and self.pending
-+        if push and last:
-+            self.pending = True
-+        elif drained:
-+            self.pending = False
-+
-+        if not self.res_valid or res_ready:
-+            self.res_valid = self.fifo > 0
-+            if self.fifo:
-+                self.fifo -= 1
-+        if push:
-+            if self.fifo == FIFO_DEPTH:
-+                raise OverflowError("push into a full result FIFO")
-+            self.fifo += 1
-+        return transfer
-+
-+
-+class InterruptRegisters:
-+    """IRQ_STATUS, IRQ_ENABLE and irq, one clk cycle a step.
-+
-+    events holds the IRQ_STATUS bits whose event registers are 1 in the cycle,
-+    clear the data of an IRQ_STATUS write (RW1C) and enable that of an
-+    IRQ_ENABLE write. A new event wins over a clear, and irq is registered
-+    from the next IRQ_STATUS and IRQ_ENABLE.
-+    """
-+
-+    def __init__(self, revision="base"):
-+        self.bits = irq_bits(revision)
-+        self.reset()
-+
-+    def reset(self):
-+        """Core reset. The AXI reset leaves these registers alone."""
-+        self.status = 0
-+        self.enable = 0
-+        self.irq = False
-+
-+    def step(self, events=0, clear=None, enable=None):
-+        status = self.status & ~(clear or 0)
-+        status = (status | events) & self.bits
-+        if enable is not None:
-+            self.enable = enable & self.bits
-+        self.status = status
-+        self.irq = bool(self.status & self.enable)
-+
-+
- # --------------------------------------------------------------------
- # Test networks
- # --------------------------------------------------------------------
-@@ -367,7 +537,8 @@ def load_case(path):
-     rng = random.Random(case.get("seed", 1))
-     style = case.get("style", "random")
-     case["network"] = network
--    if check_network(network):
-+    case["revision"] = check_revision(case.get("revision", "base"))
-+    if check_network(network, case["revision"]):
-         case["memory"], case["frames"] = WeightMemory(), []
-     else:
-         case["memory"] = fill_memory(network, rng, style)
-diff --git a/model/model.mk b/model/model.mk
-index 1201206..cab840c 100644
---- a/model/model.mk
-+++ b/model/model.mk
-@@ -1,14 +1,18 @@
- # ====================================================================
- # model.mk
--# Reference model and history mapping checks
-+# Reference model, history mapping, residual and event checks
- # ====================================================================
- 
--MODEL_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
--MODEL_PYTHON ?= python3
--MODEL_LIMIT  ?= 120
--MODEL_FAULTS := no-quarter-wrap no-set-parity base-without-groups
-+MODEL_DIR       := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-+MODEL_PYTHON    ?= python3
-+MODEL_LIMIT     ?= 120
-+MODEL_FAULTS    := no-quarter-wrap no-set-parity base-without-groups
-+RESIDUAL_FAULTS := no-rounding no-sign-extension clamp-9-bits clamp-10-bits wrap-11-bits \
-+                   relu-before-add truncating-model
-+RESULTS_FAULTS  := no-push-term pending-every-push no-pending fifo-empty-only late-event \
-+                   clear-wins id-final-feature
- 
--.PHONY: model-check model-fault
-+.PHONY: model-check model-fault residual-check residual-fault results-check results-fault
- 
- model-check:
- 	PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_mapping.py
-@@ -24,3 +28,31 @@ model-fault:
- 	  fi; \
- 	done; \
- 	echo "model-fault: $(words $(MODEL_FAULTS)) of $(words $(MODEL_FAULTS)) faults detected"
-+
-+residual-check:
-+	PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_residual.py
-+
-+# Same rule as model-fault: only exit code 1 counts as a detected fault
-+residual-fault:
-+	@for fault in $(RESIDUAL_FAULTS); do \
-+	  PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_residual.py --fault $$fault > /dev/null; \
-+	  status=$$?; \
-+	  if [ $$status -ne 1 ]; then \
-+	    echo "residual-fault: fault $$fault not detected (exit code $$status)"; exit 1; \
-+	  fi; \
-+	done; \
-+	echo "residual-fault: $(words $(RESIDUAL_FAULTS)) of $(words $(RESIDUAL_FAULTS)) faults detected"
-+
-+results-check:
-+	PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_results_sent.py
-+
-+# Same rule as model-fault
-+results-fault:
-+	@for fault in $(RESULTS_FAULTS); do \
-+	  PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_results_sent.py --fault $$fault > /dev/null; \
-+	  status=$$?; \
-+	  if [ $$status -ne 1 ]; then \
-+	    echo "results-fault: fault $$fault not detected (exit code $$status)"; exit 1; \
-+	  fi; \
-+	done; \
-+	echo "results-fault: $(words $(RESULTS_FAULTS)) of $(words $(RESULTS_FAULTS)) faults detected"
 diff --git a/rtl/iseo_regs.sv b/rtl/iseo_regs.sv
 index 519399b..0c1f03e 100644
 --- a/rtl/iseo_regs.sv

@@ -19,11 +19,37 @@ ROW_WORDS = ROW_BYTES // 4
 HISTORY_ROWS = 512
 BANK_SETS = 2
 
+# Revisions and their ID values
+REVISIONS = ("base", "final", "metal")
+IDENTITY = {"base": 0x15E07C01, "final": 0x15E07C02, "metal": 0x15E07C05}
+
+# Feature bits, ID bits 7:0. The final revision's ID is that of release
+# 1.0, whose bit 0 is clear although it has the base function.
+FEATURE_BASE = 0x01
+FEATURE_RESIDUAL = 0x02
+FEATURE_RESULTS_SENT = 0x04
+FEATURE_MASK = 0xFF
+
 # Register addresses
+ADDRESS_ID = 0x0000
 ADDRESS_CONFIG = 0x0008
+ADDRESS_IRQ_STATUS = 0x0010
+ADDRESS_IRQ_ENABLE = 0x0014
 ADDRESS_DESC_A = 0x0100
 ADDRESS_DESC_B = 0x0104
+ADDRESS_DESC_C = 0x0180
 ADDRESS_WEIGHT = 0x2000
+
+# Residual scale in Q1.6
+RESIDUAL_FRACTION = 6
+
+# IRQ_STATUS and IRQ_ENABLE bits
+IRQ_FRAME_DONE = 0x1
+IRQ_ERROR = 0x2
+IRQ_RESULTS_SENT = 0x4
+
+# Result FIFO entries, not counting the output register
+FIFO_DEPTH = 16
 
 
 class ConfigError(Exception):
@@ -33,6 +59,31 @@ class ConfigError(Exception):
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision}, not one of {REVISIONS}")
+    return revision
+
+
+def features(revision):
+    """Feature bits of the revision's ID."""
+    return IDENTITY[check_revision(revision)] & FEATURE_MASK
+
+
+def has_residual(revision):
+    return bool(features(revision) & FEATURE_RESIDUAL)
+
+
+def has_results_sent(revision):
+    return bool(features(revision) & FEATURE_RESULTS_SENT)
+
+
+def irq_bits(revision):
+    """IRQ_STATUS and IRQ_ENABLE bits that the revision implements."""
+    bits = IRQ_FRAME_DONE | IRQ_ERROR
+    return bits | IRQ_RESULTS_SENT if has_results_sent(revision) else bits
 
 
 # --------------------------------------------------------------------
@@ -63,6 +114,8 @@ class Layer:
     relu: int = 0
     weight_base: int = 0
     scale_base: int = 0
+    res_scale: int = 0
+    residual: int = 0
 
 
 @dataclass
@@ -98,23 +151,36 @@ def pack_desc_b(layer):
     return (layer.weight_base & 0x1FF) | (layer.scale_base & 0x1FF) << 16
 
 
-def unpack_desc(word_a, word_b):
+def pack_desc_c(layer):
+    return (layer.res_scale & 0xFF) | (layer.residual & 0x1) << 8
+
+
+def unpack_desc(word_a, word_b, word_c=0):
+    """Layer fields of DESC_A, DESC_B and, in the final revision, DESC_C."""
     return Layer(cout=word_a & 0x3F,
                  taps=(word_a >> 8) & 0x7,
                  dilation=(word_a >> 16) & 0x7F,
                  shift=(word_a >> 24) & 0x1F,
                  relu=(word_a >> 31) & 0x1,
                  weight_base=word_b & 0x1FF,
-                 scale_base=(word_b >> 16) & 0x1FF)
+                 scale_base=(word_b >> 16) & 0x1FF,
+                 res_scale=to_signed(word_c, 8),
+                 residual=(word_c >> 8) & 0x1)
+
+
+def desc_c_address(index):
+    return ADDRESS_DESC_C + 4 * index
 
 
 def network_from_registers(config, descriptors):
+    """descriptors holds (DESC_A, DESC_B) or (DESC_A, DESC_B, DESC_C) per layer."""
     in_channels, count = unpack_config(config)
-    return Network(in_channels, [unpack_desc(a, b) for a, b in descriptors[:count]])
+    return Network(in_channels, [unpack_desc(*words) for words in descriptors[:count]])
 
 
-def register_writes(network, memory):
+def register_writes(network, memory, revision="base"):
     """AXI writes (address, data) that load the weights, descriptors and CONFIG."""
+    check_revision(revision)
     writes = []
     for row in range(WEIGHT_ROWS):
         for word, data in enumerate(memory.row_words(row)):
@@ -122,6 +188,8 @@ def register_writes(network, memory):
     for index, layer in enumerate(network.layers):
         writes.append((ADDRESS_DESC_A + 8 * index, pack_desc_a(layer)))
         writes.append((ADDRESS_DESC_B + 8 * index, pack_desc_b(layer)))
+        if has_residual(revision):
+            writes.append((desc_c_address(index), pack_desc_c(layer)))
     writes.append((ADDRESS_CONFIG, pack_config(network.in_channels, len(network.layers))))
     return writes
 
@@ -195,7 +263,8 @@ def set_usage(network):
     return usage
 
 
-def check_network(network):
+def check_network(network, revision="base"):
+    check_revision(revision)
     errors = []
     if not 1 <= len(network.layers) <= MAX_LAYERS:
         errors.append(f"{len(network.layers)} layers, not 1 to {MAX_LAYERS}")
@@ -208,6 +277,9 @@ def check_network(network):
             errors.append(f"layer {index} TAPS {layer.taps} is not 1 to 4")
         if not 1 <= layer.dilation <= MAX_DILATION:
             errors.append(f"layer {index} DILATION {layer.dilation} is not 1 to 64")
+        if has_residual(revision) and layer.residual and layer.cout != network.cin(index):
+            errors.append(f"layer {index} RESIDUAL with COUT {layer.cout} "
+                          f"and CIN {network.cin(index)}")
     for bank_set, rows in enumerate(set_usage(network)):
         if rows > HISTORY_ROWS:
             errors.append(f"bank set {bank_set} overflows with {rows} rows")
@@ -218,12 +290,25 @@ def check_network(network):
 # Layer arithmetic
 # --------------------------------------------------------------------
 
-def requantize(acc, scale, shift, relu):
-    product = acc * scale
+def residual_term(x, res_scale):
+    """e = (x * RES_SCALE + 32) >> 6, floor, for the layer's own input x."""
+    return (x * res_scale + (1 << (RESIDUAL_FRACTION - 1))) >> RESIDUAL_FRACTION
+
+
+def rounding_shift(product, shift):
     if shift:
-        product = (product + (1 << (shift - 1))) >> shift
-    value = min(max(product, -128), 127)
+        return (product + (1 << (shift - 1))) >> shift
+    return product
+
+
+def output_value(r, e, relu):
+    value = min(max(r + e, -128), 127)
     return max(value, 0) if relu else value
+
+
+def requantize(acc, scale, shift, relu, residual=0):
+    """residual is e, 0 for a layer without the residual add."""
+    return output_value(rounding_shift(acc * scale, shift), residual, relu)
 
 
 def layer_weights(network, memory, index):
@@ -240,11 +325,12 @@ def layer_weights(network, memory, index):
 class Engine:
     """One enable of the engine: frames in, result frames out, history zero at t < 0."""
 
-    def __init__(self, network, memory):
-        errors = check_network(network)
+    def __init__(self, network, memory, revision="base"):
+        errors = check_network(network, revision)
         if errors:
             raise ConfigError("; ".join(errors))
         self.network = network
+        self.residual = [has_residual(revision) and layer.residual == 1 for layer in network.layers]
         self.weights = [layer_weights(network, memory, index)
                         for index in range(len(network.layers))]
         self.frame_beats = network.in_channels // 4
@@ -284,7 +370,9 @@ class Engine:
                 assert -(1 << 23) <= acc < (1 << 23)
                 assert -(1 << 39) <= acc * scales[out] < (1 << 39)
 
-                y.append(requantize(acc, scales[out], layer.shift, layer.relu))
+                # Tap 0 of channel o at time step t, whatever K is
+                e = residual_term(x[out], layer.res_scale) if self.residual[index] else 0
+                y.append(requantize(acc, scales[out], layer.shift, layer.relu, e))
             x = y
         self.time += 1
         return x
@@ -322,6 +410,88 @@ class ResultReceiver:
         values = unpack_beats(self.pending)
         self.pending = []
         return values
+
+
+# --------------------------------------------------------------------
+# Result path and interrupts, one clk cycle a step
+# --------------------------------------------------------------------
+
+class ResultPath:
+    """Result FIFO, output register and RESULTS_SENT event of the write-back.
+
+    step() takes the inputs of one clk cycle and leaves the state after its
+    rising edge. A push puts a beat into the FIFO at that edge, and last marks
+    the last beat of a result frame. The engine reserves room for a whole
+    result frame before it starts one, so a push into a full FIFO is an error.
+    """
+
+    def __init__(self, revision="base"):
+        self.sends_event = has_results_sent(revision)
+        self.reset()
+
+    def reset(self):
+        """Core reset."""
+        self.fifo = 0
+        self.res_valid = False
+        self.pending = False
+        self.event = False
+
+    @property
+    def inside(self):
+        """Beats in the FIFO and the output register."""
+        return self.fifo + int(self.res_valid)
+
+    def step(self, push=False, last=False, res_ready=False):
+        """One rising edge of clk. Returns True when a beat was transferred."""
+        if last and not push:
+            raise ValueError("last without a push")
+        transfer = self.res_valid and res_ready
+        drained = transfer and not push and self.fifo == 0
+
+        # Event registered like FRAME_DONE
+        self.event = self.sends_event and drained and self.pending
+        if push and last:
+            self.pending = True
+        elif drained:
+            self.pending = False
+
+        if not self.res_valid or res_ready:
+            self.res_valid = self.fifo > 0
+            if self.fifo:
+                self.fifo -= 1
+        if push:
+            if self.fifo == FIFO_DEPTH:
+                raise OverflowError("push into a full result FIFO")
+            self.fifo += 1
+        return transfer
+
+
+class InterruptRegisters:
+    """IRQ_STATUS, IRQ_ENABLE and irq, one clk cycle a step.
+
+    events holds the IRQ_STATUS bits whose event registers are 1 in the cycle,
+    clear the data of an IRQ_STATUS write (RW1C) and enable that of an
+    IRQ_ENABLE write. A new event wins over a clear, and irq is registered
+    from the next IRQ_STATUS and IRQ_ENABLE.
+    """
+
+    def __init__(self, revision="base"):
+        self.bits = irq_bits(revision)
+        self.reset()
+
+    def reset(self):
+        """Core reset. The AXI reset leaves these registers alone."""
+        self.status = 0
+        self.enable = 0
+        self.irq = False
+
+    def step(self, events=0, clear=None, enable=None):
+        status = self.status & ~(clear or 0)
+        status = (status | events) & self.bits
+        if enable is not None:
+            self.enable = enable & self.bits
+        self.status = status
+        self.irq = bool(self.status & self.enable)
 
 
 # --------------------------------------------------------------------
@@ -367,7 +537,8 @@ def load_case(path):
     rng = random.Random(case.get("seed", 1))
     style = case.get("style", "random")
     case["network"] = network
-    if check_network(network):
+    case["revision"] = check_revision(case.get("revision", "base"))
+    if check_network(network, case["revision"]):
         case["memory"], case["frames"] = WeightMemory(), []
     else:
         case["memory"] = fill_memory(network, rng, style)
