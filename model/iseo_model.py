@@ -21,10 +21,9 @@ BANK_SETS = 2
 
 # Revisions and their ID values
 REVISIONS = ("base", "final", "metal")
-IDENTITY = {"base": 0x15E07C01, "final": 0x15E07C02, "metal": 0x15E07C05}
+IDENTITY = {"base": 0x15E07C01, "final": 0x15E07C07, "metal": 0x15E07C05}
 
-# Feature bits, ID bits 7:0. The final revision's ID is that of release
-# 1.0, whose bit 0 is clear although it has the base function.
+# Feature bits, ID bits 7:0
 FEATURE_BASE = 0x01
 FEATURE_RESIDUAL = 0x02
 FEATURE_RESULTS_SENT = 0x04
@@ -423,6 +422,10 @@ class ResultPath:
     rising edge. A push puts a beat into the FIFO at that edge, and last marks
     the last beat of a result frame. The engine reserves room for a whole
     result frame before it starts one, so a push into a full FIFO is an error.
+
+    In the final revision the residual add's extra pipeline cycle delays the
+    push, and the pending flag and event move with it. The rule is stated at
+    the FIFO, so the same steps hold for the final and metal revisions.
     """
 
     def __init__(self, revision="base"):

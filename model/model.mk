@@ -10,7 +10,8 @@ MODEL_FAULTS    := no-quarter-wrap no-set-parity base-without-groups
 RESIDUAL_FAULTS := no-rounding no-sign-extension clamp-9-bits clamp-10-bits wrap-11-bits \
                    relu-before-add truncating-model
 RESULTS_FAULTS  := no-push-term pending-every-push no-pending fifo-empty-only late-event \
-                   clear-wins id-final-feature
+                   clear-wins id-final-feature final-without-event final-irq-without-bit-2 \
+                   final-old-id
 
 .PHONY: model-check model-fault residual-check residual-fault results-check results-fault
 
