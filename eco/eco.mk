@@ -45,3 +45,9 @@ residual-check residual-fault: MODEL_DIR = $(FINAL_SRC)/model
 
 results-check results-fault: metal-sources
 results-check results-fault: MODEL_DIR = $(METAL_SRC)/model
+
+# RESULTS_SENT check and its faults on the final's copy
+.PHONY: final-results-check final-results-fault
+
+final-results-check final-results-fault: final-sources
+	@$(MAKE) --no-print-directory -f $(FINAL_SRC)/model/model.mk $(patsubst final-%,%,$@)
