@@ -8,8 +8,8 @@ ECO_ROOT  := $(abspath $(ECO_DIR)/..)
 FINAL_SRC  = build/final/src
 METAL_SRC  = build/metal/src
 
-# Base sources that a patch may touch
-ECO_BASE_FILES = $(sort $(wildcard $(addprefix $(ECO_ROOT)/,rtl/*.sv tb/*.sv model/*.py model/*.mk tests/latency_probe.sv)))
+# Base sources that a patch may touch, and the scripts that the copies run
+ECO_BASE_FILES = $(sort $(wildcard $(addprefix $(ECO_ROOT)/,rtl/*.sv tb/*.sv model/*.py model/*.mk tests/latency_probe.sv tests/results_sent_bad.py)))
 
 .PHONY: final-sources metal-sources
 

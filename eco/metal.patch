@@ -781,88 +781,3 @@ index f35c6a8..860a70b 100644
    localparam int STATUS_BUSY     = 1;
    localparam int STATUS_RUNNING  = 2;
    localparam int STATUS_CLEARING = 4;
-diff --git a/tests/results_sent_bad.py b/tests/results_sent_bad.py
-new file mode 100644
-index 0000000..5a9acaf
---- /dev/null
-+++ b/tests/results_sent_bad.py
-@@ -0,0 +1,79 @@
-+#!/usr/bin/env python3
-+# ====================================================================
-+# results_sent_bad.py
-+# Broken copies of the metal RTL for the bench
-+# ====================================================================
-+
-+# Each case is written to FOLDER/NAME with its own design list, and printed
-+# as NAME|MESSAGE, the failure that the bench must report for it.
-+
-+import json
-+import shutil
-+import sys
-+from pathlib import Path
-+
-+EVENT = "res_valid && res_ready && !push && fifo_empty"
-+
-+# name, file, (text, replacement, times found) edits, expected failure
-+CASES = [
-+    ("combinational", "iseo_writeback.sv",
-+     [(f"      event_results_sent <= {EVENT} && results_pending;\n", ""),
-+      ("      event_results_sent <= 1'b0;\n", ""),
-+      ("  logic        results_pending;\n",
-+       f"  logic        results_pending;\n  assign event_results_sent = {EVENT} && results_pending;\n")],
-+     "before the event is registered"),
-+    ("clear_wins", "iseo_regs.sv",
-+     [("event_results_sent || (irq_status[2] && !(irq_status_write && request_wdata[2]))",
-+       "(event_results_sent || irq_status[2]) && !(irq_status_write && request_wdata[2])")],
-+     "irq is 0 two cycles after the result beat"),
-+    ("no_push_term", "iseo_writeback.sv",
-+     [(EVENT, "res_valid && res_ready && fifo_empty", 2)],
-+     "irq is 1 with no enabled event"),
-+    ("no_empty_term", "iseo_writeback.sv",
-+     [(EVENT, "res_valid && res_ready && !push", 2)],
-+     "irq is 1 with no enabled event"),
-+    ("no_pending", "iseo_writeback.sv",
-+     [(f"{EVENT} && results_pending;", f"{EVENT};")],
-+     "irq is 1 with no enabled event"),
-+    ("pending_kept", "iseo_writeback.sv",
-+     [(f"      end else if ({EVENT}) begin\n        results_pending <= 1'b0;\n", "")],
-+     "irq is 1 with no enabled event"),
-+    ("pending_no_reset", "iseo_writeback.sv",
-+     [("  always_ff @(posedge clk or negedge rst_core_n) begin\n    if (!rst_core_n) begin\n"
-+       "      results_pending    <= 1'b0;\n",
-+       "  always_ff @(posedge clk) begin\n    if (!rst_core_n) begin\n")],
-+     "irq is 1 with no enabled event"),
-+    ("enable_ignored", "iseo_regs.sv",
-+     [("{irq_enable_sent_next, irq_enable_next}", "{1'b1, irq_enable_next}")],
-+     "irq is 1 with no enabled event"),
-+    ("id_wrong", "iseo_regs.sv",
-+     [("32'h15E0_7C05", "32'h15E0_7C01")],
-+     "feature bits"),
-+]
-+
-+
-+def main():
-+    sources, design_list, folder = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
-+    design = json.loads(design_list.read_text())
-+    rtl = str(sources / "rtl")
-+    for name, file, edits, message in CASES:
-+        case = folder / name
-+        shutil.rmtree(case, ignore_errors=True)
-+        shutil.copytree(sources / "rtl", case / "rtl")
-+        target = case / "rtl" / file
-+        text = target.read_text()
-+        for old, new, *times in edits:
-+            # Every edit must match as often as listed, or the case would
-+            # test something else or nothing
-+            if text.count(old) != (times[0] if times else 1):
-+                sys.exit(f"results_sent_bad: case {name} does not match {file}")
-+            text = text.replace(old, new)
-+        target.write_text(text)
-+        broken = dict(design)
-+        broken["files"] = [str(case / "rtl" / Path(f).name) if f.startswith(rtl) else f for f in design["files"]]
-+        (case / "design.json").write_text(json.dumps(broken, indent=2))
-+        print(f"{name}|{message}")
-+
-+
-+if __name__ == "__main__":
-+    main()
