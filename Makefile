@@ -543,7 +543,7 @@ REVISION_CHECKS = signoff-run check-floorplan check-scan-shift check-fourstate \
                   check-fourstate-netlist clock-report spare-report
 SIGNOFF_STEPS   = final final:final metal:final compare-release drc-extra-start \
                   $(REVISION_CHECKS) latency-probe \
-                  $(addprefix final:,$(REVISION_CHECKS)) latency-probe-final compare-layouts \
+                  $(addprefix final:,$(REVISION_CHECKS)) latency-probe-final compare-layouts kept-nets \
                   $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal latency-probe-metal-bad \
                   results-check results-fault metal:equiv metal:equiv-synth bench-metal-bad \
                   eco-slack eco-slack-bad compare-masks compare-masks-bad drc-extra-wait
@@ -564,7 +564,8 @@ signoff:
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
            ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
            check-fourstate check-fourstate-bad final compare-release-base compare-release-bad \
-           final:signoff-function residual-check residual-fault \
+           final:signoff-function residual-check residual-fault final-results-check \
+           final-results-fault kept-nets-bad \
            latency-probe-final latency-probe-final-bad \
            final:ci-flow final:place final:check-floorplan final:equiv final:signoff-early \
            final:check-fourstate spare-report spare-report-bad

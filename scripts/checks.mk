@@ -381,3 +381,28 @@ eco-slack-bad:
 	if [ $$status -eq 1 ] && grep -q '^FAIL  func slow' $(ECO_SLACK_BUILD)/bad/eco_slack.log; then \
 	  echo "eco-slack-bad: caught"; grep '^FAIL' $(ECO_SLACK_BUILD)/bad/eco_slack.log; \
 	else echo "eco-slack-bad: NOT caught (exit $$status)"; exit 1; fi
+
+# ====================================================================
+# Kept select terms of the final revision
+# ====================================================================
+
+# The register file's select terms are kept by name through the final's
+# RTL, so that a metal-only change of the final can tap them. Each must
+# stand in the synthesized netlist and in the routed DEF. The base's
+# routed DEF, which keeps none, must fail.
+KEPT_RTL      = $(CHECKS_ROOT)/build/final/src/rtl/iseo_regs.sv
+KEPT_RESULTS  = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/iseo_tcn
+KEPT_NETLISTS = $(CHECKS_ROOT)/build/flow/synth_final/iseo_tcn.v $(KEPT_RESULTS)/final/6_final.def
+
+kept_nets = python3 $(CHECKS_DIR)/kept_nets.py --rtl $(KEPT_RTL) --instance u_regs
+
+.PHONY: kept-nets kept-nets-bad
+
+kept-nets: final-sources
+	@$(kept_nets) $(KEPT_NETLISTS)
+
+kept-nets-bad: final-sources
+	@$(kept_nets) $(KEPT_RESULTS)/base/6_final.def > $(CHECKS_ROOT)/build/kept_nets_bad.log 2>&1; status=$$?; \
+	grep -m3 -E '^(PASS|FAIL)|missing' $(CHECKS_ROOT)/build/kept_nets_bad.log; \
+	if [ $$status -eq 1 ]; then echo "kept-nets-bad: the base's DEF fails, as it must"; \
+	else echo "kept-nets-bad: NOT caught (exit $$status)"; exit 1; fi
