@@ -39,6 +39,14 @@ export PLACE_DENSITY = 0.60
 
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place_final.tcl
 
+# Reset synchronizers by module and reset port. Their first stages are
+# fixed at the pins before the first placement, ahead of the spare
+# clusters and the scan stitch. The hook is added to the placement
+# stamp's inputs, so that a change to it places the block again.
+export RESET_SYNCHRONIZERS = u_core_reset rst_n u_axi_reset aresetn
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/reset_sync_final.tcl
+PLACE_HOOKS += flow/reset_sync_final.tcl
+
 # ====================================================================
 # Clock tree
 # ====================================================================

@@ -45,3 +45,52 @@ foreach band [lsort -unique $strap_bands] {
   $blockage setMaxDensity 50.0
 }
 puts "pre_global_place_final: [llength [lsort -unique $strap_bands]] strap bands at half density"
+
+# ====================================================================
+# Reset synchronizers
+# ====================================================================
+
+# The first stages were fixed at their pins before the first placement.
+# Each must still stand there, and its chain must go on to its own second
+# stage, since a chain that ends on a first stage fails the crossing check.
+set dbu [$block getDbUnitsPerMicron]
+foreach {module port_name} $::env(RESET_SYNCHRONIZERS) {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "pre_global_place_final: reset port $port_name not found"
+  }
+  set first_stages {}
+  foreach cell [get_cells -quiet ${module}.first_stage*] {
+    set inst [sta::sta_to_db_inst $cell]
+    set d_pin [$inst findITerm D]
+    if {$d_pin ne "NULL" && [$d_pin getNet] eq [$bterm getNet]} { lappend first_stages $inst }
+  }
+  if {[llength $first_stages] != 1} {
+    error "pre_global_place_final: [llength $first_stages] first stages of $module on $port_name, expected 1"
+  }
+  set first_stage [lindex $first_stages 0]
+  if {[$first_stage getPlacementStatus] ne "FIRM"} {
+    error "pre_global_place_final: [$first_stage getName] is [$first_stage getPlacementStatus], not FIRM"
+  }
+
+  set q_net   [[$first_stage findITerm Q] getNet]
+  set d_loads {}
+  set scan_loads {}
+  foreach iterm [$q_net getITerms] {
+    switch [[$iterm getMTerm] getName] {
+      D   { lappend d_loads [[$iterm getInst] getName] }
+      SCD { lappend scan_loads [[$iterm getInst] getName] }
+    }
+  }
+  if {[llength $d_loads] != 1 || $scan_loads ne $d_loads} {
+    error "pre_global_place_final: the chain through [$first_stage getName] goes on to '[join $scan_loads]', not to its second stage '[join $d_loads]'"
+  }
+
+  lassign [$first_stage getLocation] x y
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set box [$first_stage getBBox]
+  set distance [expr {hypot(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0,
+                            ([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0) / $dbu}]
+  puts [format "pre_global_place_final: %s FIRM at (%.2f, %.2f), %.1f um from %s, chained on to %s" \
+    [$first_stage getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $distance $port_name [lindex $d_loads 0]]
+}
