@@ -94,3 +94,101 @@ foreach {module port_name} $::env(RESET_SYNCHRONIZERS) {
   puts [format "pre_global_place_final: %s FIRM at (%.2f, %.2f), %.1f um from %s, chained on to %s" \
     [$first_stage getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $distance $port_name [lindex $d_loads 0]]
 }
+
+# ====================================================================
+# Spare reach
+# ====================================================================
+
+# The spare clusters were planned on the first placement, so a cell that
+# global placement or a later repair puts into row area left empty there
+# can end up out of a metal change's reach. Row area whose cell centres
+# would lie more than 195 um from every cluster centre is closed, which
+# keeps every cell within the spare report's 200 um. Fixed cells are left
+# clear of the closed area.
+set spare_reach [expr {195.0 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} continue
+  set box [$inst getBBox]
+  lappend cluster_cells($cluster) [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+if {![array exists cluster_cells]} {
+  error "pre_global_place_final: no spare cluster found"
+}
+set cluster_centers {}
+foreach cluster [array names cluster_cells] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $cluster_cells($cluster) {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set count [llength $cluster_cells($cluster)]
+  lappend cluster_centers [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend fixed_spans([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+
+# Per row, the spans between the reaches of the clusters, widened to
+# whole sites and cut round fixed cells
+set closed_count 0
+set closed_area  0.0
+foreach row [$block getRows] {
+  set row_box    [$row getBBox]
+  set row_y      [expr {([$row_box yMin] + [$row_box yMax]) / 2.0}]
+  set site_width [[$row getSite] getWidth]
+  set origin     [lindex [$row getOrigin] 0]
+
+  set reaches {}
+  foreach center $cluster_centers {
+    lassign $center center_x center_y
+    set dy [expr {abs($center_y - $row_y)}]
+    if {$dy >= $spare_reach} continue
+    set half [expr {sqrt($spare_reach * $spare_reach - $dy * $dy)}]
+    lappend reaches [list [expr {$center_x - $half}] [expr {$center_x + $half}]]
+  }
+
+  set gaps {}
+  set x [$row_box xMin]
+  foreach reach [lsort -real -index 0 $reaches] {
+    lassign $reach reach_start reach_end
+    if {$reach_start > $x} { lappend gaps [list $x $reach_start] }
+    set x [expr {max($x, $reach_end)}]
+  }
+  if {$x < [$row_box xMax]} { lappend gaps [list $x [$row_box xMax]] }
+
+  foreach gap $gaps {
+    lassign $gap gap_start gap_end
+    set gap_start [expr {max([$row_box xMin], $origin + int(floor(($gap_start - $origin) / $site_width)) * $site_width)}]
+    set gap_end   [expr {min([$row_box xMax], $origin + int(ceil(($gap_end - $origin) / $site_width)) * $site_width)}]
+    set pieces [list [list $gap_start $gap_end]]
+    if {[info exists fixed_spans([$row_box yMin])]} {
+      foreach span $fixed_spans([$row_box yMin]) {
+        lassign $span fixed_start fixed_end
+        set cut {}
+        foreach piece $pieces {
+          lassign $piece piece_start piece_end
+          if {$fixed_end <= $piece_start || $fixed_start >= $piece_end} {
+            lappend cut $piece
+            continue
+          }
+          if {$fixed_start > $piece_start} { lappend cut [list $piece_start $fixed_start] }
+          if {$fixed_end < $piece_end} { lappend cut [list $fixed_end $piece_end] }
+        }
+        set pieces $cut
+      }
+    }
+    foreach piece $pieces {
+      lassign $piece piece_start piece_end
+      if {$piece_end <= $piece_start} continue
+      odb::dbBlockage_create $block $piece_start [$row_box yMin] $piece_end [$row_box yMax]
+      incr closed_count
+      set closed_area [expr {$closed_area + double($piece_end - $piece_start) * [$row_box getDY]}]
+    }
+  }
+}
+puts [format "pre_global_place_final: %d clusters, %d row spans out of their reach closed, %.0f um2" \
+  [llength $cluster_centers] $closed_count [expr {$closed_area / $dbu / $dbu}]]
