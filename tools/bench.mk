@@ -5,7 +5,7 @@
 
 BENCH_TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
-.PHONY: bench bench-fourstate bench-metal bench-metal-fourstate bench-metal-bad
+.PHONY: bench bench-fourstate bench-metal bench-metal-fourstate bench-metal-bad bench-final-bad
 
 # Every run of the bench, two-state, as the sign-off command runs it
 bench: $(SOURCES)
@@ -22,21 +22,34 @@ bench-metal: metal-sources
 bench-metal-fourstate: metal-sources
 	DESIGN_LIST=eco/design_metal.json BENCH_SUFFIX=_metal $(BENCH_TOOLS_DIR)/run_bench.sh poppy
 
-# The new run must fail on each broken copy of the metal RTL, and for the
-# reason intended
+# ====================================================================
+# Broken RESULTS_SENT copies
+# ====================================================================
+
+# The results_sent run must fail on each broken copy of the revision's RTL,
+# and for the reason intended
 BENCH_BAD_DIR = build/bench-bad
 
-bench-metal-bad: metal-sources
-	@mkdir -p $(BENCH_BAD_DIR) && \
-	python3 $(METAL_SRC)/tests/results_sent_bad.py $(METAL_SRC) eco/design_metal.json $(BENCH_BAD_DIR) \
-	  > $(BENCH_BAD_DIR)/cases.txt || exit 2; \
+# $(call bench_bad,TARGET,SOURCES,DESIGN_LIST,REVISION)
+define bench_bad
+	@rm -rf $(BENCH_BAD_DIR)/$(4) && mkdir -p $(BENCH_BAD_DIR)/$(4) && \
+	python3 tests/results_sent_bad.py $(2) $(3) $(BENCH_BAD_DIR)/$(4) > $(BENCH_BAD_DIR)/$(4)/cases.txt && \
+	  [ -s $(BENCH_BAD_DIR)/$(4)/cases.txt ] || { echo "$(1): no broken copy written"; exit 2; }; \
 	missed=0; \
 	while IFS='|' read -r name message; do \
-	  log=build/tb/verilator_bad_$$name/results_sent.log; rm -f $$log; \
-	  if DESIGN_LIST=$(BENCH_BAD_DIR)/$$name/design.json BENCH_SUFFIX=_bad_$$name \
-	       $(BENCH_TOOLS_DIR)/run_bench.sh verilator results_sent > $(BENCH_BAD_DIR)/$$name/bench.txt 2>&1; then \
-	    echo "$@ $$name: NOT caught, the run passed"; missed=1; \
+	  case_dir=$(BENCH_BAD_DIR)/$(4)/$$name; \
+	  log=build/tb/verilator_$(4)_bad_$$name/results_sent.log; rm -f $$log; \
+	  if DESIGN_LIST=$$case_dir/design.json BENCH_SUFFIX=_$(4)_bad_$$name \
+	       $(BENCH_TOOLS_DIR)/run_bench.sh verilator results_sent > $$case_dir/bench.txt 2>&1; then \
+	    echo "$(1) $$name: NOT caught, the run passed"; missed=1; \
 	  elif grep -q "BENCH FAIL.*$$message" $$log; then \
-	    echo "$@ $$name: caught, $$(grep -m1 'BENCH FAIL' $$log | cut -c1-110)"; \
-	  else echo "$@ $$name: NOT caught for the reason intended"; missed=1; fi; \
-	done < $(BENCH_BAD_DIR)/cases.txt; exit $$missed
+	    echo "$(1) $$name: caught, $$(grep -m1 'BENCH FAIL' $$log | cut -c1-110)"; \
+	  else echo "$(1) $$name: NOT caught for the reason intended"; missed=1; fi; \
+	done < $(BENCH_BAD_DIR)/$(4)/cases.txt; exit $$missed
+endef
+
+bench-metal-bad: metal-sources
+	$(call bench_bad,$@,$(METAL_SRC),eco/design_metal.json,metal)
+
+bench-final-bad: final-sources
+	$(call bench_bad,$@,$(FINAL_SRC),eco/design_final.json,final)
