@@ -58,11 +58,11 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=registers",
-      "+test=first_frame",
-      "+test=scales",
+      "+test=networks",
       "+test=config_error",
       "+test=edges",
       "+test=ordering",
+      "+test=results_sent",
       "+test=residual"
     ]
   },
