@@ -27,29 +27,12 @@ bench-metal-fourstate: metal-sources
 # ====================================================================
 
 # The results_sent run must fail on each broken copy of the revision's RTL,
-# and for the reason intended
-BENCH_BAD_DIR = build/bench-bad
-
+# and for the reason intended, three copies at a time
 # $(call bench_bad,TARGET,SOURCES,DESIGN_LIST,REVISION)
-define bench_bad
-	@rm -rf $(BENCH_BAD_DIR)/$(4) && mkdir -p $(BENCH_BAD_DIR)/$(4) && \
-	python3 tests/results_sent_bad.py $(2) $(3) $(BENCH_BAD_DIR)/$(4) > $(BENCH_BAD_DIR)/$(4)/cases.txt && \
-	  [ -s $(BENCH_BAD_DIR)/$(4)/cases.txt ] || { echo "$(1): no broken copy written"; exit 2; }; \
-	missed=0; \
-	while IFS='|' read -r name message; do \
-	  case_dir=$(BENCH_BAD_DIR)/$(4)/$$name; \
-	  log=build/tb/verilator_$(4)_bad_$$name/results_sent.log; rm -f $$log; \
-	  if DESIGN_LIST=$$case_dir/design.json BENCH_SUFFIX=_$(4)_bad_$$name \
-	       $(BENCH_TOOLS_DIR)/run_bench.sh verilator results_sent > $$case_dir/bench.txt 2>&1; then \
-	    echo "$(1) $$name: NOT caught, the run passed"; missed=1; \
-	  elif grep -q "BENCH FAIL.*$$message" $$log; then \
-	    echo "$(1) $$name: caught, $$(grep -m1 'BENCH FAIL' $$log | cut -c1-110)"; \
-	  else echo "$(1) $$name: NOT caught for the reason intended"; missed=1; fi; \
-	done < $(BENCH_BAD_DIR)/$(4)/cases.txt; exit $$missed
-endef
+bench_bad = $(BENCH_TOOLS_DIR)/bench_bad.sh $(1) $(2) $(3) $(4)
 
 bench-metal-bad: metal-sources
-	$(call bench_bad,$@,$(METAL_SRC),eco/design_metal.json,metal)
+	@$(call bench_bad,$@,$(METAL_SRC),eco/design_metal.json,metal)
 
 bench-final-bad: final-sources
-	$(call bench_bad,$@,$(FINAL_SRC),eco/design_final.json,final)
+	@$(call bench_bad,$@,$(FINAL_SRC),eco/design_final.json,final)

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# ====================================================================
+# bench_bad.sh
+# Results-sent run on broken copies of the RTL
+# ====================================================================
+
+# tools/bench_bad.sh TARGET SOURCES DESIGN_LIST REVISION
+# The results_sent run must fail on each broken copy, and for the reason
+# intended. BENCH_BAD_JOBS copies are built and run at a time.
+set -uo pipefail
+
+target=$1
+sources=$2
+design=$3
+revision=$4
+jobs=${BENCH_BAD_JOBS:-3}
+tools=$(cd "$(dirname "$0")" && pwd)
+dir=build/bench-bad/$revision
+
+rm -rf "$dir" && mkdir -p "$dir"
+python3 tests/results_sent_bad.py "$sources" "$design" "$dir" > "$dir/cases.txt"
+status=$?
+if [ $status -ne 0 ] || [ ! -s "$dir/cases.txt" ]; then
+    echo "$target: no broken copy written (exit $status)"
+    exit 2
+fi
+
+# One case: build and run, then judge the log
+run_case() {
+    local name=$1 message
+    message=$(awk -F'|' -v name="$name" '$1 == name { print $2 }' "$dir/cases.txt")
+    local case_dir=$dir/$name
+    local log=build/tb/verilator_${revision}_bad_$name/results_sent.log
+    rm -f "$log"
+    if DESIGN_LIST=$case_dir/design.json BENCH_SUFFIX=_${revision}_bad_$name \
+         "$tools/run_bench.sh" verilator results_sent > "$case_dir/bench.txt" 2>&1; then
+        echo "$target $name: NOT caught, the run passed" > "$case_dir/verdict"
+    elif grep -q "BENCH FAIL.*$message" "$log"; then
+        echo "$target $name: caught, $(grep -m1 'BENCH FAIL' "$log" | cut -c1-110)" > "$case_dir/verdict"
+    else
+        echo "$target $name: NOT caught for the reason intended" > "$case_dir/verdict"
+    fi
+}
+export -f run_case
+export dir revision target tools
+
+cut -d'|' -f1 "$dir/cases.txt" | xargs -P "$jobs" -I{} bash -c 'run_case "$1"' _ {}
+
+# Verdicts in the order of the cases
+missed=0
+while IFS='|' read -r name message; do
+    if [ -f "$dir/$name/verdict" ]; then
+        cat "$dir/$name/verdict"
+        grep -q ': caught,' "$dir/$name/verdict" || missed=1
+    else
+        echo "$target $name: no verdict, the case did not run"
+        missed=1
+    fi
+done < "$dir/cases.txt"
+exit $missed
