@@ -544,7 +544,7 @@ REVISION_CHECKS = signoff-run check-floorplan check-scan-shift check-fourstate \
 SIGNOFF_STEPS   = final final:final metal:final compare-release drc-extra-start \
                   $(REVISION_CHECKS) latency-probe \
                   $(addprefix final:,$(REVISION_CHECKS)) latency-probe-final compare-layouts kept-nets \
-                  $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal latency-probe-metal-bad \
+                  $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal latency-probe-metal-bad bench-final-bad \
                   results-check results-fault metal:equiv metal:equiv-synth bench-metal-bad \
                   eco-slack eco-slack-bad compare-masks compare-masks-bad drc-extra-wait
 

@@ -14,19 +14,19 @@ iseo_tcn,synth_cells,21529
 iseo_tcn,timed_endpoints,22952
 iseo_tcn,wire_length_um,2.26041e+06
 iseo_tcn_final,bench_mac_busy_pct,94.9
-iseo_tcn_final,cell_area_um2,562961
+iseo_tcn_final,cell_area_um2,564525
 iseo_tcn_final,core_area_um2,3.71669e+06
 iseo_tcn_final,die_area_um2,3.84e+06
 iseo_tcn_final,excepted_endpoints,8
 iseo_tcn_final,exceptions,9
-iseo_tcn_final,hold_slack_ns,0.031203
+iseo_tcn_final,hold_slack_ns,0.074102
 iseo_tcn_final,max_delays_ns,2
 iseo_tcn_final,period_ns,8.333
-iseo_tcn_final,power_mw,24.0101
-iseo_tcn_final,setup_slack_ns,0.534368
-iseo_tcn_final,synth_cells,22877
-iseo_tcn_final,timed_endpoints,24202
-iseo_tcn_final,wire_length_um,2.41182e+06
+iseo_tcn_final,power_mw,23.798
+iseo_tcn_final,setup_slack_ns,0.915075
+iseo_tcn_final,synth_cells,22911
+iseo_tcn_final,timed_endpoints,24218
+iseo_tcn_final,wire_length_um,2.45374e+06
 iseo_tcn_metal,bench_mac_busy_pct,95.1
 iseo_tcn_metal,cell_area_um2,532289
 iseo_tcn_metal,core_area_um2,3.71669e+06
