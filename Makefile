@@ -279,7 +279,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 # ====================================================================
 
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) flow/pre_detail_route.tcl flow/extract.tcl \
-               scripts/route_gate.py scripts/clock_report.tcl
+               scripts/route_gate.py scripts/clock_report.tcl $(ROUTE_HOOKS)
 
 route: $(RESULTS)/5_route.odb
 

@@ -52,3 +52,12 @@ PLACE_HOOKS += flow/reset_sync_final.tcl
 # ====================================================================
 
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts_final.tcl
+
+# ====================================================================
+# Detailed route
+# ====================================================================
+
+# The spare-reach blockages are lifted before the fill cells, so that no
+# row span is left bare.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route_final.tcl
+ROUTE_HOOKS += flow/pre_detail_route_final.tcl
