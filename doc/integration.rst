@@ -114,6 +114,13 @@ The block uses Metal1 to Metal5 for signals and the grid, and TopMetal1
 for the supply straps. TopMetal2 is left free, and the chip can route over
 the block on TopMetal2 only.
 
+The block's GDS holds filler cells in its rows but no metal fill. Metal
+fill and the density rules belong to the chip's fill step, which must cover
+the block's area as it covers the rest of the die. The block's timing was
+signed off without fill, so the chip's timing after fill must be run with
+the chip's own extraction, and the margins of section 4 are not a fill
+allowance.
+
 7 Scan
 ======
 
@@ -251,14 +258,14 @@ since.
 9 Revisions
 ===========
 
-Software tells the revisions apart by the ID register, which reads
-0x15E0_7C01 in the base and 0x15E0_7C02 in the final revision. The final
-revision adds one descriptor word for each layer, DESC_C at 0x0180 + 4l,
-which holds the residual factor and its enable. In the base revision these
-addresses answer SLVERR. A driver for the residual model must check the ID
-before it writes DESC_C. Every other register, the weight memory, the
-streams, the resets and the port timing are the same in both revisions
-(Iseo-TCN interface, section 7).
+Software tells the revisions apart by the feature bits of the ID register
+(section 10.1). The final revision adds one descriptor word for each layer,
+DESC_C at 0x0180 + 4l, which holds the residual factor and its enable. In
+the base revision these addresses answer SLVERR. A driver for the residual
+model must test ID bit 1 before it writes DESC_C. From release 1.2 the
+final revision also carries RESULTS_SENT of section 10. Every other
+register, the weight memory, the streams, the resets and the port timing
+are the same in both revisions (Iseo-TCN interface, sections 7 and 8).
 
 The final revision takes one more pipeline cycle in each layer, which
 lowers the sustained MAC occupancy of the workload from 95.1% to 94.9%.
@@ -275,8 +282,8 @@ RESULTS_SENT, which is set when no result beat is left inside the block
 layout, so it has the base's outline, pins, macros and power grid, and its
 ports and port budgets are those of section 4. ``res_ready`` also drives
 the two registers of the event beside the result port, and ``irq`` still
-comes straight from a register. The final revision does not have
-RESULTS_SENT in release 1.1.
+comes straight from a register. From release 1.2 the final revision carries
+the same event under the same rules, and this section holds for both.
 
 10.1 Feature bits
 -----------------
@@ -288,17 +295,17 @@ each revision and the features that its bits show.
 Revision ID          Bit 0, base function  Bit 1, residual add Bit 2, RESULTS_SENT
 ======== =========== ===================== =================== ====================
 base     0x15E0_7C01 1                     0                   0
-final    0x15E0_7C02 0                     1                   0
+final    0x15E0_7C07 1                     1                   1
 metal    0x15E0_7C05 1                     0                   1
 ======== =========== ===================== =================== ====================
 
 A driver tests the bit of the feature that it needs and never compares the
-whole ID. The final revision keeps the ID of its first release, so its bit
-0 is 0 although it has the base function. A driver for the residual model
-tests bit 1 before it writes DESC_C. A driver that uses RESULTS_SENT tests
-bit 2. On a part whose bit 2 is 0 the event never comes, and the
+whole ID. A driver for the residual model tests bit 1 before it writes
+DESC_C. A driver tests bit 2 before it uses the power-down sequence of
+section 10.2. On a part whose bit 2 is 0 the event never comes, and the
 controller must learn from the result receiver that every beat has
-arrived.
+arrived. Layouts of the final revision made before release 1.2 read
+0x15E0_7C02, with bit 0 clear and no RESULTS_SENT. None went to masks.
 
 10.2 Stopping the result receiver
 ---------------------------------
@@ -307,8 +314,8 @@ FRAME_DONE is set when the last pass has put its last beat into the result
 FIFO, and up to 17 beats (16 FIFO entries and the output register) can
 then still be inside the block. A controller that stops the result
 receiver's clock or powers the receiver down on FRAME_DONE, or on
-``STATUS.BUSY`` = 0, loses them. It waits for RESULTS_SENT instead, in the
-following order:
+``STATUS.BUSY`` = 0, loses them. On a part whose ID bit 2 is 1 it waits
+for RESULTS_SENT instead, in the following order:
 
 1. Stop the front end after its last frame, write ``CTRL.ENABLE`` = 0 and
    poll STATUS until BUSY is 0. No result beat is pushed into the FIFO

@@ -288,10 +288,11 @@ AXI reset during an AXI access                 the core completes it silently
 7 Final revision
 ================
 
-The final revision adds a residual term to the layer arithmetic. Everything
-in sections 1 to 6 holds for it, except for the points listed in this
-section. Software tells the revisions apart by the ID register, which reads
-without a bus error in both.
+The final revision adds a residual term to the layer arithmetic. It also
+carries the RESULTS_SENT event of section 8. Everything in sections 1 to 6
+holds for it, except for the points listed in this section and in section
+8. Software tells the revisions apart by the feature bits of the ID
+register (section 8.1), which reads without a bus error in every revision.
 
 7.1 Registers
 -------------
@@ -302,7 +303,7 @@ ID value, as listed below.
 =============== ============== ====== ============================================
 Address         Name           Access Function
 =============== ============== ====== ============================================
-0x0000          ID             RO     0x15E0_7C02 (base revision 0x15E0_7C01)
+0x0000          ID             RO     0x15E0_7C07 (base revision 0x15E0_7C01)
 0x0180 + 4l     DESC_C[l]      RW*    residual of layer l, l = 0 to 15
 =============== ============== ====== ============================================
 
@@ -352,16 +353,23 @@ The residual add takes one more pipeline cycle, so each layer gap grows by
 one cycle. The sustained workload of section 5.1 still uses at least 90% of
 the MAC slots with RESIDUAL set on layer 0.
 
-8 Metal revision
-================
+8 Metal revision and RESULTS_SENT
+=================================
 
 The metal revision adds a third interrupt event, RESULTS_SENT, to the base
-revision. FRAME_DONE is set when a pass has put its last result beat into
-the result FIFO, so with ``res_ready`` held at 0 up to 17 beats (16 FIFO
-entries and the output register) can still be inside the block. RESULTS_SENT
-is set when none is left. Everything in sections 1 to 6 holds for the metal
+revision, and the final revision carries the same event. FRAME_DONE is set
+when a pass has put its last result beat into the result FIFO, so with
+``res_ready`` held at 0 up to 17 beats (16 FIFO entries and the output
+register) can still be inside the block. RESULTS_SENT is set when none is
+left. Everything in sections 1 to 6 holds for the metal
 revision, except for the points listed in this section. It has neither the
 DESC_C registers nor the residual add of section 7.
+
+In the final revision RESULTS_SENT follows every rule of this section. Its
+result beats reach the result FIFO one cycle later than in the base
+(section 7.4), and the event is stated at the FIFO, so the push of a frame's
+last beat, the pending frame end and the event each come one cycle later
+with them. Nothing else differs.
 
 8.1 Identification
 ------------------
@@ -379,24 +387,24 @@ Bit Feature
 
 The ID of each revision is given in the following table.
 
-=============== =========== ============
-Revision        ID          Bits 7:0
-=============== =========== ============
-base            0x15E0_7C01 0000_0001
-final           0x15E0_7C02 0000_0010
-metal           0x15E0_7C05 0000_0101
-=============== =========== ============
+=============== =========== ============ ========================================
+Revision        ID          Bits 7:0     Features
+=============== =========== ============ ========================================
+base            0x15E0_7C01 0000_0001    base function
+final           0x15E0_7C07 0000_0111    base function, residual add, RESULTS_SENT
+metal           0x15E0_7C05 0000_0101    base function, RESULTS_SENT
+=============== =========== ============ ========================================
 
-The final revision keeps the ID of its first release, in which bit 0 is 0
-although the final revision has the base function. Software tests the bit
-of the feature that it needs and never compares the whole value. In
-particular, it waits for RESULTS_SENT only when bit 2 is 1.
+Software tests the bit of the feature that it needs and never compares the
+whole value. In particular, it waits for RESULTS_SENT only when bit 2 is 1.
+Layouts of the final revision made before release 1.2 read 0x15E0_7C02 and
+have no RESULTS_SENT. None of them went to masks.
 
 8.2 Registers
 -------------
 
-The metal revision adds bit 2 to IRQ_STATUS and to IRQ_ENABLE, as listed
-below. The fields follow the conventions of section 4.2.
+The metal and final revisions add bit 2 to IRQ_STATUS and to IRQ_ENABLE,
+as listed below. The fields follow the conventions of section 4.2.
 
 =========== ======= ==================== ======= =====================================================
 Register    Bits    Field                Reset   Function
@@ -420,8 +428,8 @@ left in the FIFO or the output register, and every beat of every result
 frame whose last beat had been pushed has been transferred. FRAME_COUNT
 still counts FRAME_DONE events only.
 
-In the base and final revisions bit 2 of both registers reads 0 and
-ignores writes, like any unused field.
+In the base revision bit 2 of both registers reads 0 and ignores writes,
+like any unused field.
 
 8.3 Result traffic
 ------------------

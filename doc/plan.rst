@@ -627,8 +627,9 @@ A layer whose descriptor sets RESIDUAL must have equal input and output
 channels. For output channel ``o`` at time step ``t`` it adds its own tap-0
 input, scaled by the signed Q1.6 factor RES_SCALE with rounding, to the
 requantized value ``r`` before saturation and ReLU. The arithmetic, the
-descriptor word DESC_C, the ID value 0x15E0_7C02 and the check at enable
-are specified in the Iseo-TCN interface, section 7.
+descriptor word DESC_C, the ID value and the check at enable are specified
+in the Iseo-TCN interface, section 7. From release 1.2 the final revision
+also carries RESULTS_SENT (section 16).
 
 The residual term ``e`` lies between -254 and 256. The sum can therefore be
 formed from ``r`` clamped to 11 bits (-1024 to 1023) without changing the
@@ -736,9 +737,8 @@ revision. The base sources are not changed by it. The revision has its own
 sign-off configuration, ``signoff/iseo_tcn_metal.toml``, whose frozen table
 holds the base layers, outline and pins of the base's routed layout.
 
-The final revision does not carry RESULTS_SENT in release 1.1. It keeps its
-ID 0x15E0_7C02, whose bit 2 is 0, and the event remains open for it until
-its next layout.
+In release 1.1 the final revision did not carry RESULTS_SENT. It enters
+the final's sources in release 1.2 (section 16).
 
 15.1 Function
 -------------
@@ -793,13 +793,17 @@ comes straight from a register, and no other path changes.
 --------------------
 
 The reference model computes all three revisions, selected by the revision
-name. For the final revision it adds the residual arithmetic of section
-14, and for the metal revision it gives the ID with its feature bits and a
-cycle model of the result FIFO, the output register and the event. The
-event model is checked against the set condition stated from the ports,
-over random traffic and the cases of the Iseo-TCN interface, section 8.3,
-and each of its planted faults must fail that check (``results-check`` and
-``results-fault`` of ``build/metal/src/model/model.mk``).
+name, and from release 1.2 it is part of the base sources, so every copy
+holds the same model. For the final revision it adds the residual
+arithmetic of section 14. For the revisions with RESULTS_SENT it gives the
+ID with its feature bits and a cycle model of the result FIFO, the output
+register and the event. The event model is checked against the set
+condition stated from the ports, over random traffic and the cases of the
+Iseo-TCN interface, section 8.3, and each of its planted faults must fail
+that check. ``make results-check results-fault`` run it on the metal copy
+and ``make final-results-check final-results-fault`` on the final copy,
+whose planted faults include a final without the event, without IRQ bit 2
+and with the ID of release 1.1.
 
 15.4 Spare cells
 ----------------
@@ -878,7 +882,109 @@ fails on a moved or changed cell or a change outside Metal1 to Metal4 and
 Via1 to Via3. The scan chains are the base's, so the chain report and the
 scan shift test of the base apply to the metal revision unchanged.
 
-16 Decisions
+16 Release 1.2: final revision with RESULTS_SENT
+================================================
+
+After release 1.1 the base ships with the metal change. The final revision
+has not gone to masks, so RESULTS_SENT enters its sources and its layout
+is built again from its netlist in the base outline. The base and metal
+layouts stay those of release 1.1.
+
+16.1 Function
+-------------
+
+The final revision is the base function with the residual add of section
+14 and RESULTS_SENT of section 15, under the rules of the Iseo-TCN
+interface, sections 7 and 8. Its ID reads 0x15E0_7C07 (bits 0, 1 and 2).
+``eco/final.patch`` holds its whole difference from the base RTL and
+testbench.
+
+The RESULTS_SENT logic of the write-back is the metal revision's, taken
+from the push and the last-channel tag of section 15.1. In the final
+revision the requantizer hands a result to the write-back one cycle later
+(section 14.2), so the push of a frame's last beat, the pending flag that
+it sets and the event each move one cycle later together, and the
+condition at the result FIFO is unchanged. The pending flag and the event
+register sit beside the FIFO and add no stage to the history path, so the
+latency stays 11 cycles.
+
+The reference model of the three revisions moved into the base sources,
+so the base, final and metal copies hold the same model. Its RESULTS_SENT
+check and planted faults run on the final's copy as well as the metal's.
+
+16.2 Base and metal held to release 1.1
+---------------------------------------
+
+The metal revision's masks are made against the base layout of release
+1.1, so both layouts must not change. Everything that they are built from
+stays as it is: the base RTL, the RTL part of ``eco/metal.patch``, the
+constraints, and the synthesis and layout scripts and settings. Every
+change of this release is in files that only the final revision reads
+(``eco/final.patch``, ``flow/final.mk`` and the final's own hooks).
+
+Every other check compares the metal revision with the base of the same
+build, and would not see a change to both. ``make compare-release``
+therefore compares the rebuilt base and metal GDS with a committed digest
+of release 1.1's (``eco/release_1_1_masks.json``), layer by layer and
+instance by instance, and allows no change. The digest was written by the
+mask comparison script from the release run's build of commit 6f5619b.
+``make compare-release-bad`` shows that a moved cell, a Metal5 box and a
+changed cell master each fail.
+
+16.3 Layout of the final revision
+---------------------------------
+
+The final revision is laid out again by its flow variant in the outline,
+pins, macro placements and straps read from the base's routed database
+(section 14.4), with its own spare clusters placed by the script of
+section 15.4, unchanged. Three points differ from release 1.1, each in a
+file that only the final revision reads.
+
+The register file's select terms and write strobes are declared with the
+``keep`` attribute in the final's RTL, so that they stand by name in the
+netlist and a later metal change of the final can tap them instead of
+building the decode and the request acceptance again from register
+outputs, which took about a third of the base ECO's 56 gates. The terms
+are ``register_block``, the ten ``hit_*`` selects, ``access_ok``,
+``write_ok`` and the byte-write strobes of CTRL, CONFIG, IRQ_STATUS and
+IRQ_ENABLE, all under ``u_regs``. They cost 77 cells (22,921 against
+22,844 synthesized without the attribute, 0.34%) and 800 um2 of cell area.
+``make kept-nets`` checks that all 18 stand in the final's synthesized
+netlist and routed DEF.
+
+In release 1.1 the final's worst setup path ran from ``rst_n`` to the
+first stage of the core reset synchronizer, which stood 1.42 mm from its
+pin on the south edge because it was free to move toward the loads of its
+tree. ``flow/reset_sync_final.tcl`` places the first stages of both reset
+synchronizers on the free site nearest ``rst_n`` and ``aresetn`` and fixes
+them before the first placement, ahead of the spare clusters and the scan
+stitch. They stand 16.7 um and 21.5 um from their pins.
+
+With the two stages fixed, the spare script placed 36 clusters in the
+final layout instead of 38, and a repair buffer of the first routed layout
+landed 206.1 um from the nearest cluster. Before global placement the
+final's hook therefore closes the row area whose cells would lie more than
+195 um from every cluster centre, 0.13 mm2 at the edges of the core, so
+the 200 um reach of section 15.4 holds by construction.
+
+16.4 Sign-off completeness
+--------------------------
+
+The sign-off command's release bars leave out the kit's extra DRC rules
+above 10,000 cells, and release 1.1 was signed off without them. They run
+by the sign-off command's drc check without the release bars, in an output
+folder of its own for each revision (``make drc-extra``), and ``make
+signoff`` runs them on all three layouts in the background beside its
+other steps. A marker on the metal change's layers is fixed in the ECO
+stage. A marker elsewhere in the base or metal layout would need the
+shipping part's base layers changed, so it is listed as open with its rule
+and place, and the base is not changed in this release. A marker on the
+final layout is fixed at its cause.
+
+Metal fill and the density rules belong to the chip's fill step, which
+covers the block's area. The block's timing is signed off without fill.
+
+17 Decisions
 ============
 
 The following decisions settle points that the first version of this specification
