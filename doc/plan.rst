@@ -967,7 +967,51 @@ final's hook therefore closes the row area whose cells would lie more than
 195 um from every cluster centre, 0.13 mm2 at the edges of the core, so
 the 200 um reach of section 15.4 holds by construction.
 
-16.4 Sign-off completeness
+16.4 Testbench
+--------------
+
+The final bench keeps every case of release 1.1 and takes in the
+RESULTS_SENT sequences of the metal bench with the final's ID and feature
+bits. One of them runs a three-layer network with RESIDUAL set on layers 0
+and 2 (the last layer): eight frames back to back, three frames held by
+``res_ready`` that share one event, and the sweep of the last beat against
+the cycle of a new push, so that the later write-back is exercised. To stay
+within the 12 runs that sign-off allows, two runs were merged, as listed
+below.
+
+================================ ==========================================
+Release 1.1 runs                 Release 1.2 run
+================================ ==========================================
+``first_frame``, ``scales``      ``networks``, which runs both in turn
+(none)                           ``results_sent``
+================================ ==========================================
+
+No case was dropped. The expected values that changed are listed below.
+
+================================================ ================ ====================
+Check                                            Release 1.1      Release 1.2
+================================================ ================ ====================
+ID, every read                                   0x15E0_7C02      0x15E0_7C07
+IRQ_STATUS after the workload                    0x1              0x5
+IRQ_STATUS bit 2 in every other read             0                as the event model
+                                                                  gives (0x1 reads
+                                                                  0x5, 0x3 reads 0x7)
+IRQ_ENABLE after a write of 0xFFFF_FFFC          0x0              0x4
+IRQ_ENABLE values of the AXI reset test          1 and 2          1 and 6
+Clear of IRQ_STATUS after each frame             0x3              0x7
+================================================ ================ ====================
+
+Two checks are new: IRQ_ENABLE reads 0x5 after a write of 0x5 with byte
+strobe 0 alone, and keeps that value after a write with strobes 3:1 alone. The 12 runs take 7.2 s of simulation in all, against 40 s.
+On the final RTL, line coverage is 99.36% and branch coverage 98.58%, and
+28 of 30 mutants and 20 of 20 control mutants are killed. The two
+survivors are those of the base (Iseo-TCN design review, section 6), in
+code that the final does not change, and their proofs ran on the base RTL.
+The nine broken copies of the RESULTS_SENT logic are each caught by the
+final bench's results_sent run for the intended reason (``make
+bench-final-bad``), as on the metal revision.
+
+16.5 Sign-off completeness
 --------------------------
 
 The sign-off command's release bars leave out the kit's extra DRC rules
