@@ -9,51 +9,43 @@ MODEL_LIMIT     ?= 120
 MODEL_FAULTS    := no-quarter-wrap no-set-parity base-without-groups
 RESIDUAL_FAULTS := no-rounding no-sign-extension clamp-9-bits clamp-10-bits wrap-11-bits \
                    relu-before-add truncating-model
+MODEL_JOBS      ?= 4
 RESULTS_FAULTS  := no-push-term pending-every-push no-pending fifo-empty-only late-event \
                    clear-wins id-final-feature final-without-event final-irq-without-bit-2 \
                    final-old-id
 
 .PHONY: model-check model-fault residual-check residual-fault results-check results-fault
 
+# Each planted fault must end its check with exit code 1 (checks failed).
+# Any other code means the check could not run, which must not count as a
+# detected fault. The faults run MODEL_JOBS at a time, each with its log.
+# $(call run_faults,TARGET,SCRIPT,FAULTS)
+define run_faults
+	@logs=build/model-faults/$(1)-$(subst /,_,$(MODEL_DIR)); rm -rf $$logs && mkdir -p $$logs && \
+	printf '%s\n' $(3) | xargs -P $(MODEL_JOBS) -I{} sh -c \
+	  'PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(2) --fault {} > '$$logs'/{}.log 2>&1; echo $$? > '$$logs'/{}.rc'; \
+	missed=0; \
+	for fault in $(3); do \
+	  status=$$(cat $$logs/$$fault.rc 2>/dev/null || echo none); \
+	  if [ "$$status" != 1 ]; then echo "$(1): fault $$fault not detected (exit code $$status)"; missed=1; fi; \
+	done; \
+	[ $$missed -eq 0 ] && echo "$(1): $(words $(3)) of $(words $(3)) faults detected"
+endef
+
 model-check:
 	PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_mapping.py
 
-# Each broken mapping must end with exit code 1 (checks failed). Any other code
-# means the check could not run, which must not count as a detected fault.
 model-fault:
-	@for fault in $(MODEL_FAULTS); do \
-	  PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_mapping.py --fault $$fault; \
-	  status=$$?; \
-	  if [ $$status -ne 1 ]; then \
-	    echo "model-fault: fault $$fault not detected (exit code $$status)"; exit 1; \
-	  fi; \
-	done; \
-	echo "model-fault: $(words $(MODEL_FAULTS)) of $(words $(MODEL_FAULTS)) faults detected"
+	$(call run_faults,model-fault,$(MODEL_DIR)/check_mapping.py,$(MODEL_FAULTS))
 
 residual-check:
 	PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_residual.py
 
-# Same rule as model-fault: only exit code 1 counts as a detected fault
 residual-fault:
-	@for fault in $(RESIDUAL_FAULTS); do \
-	  PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_residual.py --fault $$fault > /dev/null; \
-	  status=$$?; \
-	  if [ $$status -ne 1 ]; then \
-	    echo "residual-fault: fault $$fault not detected (exit code $$status)"; exit 1; \
-	  fi; \
-	done; \
-	echo "residual-fault: $(words $(RESIDUAL_FAULTS)) of $(words $(RESIDUAL_FAULTS)) faults detected"
+	$(call run_faults,residual-fault,$(MODEL_DIR)/check_residual.py,$(RESIDUAL_FAULTS))
 
 results-check:
 	PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_results_sent.py
 
-# Same rule as model-fault
 results-fault:
-	@for fault in $(RESULTS_FAULTS); do \
-	  PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_results_sent.py --fault $$fault > /dev/null; \
-	  status=$$?; \
-	  if [ $$status -ne 1 ]; then \
-	    echo "results-fault: fault $$fault not detected (exit code $$status)"; exit 1; \
-	  fi; \
-	done; \
-	echo "results-fault: $(words $(RESULTS_FAULTS)) of $(words $(RESULTS_FAULTS)) faults detected"
+	$(call run_faults,results-fault,$(MODEL_DIR)/check_results_sent.py,$(RESULTS_FAULTS))

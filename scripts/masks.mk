@@ -165,23 +165,28 @@ compare-release-base:
 # the released base in its own group and in no other.
 RELEASE_BAD_CASES = cell:instances:content metal5:layers:Metal5.drawing master:cells:differs
 
+# The cases run side by side, each writing its verdict
 compare-release-bad:
 	@mkdir -p $(MASKS_BUILD)/release-bad
 	@test -f $(MASKS_START) || { echo "compare-release-bad: no base layout $(MASKS_START)"; exit 2; }
-	@missed=0; \
+	@for entry in $(RELEASE_BAD_CASES); do \
+	  ( case=$${entry%%:*}; rest=$${entry#*:}; group=$${rest%%:*}; word=$${rest#*:}; \
+	    base=$(MASKS_BUILD)/release-bad/$$case; rm -f $$base.verdict; \
+	    { $(call masks_make_copy,$(MASKS_START),$$base.gds,$$case); } > $$base.make.log 2>&1 \
+	      || { echo "$$case: broken copy not made" > $$base.verdict; exit 0; }; \
+	    $(call masks_release,base=$$base.gds,$$base.rpt) > /dev/null 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$base.rpt) -eq 1 ] \
+	       && grep -A1 "^FAIL  $$group " $$base.rpt | grep -q "$$word"; then \
+	      { grep '^masks_copy:' $$base.make.log; echo "$$case: caught"; grep -A1 '^FAIL' $$base.rpt; } > $$base.verdict; \
+	    else \
+	      { echo "$$case: NOT caught (exit $$status)"; grep -E '^(FAIL|compare_masks: (PASS|FAIL))' $$base.rpt; } > $$base.verdict; \
+	    fi ) & \
+	done; wait; \
+	missed=0; \
 	for entry in $(RELEASE_BAD_CASES); do \
-	  case=$${entry%%:*}; rest=$${entry#*:}; group=$${rest%%:*}; word=$${rest#*:}; \
-	  base=$(MASKS_BUILD)/release-bad/$$case; \
-	  { $(call masks_make_copy,$(MASKS_START),$$base.gds,$$case); } > $$base.make.log 2>&1 \
-	    || { echo "$$case: broken copy not made"; tail -5 $$base.make.log; missed=1; continue; }; \
-	  grep '^masks_copy:' $$base.make.log; \
-	  $(call masks_release,base=$$base.gds,$$base.rpt) > /dev/null 2>&1; status=$$?; \
-	  if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$base.rpt) -eq 1 ] \
-	     && grep -A1 "^FAIL  $$group " $$base.rpt | grep -q "$$word"; then \
-	    echo "$$case: caught"; grep -A1 '^FAIL' $$base.rpt; \
-	  else \
-	    echo "$$case: NOT caught (exit $$status)"; grep -E '^(FAIL|compare_masks: (PASS|FAIL))' $$base.rpt; missed=1; \
-	  fi; \
+	  verdict=$(MASKS_BUILD)/release-bad/$${entry%%:*}.verdict; \
+	  if [ -f $$verdict ]; then cat $$verdict; else echo "$${entry%%:*}: no verdict"; missed=1; fi; \
+	  grep -q ': caught$$' $$verdict 2>/dev/null || missed=1; \
 	done; exit $$missed
 
 # Writes the digest from a build of the release commit. Run by hand only.
