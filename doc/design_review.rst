@@ -469,3 +469,90 @@ The review also corrected the smaller points listed below.
 |      | metal revision's bench must stay within the 12     |                            | check                    | runs in the metal bench  |
 |      | runs that sign-off allows.                         |                            |                          |                          |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+
+9 Release 1.2
+=============
+
+Release 1.2 puts RESULTS_SENT into the final revision and lays it out
+again, while the base and metal layouts stay those of release 1.1. Its
+plan (Iseo-TCN design specification, section 16) was reviewed before
+design work. The faults found are listed in the following table, with the
+test or run that covers each and its outcome on the design as built.
+
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| Case | Failing case                          | Severity | Fix                           | Covered by             | As built               |
++======+=======================================+==========+===============================+========================+========================+
+| R18  | A change of this release reaches the  | high     | Every change of the release   | compare-release in     | held. The release      |
+|      | base or metal layout through a shared |          | is in files that only the     | make signoff,          | run's base and metal   |
+|      | file (the synthesis script, a         |          | final revision reads. make    | compare-release-base   | GDS equal the digest   |
+|      | placement hook), the metal ECO maps   |          | compare-release holds the     | and                    | in every layer,        |
+|      | onto other spares, and the metal GDS  |          | rebuilt base and metal GDS to | compare-release-bad in | instance and cell (run |
+|      | no longer matches masks made against  |          | a committed digest of release | CI                     | 20), as did an earlier |
+|      | the 1.1 base. Every check still       |          | 1.1's, layer by layer,        |                        | build in another       |
+|      | passes, because each compares the     |          | instance by instance and cell |                        | checkout.              |
+|      | metal revision with the base of the   |          | by cell, with no change       |                        | compare-release-bad    |
+|      | same build.                           |          | allowed.                      |                        | catches a moved cell,  |
+|      |                                       |          |                               |                        | a Metal5 box and a     |
+|      |                                       |          |                               |                        | changed cell master.   |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R19  | The kit's extra DRC rules run only    | medium   | The extra rules run at once   | run 18,                | held. Base and metal   |
+|      | after the release run and have no     |          | on the base and metal layouts | drc-extra-start and    | had no marker under    |
+|      | action for a marker, so a marker on a |          | and on the final's first      | drc-extra-wait in make | 862 rules. The final's |
+|      | pin that the metal ECO cut out of a   |          | layout of this release, each  | signoff                | first layout had two   |
+|      | held wire meets a plan that allows no |          | in its own output folder.     |                        | NW.b and one pSD.k     |
+|      | change to base or metal.              |          | make signoff runs them on all |                        | marker at bare row     |
+|      |                                       |          | three. A marker on the metal  |                        | spans, fixed in the    |
+|      |                                       |          | change's layers is fixed in   |                        | final's own hook, and  |
+|      |                                       |          | the ECO stage, one elsewhere  |                        | none after (run 18).   |
+|      |                                       |          | in base or metal is listed as |                        | None on any layout in  |
+|      |                                       |          | open, one on the final is     |                        | the release run (run   |
+|      |                                       |          | fixed at its cause.           |                        | 20).                   |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R20  | The run record holds the final's      | medium   | A record run of the final's   | record check of the    | held. The final's rows |
+|      | setup as +0.534 ns and allows 2% of   |          | new layout renews its rows    | release run            | were renewed from its  |
+|      | the period (0.167 ns). The new layout |          | before the release run.       |                        | new layout (run 19),   |
+|      | moves it further, so the release run  |          |                               |                        | and the release run's  |
+|      | ends in SIGNOFF FAIL.                 |          |                               |                        | record check passed on |
+|      |                                       |          |                               |                        | all 14 figures.        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R21  | The metal copy's model and its        | low      | The model moves into the base | final-results-check    | held. The RESULTS_SENT |
+|      | RESULTS_SENT check describe the final |          | sources and describes the     | and                    | check passes on both   |
+|      | as 0x15E0_7C02 without bit 2, and the |          | three revisions of release    | final-results-fault,   | copies and catches 10  |
+|      | final bench checks that ID,           |          | 1.2. The RESULTS_SENT check   | the final bench,       | of 10 planted faults   |
+|      | IRQ_STATUS 1 after the workload and a |          | runs on the final's copy too. | bench-final-bad        | on each, three of them |
+|      | two-bit IRQ_ENABLE. A results_sent    |          | Two runs of the final bench   |                        | final-only. The final  |
+|      | run makes 13 runs against the limit   |          | are merged, and the changed   |                        | bench keeps 12 runs    |
+|      | of 12.                                |          | expected values are listed.   |                        | (7.2 s) and passes in  |
+|      |                                       |          |                               |                        | both simulators, and   |
+|      |                                       |          |                               |                        | bench-final-bad        |
+|      |                                       |          |                               |                        | catches 9 of 9 copies. |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R22  | The plan put the core reset           | low      | The first stages of both      | the final's setup      | held. The first stages |
+|      | synchronizer about 270 um from its    |          | reset synchronizers are       | figure, run 19         | stand 16.7 um from     |
+|      | pin. It stood 1.15 mm from rst_n      |          | placed beside their reset     |                        | rst_n and 21.5 um from |
+|      | before the spares and 1.42 mm after,  |          | pins by a hook that only the  |                        | aresetn, and the       |
+|      | so undoing the spares' move would     |          | final revision runs.          |                        | final's setup is       |
+|      | leave the cause.                      |          |                               |                        | +0.915 ns against      |
+|      |                                       |          |                               |                        | +0.534 ns. The reset   |
+|      |                                       |          |                               |                        | inputs still bind it,  |
+|      |                                       |          |                               |                        | through a hold delay   |
+|      |                                       |          |                               |                        | cell of 0.62 ns each.  |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+
+The review also corrected the smaller points listed below.
+
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| Note | Correction                                         | Action                     | Covered by               | As built                 |
++======+====================================================+============================+==========================+==========================+
+| F11  | Bringing CI back to about 20 minutes named no step | CI_STEPS and SIGNOFF_STEPS | .ci/run in a fresh clone | held. CI passed its 32   |
+|      | to remove. Once the digest comparison guards the   | of the Makefile, README    | with an empty HOME       | steps in 18 min 14 s in  |
+|      | metal revision, its function, ECO and mask steps   |                            |                          | a fresh clone (commit    |
+|      | can move to make signoff, and CI is measured       |                            |                          | f61b4a8), against 36     |
+|      | again.                                             |                            |                          | steps in 22 minutes in   |
+|      |                                                    |                            |                          | release 1.1. The README  |
+|      |                                                    |                            |                          | names the steps left to  |
+|      |                                                    |                            |                          | make signoff.            |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F12  | The base's last whole run of the extra rules       | run 18 record              | run 18 record            | held. Runs 9 and 12 are  |
+|      | before this release was run 9, not run 8.          |                            |                          | named in run 18.         |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+

@@ -355,6 +355,11 @@ section 3). Both the base and the final layout hold spare cells for later
 changes of this kind, in clusters of 18 cells within 200 um of every
 standard cell (Iseo-TCN design specification, section 15.4).
 
+The base and metal layouts of release 1.2 are those of release 1.1. Each
+``make signoff`` compares their rebuilt GDS with a committed digest of
+release 1.1's and allows no change, so masks made for release 1.1 stay
+valid.
+
 The metal revision has the base's scan chains, so the chain lengths of
 section 7 hold for it. Its hand-off views are built like the others'
 (``make REVISION=metal handoff``) and are to be used in place of the base's

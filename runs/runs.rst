@@ -42,6 +42,13 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 17    2026-12-21 04:45 6f5619b  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `17_release.rst`
 17    2026-12-21 05:11 6f5619b  release fin. +0.534  0      +0.031  0        0     562,961 um2 (55.7 %)   `17_release.rst`
 17    2026-12-21 05:32 6f5619b  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `17_release.rst`
+18    2026-12-21 07:02 6f5619b  extra DRC    \-      \-      \-      \-       0     532,289 um2 (54.8 %)   `18_extra_drc.rst`
+18    2026-12-21 07:33 b1a6cbd  extra DRC f. \-      \-      \-      \-       3     564,525 um2 (55.7 %)   `18_extra_drc.rst`
+18    2026-12-21 08:18 050c143  extra DRC f. \-      \-      \-      \-       0     564,525 um2 (55.7 %)   `18_extra_drc.rst`
+19    2026-12-21 08:18 050c143  record fin.  +0.915  0      +0.074  0        \-    564,525 um2 (55.7 %)   `19_final_layout.rst`
+20    2026-12-21 08:24 3b82a9b  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `20_release.rst`
+20    2026-12-21 08:24 3b82a9b  release fin. +0.915  0      +0.074  0        0     564,525 um2 (55.7 %)   `20_release.rst`
+20    2026-12-21 08:24 3b82a9b  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `20_release.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Runs 15 and 16 give the sign-off command's figures from its timing and
@@ -52,13 +59,17 @@ cells before it was committed. Run 2 used the flow of run 3 before its
 constraint change, so its commit is the last one before that change. Runs
 1 to 9 are of the base revision, runs 10 to 13 of the final revision,
 run 14 of both, run 15 of both with spare cells, run 16 of the metal
-revision and run 17 of all three.
+revision, run 17 of all three, run 18 of the kit's extra DRC rules alone
+(the base and metal layouts of release 1.1, then the final's first and
+second layouts of release 1.2), run 19 of the final's record groups and
+run 20 of all three.
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.
 
-``runs/signoff.csv`` holds the main figures of run 15 for the base and
-final revisions with their spare cells and of run 16 for the metal
-revision, written by the sign-off command's ``--record`` option. The
+``runs/signoff.csv`` holds the main figures of run 15 for the base with
+its spare cells, of run 16 for the metal revision and of run 19 for the
+final revision of release 1.2, written by the sign-off command's
+``--record`` option. The
 sign-off command compares every later whole run of each configuration
 with its own rows.
