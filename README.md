@@ -82,8 +82,8 @@ its bench and the slack report of its change), the metal GDS against release 1.1
 broken-RTL cases of the final bench, the kept-net check of the final's routed DEF, the kit's
 extra DRC rules and the sign-off command's whole runs. `.ci/run` passed its 32 steps in a
 fresh clone with an empty HOME in 18 min 14 s at commit f61b4a8, alone on the machine. At
-commit 45482db, before the planted model faults ran four at a time, it took 21 min 18 s, and
-with the metal steps in CI release 1.1 took 22 minutes for 36 steps.
+commit 45482db, before the planted model faults ran four at a time, it took 21 min 18 s.
+Release 1.1's CI, with the metal steps, took 22 minutes for 36 steps.
 
 `make REVISION=final TARGET` and `make REVISION=metal TARGET` run a target on the final or the
 metal revision. Their sources are the base RTL, bench and model with `eco/final.patch` or
@@ -115,7 +115,7 @@ outside CI), and
   kept nets, the metal revision's model checks, equivalence proofs and bench cases, the broken-RTL
   cases of both benches, the slack report of the metal change and the mask comparison, and last
   the results of the extra DRC rules. `make signoff SIGNOFF_FLAGS=--release` applies the release
-  bars to the three sign-off runs; the extra DRC rules run without them in any case.
+  bars to the three sign-off runs. The extra DRC rules run without them in either case.
 - `make handoff`, `make REVISION=final handoff` and `make REVISION=metal handoff`, which write
   the hand-off views of a revision to `build/handoff/REVISION/` after its whole sign-off run has
   passed on the same layout, and check them. None of them is committed.
