@@ -1,0 +1,20 @@
+# ====================================================================
+# iseo_tcn_final_idle.toml
+# Sign-off configuration of the final revision with power over the window
+# while the engine waits for a frame; every other setting is the final's
+# ====================================================================
+
+include = ["signoff/iseo_tcn.limits.toml", "signoff/iseo_tcn_final_common.toml"]
+
+# ====================================================================
+# Power
+# ====================================================================
+
+# From the end of the interrupt service after the workload run's 24th
+# frame (both events raised, read and cleared) to the first beat of a
+# 25th frame at least 2,000 clk cycles later, with both clocks running
+# and no transfer on any port. The final bench prints both times as
+# FIGURE lines.
+[power]
+from_ns = "wait_from_ns"
+to_ns   = "wait_to_ns"
