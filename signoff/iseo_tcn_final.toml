@@ -16,3 +16,9 @@ include = ["signoff/iseo_tcn.limits.toml", "signoff/iseo_tcn_final_common.toml"]
 [power]
 from_ns = "compute_from_ns"
 to_ns   = "compute_to_ns"
+
+# Release 1.3 target: at least 5 % below release 1.2's 54.932 mW over the
+# same window (run 21, release 1.2 final layout with the windowed bench)
+[[goal]]
+figure = "power_mw"
+max    = 52.185

@@ -18,3 +18,9 @@ include = ["signoff/iseo_tcn.limits.toml", "signoff/iseo_tcn_final_common.toml"]
 [power]
 from_ns = "wait_from_ns"
 to_ns   = "wait_to_ns"
+
+# Release 1.3 target: at least 50 % below release 1.2's 13.047 mW over the
+# same window (run 21, release 1.2 final layout with the windowed bench)
+[[goal]]
+figure = "power_mw"
+max    = 6.523
