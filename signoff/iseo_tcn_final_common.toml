@@ -7,12 +7,6 @@
 
 design  = "eco/design_final.json"
 
-# The routed layout. A power measure is judged earlier on the placed or
-# tree stage's DEF with -D layout=detail_place or -D layout=cts, which
-# only the power group can read.
-[vars]
-layout = "6_final"
-
 # aclk is clk divided by two outside the block, rising edges aligned, so
 # every path between the two is timed in one clk period.
 related_clocks = [["clk", "aclk"]]
@@ -23,7 +17,7 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/synth_final/iseo_tcn.v"
-def   = "build/flow/results/ihp-sg13g2/iseo_tcn/final/$layout.def"
+def   = "build/flow/results/ihp-sg13g2/iseo_tcn/final/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/iseo_tcn/final/6_final.gds"
 
 # ====================================================================
