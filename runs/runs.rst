@@ -49,6 +49,7 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 20    2026-12-21 08:24 3b82a9b  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `20_release.rst`
 20    2026-12-21 08:24 3b82a9b  release fin. +0.915  0      +0.074  0        0     564,525 um2 (55.7 %)   `20_release.rst`
 20    2026-12-21 08:24 3b82a9b  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `20_release.rst`
+21    2026-12-21 12:13 c283845  power fin.   \-      \-      \-      \-       \-    564,525 um2 (55.7 %)   `21_power_baseline.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Runs 15 and 16 give the sign-off command's figures from its timing and
@@ -62,7 +63,7 @@ run 14 of both, run 15 of both with spare cells, run 16 of the metal
 revision, run 17 of all three, run 18 of the kit's extra DRC rules alone
 (the base and metal layouts of release 1.1, then the final's first and
 second layouts of release 1.2), run 19 of the final's record groups and
-run 20 of all three.
+run 20 of all three, run 21 of the final's power over the computing and waiting windows on release 1.2's layout.
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.
