@@ -353,6 +353,120 @@ The residual add takes one more pipeline cycle, so each layer gap grows by
 one cycle. The sustained workload of section 5.1 still uses at least 90% of
 the MAC slots with RESIDUAL set on layer 0.
 
+7.5 Engine clock
+----------------
+
+In the final revision the engine runs on a gated copy of ``clk``, the
+engine clock, which stops while the engine has no work. One scan clock
+gate near the root of ``clk`` drives it, and a register on ``clk`` holds
+the gate's enable. ``scan_en`` opens the gate in test mode. The units on
+each clock are listed below.
+
+============== ===================================================================
+Clock          Units
+============== ===================================================================
+engine clock   sequencer, network check, tap address unit, gather and crossbar,
+               MAC array, requantizer, write-back with the result FIFO and the
+               result port registers, SRAM clock pins of the eight history banks
+               and the two weight banks
+``clk``        core reset synchronizer, feature port registers and frame buffer,
+               register file with the descriptor table and the interrupt logic,
+               enable register of the engine clock
+``aclk``       AXI reset synchronizer, AXI4-Lite interface
+============== ===================================================================
+
+``res_valid`` and ``res_data`` therefore come from registers on the engine
+clock. Every register behind the gate holds its value while the gate is
+closed, so nothing at the ports depends on the gate. Results, the latency
+of 11 cycles and the throughput of section 7.4 are unchanged.
+
+7.5.1 Enable
+~~~~~~~~~~~~
+
+The enable register is loaded at every edge of ``clk``. It is set when at
+least one of the conditions below holds in the cycle before the edge, and
+it is cleared at the first edge after a cycle in which none holds. The
+engine clock gives an edge at every edge of ``clk`` that ends a cycle with
+the enable register at 1. While the core reset is taken the enable
+register is held at 1, because the SRAM pin registers have no reset and
+are cleared by clock edges.
+
+======= =========================================================================
+Number  Condition
+======= =========================================================================
+1       A feature frame has started: a beat has been transferred and the frame
+        has not yet been copied into the history.
+2       The register file takes a write of CTRL or CONFIG, or an access to
+        DESC_A, DESC_B, DESC_C or WEIGHT that completes with OKAY.
+3       A stop request (ENABLE written 0) or a weight memory access waits for
+        the engine.
+4       ENABLE differs from the engine state: ENABLE is 1 while the engine is
+        stopped, or 0 while it runs or reports CONFIG_ERROR. The network check
+        and the history clear also count.
+5       The sequencer is busy: a stop is pending, a pass copies or reads, a
+        layer's last read was issued within the last 15 cycles (the drain of
+        the MAC, requantizer and write-back pipelines), scales are being
+        loaded, a weight access is in flight, or the ERROR event is set.
+6       The result side is busy: a beat is in the result FIFO or the output
+        register, a frame end waits for RESULTS_SENT, or the FRAME_DONE or
+        RESULTS_SENT event is set.
+======= =========================================================================
+
+A stop request and a weight memory access are held until the engine clock
+gives an edge. Condition 2 sets the enable register at the edge at which
+they are raised, so they still last exactly one cycle.
+
+7.5.2 Timing
+~~~~~~~~~~~~
+
+Edges of ``clk`` are numbered from a reference edge, and the engine clock
+gives its last edge at the edge at which the enable register falls. The
+cases below hold when nothing else is pending.
+
+=============================================== ================================================
+Event at edge 0                                 Enable register and engine clock
+=============================================== ================================================
+Last result beat of a frame transferred         falls at edge max(2, D + 4), where D (at most
+(``res_valid`` and ``res_ready`` 1)             -1) is the edge that set the frame's FRAME_DONE;
+                                                the last engine edge is the same edge
+Last beat transferred at the earliest edge,     falls at edge 3
+one edge after FRAME_DONE (D = -1, as with
+``res_ready`` held at 1)
+Last beat transferred later (D at most -2)      falls at edge 2
+Register file takes a write of CTRL with its    set at edge 0, falls at edge 1, and the engine
+current value 1 while RUNNING, a write of       clock gives edge 1 only
+CONFIG or an access to DESC_A, DESC_B or
+DESC_C
+Register file takes a write of ENABLE = 0       set at edge 0, falls at edge 2
+while the engine is stopped
+Register file takes a weight write              set at edge 0, falls at edge 3
+Register file takes a weight read               set at edge 0, falls at edge 6, and
+                                                ``axi_rvalid`` rises at edge 7 or later
+First beat of a frame transferred               set at edge 1, first engine edge 2
+=============================================== ================================================
+
+The register file takes an access at the ``clk`` edge before the edge at
+which ``axi_bvalid`` or ``axi_rvalid`` rises. A weight read is the
+exception, because its response waits for the read data.
+
+A first feature beat is accepted at any edge, including the edge at which
+the enable register falls and the edge after it. The sequencer uses the
+beat count at edge 2 after the beat at the earliest, which the engine
+clock always gives, so the frame is processed with unchanged results.
+
+Reads and writes of ID, STATUS, IRQ_STATUS, IRQ_ENABLE and FRAME_COUNT
+do not open the gate. They return the same data and responses, with the
+same timing, as with the clock running, because the register file and the
+interrupt logic run on ``clk`` and the engine state that STATUS shows
+does not change while the gate is closed. Descriptor and weight accesses
+open the gate as listed above and behave exactly as with the clock
+running.
+
+In the sustained workload the enable register falls three edges after the
+last result beat of the frame before a wait. The engine clock then stays
+stopped through the interrupt service and the wait, and starts again two
+edges after the next frame's first beat.
+
 8 Metal revision and RESULTS_SENT
 =================================
 

@@ -3,6 +3,7 @@
   "files": [
     "build/final/src/rtl/iseo_reset_sync.sv",
     "build/final/src/rtl/iseo_clock_gate.sv",
+    "build/final/src/rtl/iseo_engine_gate.sv",
     "build/final/src/rtl/iseo_hist_bank.sv",
     "build/final/src/rtl/iseo_weight_bank.sv",
     "build/final/src/rtl/iseo_axi_slave.sv",
