@@ -500,7 +500,7 @@ include eco/eco.mk
 SIGNOFF_OUT  = build/signoff
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
-.PHONY: signoff-function signoff-early signoff-run signoff ci
+.PHONY: signoff-function signoff-early signoff-run signoff-run-idle signoff ci
 
 # Lock, design rules, the testbench, coverage and mutants on the RTL
 signoff-function: $(SOURCES)
@@ -516,6 +516,12 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+
+# The final revision's second configuration: the same layout, with power
+# and IR drop over the wait for a frame
+signoff-run-idle: $(RESULTS)/6_final.gds
+	@test "$(REVISION)" = final || { echo "signoff-run-idle: the final revision has the wait configuration"; exit 1; }
+	signoff run signoff/iseo_tcn_final_idle.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iseo_tcn_final_idle
 
 # The kit's extra DRC rules, which a release run of this size leaves out,
 # on the layout of one revision
@@ -536,14 +542,16 @@ drc-extra-wait:
 
 # The three layouts first, the base and metal held to release 1.1 and the
 # extra DRC rules started on all three. Then the sign-off command and the
-# project's own checks of each revision, the final layout against the
-# base's, and the metal revision's function, change and masks against the
-# base's.
+# project's own checks of each revision, the final's wait configuration,
+# its closed gates at the scan shift and its spare gates, the final layout
+# against the base's, and the metal revision's function, change and masks
+# against the base's.
 REVISION_CHECKS = signoff-run check-floorplan check-scan-shift check-fourstate \
                   check-fourstate-netlist clock-report spare-report
 SIGNOFF_STEPS   = final final:final metal:final compare-release drc-extra-start \
                   $(REVISION_CHECKS) latency-probe \
-                  $(addprefix final:,$(REVISION_CHECKS)) latency-probe-final compare-layouts kept-nets \
+                  $(addprefix final:,$(REVISION_CHECKS)) final:signoff-run-idle final:check-scan-shift-bad \
+                  final:spare-report-bad latency-probe-final compare-layouts kept-nets \
                   $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal latency-probe-metal-bad bench-final-bad \
                   results-check results-fault metal:equiv metal:equiv-synth bench-metal-bad \
                   eco-slack eco-slack-bad compare-masks compare-masks-bad drc-extra-wait

@@ -51,7 +51,13 @@ PLACE_HOOKS += flow/reset_sync_final.tcl
 # Clock tree
 # ====================================================================
 
+# Before the tree, the SRAM clock pins leave the engine clock gate's net
+# for the port's, where the shared hook takes them off the tree, and the
+# spare flip-flops of each clock move onto their spare gate's output. The
+# post-tree hook repeats the engine gate at the root of the SRAM branch.
+export PRE_CTS_TCL  = $(FLOW_DIR)/spare_gate_final.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts_final.tcl
+CTS_HOOKS += flow/pre_cts_final.tcl flow/spare_gate_final.tcl
 
 # ====================================================================
 # Detailed route
@@ -61,3 +67,18 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts_final.tcl
 # row span is left bare.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route_final.tcl
 ROUTE_HOOKS += flow/pre_detail_route_final.tcl
+
+# ====================================================================
+# Checks
+# ====================================================================
+
+# Spare flops behind the spare gates. Copies with one spare flop on a
+# leaf of the port's tree, with the clk gate's GATE on a tie-high, and
+# with GATE on another register must each fail the gate check.
+SPARE_REPORT_FLAGS   = --clock-gates
+SPARE_GATE_BAD_CASES = ungated:gates gate_high:gates gate_other:gates
+
+# The scan shift starts with the engine and spare clock gates closed by
+# their enables. A copy whose engine gate enable is tied high must fail.
+SCAN_SHIFT_DEFINES        = +define+GATES_CLOSED
+SCAN_SHIFT_GATE_BAD_CASES = open

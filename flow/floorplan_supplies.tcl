@@ -1,6 +1,6 @@
 # ====================================================================
 # floorplan_supplies.tcl
-# Supply nets and pins ahead of the floorplan DEF
+# Supply nets and spare clock gates ahead of the floorplan DEF
 # ====================================================================
 
 # The floorplan DEF carries the base revision's power grid and supply
@@ -25,3 +25,17 @@ foreach {supply_name supply_type} {VDD POWER VSS GROUND} {
     $supply_pin setSpecial
   }
 }
+
+# ====================================================================
+# Spare clock gates
+# ====================================================================
+
+# The spare clock gates drive nothing until the tree hook moves the spare
+# flops onto them, so the floorplan step would remove them and their
+# enable registers as dead logic. The gates are held against that, which
+# keeps the registers as their inputs.
+set spare_gates [get_cells {u_spare_clock_gate.u_cell u_spare_aclk_gate.u_cell}]
+if {[llength $spare_gates] != 2} {
+  error "floorplan_supplies: [llength $spare_gates] spare clock gates found, not 2"
+}
+set_dont_touch $spare_gates

@@ -1,6 +1,6 @@
 # ====================================================================
 # post_cts_final.tcl
-# Port buffers held, then the base tree hook
+# Port buffers held, base tree hook, gated SRAM branch
 # ====================================================================
 
 # In the final revision the timing repair of the base hook removed the
@@ -15,3 +15,46 @@ set_dont_touch $port_buffers
 puts "post_cts_final: [llength $port_buffers] port buffers held"
 
 source [file join [file dirname [info script]] post_cts.tcl]
+
+# ====================================================================
+# Engine gate on the SRAM branch
+# ====================================================================
+
+# The SRAM branch leaves the tree at its root, so the engine gate is
+# repeated there: a second cell with the engine gate's enable and test
+# enable, between the branch's root buffer and its tree. The branch's lead
+# and the aclk tree's delay, which follows the register mean, are then
+# tuned again and the timing repaired.
+set sram_root [$block findInst sram_clock_root]
+foreach iterm [$sram_root getITerms] {
+  if {[$iterm isOutputSignal]} { set sram_out $iterm }
+}
+set sram_net [$sram_out getNet]
+
+set sram_gate  [odb::dbInst_create $block [$::engine_gate getMaster] sram_clock_gate]
+set gate_input [odb::dbNet_create $block sram_clock_ungated]
+$gate_input setSigType CLOCK
+$sram_out disconnect
+$sram_out connect $gate_input
+[$sram_gate findITerm CLK] connect $gate_input
+[$sram_gate findITerm GCLK] connect $sram_net
+foreach pin {GATE SCE} {
+  [$sram_gate findITerm $pin] connect [[$::engine_gate findITerm $pin] getNet]
+}
+$sram_gate setLocation {*}[$sram_root getLocation]
+$sram_gate setPlacementStatus PLACED
+detailed_placement
+puts "post_cts_final: [$sram_gate getName] between sram_clock_root and [$sram_net getName]"
+
+estimate_parasitics -placement
+balance_sram placement_edit
+balance_aclk placement_edit
+report_balance
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

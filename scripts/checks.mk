@@ -102,8 +102,9 @@ spare-report: $(SPARE_DEF)
 
 # Broken copies of the DEF, each of which must fail in its own group: one
 # cluster's cells removed, a spare flop moved 1000 um from its cluster, a
-# spare gate input taken off its tie net
-SPARE_BAD_CASES = missing:clusters moved:clusters untied:ties
+# spare gate input taken off its tie net. A revision whose spare flops
+# stand behind clock gates adds its own cases.
+SPARE_BAD_CASES = missing:clusters moved:clusters untied:ties $(SPARE_GATE_BAD_CASES)
 
 spare-report-bad: $(SPARE_DEF)
 	@mkdir -p $(SPARE_BUILD)/bad
@@ -230,6 +231,7 @@ SCAN_SHIFT_TB     = $(CHECKS_DIR)/scan_shift_tb.sv
 SCAN_SHIFT_TOP    = iseo_scan_shift_tb
 SCAN_SHIFT_WALL_S ?= 600
 FINAL_DB          ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_SHIFT_DEFINES ?=
 
 scan_shift_report = test -f $(SCAN_CHAIN_REPORT) || \
   { echo "scan_shift: FAIL, no chain report $(SCAN_CHAIN_REPORT)"; exit 1; }
@@ -242,7 +244,7 @@ scan_shift_netlist = rm -rf $(1) && mkdir -p $(1) && \
 
 # $(call scan_shift_run,WORK_DIR,NETLIST)
 scan_shift_run = cd $(1) && timeout $(SCAN_SHIFT_WALL_S) \
-  $(call scan_shift_sim,$(SCAN_SHIFT_TOP),$(SCAN_SHIFT_TB) $(2) $(CELL_MODELS) +chains=$(SCAN_CHAIN_REPORT)) \
+  $(call scan_shift_sim,$(SCAN_SHIFT_TOP),$(SCAN_SHIFT_DEFINES) $(SCAN_SHIFT_TB) $(2) $(CELL_MODELS) +chains=$(SCAN_CHAIN_REPORT)) \
   > sim.log 2>&1; status=$$?; grep -E '^(scan_shift|ERROR|FATAL)' sim.log || tail -20 sim.log; \
   [ $$status -eq 0 ] || echo "scan_shift: simulator exit $$status"
 
@@ -253,8 +255,10 @@ check-scan-shift: $(FINAL_DB)
 	[ $$status -eq 0 ] && grep -q '^scan_shift: PASS' sim.log
 
 # Copies with chain 3 broken at its middle flip-flop, whose SCD is left
-# open (cut) or joined to the scan input of the one before (skip)
-SCAN_SHIFT_BAD_CASES = cut skip
+# open (cut) or joined to the scan input of the one before (skip). A
+# revision with clock gates that must be closed before the shift adds its
+# own cases.
+SCAN_SHIFT_BAD_CASES = cut skip $(SCAN_SHIFT_GATE_BAD_CASES)
 
 check-scan-shift-bad: $(FINAL_DB)
 	@$(scan_shift_report)

@@ -143,6 +143,29 @@ module iseo_scan_shift_tb;
       unknowns[chain]   = 0;
     end
 
+`ifdef GATES_CLOSED
+    // Both resets in functional mode, then idle cycles, so that the
+    // engine clock gate and the spare clock gates are closed by their
+    // enables when the shift starts and only scan_en opens them
+    scan_en   = 1'b0;
+    scan_mode = 1'b0;
+    rst_n     = 1'b0;
+    aresetn   = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n   = 1'b1;
+    aresetn = 1'b1;
+    repeat (32) @(negedge clk);
+    if (dut.\u_engine_gate.u_clock_gate.u_cell .GATE !== 1'b0 ||
+        dut.\u_spare_clock_gate.u_cell .GATE !== 1'b0 ||
+        dut.\u_spare_aclk_gate.u_cell .GATE !== 1'b0) begin
+      $display("scan_shift: FAIL, a clock gate is not closed by its enable before the shift");
+      $fatal(1, "scan_shift: gates open before the shift");
+    end
+    $display("scan_shift: engine and spare clock gates closed by their enables, shift starts");
+    scan_en   = 1'b1;
+    scan_mode = 1'b1;
+`endif
+
     // scan_in changes on the falling edge. scan_out is read there too,
     // before the change, so after rising edge j-1 it must show bit j-L.
     for (int cycle = 0; cycle <= cycles; cycle++) begin

@@ -39,6 +39,16 @@ SPARE_NAME = re.compile(r"^spare_(\d{2})_(%s)_(\d+)$" % "|".join(TYPES))
 TIE_NET = re.compile(r"^spare_(\d{2})_(lo|hi)$")
 CLOCK_PORTS = ("clk", "aclk")
 
+# Clock gates of the final revision's spare flops: the net that each
+# drives, its clock port and its enable register, which holds 0. Their
+# trees may hold buffers and inverters alone.
+SPARE_GATES = (("spare_clock", "clk", "spare_clock_enable"),
+               ("spare_aclk", "aclk", "spare_aclk_enable"))
+TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+INVERTER = re.compile(r"^sg13g2_inv_")
+SCAN_ENABLE_PORT = "scan_en"
+GATE_CASES = ("ungated", "gate_high", "gate_other")
+
 # A cluster's cells lie within this distance of its centre, in um
 CLUSTER_SPAN_UM = 60.0
 DEFAULT_LIMIT_UM = 200.0
@@ -374,10 +384,127 @@ def largest_distance(layout, lef, clusters, allow_used=False):
 
 
 # ====================================================================
+# Spare clock gates
+# ====================================================================
+
+def trace_back(layout, lef, net):
+    """Source of a net through clock tree cells: (driver, inversions, tree cells)"""
+    inversions = 0
+    cells = []
+    for _ in range(64):
+        source = driver_of(layout, lef, net) if net is not None else None
+        if source is None or source[0] == "PIN":
+            return source, inversions, cells
+        master = layout.components[source[0]][0]
+        if not TREE_CELL.match(master):
+            return source, inversions, cells
+        cells.append(source[0])
+        inversions += bool(INVERTER.match(master))
+        net = layout.pins_of[source[0]].get(signal_pins(lef, master, "INPUT")[0])
+    return None, inversions, cells
+
+
+def tree_sinks(layout, lef, net):
+    """Loads at the ends of a net's tree of buffers and inverters, with their depth"""
+    sinks = []
+    cells = set()
+    pending = [(net, 0)]
+    while pending:
+        current, depth = pending.pop()
+        for component, pin in layout.nets.get(current, []):
+            if component == "PIN":
+                sinks.append(("PIN", pin, depth))
+                continue
+            master = layout.components.get(component, [None])[0]
+            if lef.get(master, {}).get("pins", {}).get(pin) != "INPUT":
+                continue
+            if TREE_CELL.match(master or "") and component not in cells:
+                cells.add(component)
+                output = layout.pins_of[component].get(signal_pins(lef, master, "OUTPUT")[0])
+                pending.append((output, depth + 1))
+            elif not TREE_CELL.match(master or ""):
+                sinks.append((component, pin, depth))
+    return sinks, cells
+
+
+def describe(source):
+    if source is None:
+        return "nothing"
+    if source[0] == "PIN":
+        return f"port {source[1]}"
+    return "/".join(source)
+
+
+def gate_of(layout, net):
+    """The component whose GCLK drives a net"""
+    gates = [component for component, pin in layout.nets.get(net, []) if pin == "GCLK"]
+    return gates[0] if gates else None
+
+
+def check_gates(layout, lef):
+    """Every spare flop behind a spare clock gate whose enable register holds 0,
+    and nothing else behind one. Returns the problems, a line for each gate,
+    and the counts of gates and flops."""
+    problems = []
+    summary = []
+    gates = set()
+    for gated_net, clock, enable in SPARE_GATES:
+        gate = gate_of(layout, gated_net)
+        if gate is None:
+            problems.append(f"no clock gate drives {gated_net}")
+            continue
+        gates.add(gate)
+        pins = layout.pins_of.get(gate, {})
+
+        root = clock_root(layout, lef, pins.get("CLK"))
+        if root != clock:
+            problems.append(f"{gate}/CLK traces to {root or 'no port'}, not {clock}")
+
+        source, inversions, _ = trace_back(layout, lef, pins.get("GATE"))
+        register = source[0] if source and source[0] != "PIN" else ""
+        if not re.match(rf"^{enable}(\$|$)", register) or source[1] != "Q" or inversions % 2:
+            problems.append(f"{gate}/GATE is driven from {describe(source)}, not from {enable}/Q")
+        else:
+            tie = driver_of(layout, lef, layout.pins_of[register].get("D"))
+            if tie is None or tie[0] == "PIN" or not layout.components[tie[0]][0].startswith("sg13g2_tielo"):
+                problems.append(f"{register}/D is driven from {describe(tie)}, not from a tie-low")
+            register_clock = clock_root(layout, lef, layout.pins_of[register].get("CLK"))
+            if register_clock != clock:
+                problems.append(f"{register}/CLK traces to {register_clock or 'no port'}, not {clock}")
+
+        source, inversions, _ = trace_back(layout, lef, pins.get("SCE"))
+        if source != ("PIN", SCAN_ENABLE_PORT) or inversions % 2:
+            problems.append(f"{gate}/SCE is driven from {describe(source)} through {inversions} inverters, "
+                            f"not from {SCAN_ENABLE_PORT}")
+
+        sinks, cells = tree_sinks(layout, lef, gated_net)
+        for component, pin, _ in sinks:
+            if not (SPARE_NAME.match(component) and SPARE_NAME.match(component).group(2) == "dff" and pin == "CLK"):
+                problems.append(f"{gate} drives {component}/{pin}, which is not a spare flop's clock")
+        if not sinks:
+            problems.append(f"{gate} drives no spare flop")
+        depths = [depth for _, _, depth in sinks] or [0]
+        summary.append(f"{gate}: {len(sinks)} sinks on {gated_net}, {len(cells)} tree cells, "
+                       f"{min(depths)} to {max(depths)} levels, GATE from {register or 'elsewhere'}")
+
+    flops = sorted(name for name in layout.components
+                   if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == "dff")
+    for flop in flops:
+        net = layout.pins_of.get(flop, {}).get("CLK")
+        source, inversions, _ = trace_back(layout, lef, net)
+        if source is None or source[0] not in gates or source[1] != "GCLK":
+            problems.append(f"{flop}/CLK on {net or 'no net'} is reached from {describe(source)}, "
+                            f"not from a spare clock gate")
+        elif inversions % 2:
+            problems.append(f"{flop}/CLK is behind {inversions} inverters of {source[0]}")
+    return problems, summary, len(gates), len(flops)
+
+
+# ====================================================================
 # Report
 # ====================================================================
 
-def report(layout, lef, limit, span_um, out, allow_used=False):
+def report(layout, lef, limit, span_um, out, allow_used=False, clock_gates=False):
     clusters = analyse(layout, lef, span_um)
     failures = 0
     lines = []
@@ -435,6 +562,15 @@ def report(layout, lef, limit, span_um, out, allow_used=False):
             f"{sum(clock_count.values())} spare flops: " +
             ", ".join(f"{n} on {clock}" for clock, n in sorted(clock_count.items())), unclocked)
 
+    if clock_gates:
+        problems, summary, gate_count, flop_count = check_gates(layout, lef)
+        verdict("gates", not problems,
+                f"{flop_count} spare flops behind {gate_count} clock gates, GATE from an enable register "
+                f"that holds 0, SCE on {SCAN_ENABLE_PORT}",
+                problems)
+        for line in summary:
+            lines.append(f"INFO  gates      {line}")
+
     count, (distance, name, where, nearest) = largest_distance(layout, lef, clusters, allow_used)
     if name is None:
         text = f"no standard cell found among {len(layout.components)} components"
@@ -459,7 +595,11 @@ def report(layout, lef, limit, span_um, out, allow_used=False):
 # ====================================================================
 
 def break_def(path, case, output, cluster=None):
-    """A copy of the DEF with one cluster broken: missing, moved or untied"""
+    """A copy of the DEF with one cluster broken (missing, moved or untied), a
+    spare flop out of its gate's tree (ungated), or the clk gate's GATE on a
+    tie-high (gate_high) or on another register (gate_other)"""
+    if case in GATE_CASES:
+        return break_gate(path, case, output, cluster)
     layout_text = open(path).read().split("\n")
     names = sorted({m.group(1) for line in layout_text for m in [re.match(r"^\s*-\s+(spare_(\d{2})_\S+)\s", line)] if m})
     indices = sorted({SPARE_NAME.match(n).group(1) for n in names if SPARE_NAME.match(n)})
@@ -513,6 +653,70 @@ def break_def(path, case, output, cluster=None):
     print(f"spare_report: {case} copy of cluster {index} in {output} ({changed} lines changed)")
 
 
+def break_gate(path, case, output, cluster=None):
+    layout = read_def(path)
+    gated_net = SPARE_GATES[0][0]
+    gate = gate_of(layout, gated_net)
+    if gate is None:
+        raise InputError(f"no clock gate drives {gated_net} in {path}")
+
+    # ungated: a spare flop's clock pin joins the net that clocks the gate,
+    # a leaf of the port's tree. gate_high: GATE on a new tie-high.
+    # gate_other: GATE on the net at the enable register's scan input, the
+    # Q of the flop ahead of it in its chain.
+    tie = None
+    if case == "ungated":
+        indices = sorted({SPARE_NAME.match(n).group(1) for n in layout.components if SPARE_NAME.match(n)})
+        index = cluster if cluster is not None else indices[len(indices) // 2]
+        component, pin = f"spare_{index}_dff_0", "CLK"
+        if component not in layout.components:
+            raise InputError(f"no {component} in {path}")
+        target = layout.pins_of[gate].get("CLK")
+    else:
+        component, pin = gate, "GATE"
+        if case == "gate_high":
+            target = tie = "spare_gate_high"
+        else:
+            registers = [c for c, p in layout.nets.get(layout.pins_of[gate].get("GATE"), []) if p == "Q"]
+            if not registers or "SCD" not in layout.pins_of[registers[0]]:
+                raise InputError(f"{gate}/GATE is not on a scan register's Q in {path}")
+            target = layout.pins_of[registers[0]]["SCD"]
+    source = layout.pins_of[component].get(pin)
+
+    connection = rf"\(\s*{re.escape(component)}\s+{pin}\s*\)\s*"
+    out = []
+    changed = 0
+    section = None
+    for line in open(path).read().split("\n"):
+        stripped = line.strip()
+        if stripped.startswith("COMPONENTS ") or stripped.startswith("NETS "):
+            section = stripped.split()[0]
+            if tie:
+                count = int(stripped.split()[1]) + 1
+                out.append(f"{section} {count} ;")
+                if section == "COMPONENTS":
+                    x, y = layout.components[gate][2:4]
+                    out.append(f"    - {tie} sg13g2_tiehi + PLACED ( {x} {y} ) N ;")
+                else:
+                    out.append(f"    - {tie} ( {tie} L_HI ) ( {component} {pin} ) + USE SIGNAL ;")
+                changed += 1
+                continue
+        elif stripped.startswith("END COMPONENTS") or stripped.startswith("END NETS"):
+            section = None
+        if section == "NETS":
+            if re.search(connection, line):
+                line = re.sub(connection, "", line)
+                changed += 1
+            if not tie and re.match(rf"^-\s+{re.escape(target)}\s", stripped):
+                line = line.replace(target, f"{target} ( {component} {pin} )", 1)
+                changed += 1
+        out.append(line)
+    if changed != (3 if tie else 2):
+        raise InputError(f"case {case} changed {changed} lines")
+    open(output, "w").write("\n".join(out))
+    print(f"spare_report: {case} copy in {output}: {component}/{pin} moved from {source} to {target}")
+
+
 # ====================================================================
 # Main
 # ====================================================================
@@ -528,8 +732,11 @@ def main():
     parser.add_argument("--allow-used", action="store_true",
                         help="spares taken by a metal ECO (inputs on other nets, outputs loaded) are listed, "
                              "not failed; the distance counts complete clusters")
+    parser.add_argument("--clock-gates", action="store_true",
+                        help="every spare flop must be clocked from a spare clock gate through buffers and "
+                             "inverters alone, with the gate's GATE from its enable register and its SCE on scan_en")
     parser.add_argument("--report", help="also write the report here")
-    parser.add_argument("--break", dest="case", choices=("missing", "moved", "untied"))
+    parser.add_argument("--break", dest="case", choices=("missing", "moved", "untied") + GATE_CASES)
     parser.add_argument("--cluster", help="cluster to break, two digits (default: the middle one)")
     parser.add_argument("--output", help="broken copy to write")
     args = parser.parse_args()
@@ -551,12 +758,12 @@ def main():
     print(f"spare_report: {args.def_file}")
     if args.report:
         buffer = io.StringIO()
-        failures = report(layout, lef, args.limit, args.span, buffer, args.allow_used)
+        failures = report(layout, lef, args.limit, args.span, buffer, args.allow_used, args.clock_gates)
         text = f"spare_report: {args.def_file}\n" + buffer.getvalue()
         open(args.report, "w").write(text)
         sys.stdout.write(buffer.getvalue())
     else:
-        failures = report(layout, lef, args.limit, args.span, sys.stdout, args.allow_used)
+        failures = report(layout, lef, args.limit, args.span, sys.stdout, args.allow_used, args.clock_gates)
     return 1 if failures else 0
 
 

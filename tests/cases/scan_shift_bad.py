@@ -10,13 +10,13 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--chains", required=True, help="scan chain report")
-parser.add_argument("--case", required=True, choices=["cut", "skip"])
+parser.add_argument("--case", required=True, choices=["cut", "skip", "open"])
 parser.add_argument("--chain", type=int, default=3)
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
 SCAN_FLOP = re.compile(r"sg13g2_sdfr\w+")
-PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)\w+")
+PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)\w+")
 
 # Instances and their pins
 text = open(args.netlist).read()
@@ -31,9 +31,21 @@ for match in instance_pattern.finditer(text):
     for pin in pin_pattern.finditer(body):
         pins[pin.group(1)] = (pin.group(2).strip(), match.start(3) + pin.start(2), match.start(3) + pin.end(2))
     instances[name] = (master, pins)
-    for output in ("Q", "X"):
+    for output in ("Q", "X", "Y"):
         if output in pins and pins[output][0]:
             drivers[pins[output][0]] = name
+
+# open: the engine clock gate's enable tied high, so that the gate is open
+# before the shift
+if args.case == "open":
+    name = "\\u_engine_gate.u_clock_gate.u_cell"
+    if name not in instances or "GATE" not in instances[name][1]:
+        sys.exit("scan_shift_bad: no engine clock gate in the netlist")
+    old_net, start, end = instances[name][1]["GATE"]
+    with open(args.output, "w") as output:
+        output.write(text[:start] + "1'b1" + text[end:])
+    print(f"scan_shift_bad: open, {name} GATE {old_net} -> 1'b1")
+    sys.exit(0)
 
 # Last flip-flop of the chain, as the stitch report names it
 last = None
@@ -47,7 +59,7 @@ if last not in instances:
 
 
 def predecessor(flop):
-    """Scan flip-flop ahead of flop, through buffers and hold delays"""
+    """Scan flip-flop ahead of flop, through buffers, inverter pairs and hold delays"""
     net = instances[flop][1]["SCD"][0]
     while True:
         driver = drivers.get(net)
