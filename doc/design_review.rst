@@ -556,3 +556,136 @@ The review also corrected the smaller points listed below.
 | F12  | The base's last whole run of the extra rules       | run 18 record              | run 18 record            | held. Runs 9 and 12 are  |
 |      | before this release was run 9, not run 8.          |                            |                          | named in run 18.         |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+
+10 Release 1.3
+==============
+
+Release 1.3 lowers the final revision's power while it computes and while
+it waits for a frame, with an engine clock gate, clock gates on pin
+registers that load in every cycle, and spare flip-flops behind held-off
+gates. Its plan (Iseo-TCN design specification, section 17) was reviewed
+before design work. The engine clock gate changes the architecture, so it
+had a short review of its own before its RTL, whose cases are E1 to E5.
+The faults found are listed in the following table, with the test or run
+that covers each and its outcome on the design as built.
+
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| Case | Failing case                          | Severity | Fix                           | Covered by             | As built               |
++======+=======================================+==========+===============================+========================+========================+
+| R23  | An engine clock gate that closes when | high     | The gate opens on every       | the stopped-clock      | held. The cases pass   |
+|      | the sequencer is idle loses the       |          | command that the core side    | cases of the final     | in both simulators on  |
+|      | register file's commands. With the    |          | must act on (a CTRL write, a  | bench (disable while   | the gated RTL, five    |
+|      | frames drained and the gate closed,   |          | descriptor, residual or       | closed, enable again,  | RTL assertions hold in |
+|      | CTRL written 0 becomes a one-cycle    |          | weight access, the enable bit | recovery from          | all 12 runs, and       |
+|      | stop pulse in a cycle without an      |          | differing from the engine     | CONFIG_ERROR, weight   | copies that lose the   |
+|      | engine edge, so the engine stays      |          | state) and stays open until   | read-back while        | stop request, keep the |
+|      | RUNNING with feat_ready at 1 while    |          | the sequencer has acted. The  | closed), RTL           | gate shut on a weight  |
+|      | the lock on descriptor and weight     |          | stop request and the weight   | assertions             | access or close it     |
+|      | writes has dropped. CTRL written 1    |          | access are held as levels     |                        | under a valid result   |
+|      | from STOPPED never starts the clear,  |          | until an engine edge takes    |                        | beat each fail.        |
+|      | and CTRL written 0 after CONFIG_ERROR |          | them.                         |                        |                        |
+|      | never reaches STOPPED.                |          |                               |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R24  | The whole-run power figure can be cut | high     | Power is measured over two    | run 21 (baseline), the | held. Run 21 measured  |
+|      | without lowering the power of either  |          | windows that the bench prints | release run's figures  | 54.932 and 13.047 mW.  |
+|      | state. About half of the workload run |          | (frames 8 to 23, and the wait |                        | The goals are 52.185   |
+|      | is the weight load over AXI4-Lite, so |          | after the 24th frame's        |                        | and 6.523 mW, and run  |
+|      | a gate that stops the engine during   |          | interrupt service up to a     |                        | 22 measured 48.556 and |
+|      | the load and a wait added to the run  |          | 25th frame's first beat).     |                        | 2.433 mW.              |
+|      | reach most of a 10 % target with no   |          | Release 1.2 is measured first |                        |                        |
+|      | change to the power while computing.  |          | over the same windows, and    |                        |                        |
+|      | The targets were also set before any  |          | the targets are relative to   |                        |                        |
+|      | measurement.                          |          | it (5 % lower while           |                        |                        |
+|      |                                       |          | computing, 50 % lower while   |                        |                        |
+|      |                                       |          | waiting), written as goals    |                        |                        |
+|      |                                       |          | into the final's two          |                        |                        |
+|      |                                       |          | configurations.               |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R25  | Spare flip-flops taken off the clock  | medium   | One scan gate per clock with  | check-scan-shift on    | held with register     |
+|      | break full scan. A spare whose clock  |          | its enable held off and       | the routed final with  | enables. Tied enables  |
+|      | pin is tied never shifts, and one     |          | scan_en as test enable, a     | the gates off, the     | left the spares        |
+|      | held-off gate that drives all 36      |          | buffered subtree below it,    | spare report's gate    | untimed in shift (run  |
+|      | clusters without a buffered tree      |          | the spares left in their      | check                  | 22). The scan shift    |
+|      | fails slew and capacitance and breaks |          | chains. A metal change that   |                        | passes with the gates  |
+|      | shift hold on every hop into a spare. |          | uses a spare turns the gate's |                        | closed, and the spare  |
+|      |                                       |          | enable on.                    |                        | report's gate check    |
+|      |                                       |          |                               |                        | catches three broken   |
+|      |                                       |          |                               |                        | copies.                |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R26  | The reset inputs' hold cells were     | low      | Dropped from the measures.    | not applicable         | not applicable         |
+|      | listed as a power measure. They       |          |                               |                        |                        |
+|      | switch only when a reset pin moves,   |          |                               |                        |                        |
+|      | and their hold check comes from the   |          |                               |                        |                        |
+|      | shift constraints that base and metal |          |                               |                        |                        |
+|      | share.                                |          |                               |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| E1   | The gate opens on the ingress leaving | high     | The gate opens on             | RTL assertion that no  | held. The assertion    |
+|      | its idle state. ingress_idle is 0     |          | frame_started (a beat         | complete frame meets a | never fires, and first |
+|      | whenever feat_ready is 1, which is    |          | transferred and not yet       | closed gate, first-    | beats at every offset  |
+|      | the whole wait for a frame, so the    |          | copied). The first engine     | beat sweep of the      | from 0 to 16 cycles    |
+|      | gate would never close.               |          | register that needs a beat    | final bench            | around the stop give   |
+|      |                                       |          | samples frame_complete at     |                        | the model's results.   |
+|      |                                       |          | least one edge later.         |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| E2   | FRAME_DONE, RESULTS_SENT and ERROR    | high     | A set event register holds    | RTL assertion that no  | held. The assertion    |
+|      | are one-cycle registers in the        |          | the gate open, so the edge    | event is set while the | never fires, and       |
+|      | engine. If the gate closes in the     |          | that clears it always comes.  | gate is closed,        | FRAME_COUNT reads      |
+|      | cycle after one is set, it stays set  |          |                               | FRAME_COUNT checks of  | exact in every run.    |
+|      | and the register file counts          |          |                               | the final bench        |                        |
+|      | FRAME_DONE at every free-running      |          |                               |                        |                        |
+|      | edge.                                 |          |                               |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| E3   | The SRAM pin registers have no reset  | high     | The enable register resets to | core reset cases of    | held. The core reset   |
+|      | and are forced low by clock edges     |          | the open state, so the gate   | the final bench while  | cases pass, and so do  |
+|      | while the core reset is taken. With   |          | is open while the core reset  | closed, gate-level     | runs from random       |
+|      | the gate closed during a reset they   |          | is taken.                     | runs from random       | starts.                |
+|      | keep an access enabled.               |          |                               | starts                 |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| E4   | The SRAM branch leaves the tree at    | medium   | The layout repeats the engine | clock report of the    | held. The SRAM lead is |
+|      | its root, about 0.7 ns ahead of the   |          | gate at the root of the SRAM  | final, sign-off timing | 0.699 ns at the tree   |
+|      | register mean. Hung below an engine   |          | branch, as a second cell with |                        | stage (run 22).        |
+|      | gate placed inside the tree, it loses |          | the same enable and test      |                        |                        |
+|      | that lead.                            |          | enable, and tunes the         |                        |                        |
+|      |                                       |          | branch's lead again.          |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| E5   | Paths between the free-running and    | medium   | The clock report gives the    | clock report, sign-off | held. The sign-off     |
+|      | the gated registers (register file to |          | gated and free groups, and    | timing at every corner | timing groups pass     |
+|      | sequencer, ingress to sequencer,      |          | hold and setup are repaired   |                        | with hold +0.106 ns    |
+|      | write-back events to the register     |          | and signed off across them.   |                        | and setup +0.916 ns on |
+|      | file) see the gate's delay as skew if |          | No constraint is relaxed.     |                        | run 22's layout.       |
+|      | the tree builder balances the gated   |          |                               |                        |                        |
+|      | branch coarsely.                      |          |                               |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+
+The review also corrected the smaller points listed below.
+
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| Note | Correction                                         | Action                     | Covered by               | As built                 |
++======+====================================================+============================+==========================+==========================+
+| F13  | The testbench runs RTL and netlists without        | scan shift simulation of   | check-scan-shift and     | held. Every chain shifts |
+|      | chains, so it cannot show the scan case.           | the routed final with the  | check-scan-shift-bad of  | with the gates closed,   |
+|      |                                                    | engine and spare gates     | the final                | and a copy with the      |
+|      |                                                    | closed by their enables    |                          | engine gate's enable     |
+|      |                                                    |                            |                          | tied high fails.         |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F14  | The cycle in which the gate closes is not visible  | first beats swept over     | final bench, ordering    | held. Offsets 0 to 16    |
+|      | at the ports, so the first-beat cases are stated   | offsets in port cycles     | run                      | cover the stated edge    |
+|      | in port cycles.                                    | after the reference edges  |                          | (3 after the last beat). |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F15  | The wait configuration is a second whole sign-off  | a step of its own in make  | make signoff             | see the release run      |
+|      | of the same layout and adds about 20 minutes.      | signoff                    |                          | record                   |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F16  | Tree and gate measures cannot be judged at         | judged at the tree stage;  | run 22                   | held. The power group    |
+|      | placement.                                         | power on routed layouts    |                          | needs routed nets, so    |
+|      |                                                    |                            |                          | every measure was judged |
+|      |                                                    |                            |                          | on a routed layout.      |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F17  | An engine gate moves the register mean's insertion | SRAM lead and aclk target  | clock report             | held. Register mean      |
+|      | delay, so the SRAM branch's lead and the aclk      | tuned again after the gate |                          | 2.264 ns, SRAM lead      |
+|      | tree's target are derived again.                   | copy                       |                          | 0.699 ns, aclk -0.025 ns |
+|      |                                                    |                            |                          | (run 22).                |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F18  | A locked pending list of the one row ``*`` permits | no pending row kept once   | lock check               | held. Both goals are met |
+|      | the project's own rows and waives nothing.         | the goals are met          |                          | and the project has no   |
+|      |                                                    |                            |                          | pending row.             |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+

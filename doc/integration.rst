@@ -364,3 +364,60 @@ The metal revision has the base's scan chains, so the chain lengths of
 section 7 hold for it. Its hand-off views are built like the others'
 (``make REVISION=metal handoff``) and are to be used in place of the base's
 when the chip carries the metal revision.
+
+11 Final revision of release 1.3
+================================
+
+11.1 Engine clock and power
+---------------------------
+
+In release 1.3 the final revision stops the clock of its engine while
+the engine has no work (Iseo-TCN interface, section 7.5). The gate sits
+inside the block, so the clock ports, the port budgets of section 4 and
+the register interface are unchanged, and nothing at the ports depends on
+the gate. The chip still runs both clocks while the block waits. The
+final's clock tree and insertion delays differ from release 1.2's, so the
+chip is timed with the views of release 1.3's final layout.
+
+The block's power is given for two windows of the workload run, in the
+following table. The whole-run average of earlier releases mixed the
+weight load with both states and is not given.
+
+============ =================================================== ============ ============
+Window       Span                                                Release 1.2  Release 1.3
+============ =================================================== ============ ============
+computing    frames 8 to 23, 94.9 % of the MAC slots busy        54.932 mW    48.556 mW
+waiting      2,000 cycles between frames, both clocks running    13.047 mW    2.433 mW
+============ =================================================== ============ ============
+
+The SRAM models give no power for a macro whose enables are low, although
+its clock may run, so the waiting figures and the SRAM share of both are
+estimates. The release 1.3 figures are those of run 22's layout, which
+the release run repeats.
+
+11.2 Spare flip-flops of the final revision
+-------------------------------------------
+
+In the final revision the spare flip-flops of each clock stand behind a
+clock gate of their own. The gate's enable comes from a register that
+resets to 0 and loads 0, and the gate opens only while ``scan_en`` is
+high, so the spares shift with their chains and otherwise never clock.
+The gates are listed below.
+
+===== ============================= ====================== =============== ================================
+Clock Gate (sg13g2_slgcp_1)         Enable register        Gated net       Spare flip-flops
+===== ============================= ====================== =============== ================================
+clk   ``u_spare_clock_gate.u_cell`` ``spare_clock_enable`` ``spare_clock`` every cluster's but the AXI one's
+aclk  ``u_spare_aclk_gate.u_cell``  ``spare_aclk_enable``  ``spare_aclk``  2, in the AXI slave's cluster
+===== ============================= ====================== =============== ================================
+
+A metal change that uses a spare flip-flop of the final must open the gate
+of that flip-flop's clock: its ``GATE`` pin is taken off the enable
+register's ``Q`` and tied high (a spare tie-high serves), or joined to a
+new enable of the change. The gates are dont_touch in the database, as
+the spare cells are, so the change clears that before it rewires
+``GATE``. The flip-flop's ``D`` and ``RESET_B`` are then rewired from the
+cluster's tie nets to the new logic and to the reset that the function
+needs. An open gate clocks every spare behind it, which costs clock power
+(about 0.37 mW for all of them) but no function, because the unused
+spares hold their tied inputs and drive only the next scan input.

@@ -1028,7 +1028,191 @@ final layout is fixed at its cause.
 Metal fill and the density rules belong to the chip's fill step, which
 covers the block's area. The block's timing is signed off without fill.
 
-17 Decisions
+17 Release 1.3: power of the final revision
+===========================================
+
+The block sits in an always-on chip, and between frames it waits with both
+clocks running. Release 1.3 lowers the final revision's power while it
+computes and while it waits. The final has not gone to masks, so every
+change is in files that only the final revision reads (its patch, its own
+flow hooks and settings, its two sign-off configurations). The base and
+metal revisions stay those of release 1.1, held by the digest of section
+16.2, and the constraints, which all three share, are not changed.
+
+17.1 Windows and targets
+------------------------
+
+Release 1.2's 23.80 mW is an average over the whole workload run, about
+half of which is the weight load over AXI4-Lite, so it describes neither
+state. The final bench therefore prints two windows of the workload run as
+FIGURE lines, and the sign-off command measures power between them.
+
+=========== ================================================== =================================
+Window      Span                                               Configuration
+=========== ================================================== =================================
+computing   last result beat of frame 8 to that of frame 23,   ``iseo_tcn_final.toml``
+            the window of the MAC occupancy figure
+waiting     write response that clears IRQ_STATUS after the    ``iseo_tcn_final_idle.toml``
+            24th frame to the first beat of a 25th frame,
+            2,000 ``clk`` cycles later, no other transfer
+=========== ================================================== =================================
+
+Both configurations include the same settings (``iseo_tcn_final_common.toml``)
+and differ only in their power window, so the final's IR drop is signed
+off at the computing power. Release 1.2's layout was measured first over
+the same windows (run 21), and the targets are relative to it.
+
+========== ============= ===================== ==========================
+Window     Release 1.2   Target                Goal in the configuration
+========== ============= ===================== ==========================
+computing  54.932 mW     at least 5 % lower    ``power_mw`` at most 52.185
+waiting    13.047 mW     at least 50 % lower   ``power_mw`` at most 6.523
+========== ============= ===================== ==========================
+
+Every other target stays, and no margin of the constraints is given away.
+
+17.2 Budget
+-----------
+
+``scripts/power_budget.py`` sums the sign-off command's per-instance power
+by unit and by kind. It traces the clock network in the routed DEF, so
+that a flip-flop counts as gated when a clock gate stands between it and
+its port, and it splits SRAM power into reads and writes by the Liberty
+energy of each access and the duty of the enables (an estimate). The
+release 1.2 budget and the recovery expected of each measure are given in
+the following table, in mW.
+
+======================= ========= ======= ===========================================
+Kind                    Computing Waiting Measure and expected recovery
+======================= ========= ======= ===========================================
+weight SRAM reads       15.426    0.000   none; every weight is read once a frame
+history SRAM reads      8.212     0.000   a time-step register store, up to 7.9
+                                          (96 %), a later step (section 17.6)
+history SRAM writes     0.189     0.000   none
+flip-flops, gated clock 10.022    0.003   none; operand registers are gated already
+flip-flops, free clock  7.280     7.553   data path gates about 3 while computing;
+                                          engine gate about 6 while waiting
+clock tree              7.881     5.016   follows the gates below it, about 1.5 and 4
+combinational           3.592     0.002   sizing, not needed
+hold and repair buffers 1.819     0.001   sizing, not needed
+spare cells             0.375     0.366   spare gates, all of it
+clock gates             0.136     0.103   none
+======================= ========= ======= ===========================================
+
+While waiting, the engine's free-running flip-flops (write-back 2.37 mW,
+sequencer 1.27, address unit 1.26, allocator 0.97) and the tree that
+feeds them take almost all of the power, so the engine clock gate carries
+the waiting target. While computing, the SRAM reads take 43 %. The
+free-running pin registers of the history writes (1.65 mW), the allocator
+(0.98 mW, idle after its check) and the spare flip-flops (0.38 mW) do no
+work, so the data path gates and the spare gates carry the computing
+target.
+
+17.3 Engine clock gate
+----------------------
+
+One scan clock gate near the root of ``clk`` drives the engine clock, on
+which the sequencer, the allocator, the address unit, the gather, the MAC
+array, the requantizer, the write-back and the SRAM clock pins run. The
+ingress port registers and frame buffer, the AXI slave, the register file
+with the interrupt logic, both reset synchronizers and the gate's own
+enable register stay on the free-running clocks. The gate opens on a
+frame's first beat, on every command that the core side must act on and
+on any engine state that has not settled, and stays open until the
+sequencer has acted. The stop and weight requests are held as levels
+until an engine edge takes them. The rules and their cycle timing are
+given in the Iseo-TCN interface, section 7.5. The gate adds no stage to
+the history path, so the latency stays 11 cycles.
+
+The SRAM branch leaves the tree at its root, about 0.7 ns ahead of the
+register mean (section 9). The final's pre-tree hook moves the SRAM clock
+pins from the engine gate's net to the port's net, where the shared hook
+takes them off the tree as before, and the post-tree hook repeats the
+engine gate at the branch's root, a second cell with the engine gate's
+enable and test enable, and tunes the branch's lead and the ``aclk``
+tree's delay again. In run 22 the register mean at the tree stage moved
+from 1.986 ns to 2.264 ns at the slow corner, with the SRAM lead at
+0.699 ns and the ``aclk`` mean 0.025 ns below the ``clk`` mean.
+
+17.4 Data path gates
+--------------------
+
+Pin registers that load in every cycle, and registers that change only
+at a layer or an enable, are given clock gates whose enables are those of
+their loads: each history bank's write address, data and mask with its
+write, each bank's read address with its read, the weight write data and
+mask with a host access, the address unit's layer pointers with a clear
+or an advance, and the whole allocator from its start to the cycle after
+its done. The gates also open while the core reset is taken, as the pin
+registers load then. The synchronized reset nets are kept as nets of
+their own, so that logic optimization cannot fold the synchronizers' scan
+bypass into their new loads (run 22, section 3).
+
+17.5 Spare flip-flops
+---------------------
+
+The spare flip-flops of section 15.4 hang on one scan clock gate per
+clock, instantiated in the final's RTL as ``u_spare_clock_gate`` and
+``u_spare_aclk_gate``. Each gate's enable is a register that holds 0, and
+``scan_en`` is its test enable, so the spares are clocked only in scan
+shift and stay in their chains. A register rather than a tie drives the
+enable, because timing analysis passes no clock through a gate with a
+constant enable when ``scan_en`` is held at 1, which left the spares
+untimed in shift (run 22, section 4). The final's pre-tree hook moves the
+spares onto the gates' outputs and places each gate at the centre of its
+clock's registers, and the tree builder gives the clk gate a buffered
+subtree (43 buffers in six levels for 72 spares). ``make spare-report``
+checks that every spare flip-flop stands behind a spare gate whose enable
+is such a register, and that the gates' test enables are on ``scan_en``.
+
+17.6 Later step: history register store
+---------------------------------------
+
+Each history word is read again for every output channel of a time step.
+A register store of up to 32 words in front of the MAC array would read
+each word once per time step, which in the workload cuts the history
+reads from 448 cycles of four words to 16 per time step. That would
+remove up to 7.6 mW of the 7.9 mW of history reads while computing, less
+the store's own power, which has not been estimated. It is an
+architecture change with its own review and is not part of this release.
+
+17.7 Testbench
+--------------
+
+The final bench keeps every check of release 1.2 and its 12 runs, and adds
+the cases below on a quiet engine, in which no port moves for at least
+100 cycles before the action.
+
+=============================================== ==================
+Case                                            Run
+=============================================== ==================
+first beat at each offset 0 to 16 cycles after  ``ordering``
+the last result beat, after the interrupt
+service and after a CTRL write of 1
+CTRL written 0, then 1, history cleared         ``ordering``
+enabling, clear before the first frame          ``ordering``
+CONFIG_ERROR, then CTRL written 0               ``config_error``
+descriptor and weight writes, weight read-back  ``registers``
+status and ID reads                             ``registers``
+core reset alone                                ``core_reset``
+AXI reset alone                                 ``axi_reset``
+last result beat held 300 cycles                ``results_sent``
+=============================================== ==================
+
+The engine gate falls three edges after a frame's last result beat with
+``res_ready`` at 1 (Iseo-TCN interface, section 7.5.2), so the sweep covers
+the edge at which the enable falls and every edge around it. The scan case
+is shown by the scan shift simulation of the routed final, which first
+takes both resets in functional mode and waits until the engine and spare
+gates are closed by their enables, then shifts every chain.
+
+17.8 Results
+------------
+
+The release 1.3 figures are given in the README's table with the runs
+that made them.
+
+18 Decisions
 ============
 
 The following decisions settle points that the first version of this specification

@@ -3,9 +3,9 @@
 .. Run record of release 1.2's power over two windows
 .. ====================================================================
 
-==========================================================
+===========================================================
 Run 21: release 1.2's final revision, computing and waiting
-==========================================================
+===========================================================
 
 1 Cause
 =======
