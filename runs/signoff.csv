@@ -13,20 +13,44 @@ iseo_tcn,setup_slack_ns,0.90597
 iseo_tcn,synth_cells,21529
 iseo_tcn,timed_endpoints,22952
 iseo_tcn,wire_length_um,2.26041e+06
+iseo_tcn_final,bench_compute_from_ns,192528
+iseo_tcn_final,bench_compute_to_ns,251533
 iseo_tcn_final,bench_mac_busy_pct,94.9
-iseo_tcn_final,cell_area_um2,564525
+iseo_tcn_final,bench_wait_cycles,2000
+iseo_tcn_final,bench_wait_from_ns,251759
+iseo_tcn_final,bench_wait_to_ns,268434
+iseo_tcn_final,cell_area_um2,563192
 iseo_tcn_final,core_area_um2,3.71669e+06
 iseo_tcn_final,die_area_um2,3.84e+06
 iseo_tcn_final,excepted_endpoints,8
 iseo_tcn_final,exceptions,9
-iseo_tcn_final,hold_slack_ns,0.074102
+iseo_tcn_final,hold_slack_ns,0.10591
 iseo_tcn_final,max_delays_ns,2
 iseo_tcn_final,period_ns,8.333
-iseo_tcn_final,power_mw,23.798
-iseo_tcn_final,setup_slack_ns,0.915075
-iseo_tcn_final,synth_cells,22911
-iseo_tcn_final,timed_endpoints,24218
-iseo_tcn_final,wire_length_um,2.45374e+06
+iseo_tcn_final,power_mw,48.556
+iseo_tcn_final,setup_slack_ns,0.915814
+iseo_tcn_final,synth_cells,22987
+iseo_tcn_final,timed_endpoints,24282
+iseo_tcn_final,wire_length_um,2.50973e+06
+iseo_tcn_final_idle,bench_compute_from_ns,192528
+iseo_tcn_final_idle,bench_compute_to_ns,251533
+iseo_tcn_final_idle,bench_mac_busy_pct,94.9
+iseo_tcn_final_idle,bench_wait_cycles,2000
+iseo_tcn_final_idle,bench_wait_from_ns,251759
+iseo_tcn_final_idle,bench_wait_to_ns,268434
+iseo_tcn_final_idle,cell_area_um2,563192
+iseo_tcn_final_idle,core_area_um2,3.71669e+06
+iseo_tcn_final_idle,die_area_um2,3.84e+06
+iseo_tcn_final_idle,excepted_endpoints,8
+iseo_tcn_final_idle,exceptions,9
+iseo_tcn_final_idle,hold_slack_ns,0.10591
+iseo_tcn_final_idle,max_delays_ns,2
+iseo_tcn_final_idle,period_ns,8.333
+iseo_tcn_final_idle,power_mw,2.43323
+iseo_tcn_final_idle,setup_slack_ns,0.915814
+iseo_tcn_final_idle,synth_cells,22987
+iseo_tcn_final_idle,timed_endpoints,24282
+iseo_tcn_final_idle,wire_length_um,2.50973e+06
 iseo_tcn_metal,bench_mac_busy_pct,95.1
 iseo_tcn_metal,cell_area_um2,532289
 iseo_tcn_metal,core_area_um2,3.71669e+06
