@@ -96,9 +96,10 @@ between the two levels as listed below.
 =============================== ============= ==================================
 Share of the 3% on each net     Budget        Measured in the block
 =============================== ============= ==================================
-block, TopMetal1 pins to cells  0.5%          base 0.067% VDD, 0.070% VSS at
-                                              22.3 mW (run 9), final 0.081% VDD,
-                                              0.058% VSS at 22.95 mW (run 12)
+block, TopMetal1 pins to cells  0.5%          base 0.083% VDD, 0.061% VSS at
+                                              23.37 mW (run 17), final 0.134%
+                                              VDD, 0.075% VSS at 48.56 mW while
+                                              computing (run 24)
 chip grid, TopMetal2 down to    2.5%          not part of the block
 the block's TopMetal1 pins
 =============================== ============= ==================================
@@ -392,8 +393,8 @@ waiting      2,000 cycles between frames, both clocks running    13.047 mW    2.
 
 The SRAM models give no power for a macro whose enables are low, although
 its clock may run, so the waiting figures and the SRAM share of both are
-estimates. The release 1.3 figures are those of run 22's layout, which
-the release run repeats.
+estimates. The release 1.3 figures are those of the release run (run 24),
+equal to run 22's.
 
 11.2 Spare flip-flops of the final revision
 -------------------------------------------

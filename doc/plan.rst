@@ -1209,8 +1209,29 @@ gates are closed by their enables, then shifts every chain.
 17.8 Results
 ------------
 
-The release 1.3 figures are given in the README's table with the runs
-that made them.
+The following table gives the final revision of release 1.3 against
+release 1.2, from the release runs (runs 20 and 24) and, for release
+1.2's windows, run 21.
+
+============================= ===================== =====================
+Figure                        Release 1.2           Release 1.3
+============================= ===================== =====================
+power while computing         54.932 mW             48.556 mW
+power while waiting           13.047 mW             2.433 mW
+setup, slow, typical, fast    +0.915, +1.323,       +0.916, +1.323,
+                              +1.556 ns             +1.556 ns
+hold, slow, typical, fast     +0.284, +0.158,       +0.241, +0.170,
+                              +0.074 ns             +0.106 ns
+IR drop, VDD and VSS          0.093, 0.068 % at     0.134, 0.075 % at
+                              23.80 mW (whole run)  48.56 mW (computing)
+synthesized cells             22,911                22,987
+cell area                     564,525 um2           563,192 um2
+spare clusters, reach         36, 194.2 um          37, 192.5 um
+latency                       11 cycles             11 cycles
+============================= ===================== =====================
+
+The worst setup path is still the reset input ``aresetn`` into its
+synchronizer's first stage. Every other target holds as in section 16.
 
 18 Decisions
 ============
