@@ -672,8 +672,8 @@ The review also corrected the smaller points listed below.
 |      | at the ports, so the first-beat cases are stated   | offsets in port cycles     | run                      | cover the stated edge    |
 |      | in port cycles.                                    | after the reference edges  |                          | (3 after the last beat). |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
-| F15  | The wait configuration is a second whole sign-off  | a step of its own in make  | make signoff             | see the release run      |
-|      | of the same layout and adds about 20 minutes.      | signoff                    |                          | record                   |
+| F15  | The wait configuration is a second whole sign-off  | a step of its own in make  | make signoff             | held. It took 1,201 s in |
+|      | of the same layout and adds about 20 minutes.      | signoff                    |                          | the release run (run 24) |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
 | F16  | Tree and gate measures cannot be judged at         | judged at the tree stage;  | run 22                   | held. The power group    |
 |      | placement.                                         | power on routed layouts    |                          | needs routed nets, so    |

@@ -49,16 +49,19 @@ other transfer on any port.
 Each configuration was run with ``--only power,ir`` in its own output
 folder, side by side (``signoff/iseo_tcn_final.toml`` with the computing
 window and ``signoff/iseo_tcn_final_idle.toml`` with the waiting one).
-Both power checks passed their four items, so the activity of at least
-95 % of the pins, clock pins included, came from the run.
+Both power checks passed their four items. The run's activity annotated
+100 % of the 112,773 pins in both windows, clock pins included (the check
+asks for 95 %).
 
 .. code-block:: text
 
    iseo_tcn_final       PASS  power  4 of 4 items passed, 203 s
+                        annotated: 100 % (at least 95), of 112773 pins
                         note: activity is counted from 192528 to 251533 ns of the run's 273409
                         PASS  ir     2 of 2 items passed, 329 s
                         figures: power_mw=54.932
    iseo_tcn_final_idle  PASS  power  4 of 4 items passed, 204 s
+                        annotated: 100 % (at least 95), of 112773 pins
                         note: activity is counted from 251759 to 268434 ns of the run's 273409
                         PASS  ir     2 of 2 items passed, 332 s
                         figures: power_mw=13.047

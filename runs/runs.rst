@@ -52,6 +52,9 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 21    2026-12-21 12:13 c283845  power fin.   \-      \-      \-      \-       \-    564,525 um2 (55.7 %)   `21_power_baseline.rst`
 22    2026-12-21 13:21 82cb5fd  final fin.   +0.914  0      +0.097  0        0     563,192 um2 (55.7 %)   `22_power_measures.rst`
 23    2026-12-21 13:45 d4c1701  record fin.  +0.916  0      +0.106  \-       \-    563,192 um2 (55.7 %)   `23_final_record.rst`
+24    2026-12-21 14:00 bcf74f7  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `24_release.rst`
+24    2026-12-21 14:00 bcf74f7  release fin. +0.916  0      +0.106  0        0     563,192 um2 (55.7 %)   `24_release.rst`
+24    2026-12-21 14:00 bcf74f7  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `24_release.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Runs 15 and 16 give the sign-off command's figures from its timing and
@@ -68,7 +71,8 @@ second layouts of release 1.2), run 19 of the final's record groups and
 run 20 of all three, run 21 of the final's power over the computing and waiting windows on
 release 1.2's layout, run 22 of the final's power measures (layouts in a
 scratch clone), run 23 of the record rows of the final's two
-configurations.
+configurations, and run 24 of all three with the final's wait
+configuration.
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.

@@ -10,44 +10,52 @@ AXI4-Lite. It is delivered in three revisions in one outline. The base revision 
 keyword model and ships as the metal revision, which is the base with a third interrupt event,
 RESULTS_SENT, made as a metal-only change of the base layout on spare cells. The event tells the
 controller that no result beat is left in the block. The final revision adds a per-layer residual
-add for the residual keyword model and carries RESULTS_SENT as well.
+add for the residual keyword model and carries RESULTS_SENT as well. From release 1.3 it stops the
+clock of its engine while it waits for a frame and gates the pin registers that do no work, which
+takes its power from 54.9 to 48.6 mW while it computes and from 13.0 to 2.4 mW while it waits.
 
-![Routed block, metal revision](runs/iseo_tcn_metal_route.png)
+![Routed block, final revision of release 1.3](runs/iseo_tcn_final_route.png)
 
-The figures below are those of the release run of release 1.2 (run 20). The base and metal
+The figures below are those of the release run of release 1.3 (run 24). The base and metal
 layouts are those of release 1.1, held to its GDS by a committed digest, and their figures equal
-run 17's.
+runs 17 and 20. The final's power is given over two windows of the workload run, against release
+1.2's final over the same windows (run 21).
 
 | Target | Specification | Base | Final | Metal |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 120 MHz, 0.25 ns uncertainty, 5 % OCV | +0.906 ns (reset input aresetn), TNS 0 | +0.915 ns (reset input aresetn), TNS 0 | +0.715 ns (read data bit 2, through the change), TNS 0 |
+| Power while computing, frames 8 to 23 of the workload | at least 5 % below release 1.2's 54.932 mW (goal 52.185 mW) | | 48.556 mW, 11.6 % below | |
+| Power while waiting, 2,000 cycles between frames, both clocks running | at least 50 % below release 1.2's 13.047 mW (goal 6.523 mW) | | 2.433 mW, 81.4 % below (an estimate: the SRAM models give no power while deselected) | |
+| Core clock, setup at the slow corner | 120 MHz, 0.25 ns uncertainty, 5 % OCV | +0.906 ns (reset input aresetn), TNS 0 | +0.916 ns (reset input aresetn), TNS 0 | +0.715 ns (read data bit 2, through the change), TNS 0 |
 | Setup at the typical and fast corners | positive | +1.315, +1.551 ns | +1.323, +1.556 ns | +1.315, +1.551 ns |
-| Hold at the slow, typical and fast corners | 0.05 ns uncertainty | +0.197, +0.118, +0.060 ns | +0.284, +0.158, +0.074 ns | +0.197, +0.118, +0.060 ns, no thinner than the base's |
+| Hold at the slow, typical and fast corners | 0.05 ns uncertainty | +0.197, +0.118, +0.060 ns | +0.241, +0.170, +0.106 ns | +0.197, +0.118, +0.060 ns, no thinner than the base's |
 | Paths of the metal change, every mode and corner | positive, hold no thinner than the base's | | | setup +0.715 ns or more, hold +0.168 ns or more (`make eco-slack`) |
-| AXI4-Lite clock | 60 MHz, divided from clk, synchronous | timed with clk as related clocks; routed aclk register mean -0.030 ns from the clk register mean | the same; -0.003 ns | the same; -0.027 ns |
-| Modes | func, and shift at 25 MHz | both timed at three corners; shift setup +17.272 ns | the same; +17.645 ns | the same; +16.107 ns |
+| AXI4-Lite clock | 60 MHz, divided from clk, synchronous | timed with clk as related clocks; routed aclk register mean -0.030 ns from the clk register mean | the same; -0.005 ns | the same; -0.027 ns |
+| Modes | func, and shift at 25 MHz | both timed at three corners; shift setup +17.272 ns | the same; +17.444 ns | the same; +16.107 ns |
 | Port budgets | feature 5.4 ns, result and irq 3.75 ns, AXI 6.7 ns, scan 16 ns | met in the sdc, slack and clock checks | the same | the same |
 | Outline | 3:2, 51 % starting utilization on the base netlist | 2400 x 1600 um; 54.8 % routed with spares | the base's outline, pins, macros and straps (`make compare-layouts`); 55.7 % routed | the base's layout: 0 cells added, moved or removed, base layers, outline and pins frozen |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2 | the same | the change on Metal1 to Metal4 and Via1 to Via3 only (`make compare-masks`) |
-| Static IR drop | within 3 % per rail | VDD 0.083 %, VSS 0.061 % at 23.37 mW | VDD 0.093 %, VSS 0.068 % at 23.80 mW | VDD 0.083 %, VSS 0.061 % at 23.39 mW |
+| Static IR drop | within 3 % per rail | VDD 0.083 %, VSS 0.061 % at 23.37 mW | VDD 0.134 %, VSS 0.075 % at 48.56 mW, the computing window | VDD 0.083 %, VSS 0.061 % at 23.39 mW |
 | Latency, last tap read to history write | at most 12 cycles | 10 cycles on all 1,680 channels (`make latency-probe`) | 11 cycles on all 1,680 channels, with and without residual layers | 10 cycles on all 1,680 channels |
 | Sustained MAC occupancy | at least 90 % | 95.1 % | 94.9 %, RESIDUAL set on layer 0 | 95.1 % |
-| Size | about 30,000 cells, 32,500 after the drop | 21,529 synthesized cells; 648 spare cells in 36 clusters, every cell within 194.3 um of one | 22,911 synthesized cells, 77 of them for 18 select terms kept by name; 648 spare cells in 36 clusters, within 194.2 um | 21,450 cells in the resynthesized netlist; the change takes 56 gates, 18 buffers and 4 flip-flops from spares |
+| Size | about 30,000 cells, 32,500 after the drop | 21,529 synthesized cells; 648 spare cells in 36 clusters, every cell within 194.3 um of one | 22,987 synthesized cells; 666 spare cells in 37 clusters, within 192.5 um, the 74 spare flip-flops behind two held-off clock gates | 21,450 cells in the resynthesized netlist; the change takes 56 gates, 18 buffers and 4 flip-flops from spares |
 | DRC, LVS, antennas | clean | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 |
-| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 %, 98.47 %; 28 of 30 and 20 of 20 | 99.36 %, 98.58 %; 28 of 30 and 20 of 20 | 99.32 %, 98.52 %; 28 of 30 and 20 of 20 |
-| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed |
+| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 %, 98.47 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 27 of 30 and 20 of 20 | 99.32 %, 98.52 %; 28 of 30 and 20 of 20 |
+| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed |
 
-**Release 1.2** is commit 3b82a9b. One run of `make signoff SIGNOFF_FLAGS=--release` from a
+**Release 1.3** is commit bcf74f7. One run of `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of that commit rebuilt the three revisions, found the base and metal GDS equal to
-release 1.1's, and ended with SIGNOFF PASS under the release bars on each, with the kit's extra DRC
-rules, the project's own checks, the layout comparison and the mask comparison passing (run 20,
-`runs/20_release.rst`). The hand-off views of all three revisions were built from run 20 and
-passed their checks. In this release the final revision gains RESULTS_SENT and reads 0x15E0_7C07,
-and its layout is built again with its reset synchronizers at their pins (`runs/19_final_layout.rst`).
-The commits after 3b82a9b add records and documents and run the planted model faults and the
-digest's broken copies in parallel. None of them changes a design source, a constraint or a
-layout script.
+release 1.1's, and ended with SIGNOFF PASS under the release bars on each revision and on the
+final's wait configuration, with the kit's extra DRC rules, the project's own checks, the layout
+comparison and the mask comparison passing, 46 of 46 steps in 132 minutes (run 24,
+`runs/24_release.rst`). The hand-off views of all three revisions were built from run 24 and
+passed their 47 checks each. In this
+release the final revision gains an engine clock gate, clock gates on its pin registers, pointers
+and allocator, and spare flip-flops behind held-off gates (Iseo-TCN design specification,
+section 17, and runs 21 to 23). Its function, registers and port timing are unchanged. The
+commits after bcf74f7 add records, documents and the routed picture. None of them changes a
+design source, a constraint or a layout script.
 
+- Release 1.2 is commit 3b82a9b (run 20): the final revision with RESULTS_SENT.
 - Release 1.1 is commit 6f5619b (run 17): spare cells in both layouts and the metal revision.
 - Release 1.0 is commit efd5dc5 (run 14): the base and final revisions.
 
@@ -55,12 +63,18 @@ The open points are listed below. None is held open by the sign-off command.
 
 | Open point | Where |
 |---|---|
+| The waiting power and the SRAM share of both windows rest on the SRAM models' zero power for a deselected macro whose clock runs. | run 21 and run 22 |
+| Three mutants of the final survive: the engine gate held open longer (ENABLE's term of the settled state stuck at 0, the frame term stuck at 1, the command term inverted). They change only when the engine clock runs, which no port shows. They were not proved equal. | run 24 |
+| The layout repeats the engine gate as a second cell at the root of the SRAM branch, with the same enable, so the branch keeps its lead; the specification's one gate is two cells in the layout. | Iseo-TCN design specification, section 17.3 |
+| Power measures were judged on routed layouts, not at placement or the tree stage, because the sign-off command's power group needs routed nets. Sizing for power and a shallower tree were not tried. | run 22 |
+| The whole sign-off runs of the final and its wait configuration ran only inside the release run, under the release bars. | run 24 |
+| The engine gate stays open for the pipeline drain while the sequencer's gap counter has not saturated: 15 cycles against a drain of 13. A deeper pipeline would need that term again. Some open terms (the events, the pending RESULTS_SENT, the later weight tags) were never seen to be the last to hold the gate. | Iseo-TCN interface, section 7.5.1 |
 | RESULTS_SENT is exact for the last frame only when the event of the frames before was cleared before the last pass ended. | Iseo-TCN integration notes, section 10.2 |
 | A bench copy whose pending flag is set by FRAME_DONE passes every run; it is argued to behave alike, not proved. Nor is the event's distance of two cycles from FRAME_DONE checked on its own. | Iseo-TCN design review, section 8 (F7) |
-| Two mutants survive in each revision. Their proofs ran on the base RTL only. Compare points on random cycles: 348 (base), 364 (final), 349 (metal). | Iseo-TCN design review, section 6, and run 20 |
-| Not checked by sign-off: SRAM insides (black boxes), density (the chip's fill step), dynamic IR drop. | run 20, and Iseo-TCN integration notes, section 6 |
-| The final's setup is bound by the reset inputs through a hold delay cell of 0.62 ns at each first stage. | run 19 |
-| 36 spare clusters instead of the plan's about 20, and a metal change of 56 gates and 18 buffers against 25 to 30 gates. The final's 200 um reach rests on closed row area (194.2 um). | runs 15, 16 and 19 |
+| Two mutants survive in the base and metal revisions. Their proofs ran on the base RTL only. Compare points on random cycles: 348 (base), 350 (final), 349 (metal). | Iseo-TCN design review, section 6, and run 24 |
+| Not checked by sign-off: SRAM insides (black boxes), density (the chip's fill step), dynamic IR drop. | run 24, and Iseo-TCN integration notes, section 6 |
+| The final's setup is bound by the reset inputs through a hold delay cell of 0.62 ns at each first stage. | run 24 |
+| 37 spare clusters in the final and 36 in the base instead of the plan's about 20, and a metal change of 56 gates and 18 buffers against 25 to 30 gates. The final's 200 um reach rests on closed row area (192.5 um). | runs 15, 16 and 24 |
 
 ## Use
 
@@ -79,8 +93,10 @@ CI leaves these steps to `make signoff`: every step of the metal revision (its f
 the RESULTS_SENT model check on its copy, its latency probe, the ECO stage, the mask
 comparison with the base and its broken copies, the equivalence proofs, the broken-RTL cases of
 its bench and the slack report of its change), the metal GDS against release 1.1, the
-broken-RTL cases of the final bench, the kept-net check of the final's routed DEF, the kit's
-extra DRC rules and the sign-off command's whole runs. `.ci/run` passed its 32 steps in a
+broken-RTL cases of the final bench, the kept-net check of the final's routed DEF, the final's
+scan shift with its clock gates closed and its spare gate check, with their broken copies, the
+kit's extra DRC rules and the sign-off command's whole runs, the final's wait configuration
+among them. `.ci/run` passed its 32 steps in a
 fresh clone with an empty HOME in 18 min 14 s at commit f61b4a8, alone on the machine. At
 commit 45482db, before the planted model faults ran four at a time, it took 21 min 18 s.
 Release 1.1's CI, with the metal steps, took 22 minutes for 36 steps.
@@ -102,7 +118,8 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route
 `compare-release` (the base and metal GDS against release 1.1),
 `compare-layouts` (the final layout against the base: die, core, pins, macros, straps),
 `compare-masks` (the metal GDS against the base's, layer by layer), `spare-report` (the spare
-clusters, their cells and the largest distance to one), `mutant-proofs` and
+clusters, their cells and the largest distance to one, and in the final the spare clock gates),
+`signoff-run-idle` (the final's wait configuration), `mutant-proofs` and
 `mutant-proofs-bad` (the surviving mutants against the design, about 25 and 15 minutes,
 outside CI), and
 
@@ -111,7 +128,9 @@ outside CI), and
   `make compare-release`), starts the kit's extra DRC rules on all three layouts in the
   background, and runs on each revision the sign-off command and the project's own checks
   (floorplan and scan, scan shift on every chain, four-state RTL and netlist, clock report, spare
-  report, latency probe). Then come the layout comparison of the final with the base, the final's
+  report, latency probe), with the final's wait configuration as a sign-off run of its own and
+  the final's scan shift and spare report on broken copies (an engine gate held open, spares
+  off their gates). Then come the layout comparison of the final with the base, the final's
   kept nets, the metal revision's model checks, equivalence proofs and bench cases, the broken-RTL
   cases of both benches, the slack report of the metal change and the mask comparison, and last
   the results of the extra DRC rules. `make signoff SIGNOFF_FLAGS=--release` applies the release
@@ -145,13 +164,14 @@ their versions in [tools/README.rst](tools/README.rst).
 
 - `doc/plan.rst`: design specification (function, clocks, resets, memories, mapping,
   pipeline, throughput, floorplan, clock tree, grid, scan, the final revision in section 14,
-  the metal revision with the spare cells and the layout of its change in section 15, and
-  release 1.2 in section 16).
+  the metal revision with the spare cells and the layout of its change in section 15,
+  release 1.2 in section 16, and release 1.3, the final's power, in section 17).
 - `doc/interface.rst`: ports, registers and ordering rules, with the final revision's
-  differences in section 7 and RESULTS_SENT of the metal and final revisions in section 8.
+  differences in section 7 (its engine clock in section 7.5) and RESULTS_SENT of the metal and
+  final revisions in section 8.
 - `doc/design_review.rst`: review findings with their fixes and tests, for all three revisions.
 - `doc/integration.rst`: integration notes for all three revisions, with the changed masks of
-  the metal revision.
+  the metal revision and the final's power and spare flip-flops in section 11.
 - `runs/runs.rst`: table of runs, with a record of each run that decided something. The routed
   pictures are `runs/iseo_tcn_route.png`, `runs/iseo_tcn_final_route.png` and
   `runs/iseo_tcn_metal_route.png`.
