@@ -97,9 +97,9 @@ broken-RTL cases of the final bench, the kept-net check of the final's routed DE
 scan shift with its clock gates closed and its spare gate check, with their broken copies, the
 kit's extra DRC rules and the sign-off command's whole runs, the final's wait configuration
 among them. `.ci/run` passed its 32 steps in a
-fresh clone with an empty HOME in 18 min 14 s at commit f61b4a8, alone on the machine. At
-commit 45482db, before the planted model faults ran four at a time, it took 21 min 18 s.
-Release 1.1's CI, with the metal steps, took 22 minutes for 36 steps.
+fresh clone with an empty HOME in 17 min 59 s at commit 6050764, alone on the machine, and in
+25 min 54 s at commit 0a9f7b7 beside the release run of release 1.3. Release 1.2's CI took
+18 min 14 s, and release 1.1's, with the metal steps, 22 minutes for 36 steps.
 
 `make REVISION=final TARGET` and `make REVISION=metal TARGET` run a target on the final or the
 metal revision. Their sources are the base RTL, bench and model with `eco/final.patch` or
