@@ -511,6 +511,8 @@ def main():
     parser.add_argument("--digest", help="digest to compare each NAME=GDS with, allowing no change")
     parser.add_argument("--write-digest", help="write the digest of each NAME=GDS to this file")
     parser.add_argument("--source", default="", help="what the layouts of --write-digest were built from")
+    parser.add_argument("--written-by", default="make release-digest",
+                        help="the command that runs --write-digest, named in the digest")
     arguments = parser.parse_args()
 
     if arguments.layers is None and os.environ.get("PDK_ROOT"):
@@ -531,7 +533,8 @@ def main():
                 report.add(f"compare_masks: digest of {name} from {path}")
                 layouts[name] = side_digest(Side(path, names), names)
             content = {
-                "generated": "written by scripts/compare_masks.py --write-digest (make release-digest), not edited by hand",
+                "generated": f"written by scripts/compare_masks.py --write-digest ({arguments.written_by}), "
+                             "not edited by hand",
                 "source": arguments.source,
                 "layouts": layouts,
             }

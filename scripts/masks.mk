@@ -1,6 +1,6 @@
 # ====================================================================
 # masks.mk
-# Mask comparisons of the base and metal layouts
+# Mask comparisons of the base, metal and final layouts
 # ====================================================================
 
 MASKS_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -19,7 +19,8 @@ MASKS_WALL_S  ?= 900
 MASKS_RELEASE ?= $(MASKS_ROOT)/eco/release_1_1_masks.json
 
 .PHONY: compare-masks compare-masks-bad masks-test-copy compare-release compare-release-base \
-        compare-release-bad release-digest
+        compare-release-bad release-digest compare-release-final compare-release-final-bad \
+        release-final-digest
 
 # $(call masks_compare,START,CHANGED,REPORT)
 masks_compare = timeout $(MASKS_WALL_S) $(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py $(1) $(2) \
@@ -89,9 +90,9 @@ layout.write(target)
 endef
 export masks_copy
 
-# $(call masks_make_copy,SOURCE,TARGET,CASE)
-masks_make_copy = site=$$(awk '$$1 == "ROW" { print $$(NF - 2); exit }' $(MASKS_DEF)); \
-  [ -n "$$site" ] || { echo "no site width in the rows of $(MASKS_DEF)"; false; } && \
+# $(call masks_make_copy,SOURCE,TARGET,CASE[,DEF])
+masks_make_copy = site=$$(awk '$$1 == "ROW" { print $$(NF - 2); exit }' $(or $(4),$(MASKS_DEF))); \
+  [ -n "$$site" ] || { echo "no site width in the rows of $(or $(4),$(MASKS_DEF))"; false; } && \
   mkdir -p $(dir $(2)) && $(MASKS_PYTHON) -c "$$masks_copy" $(1) $(2) $(3) $$site
 
 # The test copy is made again whenever the start layout is newer
@@ -145,9 +146,9 @@ compare-masks-bad: $(MASKS_BAD_PREREQUISITE)
 # same build. Both layouts are therefore held to a committed digest of
 # each layer, instance and cell of the released GDS, with no change
 # allowed.
-# $(call masks_release,NAME=GDS ...,REPORT)
+# $(call masks_release,NAME=GDS ...,REPORT[,DIGEST])
 masks_release = timeout $(MASKS_WALL_S) $(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py $(1) \
-  --layers $(MASKS_LAYERS) --digest $(MASKS_RELEASE) --report $(2)
+  --layers $(MASKS_LAYERS) --digest $(or $(3),$(MASKS_RELEASE)) --report $(2)
 
 compare-release:
 	@mkdir -p $(MASKS_BUILD)
@@ -165,29 +166,34 @@ compare-release-base:
 # the released base in its own group and in no other.
 RELEASE_BAD_CASES = cell:instances:content metal5:layers:Metal5.drawing master:cells:differs
 
+# $(call masks_release_bad,TARGET,NAME,GDS,DEF,DIGEST,FOLDER)
 # The cases run side by side, each writing its verdict
+define masks_release_bad
+@mkdir -p $(6)
+@test -f $(3) || { echo "$(1): no $(2) layout $(3)"; exit 2; }
+@for entry in $(RELEASE_BAD_CASES); do \
+  ( case=$${entry%%:*}; rest=$${entry#*:}; group=$${rest%%:*}; word=$${rest#*:}; \
+    base=$(6)/$$case; rm -f $$base.verdict; \
+    { $(call masks_make_copy,$(3),$$base.gds,$$case,$(4)); } > $$base.make.log 2>&1 \
+      || { echo "$$case: broken copy not made" > $$base.verdict; exit 0; }; \
+    $(call masks_release,$(2)=$$base.gds,$$base.rpt,$(5)) > /dev/null 2>&1; status=$$?; \
+    if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$base.rpt) -eq 1 ] \
+       && grep -A1 "^FAIL  $$group " $$base.rpt | grep -q "$$word"; then \
+      { grep '^masks_copy:' $$base.make.log; echo "$$case: caught"; grep -A1 '^FAIL' $$base.rpt; } > $$base.verdict; \
+    else \
+      { echo "$$case: NOT caught (exit $$status)"; grep -E '^(FAIL|compare_masks: (PASS|FAIL))' $$base.rpt; } > $$base.verdict; \
+    fi ) & \
+done; wait; \
+missed=0; \
+for entry in $(RELEASE_BAD_CASES); do \
+  verdict=$(6)/$${entry%%:*}.verdict; \
+  if [ -f $$verdict ]; then cat $$verdict; else echo "$${entry%%:*}: no verdict"; missed=1; fi; \
+  grep -q ': caught$$' $$verdict 2>/dev/null || missed=1; \
+done; exit $$missed
+endef
+
 compare-release-bad:
-	@mkdir -p $(MASKS_BUILD)/release-bad
-	@test -f $(MASKS_START) || { echo "compare-release-bad: no base layout $(MASKS_START)"; exit 2; }
-	@for entry in $(RELEASE_BAD_CASES); do \
-	  ( case=$${entry%%:*}; rest=$${entry#*:}; group=$${rest%%:*}; word=$${rest#*:}; \
-	    base=$(MASKS_BUILD)/release-bad/$$case; rm -f $$base.verdict; \
-	    { $(call masks_make_copy,$(MASKS_START),$$base.gds,$$case); } > $$base.make.log 2>&1 \
-	      || { echo "$$case: broken copy not made" > $$base.verdict; exit 0; }; \
-	    $(call masks_release,base=$$base.gds,$$base.rpt) > /dev/null 2>&1; status=$$?; \
-	    if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$base.rpt) -eq 1 ] \
-	       && grep -A1 "^FAIL  $$group " $$base.rpt | grep -q "$$word"; then \
-	      { grep '^masks_copy:' $$base.make.log; echo "$$case: caught"; grep -A1 '^FAIL' $$base.rpt; } > $$base.verdict; \
-	    else \
-	      { echo "$$case: NOT caught (exit $$status)"; grep -E '^(FAIL|compare_masks: (PASS|FAIL))' $$base.rpt; } > $$base.verdict; \
-	    fi ) & \
-	done; wait; \
-	missed=0; \
-	for entry in $(RELEASE_BAD_CASES); do \
-	  verdict=$(MASKS_BUILD)/release-bad/$${entry%%:*}.verdict; \
-	  if [ -f $$verdict ]; then cat $$verdict; else echo "$${entry%%:*}: no verdict"; missed=1; fi; \
-	  grep -q ': caught$$' $$verdict 2>/dev/null || missed=1; \
-	done; exit $$missed
+	$(call masks_release_bad,compare-release-bad,base,$(MASKS_START),$(MASKS_DEF),$(MASKS_RELEASE),$(MASKS_BUILD)/release-bad)
 
 # Writes the digest from a build of the release commit. Run by hand only.
 release-digest:
@@ -195,3 +201,31 @@ release-digest:
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py base=$(MASKS_START) metal=$(MASKS_CHANGED) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_RELEASE) \
 	  --source "release 1.1, the base and metal GDS built from commit $(RELEASE_COMMIT) by make signoff"
+
+# ====================================================================
+# Final layout against release 1.3
+# ====================================================================
+
+# The final revision's GDS of release 1.3 is held to a digest of its own
+# in the same way, so that a later change to a file that the final reads
+# shows as a change of its masks. The broken copies take the site width
+# from the final's DEF.
+MASKS_FINAL         ?= $(MASKS_RESULTS)/final/6_final.gds
+MASKS_FINAL_DEF     ?= $(basename $(MASKS_FINAL)).def
+MASKS_FINAL_RELEASE ?= $(MASKS_ROOT)/eco/release_1_3_masks.json
+
+compare-release-final:
+	@mkdir -p $(MASKS_BUILD)
+	@$(call masks_release,final=$(MASKS_FINAL),$(MASKS_BUILD)/release_final.rpt,$(MASKS_FINAL_RELEASE)); status=$$?; \
+	[ $$status -ne 124 ] || echo "compare-release-final: FAIL, no result within $(MASKS_WALL_S) s"; exit $$status
+
+compare-release-final-bad:
+	$(call masks_release_bad,compare-release-final-bad,final,$(MASKS_FINAL),$(MASKS_FINAL_DEF),$(MASKS_FINAL_RELEASE),$(MASKS_BUILD)/release-final-bad)
+
+# Writes the final's digest from a build of the release commit. Run by
+# hand only.
+release-final-digest:
+	@test -n "$(RELEASE_COMMIT)" || { echo "release-final-digest: give RELEASE_COMMIT, the commit that built the layout"; exit 2; }
+	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py final=$(MASKS_FINAL) \
+	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_FINAL_RELEASE) --written-by "make release-final-digest" \
+	  --source "release 1.3, the final GDS built from commit $(RELEASE_COMMIT) by make signoff"
