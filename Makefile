@@ -13,6 +13,8 @@
 # its own, with the patched sources of the ECO and the floorplan of the
 # base layout. The metal revision is the base layout with a change on its
 # spare cells, made by a scripted stage on the base's routed database.
+# REVISION=150 is the final revision's 150 MHz grade, a flow variant with
+# its own constraints, patch on the final's sources and results.
 REVISION ?= base
 
 ifeq ($(REVISION),base)
@@ -55,8 +57,19 @@ GLOBAL_PLACE_DB   = $(RESULTS)/6_final.odb
 SCAN_CHAIN_REPORT = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/scan_chains.txt
 # The spares that the change uses are listed as used
 SPARE_REPORT_FLAGS = --allow-used
+else ifeq ($(REVISION),150)
+FLOW_CONFIG     = flow/grade150.mk
+LAYOUT_SETTINGS = flow/config.mk flow/final.mk flow/grade150.mk
+DESIGN_LIST     = eco/design_150.json
+SOURCES         = grade150-sources
+REVISION_SUFFIX = _150
+ECO_VARIANT     = grade150_eco
+SIGNOFF_CONFIG  = signoff/iseo_tcn_150.toml
+LATENCY_PROBE   = latency-probe-150
+CTS_HOOKS       = flow/post_cts_final.tcl
+PLACE_HOOKS     = flow/pre_global_place_final.tcl
 else
-$(error REVISION is base, final or metal, not '$(REVISION)')
+$(error REVISION is base, final, metal or 150, not '$(REVISION)')
 endif
 
 include $(FLOW_CONFIG)
@@ -87,7 +100,7 @@ IMAGE_EXE ?= $(shell command -v openroad)
 flow_image = IMAGE_DEF=$(RESULTS)/$(1).def IMAGE_FILE=$(IMAGES)/$(2).png IMAGE_GRID=$(3) QT_QPA_PLATFORM=offscreen \
   $(FLOW) run OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=$(2)_image > /dev/null
 
-.PHONY: synth floorplan place global-place cts global-route route final eco eco-report clock-report \
+.PHONY: synth floorplan place place-paths global-place cts global-route route final eco eco-report clock-report \
         clock-report-bad \
         ci-flow clean-flow FORCE
 
@@ -107,7 +120,7 @@ stamp = @mkdir -p $(@D) && sha256sum $(1) > $@.list && echo '$(2)' >> $@.list &&
 # Synthesis
 # ====================================================================
 
-SYNTH_SDC_FILES = constraints/iseo_tcn_func.sdc constraints/iseo_tcn_shift.sdc
+SYNTH_SDC_FILES ?= constraints/iseo_tcn_func.sdc constraints/iseo_tcn_shift.sdc
 SYNTH_OUTPUTS   = $(SYNTH_NETLIST_FILES) $(SDC_FILE)
 
 synth: $(SYNTH_OUTPUTS)
@@ -145,6 +158,10 @@ define floorplan_final
 	$(call flow_script,pdn_final.tcl,2_4_floorplan_pdn)
 	$(FLOW) do-2_floorplan do-2_floorplan.sdc > /dev/null
 endef
+
+# The 150 MHz grade takes the base's floorplan as the final revision does
+FLOORPLAN_SCRIPTS_150 = $(FLOORPLAN_SCRIPTS_final)
+floorplan_150         = $(floorplan_final)
 
 FLOORPLAN_INPUTS = $(SYNTH_OUTPUTS) $(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS_$(REVISION)) \
                    flow/report_stage.tcl flow/image.tcl tools/tools.mk $(wildcard flow/scan_insert.tcl)
@@ -244,6 +261,18 @@ clock-report-bad: $(RESULTS)/4_cts.odb
 	grep -E '^(PASS|FAIL)' $(CLOCK_BAD)/clocks.rpt; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL  sram-lead' $(CLOCK_BAD)/clocks.rpt; then \
 	  echo "clock-report-bad: caught"; else echo "clock-report-bad: NOT caught (exit $$status)"; exit 1; fi
+	$(if $(SRAM_LEAD_DERATED_MIN),$(sram_lead_bad))
+
+# The same copy must fail the derated lead
+define sram_lead_bad
+	@LEAD_ODB=$(CLOCK_BAD)/4_cts.odb LEAD_PARASITICS=placement LEAD_SDC=$(SYNTH_DIR)/iseo_tcn_func.sdc \
+	  LEAD_REPORT=$(CLOCK_BAD)/sram_lead.rpt \
+	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/sram_lead.tcl RUN_LOG_NAME_STEM=clock_bad_sram_lead \
+	  > /dev/null 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)  sram-lead' $(CLOCK_BAD)/sram_lead.rpt; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  sram-lead' $(CLOCK_BAD)/sram_lead.rpt; then \
+	  echo "clock-report-bad: derated lead caught"; else echo "clock-report-bad: derated lead NOT caught (exit $$status)"; exit 1; fi
+endef
 
 # ====================================================================
 # Global route
@@ -454,6 +483,18 @@ define clock_report
 	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(1)_clock_report \
 	  > /dev/null || { cat $(REPORTS)/$(1)_clocks.rpt; exit 1; }
 	@cat $(REPORTS)/$(1)_clocks.rpt
+	$(if $(SRAM_LEAD_DERATED_MIN),$(call sram_lead,$(1),$(2),$(3)))
+endef
+
+# Derated SRAM lead at every capture register, and the SRAM pins' setup
+# and hold, for a revision that sets SRAM_LEAD_DERATED_MIN
+# $(call sram_lead,STAGE,DATABASE,PARASITICS)
+define sram_lead
+	@LEAD_ODB=$(2) LEAD_PARASITICS=$(3) LEAD_SDC=$(SYNTH_DIR)/iseo_tcn_func.sdc \
+	  LEAD_REPORT=$(REPORTS)/$(1)_sram_lead.rpt \
+	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/sram_lead.tcl RUN_LOG_NAME_STEM=$(1)_sram_lead \
+	  > /dev/null || { cat $(REPORTS)/$(1)_sram_lead.rpt; exit 1; }
+	@cat $(REPORTS)/$(1)_sram_lead.rpt
 endef
 
 # One line of key figures a stage, for the table of runs
@@ -467,11 +508,20 @@ run_record = @python3 scripts/run_record.py $(1) $(REPORTS) $(LOGS) $(RUN_RECORD
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(call stage_checks,global_place,$(RESULTS)/3_3_place_gp.odb)
 
+# Worst placed paths by class at the slow corner, with the SRAM clock
+# pins ahead by the revision's ideal lead
+place-paths: $(RESULTS)/3_place.odb
+	@test -n "$(SRAM_CLOCK_IDEAL_LEAD)" || { echo "place-paths: no SRAM_CLOCK_IDEAL_LEAD in $(FLOW_CONFIG)"; exit 2; }
+	PATHS_ODB=$(RESULTS)/3_place.odb PATHS_REPORT=$(REPORTS)/place_paths.rpt \
+	  $(call flow_script,place_paths.tcl,3_7_place_paths)
+	@cat $(REPORTS)/place_paths.rpt
+
 # The final revision's clean leaves the base's results alone
 clean_flow_base  = $(WORK_HOME)
 clean_flow_final = $(SYNTH_DIR) $(STAMPS) $(IMAGES) $(RUN_RECORDS) $(RESULTS) $(REPORTS) $(LOGS) \
                    $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT) $(dir $(FLOORPLAN_DEF))
 clean_flow_metal = $(SYNTH_DIR) $(STAMPS) $(IMAGES) $(RUN_RECORDS) $(RESULTS) $(REPORTS) $(LOGS)
+clean_flow_150   = $(clean_flow_final)
 
 clean-flow:
 	rm -rf $(clean_flow_$(REVISION))
