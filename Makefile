@@ -278,7 +278,7 @@ endef
 # Global route
 # ====================================================================
 
-GRT_INPUTS = $(RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/pre_global_route.tcl flow/post_global_route.tcl \
+GRT_INPUTS = $(RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/pre_global_route.tcl flow/post_global_route.tcl $(GRT_HOOKS) \
              flow/modes.tcl flow/clock_balance.tcl \
              flow/report_stage.tcl flow/report_timing.tcl scripts/congestion_map.py \
              scripts/run_record.py tools/tools.mk

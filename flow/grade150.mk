@@ -49,13 +49,50 @@ PLACE_HOOKS += flow/port_registers_150.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts_150.tcl
 CTS_HOOKS += flow/post_cts_150.tcl
 
-# Nominal lead of the SRAM branch ahead of the register mean
-export SRAM_CLOCK_LEAD = 1.5
+# The SRAM branch leads the register mean by about the two trees'
+# natural difference, and the capture registers by the nominal lead that
+# the SRAM reads need. Only the capture registers' two clock gates wait.
+export SRAM_CLOCK_LEAD        = 0.8
+export CAPTURE_CLOCK_LEAD     = 1.5
+export CAPTURE_CLOCK_BRANCHES = u_gather.u_capture_gate.u_cell u_gather.hist_capture* \
+                                u_gather.u_weight_gate.u_cell u_gather.weight_capture*
 
 # Least derated lead at a capture register: the SRAM read's shortfall
 # with ideal clocks at placement (0.96 ns) and a margin
 export SRAM_LEAD_DERATED_MIN = 1.1
 
+# Hold margin of every repair. The feature inputs leave 1.27 ns inside,
+# and their hold at the fast corner and setup at the slow one share it,
+# so the 0.15 ns of the 120 MHz layouts became setup lost at the pins
+# (-0.049 ns after routing).
+export HOLD_SLACK_MARGIN = 0.05
+
+
+# Hold uncertainty of the SRAM clock pins in the flow's own sessions: the
+# constraints' 0.05 ns and 0.05 ns for the extraction difference
+export SRAM_HOLD_UNCERTAINTY = 0.10
+
+# Feature inputs whose hold delay cells are traded on the routed wires
+# for the smallest buffer, where their hold stays within the margin
+# (the route stage's session does not keep HOLD_SLACK_MARGIN).
+export HOLD_TRIM_PORTS  = feat_valid feat_data[*]
+export HOLD_TRIM_CELL   = sg13g2_buf_1
+export HOLD_TRIM_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# ====================================================================
+# Global route
+# ====================================================================
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route_150.tcl
+GRT_HOOKS += flow/post_global_route_150.tcl
+
 # Read bits with a capture register: 8 history banks of 32, 2 weight banks of 64
 export SRAM_READ_BITS = 384
 CTS_HOOKS += scripts/sram_lead.tcl
+
+# ====================================================================
+# Detailed route
+# ====================================================================
+
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route_150.tcl
+ROUTE_HOOKS += flow/post_detail_route_150.tcl

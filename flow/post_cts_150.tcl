@@ -57,8 +57,63 @@ puts "post_cts_150: [$sram_gate getName] between sram_clock_root and [$sram_net 
 
 estimate_parasitics -placement
 balance_sram placement_edit
+
+# ====================================================================
+# Capture branches
+# ====================================================================
+
+# The SRAM reads need their lead only at the capture registers. Behind
+# the register tree's root it would move every register, and the feature
+# ports, whose budget counts from the register mean with the derates on
+# its whole insertion delay, missed setup by 0.046 ns at sign-off with a
+# 2.5 ns mean. The register tree therefore keeps its own insertion delay,
+# the SRAM branch is tuned to a small lead on the register mean, and the
+# two clock gates of the capture registers get buffers at their clock
+# inputs until their registers' mean leads the SRAM pins by the capture
+# lead.
+proc capture_lead {registers} {
+  expr {[mean_arrival $registers clk $::balance_corner] - [mean_arrival $::sram_pins clk $::balance_corner]}
+}
+
+foreach {gate_name pattern} $::env(CAPTURE_CLOCK_BRANCHES) {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "post_cts_150: capture clock gate $gate_name not found"
+  }
+  set registers {}
+  foreach pin $::clk_pins {
+    if {[string match $pattern [get_full_name [get_cells -of_objects $pin]]]} { lappend registers $pin }
+  }
+  if {[llength $registers] == 0} {
+    error "post_cts_150: no register matches $pattern"
+  }
+
+  set dbu      [$block getDbUnitsPerMicron]
+  set location [lmap value [$gate getLocation] { expr {double($value) / $dbu} }]
+  set pads 0
+  while {[capture_lead $registers] < $::env(CAPTURE_CLOCK_LEAD) - 0.04} {
+    insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins $gate_name/CLK] \
+      -buffer_name capture_clock_delay -net_name capture_clock_delay -location $location
+    estimate_parasitics -placement
+    if {[incr pads] > 20} { error "post_cts_150: 20 buffers left $gate_name short of its lead" }
+  }
+  puts [format "post_cts_150: %d buffers before %s, %d registers %.3f ns ahead of the SRAM pins" \
+    $pads $gate_name [llength $registers] [capture_lead $registers]]
+}
+detailed_placement
+
 balance_aclk placement_edit
 report_balance
+
+# ====================================================================
+# Hold margin at the SRAM inputs
+# ====================================================================
+
+# Sign-off's extraction at the fast corner read up to 55 ps less hold
+# slack at the SRAM data pins than the flow's. The flow's sessions give
+# the SRAM clock pins that much more hold uncertainty, which the sign-off
+# constraints do not have.
+set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $::sram_pins
 
 estimate_parasitics -placement
 repair_timing_helper
