@@ -5,7 +5,8 @@
 
 BENCH_TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
-.PHONY: bench bench-fourstate bench-metal bench-metal-fourstate bench-metal-bad bench-final-bad
+.PHONY: bench bench-fourstate bench-metal bench-metal-fourstate bench-metal-bad bench-final-bad \
+        bench-final-gate bench-final-gate-bad
 
 # Every run of the bench, two-state, as the sign-off command runs it
 bench: $(SOURCES)
@@ -28,11 +29,29 @@ bench-metal-fourstate: metal-sources
 
 # The results_sent run must fail on each broken copy of the revision's RTL,
 # and for the reason intended, three copies at a time
-# $(call bench_bad,TARGET,SOURCES,DESIGN_LIST,REVISION)
-bench_bad = $(BENCH_TOOLS_DIR)/bench_bad.sh $(1) $(2) $(3) $(4)
+# $(call bench_bad,TARGET,SOURCES,DESIGN_LIST,REVISION[,CASES,GROUP])
+bench_bad = $(BENCH_TOOLS_DIR)/bench_bad.sh $(1) $(2) $(3) $(4) $(5) $(6)
 
 bench-metal-bad: metal-sources
 	@$(call bench_bad,$@,$(METAL_SRC),eco/design_metal.json,metal)
 
 bench-final-bad: final-sources
 	@$(call bench_bad,$@,$(FINAL_SRC),eco/design_final.json,final)
+
+# ====================================================================
+# Engine gate monitor of the final revision
+# ====================================================================
+
+# Every run of the final bench inside the monitor of the engine gate's
+# enable, on the RTL only, then the conditions that held the gate last
+GATE_MONITOR = BENCH_TOP=iseo_gate_monitor_tb BENCH_EXTRA=$(abspath $(FINAL_SRC))/tests/engine_gate_monitor.sv
+
+bench-final-gate: final-sources
+	$(GATE_MONITOR) DESIGN_LIST=eco/design_final.json BENCH_SUFFIX=_final_gate $(BENCH_TOOLS_DIR)/run_bench.sh verilator
+	@python3 $(FINAL_SRC)/tests/engine_gate_summary.py build/tb/verilator_final_gate
+
+# Broken gate copies: under the monitor, and under the bench alone for
+# the faults that the ports show
+bench-final-gate-bad: final-sources
+	@$(GATE_MONITOR) $(call bench_bad,$@,$(FINAL_SRC),eco/design_final.json,final_gate,$(FINAL_SRC)/tests/engine_gate_bad.py,monitor)
+	@$(call bench_bad,$@,$(FINAL_SRC),eco/design_final.json,final_ports,$(FINAL_SRC)/tests/engine_gate_bad.py,ports)

@@ -5,6 +5,8 @@
 # ====================================================================
 
 # tools/run_bench.sh [verilator|poppy] [TEST ...], build products in build/tb/
+# BENCH_TOP names another top and BENCH_EXTRA adds its files, for a
+# monitor that wraps the bench.
 
 set -euo pipefail
 
@@ -24,6 +26,7 @@ for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
 fi
 
 build=build/tb/$simulator${BENCH_SUFFIX:-}
+top=${BENCH_TOP:-iseo_tcn_tb}
 mkdir -p "$build"
 
 # RTL from the design list, kit models for the macros and the clock gate
@@ -49,6 +52,7 @@ $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $build/sg13g2_slgcp_1.v
 $rtl
 $bench
+${BENCH_EXTRA:-}
 LIST
 
 # Same period as the sign-off run
@@ -66,7 +70,7 @@ judge() {
 
 case $simulator in
   verilator)
-    verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module iseo_tcn_tb \
+    verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
       -Mdir "$build/obj" -o iseo_tcn_tb -f "$build/files.f" > "$build/build.log" 2>&1 ||
       { tail -30 "$build/build.log"; exit 1; }
     for run in "${tests[@]}"; do
@@ -83,7 +87,7 @@ case $simulator in
     for run in "${tests[@]}"; do
       set -- $run
       log=$build/$(echo "$run" | sed 's/[ +=]/_/g').log
-      poppy sim -f "$build/files.f" --top iseo_tcn_tb --seed 1 +test=$1 "${@:2}" $period > "$log" 2>&1 || true
+      poppy sim -f "$build/files.f" --top "$top" --seed 1 +test=$1 "${@:2}" $period > "$log" 2>&1 || true
       judge "$log"
       printf '%-20s %s\n' "$run" "$verdict"
     done
