@@ -6,7 +6,7 @@
 BENCH_TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 .PHONY: bench bench-fourstate bench-metal bench-metal-fourstate bench-metal-bad bench-final-bad \
-        bench-final-gate bench-final-gate-bad
+        bench-final-gate bench-final-gate-bad bench-150-bad
 
 # Every run of the bench, two-state, as the sign-off command runs it
 bench: $(SOURCES)
@@ -37,6 +37,10 @@ bench-metal-bad: metal-sources
 
 bench-final-bad: final-sources
 	@$(call bench_bad,$@,$(FINAL_SRC),eco/design_final.json,final)
+
+# The 150 MHz grade's cases add a copy whose ID reads the final's
+bench-150-bad: grade150-sources
+	@$(call bench_bad,$@,$(GRADE_SRC),eco/design_150.json,150)
 
 # ====================================================================
 # Engine gate monitor of the final revision

@@ -6,8 +6,8 @@
 
 # tools/bench_bad.sh TARGET SOURCES DESIGN_LIST REVISION [CASES [GROUP]]
 # A run must fail on each broken copy, and for the reason intended.
-# CASES is the script that writes the copies (tests/results_sent_bad.py
-# by default), and each of its lines may name the run after the message
+# CASES is the script that writes the copies (the revision's own copy of
+# tests/results_sent_bad.py by default), and each of its lines may name the run after the message
 # (results_sent by default). BENCH_BAD_JOBS copies are built and run at a
 # time.
 set -uo pipefail
@@ -16,7 +16,7 @@ target=$1
 sources=$2
 design=$3
 revision=$4
-cases=${5:-tests/results_sent_bad.py}
+cases=${5:-$sources/tests/results_sent_bad.py}
 group=${6:-}
 jobs=${BENCH_BAD_JOBS:-3}
 tools=$(cd "$(dirname "$0")" && pwd)

@@ -55,8 +55,8 @@ $bench
 ${BENCH_EXTRA:-}
 LIST
 
-# Same period as the sign-off run
-period=+period_ns=8.333
+# Same period as the sign-off run, the design list's first clock
+period=+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 failed=0
 
 # A run passes when its last bench line is BENCH PASS and no line failed
