@@ -22,18 +22,25 @@ PROBE_FINAL_RTL   = $(call probe_files,eco/design_final.json)
 PROBE_FINAL_BENCH = $(FINAL_SRC)/tests/latency_probe.sv
 PROBE_METAL_RTL   = $(call probe_files,eco/design_metal.json)
 PROBE_METAL_BENCH = $(METAL_SRC)/tests/latency_probe.sv
+PROBE_150_RTL     = $(call probe_files,eco/design_150.json)
+PROBE_150_BENCH   = $(GRADE_SRC)/tests/latency_probe.sv
 
 # Cycles from a channel's last tap read to its own history write
 PROBE_BASE_CYCLES  = 10
 PROBE_FINAL_CYCLES = 11
 PROBE_METAL_CYCLES = 10
+PROBE_150_CYCLES   = $(PROBE_FINAL_CYCLES)
+
+# clk period of the runs, the 150 MHz grade's own on its targets
+PROBE_PERIOD_NS = 8.333
+latency-probe-150 latency-probe-150-bad: PROBE_PERIOD_NS = 6.666
 
 # The final revision runs once without the residual and once for each
 # layer of the probe's network that has COUT = CIN
 PROBE_RESIDUAL_LAYERS = 0 2 4
 
 .PHONY: latency-probe latency-probe-final latency-probe-metal latency-probe-bad latency-probe-final-bad \
-        latency-probe-metal-bad
+        latency-probe-metal-bad latency-probe-150 latency-probe-150-bad
 
 # ====================================================================
 # Build and run
@@ -71,7 +78,7 @@ endef
 # $(call probe_run,FOLDER,RUN,PLUSARGS): leaves $$status and the log
 define probe_run
 start=$$(date +%s%N); \
-timeout 120 $(call probe_command,$(1)) +period_ns=8.333 $(3) > $(1)/$(2).log 2>&1; status=$$?; \
+timeout 120 $(call probe_command,$(1)) +period_ns=$(PROBE_PERIOD_NS) $(3) > $(1)/$(2).log 2>&1; status=$$?; \
 elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 printf '%-10s %s  %6d ms\n' $(2) "$$(grep -E '^latency_(min|max)_cycles|^latency_channels_matched' $(1)/$(2).log \
   | awk '{ printf "%s %s  ", $$1, $$2 }')" $$elapsed; \
@@ -102,6 +109,20 @@ latency-probe-final: final-sources
 	done; \
 	if [ $$failed -eq 0 ]; then echo "latency-probe-final: PASS"; \
 	else echo "latency-probe-final: FAIL ($$failed runs)"; exit 1; fi
+
+# The 150 MHz grade has the final's pipeline and runs as the final does
+latency-probe-150: grade150-sources
+	@rm -rf $(PROBE_BUILD)/grade150
+	@$(call probe_build,$(PROBE_BUILD)/grade150,$(PROBE_150_RTL),$(PROBE_150_BENCH))
+	@failed=0; \
+	for run in plain $(PROBE_RESIDUAL_LAYERS); do \
+	  arguments=+expect_cycles=$(PROBE_150_CYCLES); \
+	  [ $$run = plain ] || { arguments="$$arguments +residual_layer=$$run"; run=residual$$run; }; \
+	  $(call probe_run,$(PROBE_BUILD)/grade150,$$run,$$arguments); \
+	  $(call probe_verdict,$(PROBE_BUILD)/grade150,$$run) || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "latency-probe-150: PASS"; \
+	else echo "latency-probe-150: FAIL ($$failed runs)"; exit 1; fi
 
 latency-probe-metal: metal-sources
 	@rm -rf $(PROBE_BUILD)/metal
@@ -167,6 +188,10 @@ latency-probe-bad:
 
 latency-probe-final-bad: final-sources
 	@$(call probe_bad,final,$(PROBE_FINAL_RTL),$(PROBE_FINAL_BENCH),$(PROBE_FINAL_CYCLES),\
+	  +residual_layer=$(firstword $(PROBE_RESIDUAL_LAYERS)))
+
+latency-probe-150-bad: grade150-sources
+	@$(call probe_bad,150,$(PROBE_150_RTL),$(PROBE_150_BENCH),$(PROBE_150_CYCLES),\
 	  +residual_layer=$(firstword $(PROBE_RESIDUAL_LAYERS)))
 
 latency-probe-metal-bad: metal-sources
