@@ -193,7 +193,16 @@ FOURSTATE_DB  ?= $(PLACED_DB)
 FOURSTATE_BAD_FILE ?= rtl/iseo_axi_slave.sv
 FOURSTATE_BAD_SED  ?= /^ *axi_awready *<= *1.b0;/d
 
-fourstate_run = cd $(1) && $(call fourstate_sim,$(FOURSTATE_TOP),$(FOURSTATE_TB) $(2) $(CELL_MODELS)) \
+# The 150 MHz grade runs from its own patched copy, made first, at its own
+# clock. Base, final and metal keep the bench's 8.332 ns.
+FOURSTATE_PERIOD_NS ?=
+ifeq ($(REVISION),150)
+FOURSTATE_PERIOD_NS = 6.666
+check-fourstate check-fourstate-bad: grade150-sources
+endif
+
+fourstate_run = cd $(1) && $(call fourstate_sim,$(FOURSTATE_TOP),$(FOURSTATE_TB) $(2) $(CELL_MODELS) \
+  $(if $(FOURSTATE_PERIOD_NS),+period_ns=$(FOURSTATE_PERIOD_NS))) \
   > sim.log 2>&1; status=$$?; grep -E '^(fourstate|ERROR)' sim.log || tail -20 sim.log
 
 check-fourstate:

@@ -49,15 +49,23 @@ module iseo_fourstate_tb;
   iseo_tcn dut (.*);
 
   // Clocks, aclk rising with every second clk edge
-  always #4.166 clk = ~clk;
+  real half_ns = 4.166;
+
   initial begin
-    #4.166;
-    forever begin
-      aclk = 1'b1;
-      #8.332;
-      aclk = 1'b0;
-      #8.332;
-    end
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) half_ns = period_ns / 2.0;
+    fork
+      forever #(half_ns) clk = ~clk;
+      begin
+        #(half_ns);
+        forever begin
+          aclk = 1'b1;
+          #(2.0 * half_ns);
+          aclk = 1'b0;
+          #(2.0 * half_ns);
+        end
+      end
+    join
   end
 
   int errors = 0;
