@@ -550,7 +550,7 @@ include eco/eco.mk
 SIGNOFF_OUT  = build/signoff
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
-.PHONY: signoff-function signoff-early signoff-run signoff-run-idle signoff ci
+.PHONY: signoff-function signoff-early signoff-run signoff-run-idle signoff-power-idle signoff ci
 
 # Lock, design rules, the testbench, coverage and mutants on the RTL
 signoff-function: $(SOURCES)
@@ -573,14 +573,20 @@ signoff-run-idle: $(RESULTS)/6_final.gds
 	@test "$(REVISION)" = final || { echo "signoff-run-idle: the final revision has the wait configuration"; exit 1; }
 	signoff run signoff/iseo_tcn_final_idle.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iseo_tcn_final_idle
 
+# The 150 MHz grade's power over the wait for a frame, recorded without a
+# target, from the same layout
+signoff-power-idle: $(RESULTS)/6_final.gds
+	@test "$(REVISION)" = 150 || { echo "signoff-power-idle: the 150 MHz grade has this window"; exit 1; }
+	signoff run signoff/iseo_tcn_150_idle.toml --only power --out $(SIGNOFF_OUT)/iseo_tcn_150_idle_power
+
 # The kit's extra DRC rules, which a release run of this size leaves out,
 # on the layout of one revision
 drc-extra: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only drc --out $(SIGNOFF_OUT)/drc-extra-$(SIGNOFF_NAME)
 
-# The same for the three revisions, in the background beside the other
+# The same for the four layouts, in the background beside the other
 # sign-off steps, and collected at the end
-DRC_EXTRA_CONFIGS = iseo_tcn iseo_tcn_final iseo_tcn_metal
+DRC_EXTRA_CONFIGS = iseo_tcn iseo_tcn_final iseo_tcn_metal iseo_tcn_150
 
 .PHONY: drc-extra drc-extra-start drc-extra-wait
 
@@ -590,21 +596,35 @@ drc-extra-start:
 drc-extra-wait:
 	@scripts/drc_extra.sh wait $(DRC_EXTRA_CONFIGS)
 
-# The three layouts first, the base and metal held to release 1.1 and the
-# extra DRC rules started on all three. Then the sign-off command and the
-# project's own checks of each revision, the final's wait configuration,
-# its closed gates at the scan shift and its spare gates, the final layout
-# against the base's, and the metal revision's function, change and masks
+# The four layouts first, the base and metal held to release 1.1, the
+# final to release 1.3, and the extra DRC rules and the bad-copy benches
+# started in the background. Then the sign-off command and the project's
+# own checks of each layout, the final's wait configuration, its closed
+# gates at the scan shift and its spare gates, the engine gate monitor,
+# the final and 150 MHz layouts against the base's, the grade's power
+# while waiting, and the metal revision's function, change and masks
 # against the base's.
-REVISION_CHECKS = signoff-run check-floorplan check-scan-shift check-fourstate \
-                  check-fourstate-netlist clock-report spare-report
-SIGNOFF_STEPS   = final final:final metal:final compare-release drc-extra-start \
-                  $(REVISION_CHECKS) latency-probe \
-                  $(addprefix final:,$(REVISION_CHECKS)) final:signoff-run-idle final:check-scan-shift-bad \
-                  final:spare-report-bad latency-probe-final compare-layouts kept-nets \
-                  $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal latency-probe-metal-bad bench-final-bad \
-                  results-check results-fault metal:equiv metal:equiv-synth bench-metal-bad \
-                  eco-slack eco-slack-bad compare-masks compare-masks-bad drc-extra-wait
+REVISION_CHECKS   = signoff-run check-floorplan check-scan-shift check-fourstate \
+                    check-fourstate-netlist clock-report spare-report
+BACKGROUND_CHECKS = bench-final-bad bench-150-bad bench-final-gate-bad
+SIGNOFF_STEPS     = final final:final metal:final 150:final compare-release compare-release-final \
+                    compare-release-final-bad drc-extra-start background-start \
+                    $(REVISION_CHECKS) latency-probe \
+                    $(addprefix final:,$(REVISION_CHECKS)) final:signoff-run-idle final:check-scan-shift-bad \
+                    final:spare-report-bad latency-probe-final compare-layouts kept-nets bench-final-gate \
+                    $(addprefix 150:,$(REVISION_CHECKS)) 150:signoff-power-idle 150:check-scan-shift-bad \
+                    150:spare-report-bad 150:clock-report-bad latency-probe-150 compare-layouts-150 kept-nets-150 \
+                    $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal latency-probe-metal-bad \
+                    results-check results-fault metal:equiv metal:equiv-synth bench-metal-bad \
+                    eco-slack eco-slack-bad compare-masks compare-masks-bad background-wait drc-extra-wait
+
+.PHONY: background-start background-wait
+
+background-start:
+	@BENCH_BAD_JOBS=1 scripts/background.sh start $(BACKGROUND_CHECKS)
+
+background-wait:
+	@scripts/background.sh wait $(BACKGROUND_CHECKS)
 
 signoff:
 	@scripts/ci.sh $(SIGNOFF_STEPS)
@@ -613,20 +633,21 @@ signoff:
 # CI
 # ====================================================================
 
-# Function checks, placement and its checks for each revision. The final
-# revision's floorplan starts from the base's routed database, so the base
-# layout is finished before its steps, and the base is then held to the
-# digest of release 1.1. The metal revision's function, ECO and mask
-# steps are left to make signoff, which also holds the metal layout to
-# release 1.1.
+# Function checks, placement and its checks for the base and the 150 MHz
+# grade, and the final's function checks. The grade's floorplan starts
+# from the base's routed database, so the base layout is finished before
+# its steps, and the base is then held to the digest of release 1.1. The
+# final's layout steps, which its release 1.3 digest now guards, and the
+# metal revision's function, ECO and mask steps are left to make signoff.
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
            ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
            check-fourstate check-fourstate-bad final compare-release-base compare-release-bad \
            final:signoff-function residual-check residual-fault final-results-check \
-           final-results-fault kept-nets-bad \
-           latency-probe-final latency-probe-final-bad \
-           final:ci-flow final:place final:check-floorplan final:equiv final:signoff-early \
-           final:check-fourstate spare-report spare-report-bad
+           final-results-fault kept-nets-bad latency-probe-final latency-probe-final-bad \
+           spare-report spare-report-bad \
+           150:signoff-function latency-probe-150 latency-probe-150-bad \
+           150:ci-flow 150:place 150:check-floorplan 150:equiv 150:signoff-early \
+           150:check-fourstate 150:check-fourstate-bad
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)

@@ -155,6 +155,14 @@ compare-layouts: $(COMPARE_FIRST) $(COMPARE_SECOND)
 	@$(call compare_run,$(COMPARE_BUILD)/first.tcl,$(COMPARE_BUILD)/second.tcl,$(COMPARE_BUILD)/compare.log); \
 	status=$$?; grep -E '^(PASS|FAIL|  |compare_layouts)' $(COMPARE_BUILD)/compare.log; exit $$status
 
+# The 150 MHz grade's routed layout against the base's, in a folder of
+# its own
+.PHONY: compare-layouts-150
+
+compare-layouts-150:
+	@$(MAKE) --no-print-directory compare-layouts COMPARE_SECOND=$(COMPARE_RESULTS)/grade150/6_final.odb \
+	  COMPARE_BUILD=$(COMPARE_BUILD)_150
+
 # Copies of the first layout, each with one object moved, must fail in
 # that object's group and in no other
 COMPARE_BAD_CASES = macro:macros pin:pins strap:straps
@@ -409,10 +417,15 @@ KEPT_NETLISTS = $(CHECKS_ROOT)/build/flow/synth_final/iseo_tcn.v $(KEPT_RESULTS)
 
 kept_nets = python3 $(CHECKS_DIR)/kept_nets.py --rtl $(KEPT_RTL) --instance u_regs
 
-.PHONY: kept-nets kept-nets-bad
+.PHONY: kept-nets kept-nets-bad kept-nets-150
 
 kept-nets: final-sources
 	@$(kept_nets) $(KEPT_NETLISTS)
+
+# The same terms in the 150 MHz grade's netlist and routed DEF
+kept-nets-150: grade150-sources
+	@python3 $(CHECKS_DIR)/kept_nets.py --rtl $(CHECKS_ROOT)/build/grade150/src/rtl/iseo_regs.sv --instance u_regs \
+	  $(CHECKS_ROOT)/build/flow/synth_150/iseo_tcn.v $(KEPT_RESULTS)/grade150/6_final.def
 
 kept-nets-bad: final-sources
 	@$(kept_nets) $(KEPT_RESULTS)/base/6_final.def > $(CHECKS_ROOT)/build/kept_nets_bad.log 2>&1; status=$$?; \
