@@ -13,6 +13,25 @@ iseo_tcn,setup_slack_ns,0.90597
 iseo_tcn,synth_cells,21529
 iseo_tcn,timed_endpoints,22952
 iseo_tcn,wire_length_um,2.26041e+06
+iseo_tcn_150,bench_compute_from_ns,153995
+iseo_tcn_150,bench_compute_to_ns,201190
+iseo_tcn_150,bench_mac_busy_pct,94.9
+iseo_tcn_150,bench_wait_cycles,2000
+iseo_tcn_150,bench_wait_from_ns,201371
+iseo_tcn_150,bench_wait_to_ns,214709
+iseo_tcn_150,cell_area_um2,567307
+iseo_tcn_150,core_area_um2,3.71669e+06
+iseo_tcn_150,die_area_um2,3.84e+06
+iseo_tcn_150,excepted_endpoints,8
+iseo_tcn_150,exceptions,9
+iseo_tcn_150,hold_slack_ns,0.067917
+iseo_tcn_150,max_delays_ns,2
+iseo_tcn_150,period_ns,6.666
+iseo_tcn_150,power_mw,60.4447
+iseo_tcn_150,setup_slack_ns,0.092766
+iseo_tcn_150,synth_cells,22918
+iseo_tcn_150,timed_endpoints,24286
+iseo_tcn_150,wire_length_um,2.55489e+06
 iseo_tcn_final,bench_compute_from_ns,192528
 iseo_tcn_final,bench_compute_to_ns,251533
 iseo_tcn_final,bench_mac_busy_pct,94.9
