@@ -689,3 +689,92 @@ The review also corrected the smaller points listed below.
 |      | the project's own rows and waives nothing.         | the goals are met          |                          | and the project has no   |
 |      |                                                    |                            |                          | pending row.             |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+
+11 Release 1.4
+==============
+
+Release 1.4 adds a 150 MHz grade of the final revision in the base
+outline, with the port budgets kept in ns. Its plan (Iseo-TCN design
+specification, section 18) and its locked limits were reviewed before
+design work, and the reviewer recomputed the grade's budgets. The cases
+that held are the latency of 12 cycles with one added stage, the overhead
+of 26 to 28 cycles a pass against 49, the engine gate's drain within its
+15-cycle term, the reset inputs, the SRAM input setup and output hold, and
+the limits' periods, modes and outline. The faults found are listed in the
+following table, with the test or run that covers each and its outcome on
+the grade as built.
+
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| Case | Failing case                          | Severity | Fix                           | Covered by             | As built               |
++======+=======================================+==========+===============================+========================+========================+
+| R27  | Port budgets scaled with the period   | high     | Every port budget keeps its   | the grade's locked     | held. The grade's      |
+|      | relax the chip's routes. The feature  |          | value in ns (feature 5.4,     | limits, its sdc and    | constraints keep the   |
+|      | stream comes from unregistered FIFO   |          | result and irq 3.75, AXI      | slack checks           | budgets in ns and pass |
+|      | outputs over a long route, a delay in |          | 6.7), which leaves 1.27 ns    |                        | the sdc check. The 34  |
+|      | ns. Signed off at 65 % of 6.666 ns, a |          | inside on the feature ports.  |                        | feature registers are  |
+|      | feat_valid path may take 2.08 ns      |          | The feature registers stand   |                        | fixed at their pins.   |
+|      | inside, while the chip allows 1.02 ns |          | at their pins with nothing    |                        | The feature paths set  |
+|      | with the front end's 5.4 ns, so the   |          | between.                      |                        | the grade's worst      |
+|      | path fails in the chip by about 1 ns  |          |                               |                        | setup slack at         |
+|      | while the block passes. The result,   |          |                               |                        | sign-off (+0.093 ns,   |
+|      | irq and AXI ports fail alike.         |          |                               |                        | run 26).               |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R28  | The planned SRAM lead ignored the     | medium   | The lead is a derated         | clock report on the    | held, with the lead at |
+|      | derates on two unshared clock         |          | condition at every capture    | tree and routed        | the capture registers  |
+|      | branches. With the gated SRAM branch  |          | register (0.95 times its      | layouts,               | only (design           |
+|      | at 1.335 ns and a 1.3 ns lead, the    |          | arrival less 1.05 times its   | clock-report-bad,      | specification, section |
+|      | lead is worth 0.95 x 2.635 - 1.05 x   |          | SRAM pin's, at least the      | slack check            | 18.3). Derated lead    |
+|      | 1.335 = 1.101 ns, +0.128 ns at a      |          | shortfall plus margin, about  |                        | 1.254 ns at the tree   |
+|      | register on the mean and about -0.005 |          | 1.1 ns), about 1.5 ns         |                        | stage and 1.140 ns     |
+|      | ns at one 0.14 ns below it.           |          | nominal, checked register by  |                        | routed at the worst of |
+|      |                                       |          | register by the clock report. |                        | 384 registers, nominal |
+|      |                                       |          |                               |                        | 1.462 ns. The broken   |
+|      |                                       |          |                               |                        | tree reads -1.686 ns   |
+|      |                                       |          |                               |                        | and fails.             |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R29  | The placed-timing gate could never    | medium   | The grade's placement         | the trial's run record | held. Run 25 placed    |
+|      | pass. Placement has ideal clocks and  |          | settings give the SRAM clock  |                        | the final's RTL with   |
+|      | the lead is made only at the tree     |          | pins the planned lead as an   |                        | -1.1 ns on the 18 SRAM |
+|      | stage, so every trial shows the SRAM  |          | ideal latency, in the flow's  |                        | clock pins. Worst      |
+|      | reads at -0.973 ns, 14.6 % of the     |          | own settings and not in the   |                        | slack -0.030 ns (0.4 % |
+|      | period, which no RTL cut can move.    |          | sign-off constraints, and the |                        | of the period, feature |
+|      |                                       |          | SRAM class is judged finally  |                        | port), SRAM reads      |
+|      |                                       |          | at the tree stage.            |                        | +0.156 ns.             |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R30  | The cell count in the grade's limits  | medium   | Not taken. Every locked       | size check, README     | not applicable. The    |
+|      | is read as a planned size. The size   |          | limits file of the project    | size row               | grade has 22,918       |
+|      | check allows 1.5 times cells, so      |          | sets cells at twice its       |                        | synthesized cells (the |
+|      | 65,000 admits 97,500 synthesized      |          | level's estimate, so that     |                        | size check counts      |
+|      | cells, three times the final's        |          | synthesis settings alone      |                        | 21,799) against the    |
+|      | estimate.                             |          | cannot fail the size check,   |                        | estimate of 32,500.    |
+|      |                                       |          | and the grade follows the 120 |                        |                        |
+|      |                                       |          | MHz files. Nothing may be     |                        |                        |
+|      |                                       |          | added to reach a size.        |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+
+The review also corrected the smaller points listed below.
+
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| Note | Correction                                         | Action                     | Covered by               | As built                 |
++======+====================================================+============================+==========================+==========================+
+| F19  | The macros stay where the base has them, since the | macro places read from the | compare-layouts-150      | held. Die, core, 207     |
+|      | layout comparison with the base fails on any macro | base's routed database     |                          | pins, 10 macros and      |
+|      | offset.                                            |                            |                          | 3,967 strap shapes equal |
+|      |                                                    |                            |                          | to the base's.           |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F20  | A stage added before the accumulation moves the    | derive again where a stage | the grade bench          | not applicable. No stage |
+|      | last channel's scale read onto the edge at which   | is added                   | (networks, edges,        | was added, so the edge,  |
+|      | the next layer's prefetch may overwrite the scale  |                            | residual runs)           | the gap and the drain    |
+|      | buffer, so that edge is derived again with the     |                            |                          | term are the final's,    |
+|      | layer gap and the drain term.                      |                            |                          | and the grade bench runs |
+|      |                                                    |                            |                          | the final's checks of    |
+|      |                                                    |                            |                          | them at 6.666 ns.        |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F21  | An added stage delays each pass by one cycle per   | state the port cycles with | Iseo-TCN interface,      | not applicable. No stage |
+|      | layer, which the specification states with the     | the stage                  | section 9                | was added, and the       |
+|      | stage.                                             |                            |                          | interface states that no |
+|      |                                                    |                            |                          | cycle count changes. The |
+|      |                                                    |                            |                          | grade's computing window |
+|      |                                                    |                            |                          | is 7,080 cycles, as the  |
+|      |                                                    |                            |                          | final's.                 |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+

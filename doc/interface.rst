@@ -443,6 +443,10 @@ Register file takes a weight write              set at edge 0, falls at edge 3
 Register file takes a weight read               set at edge 0, falls at edge 6, and
                                                 ``axi_rvalid`` rises at edge 7 or later
 First beat of a frame transferred               set at edge 1, first engine edge 2
+Register file takes a write of ENABLE = 1       ``feat_ready`` first rises at edge 532, after
+while the engine is stopped, network legal      the network check and the history clear
+Register file takes a write of ENABLE = 0       ``feat_ready`` is 0 from edge 2
+while the engine runs with no frame
 =============================================== ================================================
 
 The register file takes an access at the ``clk`` edge before the edge at
@@ -507,6 +511,7 @@ Revision        ID          Bits 7:0     Features
 base            0x15E0_7C01 0000_0001    base function
 final           0x15E0_7C07 0000_0111    base function, residual add, RESULTS_SENT
 metal           0x15E0_7C05 0000_0101    base function, RESULTS_SENT
+final, 150 MHz  0x15E0_7D07 0000_0111    as the final (section 9)
 =============== =========== ============ ========================================
 
 Software tests the bit of the feature that it needs and never compares the
@@ -594,3 +599,43 @@ IRQ_ENABLE bit 2 at 0 when the event comes     the bit is set, and ``irq`` stays
 
 The ports, their timing and every other register are those of the base
 revision.
+
+9 150 MHz grade
+===============
+
+The 150 MHz grade is the final revision clocked faster. Its function,
+registers, pipeline and cycle counts are those of the final revision
+(sections 1 to 8), so a program, a network and a stream of frames give the
+same results, beats and events, in the same cycles, as in the final. The
+differences are listed below.
+
+================================== ============================ ============================
+Item                               Final revision               150 MHz grade
+================================== ============================ ============================
+``clk`` period                     8.333 ns (120 MHz)           6.666 ns (150 MHz)
+``aclk`` period                    16.666 ns                    13.332 ns
+ID                                 0x15E0_7C07                  0x15E0_7D07
+Latency, last tap read to history  11 cycles                    11 cycles
+write
+Pipeline stages                    section 7.1                  unchanged, none added
+================================== ============================ ============================
+
+Bits 15:8 of the ID tell the grades apart (0x7C for 120 MHz parts, 0x7D
+for the 150 MHz grade). Bits 7:0 keep their meaning, so a driver that tests
+feature bits treats both grades alike.
+
+The outside delays of the ports are the chip's routes and the neighbouring
+blocks' registers, which the faster clock does not shorten. The port
+budgets therefore keep their values in ns, as the following table shows,
+and the time left inside the block is shorter than in the final.
+
+=============================== ============== ===================== =====================
+Ports                           Budget outside Inside, final         Inside, 150 MHz grade
+=============================== ============== ===================== =====================
+feature stream, in and out      5.4 ns         2.93 ns               1.27 ns
+result stream and ``irq``       3.75 ns        4.58 ns               2.92 ns
+AXI4-Lite, in and out           6.7 ns         9.97 ns of ``aclk``   6.63 ns of ``aclk``
+=============================== ============== ===================== =====================
+
+In cycles nothing changes at the ports. Every statement of sections 1 to 8
+that counts ``clk`` or ``aclk`` cycles holds for the grade with its periods.

@@ -1206,6 +1206,27 @@ is shown by the scan shift simulation of the routed final, which first
 takes both resets in functional mode and waits until the engine and spare
 gates are closed by their enables, then shifts every chain.
 
+From release 1.4 the bench also times the engine's start and stop at the
+ports: ``feat_ready`` first rises at edge 532 after the register file
+takes ENABLE = 1 on a stopped engine with a legal network, and is 0 from
+edge 2 after ENABLE = 0 on an idle engine (Iseo-TCN interface, section
+7.5.2). These hold only if the engine clock gives the edge that each
+command needs, and they kill the mutant that inverts the command term of
+the gate's enable. Two mutants of the gate still survive the sign-off
+command: the settled-state term stuck at 0 and the frame term stuck at 1.
+Both only add engine clock edges while every engine register holds its
+value, so no port shows them. A monitor that wraps the bench and reads
+the enable register by name (``make REVISION=final bench-final-gate``, RTL
+only, since the sign-off command's design check rejects a bench that
+reaches inside the block) checks the enable rule of section 7.5.1 in every
+cycle and the cases of section 7.5.2, and catches both. It also reports
+which condition held the gate last before each fall. Over the 12 runs the
+command, the stop or weight request, the busy sequencer (weight access,
+drain, stop pending and ERROR event), the RESULTS_SENT event and the core
+reset were each seen last. The frame term, the ENABLE term, the pass and
+scale terms and the result beat and FRAME_DONE terms never were, since in
+these runs a later term always outlasted them.
+
 17.8 Results
 ------------
 
@@ -1233,7 +1254,160 @@ latency                       11 cycles             11 cycles
 The worst setup path is still the reset input ``aresetn`` into its
 synchronizer's first stage. Every other target holds as in section 16.
 
-18 Decisions
+18 Release 1.4: 150 MHz grade of the final revision
+==================================================
+
+The chip's next product needs about a quarter more MAC throughput from its
+one engine. The engine's cycle counts are set by the MAC array, so the
+throughput comes from the clock. Release 1.4 adds a 150 MHz grade of the
+final revision, a fourth layout built from the final's function in the
+base outline, with its own locked limits (``iseo_tcn_150.limits.toml``)
+and sign-off configuration (``iseo_tcn_150.toml``).
+
+The released revisions stay exactly as released. Every change of this
+release is in files that only the grade reads: its patch on the final's
+copy (``eco/grade150.patch``), its constraints (``constraints/grade150/``),
+its flow variant (``flow/grade150.mk``) and hooks (``flow/*_150.tcl``), and
+its configurations. The base and metal GDS stay held to release 1.1's
+digest (section 16.2), and the final's 120 MHz GDS is now held in the same
+way to a digest of release 1.3's (``eco/release_1_3_masks.json``, written
+by the mask comparison script from the release run's build of commit
+bcf74f7), which ``make compare-release-final`` compares and which
+``make compare-release-final-bad`` shows failing for a moved cell, a
+Metal5 box and a changed cell.
+
+18.1 Targets
+------------
+
+The grade keeps every target of the specification with the clock raised,
+as the following table shows. The outside delays of the ports are the
+chip's routes and the neighbouring blocks' registers, which a faster clock
+in this block does not shorten, so the port budgets keep their values in
+ns (design review, R27).
+
+==================================== ===================== =====================
+Figure                               120 MHz revisions     150 MHz grade
+==================================== ===================== =====================
+``clk`` and ``aclk`` periods (func)  8.333, 16.666 ns      6.666, 13.332 ns
+uncertainty, hold and setup          0.05, 0.25 ns         0.05, 0.25 ns
+feature stream in and out            5.4 ns, 2.93 inside   5.4 ns, 1.27 inside
+result stream and ``irq``            3.75 ns               3.75 ns
+AXI4-Lite                            6.7 ns                6.7 ns
+scan shift, both clocks              40 ns, 16 ns          40 ns, 16 ns
+latency, last tap read to history    11 cycles (final)     at most 12 cycles
+==================================== ===================== =====================
+
+The derates, corners, layers, 3 % static IR drop at the computing window's
+power, 90 % MAC occupancy, full scan, spare reach of 200 um, the kit's
+extra DRC rules, coverage and mutants stand as for the final. Outline,
+pins, pin order, straps and macro places are the base's. The grade's ID
+and its port behaviour are given in the Iseo-TCN interface, section 9.
+Power over both windows of section 17.1 is recorded at 150 MHz and carries
+no target.
+
+18.2 Trial and pipeline
+-----------------------
+
+The final's RTL was synthesized with the grade's constraints and placed in
+the base outline before any RTL change (run 25). Placement has ideal
+clocks, so the placer and the trial's path report (``make REVISION=150
+place-paths``) give the 18 SRAM clock pins an ideal latency of -1.1 ns, the
+derated worth of the planned lead at a capture register (section 18.3).
+This is a setting of the flow (``SRAM_CLOCK_IDEAL_LEAD``), and the sign-off
+constraints have no latency. The worst placed slack was -0.030 ns, 0.4 %
+of the period, on the feature port, and every other class was positive:
+SRAM reads +0.156 ns, scale multiply +0.616 ns in 31 levels, tap pointer
++0.848 ns, adder tree and accumulation +0.352 ns, gather crossbar
++3.002 ns, register file reads to ``aclk`` +0.855 ns, result port
++0.536 ns. No path needed an RTL cut, so no logic was moved and no stage
+was added. The grade keeps the final's pipeline, its 11-cycle latency, its
+layer gap, the edge at which the next layer's scale prefetch may write
+the scale buffer, and the engine gate's drain term of 15 cycles against a
+drain of 13. Synthesis was not allowed to retime, and the design has no
+``[[retimed]]`` entry.
+
+The grade's RTL differs from the final's only in the ID value,
+0x15E0_7D07. The feature port was mended in the layout: its 34 registers
+(``feat_valid``, ``feat_data`` and ``feat_ready``) are fixed at their pins
+before the first placement, beside the reset synchronizers' first stages.
+In the trial the ``valid`` register had followed its loads 0.98 mm into
+the core.
+
+18.3 Clock tree
+---------------
+
+The register tree, the engine gate with its copy on the SRAM branch, the
+spare gates and the data path gates are those of release 1.3. The SRAM
+reads need their lead only at their 384 capture registers, so the lead is
+given there and not behind the register tree's root. A lead behind the
+root would move every register, and the feature ports, whose budget
+counts from a register at the mean derated late to the port register
+derated early, lose 10 % of the whole insertion delay to the derates. The
+first routed layout with a 1.5 ns lead behind the root (register mean
+2.50 ns) missed setup by 0.046 ns at sign-off at ``feat_valid``.
+
+The branches and their derived figures are listed below, at the slow
+corner, from the routed layout of commit 0dbfa2b (the clock report).
+
+================================ ======================================== ===================
+Branch or figure                 Rule                                     Routed
+================================ ======================================== ===================
+SRAM branch                      from the ``clk`` port through its own    1.203 ns
+                                 root buffer and the engine gate's copy,
+                                 which stands at the branch's tree
+register mean                    the tree's own insertion delay, with the 1.953 ns
+                                 SRAM branch 0.8 ns +- 0.15 ahead of it
+capture registers                two capture clock gates of the gather    mean lead 1.462 ns
+                                 unit get buffers at their clock inputs
+                                 until their registers lead the SRAM
+                                 pins by 1.5 ns
+derated lead at every capture    0.95 times the register's arrival less   1.140 ns (worst)
+register                         1.05 times its SRAM pin's, at least
+                                 1.1 ns
+``aclk`` registers               the ``clk`` register mean, +- 0.15 ns    +0.050 ns
+port registers                   within 0.5 ns of their clock's mean      -0.164 ns (worst)
+================================ ======================================== ===================
+
+The 1.1 ns bound on the derated lead is the SRAM read's shortfall with
+ideal clocks at placement (0.96 ns) and a margin. ``make clock-report``
+checks it register by register, with the SRAM pins' setup and hold, and
+fails on the broken tree of ``clock-report-bad``. The routed SRAM pins
+keep input setup of 2.730 ns and input hold of 0.299 ns at the slow
+corner, and input hold of 0.119 ns and output hold of 1.577 ns at the fast
+corner. Capture registers stay in their pin channels, within 300 um of
+their pins.
+
+18.4 Hold repair
+----------------
+
+The feature inputs leave 1.27 ns inside the block, which their setup at
+the slow corner and their hold at the fast corner share. With the
+registers at the pins, the derates on about 2 ns of insertion delay and
+the scan flip-flop's setup of 0.33 ns leave a little over 0.4 ns for the
+port's buffer and any hold delay at the slow corner. The repair is
+therefore held to the least delay that the fast corner needs.
+
+- The hold margin of every repair of the grade is 0.05 ns.
+- The SRAM clock pins get 0.05 ns more hold uncertainty in the flow's own
+  sessions, because sign-off's extraction read up to 55 ps less hold slack
+  there than the flow's. The sign-off constraints are not changed.
+- The estimates of the tree and global route stages read about 0.08 ns
+  less hold slack at the feature registers than the routed wires, so their
+  repairs put in delay cells of 0.12 ns at the fast corner and 0.34 ns at
+  the slow one. After detailed routing, a hook swaps each such cell for
+  the smallest buffer on the extracted wires, with a second one where the
+  hold slack would fall below the margin, and routes those nets again
+  (33 cells swapped, one with a second buffer).
+
+18.5 Results
+------------
+
+The grade's figures are given in the README and in runs 26 and 27. The
+flow's routed layout of commit 0dbfa2b had setup +0.171 ns at the slow
+corner and hold +0.060 ns at the fast corner, and the sign-off command's
+timing groups read +0.093 ns and +0.068 ns on it.
+
+19 Decisions
 ============
 
 The following decisions settle points that the first version of this specification
