@@ -11,7 +11,8 @@ Iseo-TCN integration notes
 =======
 
 Iseo-TCN is delivered as one hard block, ``iseo_tcn``, in IHP SG13G2, in
-three revisions. The base revision ships with the current keyword model.
+three revisions, and the final revision also in a 150 MHz grade (section
+12). The base revision ships with the current keyword model.
 The final revision adds the per-layer residual add for the residual
 keyword model. The metal revision is the base revision with the
 RESULTS_SENT interrupt event, made as a metal-only change of the base
@@ -422,3 +423,44 @@ cluster's tie nets to the new logic and to the reset that the function
 needs. An open gate clocks every spare behind it, which costs clock power
 (about 0.37 mW for all of them) but no function, because the unused
 spares hold their tied inputs and drive only the next scan input.
+
+12 150 MHz grade of the final revision
+======================================
+
+12.1 Clocks, ports and registers
+--------------------------------
+
+The 150 MHz grade is the final revision's function in a layout of its
+own, in the same outline, pins, pin order, macro places and power grid as
+the other three, so it drops into the same place on the chip. ``clk`` runs
+at 150 MHz and ``aclk``, divided by two as in section 2, at 75 MHz. The
+rules of sections 2 and 3 hold with these periods. Software tells it from
+the 120 MHz final by bits 15:8 of the ID, 0x7D against 0x7C, and treats it
+as the final by its feature bits (Iseo-TCN interface, section 9). Every
+register, cycle count and port protocol is the final's.
+
+The port budgets of section 4 keep their values in ns at 150 MHz (feature
+stream 5.4 ns, result stream and ``irq`` 3.75 ns, AXI4-Lite 6.7 ns, scan
+16 ns), because the chip's routes and the neighbouring registers do not
+get faster with the block's clock. The chip must therefore give the
+feature stream no more than 5.4 ns outside the block at 150 MHz, as at
+120 MHz. Inside, the grade keeps 1.27 ns on the feature ports, with its
+feature registers at the pins. Its timing views are those of its own
+layout and differ from the final's.
+
+12.2 Power and IR drop
+----------------------
+
+The grade's power over the two windows of section 11.1, at 150 MHz, is
+given below. It carries no target. The figures are from the grade's
+record run (run 27), with the same SRAM model estimate as in section 11.1.
+
+============ =================================================== ===============
+Window       Span                                                150 MHz grade
+============ =================================================== ===============
+computing    frames 8 to 23, 94.9 % of the MAC slots busy        60.445 mW
+waiting      2,000 cycles between frames, both clocks running    3.044 mW
+============ =================================================== ===============
+
+The energy of a frame is that of the final, so the computing power scales
+with the clock. The static IR drop is signed off at the computing power.

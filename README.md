@@ -13,34 +13,38 @@ controller that no result beat is left in the block. The final revision adds a p
 add for the residual keyword model and carries RESULTS_SENT as well. From release 1.3 it stops the
 clock of its engine while it waits for a frame and gates the pin registers that do no work, which
 takes its power from 54.9 to 48.6 mW while it computes and from 13.0 to 2.4 mW while it waits.
+Release 1.4 adds a 150 MHz grade of the final revision, a fourth layout in the same outline with
+the final's function and cycle counts, ID 0x15E0_7D07, and the port budgets kept in ns, for a
+quarter more MAC throughput.
 
-![Routed block, final revision of release 1.3](runs/iseo_tcn_final_route.png)
+![Routed block, 150 MHz grade of release 1.4](runs/iseo_tcn_150_route.png)
 
 The figures below are those of the release run of release 1.3 (run 24). The base and metal
 layouts are those of release 1.1, held to its GDS by a committed digest, and their figures equal
 runs 17 and 20. The final's power is given over two windows of the workload run, against release
 1.2's final over the same windows (run 21).
 
-| Target | Specification | Base | Final | Metal |
-|---|---|---|---|---|
-| Power while computing, frames 8 to 23 of the workload | at least 5 % below release 1.2's 54.932 mW (goal 52.185 mW) | | 48.556 mW, 11.6 % below | |
-| Power while waiting, 2,000 cycles between frames, both clocks running | at least 50 % below release 1.2's 13.047 mW (goal 6.523 mW) | | 2.433 mW, 81.4 % below (an estimate: the SRAM models give no power while deselected) | |
-| Core clock, setup at the slow corner | 120 MHz, 0.25 ns uncertainty, 5 % OCV | +0.906 ns (reset input aresetn), TNS 0 | +0.916 ns (reset input aresetn), TNS 0 | +0.715 ns (read data bit 2, through the change), TNS 0 |
-| Setup at the typical and fast corners | positive | +1.315, +1.551 ns | +1.323, +1.556 ns | +1.315, +1.551 ns |
-| Hold at the slow, typical and fast corners | 0.05 ns uncertainty | +0.197, +0.118, +0.060 ns | +0.241, +0.170, +0.106 ns | +0.197, +0.118, +0.060 ns, no thinner than the base's |
-| Paths of the metal change, every mode and corner | positive, hold no thinner than the base's | | | setup +0.715 ns or more, hold +0.168 ns or more (`make eco-slack`) |
-| AXI4-Lite clock | 60 MHz, divided from clk, synchronous | timed with clk as related clocks; routed aclk register mean -0.030 ns from the clk register mean | the same; -0.005 ns | the same; -0.027 ns |
-| Modes | func, and shift at 25 MHz | both timed at three corners; shift setup +17.272 ns | the same; +17.444 ns | the same; +16.107 ns |
-| Port budgets | feature 5.4 ns, result and irq 3.75 ns, AXI 6.7 ns, scan 16 ns | met in the sdc, slack and clock checks | the same | the same |
-| Outline | 3:2, 51 % starting utilization on the base netlist | 2400 x 1600 um; 54.8 % routed with spares | the base's outline, pins, macros and straps (`make compare-layouts`); 55.7 % routed | the base's layout: 0 cells added, moved or removed, base layers, outline and pins frozen |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2 | the same | the change on Metal1 to Metal4 and Via1 to Via3 only (`make compare-masks`) |
-| Static IR drop | within 3 % per rail | VDD 0.083 %, VSS 0.061 % at 23.37 mW | VDD 0.134 %, VSS 0.075 % at 48.56 mW, the computing window | VDD 0.083 %, VSS 0.061 % at 23.39 mW |
-| Latency, last tap read to history write | at most 12 cycles | 10 cycles on all 1,680 channels (`make latency-probe`) | 11 cycles on all 1,680 channels, with and without residual layers | 10 cycles on all 1,680 channels |
-| Sustained MAC occupancy | at least 90 % | 95.1 % | 94.9 %, RESIDUAL set on layer 0 | 95.1 % |
-| Size | about 30,000 cells, 32,500 after the drop | 21,529 synthesized cells; 648 spare cells in 36 clusters, every cell within 194.3 um of one | 22,987 synthesized cells; 666 spare cells in 37 clusters, within 192.5 um, the 74 spare flip-flops behind two held-off clock gates | 21,450 cells in the resynthesized netlist; the change takes 56 gates, 18 buffers and 4 flip-flops from spares |
-| DRC, LVS, antennas | clean | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 |
-| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 %, 98.47 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 27 of 30 and 20 of 20 | 99.32 %, 98.52 %; 28 of 30 and 20 of 20 |
-| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed |
+| Target | Specification | Base | Final | Metal | Final, 150 MHz grade |
+|---|---|---|---|---|---|
+| Power while computing, frames 8 to 23 of the workload | at least 5 % below release 1.2's 54.932 mW (goal 52.185 mW) | | 48.556 mW, 11.6 % below | | 60.445 mW at 150 MHz, no target |
+| Power while waiting, 2,000 cycles between frames, both clocks running | at least 50 % below release 1.2's 13.047 mW (goal 6.523 mW) | | 2.433 mW, 81.4 % below (an estimate: the SRAM models give no power while deselected) | | 3.044 mW at 150 MHz, no target (the same estimate) |
+| Core clock, setup at the slow corner | 120 MHz (150 MHz for the grade), 0.25 ns uncertainty, 5 % OCV | +0.906 ns (reset input aresetn), TNS 0 | +0.916 ns (reset input aresetn), TNS 0 | +0.715 ns (read data bit 2, through the change), TNS 0 | +0.093 ns at 150 MHz (feature input feat_data[22], its register at the pin), TNS 0 |
+| Setup at the typical and fast corners | positive | +1.315, +1.551 ns | +1.323, +1.556 ns | +1.315, +1.551 ns | +0.460, +0.659 ns |
+| Hold at the slow, typical and fast corners | 0.05 ns uncertainty | +0.197, +0.118, +0.060 ns | +0.241, +0.170, +0.106 ns | +0.197, +0.118, +0.060 ns, no thinner than the base's | +0.275, +0.150, +0.068 ns |
+| SRAM lead at the capture registers (grade) | derated lead at least the read's shortfall plus margin, 1.1 ns, at every capture register | | | | 1.140 ns at the worst of 384 registers, nominal 1.462 ns (routed, `make REVISION=150 clock-report`) |
+| Paths of the metal change, every mode and corner | positive, hold no thinner than the base's | | | setup +0.715 ns or more, hold +0.168 ns or more (`make eco-slack`) |  |
+| AXI4-Lite clock | clk divided by two, synchronous | timed with clk as related clocks; routed aclk register mean -0.030 ns from the clk register mean | the same; -0.005 ns | the same; -0.027 ns | 75 MHz, timed with clk as related clocks; routed aclk register mean +0.050 ns from the clk register mean |
+| Modes | func, and shift at 25 MHz | both timed at three corners; shift setup +17.272 ns | the same; +17.444 ns | the same; +16.107 ns | the same; shift setup +17.668 ns |
+| Port budgets | feature 5.4 ns, result and irq 3.75 ns, AXI 6.7 ns, scan 16 ns | met in the sdc, slack and clock checks | the same | the same | the same budgets in ns, 1.27 ns inside on the feature ports; met in the sdc, slack and clock checks |
+| Outline | 3:2, 51 % starting utilization on the base netlist | 2400 x 1600 um; 54.8 % routed with spares | the base's outline, pins, macros and straps (`make compare-layouts`); 55.7 % routed | the base's layout: 0 cells added, moved or removed, base layers, outline and pins frozen | the base's outline, pins, macros and straps (`make compare-layouts-150`); 55.8 % routed |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2 | the same | the change on Metal1 to Metal4 and Via1 to Via3 only (`make compare-masks`) | the same |
+| Static IR drop | within 3 % per rail | VDD 0.083 %, VSS 0.061 % at 23.37 mW | VDD 0.134 %, VSS 0.075 % at 48.56 mW, the computing window | VDD 0.083 %, VSS 0.061 % at 23.39 mW | VDD 0.089 %, VSS 0.085 % |
+| Latency, last tap read to history write | at most 12 cycles | 10 cycles on all 1,680 channels (`make latency-probe`) | 11 cycles on all 1,680 channels, with and without residual layers | 10 cycles on all 1,680 channels | 11 cycles on all 1,680 channels, with and without residual layers (`make latency-probe-150`) |
+| Sustained MAC occupancy | at least 90 % | 95.1 % | 94.9 %, RESIDUAL set on layer 0 | 95.1 % | 94.9 % at 150 MHz, RESIDUAL set on layer 0 |
+| Size | about 30,000 cells, 32,500 after the drop | 21,529 synthesized cells; 648 spare cells in 36 clusters, every cell within 194.3 um of one | 22,987 synthesized cells; 666 spare cells in 37 clusters, within 192.5 um, the 74 spare flip-flops behind two held-off clock gates | 21,450 cells in the resynthesized netlist; the change takes 56 gates, 18 buffers and 4 flip-flops from spares | 22,918 synthesized cells; 684 spare cells in 38 clusters, within 193.8 um, the 76 spare flip-flops behind two held-off clock gates |
+| DRC, LVS, antennas | clean | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0 |
+| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 %, 98.47 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 (27 of 30 in run 24, before the bench timed the engine start and stop) | 99.32 %, 98.52 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 |
+| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed |  |
 
 **Release 1.3** is commit bcf74f7. One run of `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of that commit rebuilt the three revisions, found the base and metal GDS equal to
@@ -79,33 +83,36 @@ The open points are listed below. None is held open by the sign-off command.
 ## Use
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the sign-off command's
-function checks with coverage and mutants on the base and final revisions, the reference model
-checks (the history mapping, the residual arithmetic over every input and factor, and the
-RESULTS_SENT rule on the final's copy), the latency probes, and for the base and final
-revisions the flow through placement with its constraint, macro and supply checks, the
-placed-design floorplan and scan check, equivalence of the placed netlist with the RTL, the early
-sign-off on the placed DEF and the four-state check. The base layout is routed in between,
-because the final floorplan starts from it, and its GDS is then compared with the digest of
-release 1.1. Each project check also runs once on a bad input, where it must fail. The run ends
-with a count of passed and failed steps.
+function checks with coverage and mutants on the base and final revisions and the 150 MHz grade,
+the reference model checks (the history mapping, the residual arithmetic over every input and
+factor, and the RESULTS_SENT rule on the final's copy), the latency probes of the base, final
+and grade with their broken copies, and for the base and the grade the flow through placement
+with its constraint, macro and supply checks, the placed-design floorplan and scan check,
+equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the
+four-state check. The base layout is routed in between, because the grade's floorplan starts
+from it, and its GDS is then compared with the digest of release 1.1. Each project check also
+runs once on a bad input, where it must fail. The run ends with a count of passed and failed
+steps.
 
-CI leaves these steps to `make signoff`: every step of the metal revision (its function checks,
-the RESULTS_SENT model check on its copy, its latency probe, the ECO stage, the mask
-comparison with the base and its broken copies, the equivalence proofs, the broken-RTL cases of
-its bench and the slack report of its change), the metal GDS against release 1.1, the
-broken-RTL cases of the final bench, the kept-net check of the final's routed DEF, the final's
-scan shift with its clock gates closed and its spare gate check, with their broken copies, the
-kit's extra DRC rules and the sign-off command's whole runs, the final's wait configuration
-among them. `.ci/run` passed its 32 steps in a
-fresh clone with an empty HOME in 17 min 59 s at commit 6050764, alone on the machine, and in
-25 min 54 s at commit 0a9f7b7 beside the release run of release 1.3. Release 1.2's CI took
-18 min 14 s, and release 1.1's, with the metal steps, 22 minutes for 36 steps.
+CI leaves these steps to `make signoff`: every layout step of the final revision (its flow
+through placement and the checks of its placed and routed layout, which the digest of release
+1.3 now guards), every step of the metal revision (its function checks, the RESULTS_SENT model
+check on its copy, its latency probe, the ECO stage, the mask comparison with the base and its
+broken copies, the equivalence proofs, the broken-RTL cases of its bench and the slack report of
+its change), the metal GDS against release 1.1 and the final's against release 1.3, the
+broken-RTL cases of the final and grade benches, the final's engine gate monitor, the kept-net
+checks of the routed DEFs, the scan shift with the clock gates closed, the spare gate checks and
+the derated SRAM lead of the grade, with their broken copies, the kit's extra DRC rules and the
+sign-off command's whole runs, the final's wait configuration among them.
 
-`make REVISION=final TARGET` and `make REVISION=metal TARGET` run a target on the final or the
-metal revision. Their sources are the base RTL, bench and model with `eco/final.patch` or
-`eco/metal.patch` applied by `make final-sources` or `make metal-sources` to a copy in
-`build/final/src` or `build/metal/src`. The final revision's layout is the flow variant `final`,
-built into the base's floorplan. The metal revision's layout is the flow variant `metal`, made by
+`make REVISION=final TARGET`, `make REVISION=metal TARGET` and `make REVISION=150 TARGET` run a
+target on the final or the metal revision or the final's 150 MHz grade. Their sources are the
+base RTL, bench and model with `eco/final.patch` or `eco/metal.patch` applied by `make
+final-sources` or `make metal-sources` to a copy in `build/final/src` or `build/metal/src`, and
+for the grade the final's copy with `eco/grade150.patch` (`make grade150-sources`,
+`build/grade150/src`). The final revision's layout is the flow variant `final`, built into the
+base's floorplan, and the grade's is the flow variant `grade150`, built the same way with its own
+constraints (`constraints/grade150/`) and hooks (`flow/grade150.mk`). The metal revision's layout is the flow variant `metal`, made by
 `make REVISION=metal final` from the base's routed database of the same build: the change is
 mapped onto free spare cells, no cell is added, removed or moved, and only the changed nets and
 branches are routed, on Metal1 to Metal4, with every other wire held. The base RTL, bench, model
@@ -119,25 +126,32 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route
 `compare-layouts` (the final layout against the base: die, core, pins, macros, straps),
 `compare-masks` (the metal GDS against the base's, layer by layer), `spare-report` (the spare
 clusters, their cells and the largest distance to one, and in the final the spare clock gates),
-`signoff-run-idle` (the final's wait configuration), `mutant-proofs` and
+`signoff-run-idle` (the final's wait configuration), `place-paths` (the grade's worst placed
+paths by class), `compare-layouts-150`, `kept-nets-150`, `latency-probe-150`,
+`compare-release-final` (the final GDS against release 1.3), `bench-final-gate` (the final bench
+inside the engine gate monitor, RTL only), `signoff-power-idle` (the grade's power while
+waiting), `mutant-proofs` and
 `mutant-proofs-bad` (the surviving mutants against the design, about 25 and 15 minutes,
 outside CI), and
 
-- `make signoff`, which rebuilds all three revisions from the committed files to GDS, compares
-  the base and metal GDS with the digest of release 1.1 (`eco/release_1_1_masks.json`,
-  `make compare-release`), starts the kit's extra DRC rules on all three layouts in the
-  background, and runs on each revision the sign-off command and the project's own checks
-  (floorplan and scan, scan shift on every chain, four-state RTL and netlist, clock report, spare
-  report, latency probe), with the final's wait configuration as a sign-off run of its own and
-  the final's scan shift and spare report on broken copies (an engine gate held open, spares
-  off their gates). Then come the layout comparison of the final with the base, the final's
-  kept nets, the metal revision's model checks, equivalence proofs and bench cases, the broken-RTL
-  cases of both benches, the slack report of the metal change and the mask comparison, and last
-  the results of the extra DRC rules. `make signoff SIGNOFF_FLAGS=--release` applies the release
-  bars to the three sign-off runs. The extra DRC rules run without them in either case.
-- `make handoff`, `make REVISION=final handoff` and `make REVISION=metal handoff`, which write
-  the hand-off views of a revision to `build/handoff/REVISION/` after its whole sign-off run has
-  passed on the same layout, and check them. None of them is committed.
+- `make signoff`, which rebuilds the four layouts from the committed files to GDS, compares the
+  base and metal GDS with the digest of release 1.1 (`eco/release_1_1_masks.json`, `make
+  compare-release`) and the final's with the digest of release 1.3
+  (`eco/release_1_3_masks.json`, `make compare-release-final`, with its broken copies), starts the
+  kit's extra DRC rules on all four layouts and the broken-RTL cases of the final, grade and
+  final gate benches in the background, and runs on each layout the sign-off command and the
+  project's own checks (floorplan and scan, scan shift on every chain, four-state RTL and netlist,
+  clock report, spare report, latency probe). The final's wait configuration is a sign-off run of
+  its own, the grade's power while waiting a power-only run, and the final's and grade's scan
+  shift, spare report and clock report also run on broken copies. Then come the layout
+  comparisons of the final and the grade with the base, their kept nets, the final's engine gate
+  monitor, the metal revision's model checks, equivalence proofs and bench cases, the slack
+  report of the metal change and the mask comparison, and last the background results. `make
+  signoff SIGNOFF_FLAGS=--release` applies the release bars to the four sign-off runs. The extra
+  DRC rules run without them in either case.
+- `make handoff` and `make REVISION=final|metal|150 handoff`, which write the hand-off views of a
+  layout to `build/handoff/REVISION/` after its whole sign-off run has passed on the same layout,
+  and check them. None of them is committed.
 
 The hand-off views are listed below.
 
@@ -165,13 +179,16 @@ their versions in [tools/README.rst](tools/README.rst).
 - `doc/plan.rst`: design specification (function, clocks, resets, memories, mapping,
   pipeline, throughput, floorplan, clock tree, grid, scan, the final revision in section 14,
   the metal revision with the spare cells and the layout of its change in section 15,
-  release 1.2 in section 16, and release 1.3, the final's power, in section 17).
+  release 1.2 in section 16, release 1.3, the final's power, in section 17, and release 1.4,
+  the 150 MHz grade, in section 18).
 - `doc/interface.rst`: ports, registers and ordering rules, with the final revision's
-  differences in section 7 (its engine clock in section 7.5) and RESULTS_SENT of the metal and
-  final revisions in section 8.
-- `doc/design_review.rst`: review findings with their fixes and tests, for all three revisions.
+  differences in section 7 (its engine clock in section 7.5), RESULTS_SENT of the metal and
+  final revisions in section 8 and the 150 MHz grade in section 9.
+- `doc/design_review.rst`: review findings with their fixes and tests, for all three revisions
+  and the 150 MHz grade (section 11).
 - `doc/integration.rst`: integration notes for all three revisions, with the changed masks of
-  the metal revision and the final's power and spare flip-flops in section 11.
+  the metal revision, the final's power and spare flip-flops in section 11 and the 150 MHz grade
+  in section 12.
 - `runs/runs.rst`: table of runs, with a record of each run that decided something. The routed
-  pictures are `runs/iseo_tcn_route.png`, `runs/iseo_tcn_final_route.png` and
-  `runs/iseo_tcn_metal_route.png`.
+  pictures are `runs/iseo_tcn_route.png`, `runs/iseo_tcn_final_route.png`,
+  `runs/iseo_tcn_metal_route.png` and `runs/iseo_tcn_150_route.png`.
