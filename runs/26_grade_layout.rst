@@ -56,6 +56,7 @@ B: lead at the capture registers                -0.049  +0.101  \-       \-
 C: as B, hold margin 0.05 ns                    -0.005  +0.021  -0.077   -0.005
 D: as C, SRAM hold uncertainty, port skew       -0.033  +0.070  \-       \-
 E: as C, SRAM hold uncertainty, none at ports   -0.011  +0.076  \-       \-
+F1: as F below, one delay cell kept              +0.073  +0.060  -0.008   \-
 F: as C, SRAM hold uncertainty, routed swap     +0.171  +0.060  +0.093   +0.068
 =============================================== ======= ======= ======== ========
 
@@ -83,6 +84,9 @@ F keeps C and the SRAM hold uncertainty of D, and a hook after detailed
 routing extracts the wires, swaps each delay cell on a feature input for
 the smallest buffer where the register's hold slack stays at 0.05 ns or
 more (one input needed a second buffer), and routes those nets again.
+Its first version, F1, swapped only for one buffer and kept the delay
+cell of ``feat_data[9]``, whose input has no port buffer, and sign-off
+read -0.008 ns there. F adds the second buffer where one is not enough.
 
 .. code-block:: text
 

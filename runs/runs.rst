@@ -55,7 +55,17 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 24    2026-12-21 14:00 bcf74f7  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `24_release.rst`
 24    2026-12-21 14:00 bcf74f7  release fin. +0.916  0      +0.106  0        0     563,192 um2 (55.7 %)   `24_release.rst`
 24    2026-12-21 14:00 bcf74f7  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `24_release.rst`
+25    2026-12-21 17:15 1f0a79c* detail pl. 150 -0.030  -0.030 \-      \-       \-    533,820 um2 (54.9 %)   `25_grade_trial.rst`
+26    2026-12-21 17:33 1f0a79c  sign-off 150 -0.046  -0.065 +0.053  1        0     555,088 um2 (55.4 %)   `26_grade_layout.rst`
+26    2026-12-21 18:23 0dbfa2b  final 150    +0.171  0      +0.060  0        0     567,307 um2 (55.8 %)   `26_grade_layout.rst`
+27    2026-12-21 18:20 0dbfa2b  record 150   +0.093  0      +0.068  \-       \-    567,307 um2 (55.8 %)   `27_grade_signoff_groups.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
+
+Run 25 (marked ``*``) ran on the working tree before commit 1f0a79c,
+with an empty grade patch and without the hook that fixes the feature
+port registers, and its slack is the placed slack with the SRAM clock
+pins 1.1 ns ahead as an ideal latency. Run 26's first row gives the
+sign-off command's timing groups on the first routed grade.
 
 Runs 15 and 16 give the sign-off command's figures from its timing and
 layout groups (run 15's base and final, and run 16's second line, which
@@ -71,14 +81,16 @@ second layouts of release 1.2), run 19 of the final's record groups and
 run 20 of all three, run 21 of the final's power over the computing and waiting windows on
 release 1.2's layout, run 22 of the final's power measures (layouts in a
 scratch clone), run 23 of the record rows of the final's two
-configurations, and run 24 of all three with the final's wait
-configuration.
+configurations, run 24 of all three with the final's wait
+configuration, and runs 25 to 27 of the 150 MHz grade (its placement
+trial, its layout and its sign-off groups with the record rows).
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.
 
 ``runs/signoff.csv`` holds the main figures of run 15 for the base with
 its spare cells, of run 16 for the metal revision and of run 23 for the
-final revision of release 1.3 and its wait configuration, written by the
+final revision of release 1.3 and its wait configuration, and of run 27
+for the 150 MHz grade, written by the
 sign-off command's ``--record`` option. The sign-off command compares
 every later whole run of each configuration with its own rows.
