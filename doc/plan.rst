@@ -1402,10 +1402,33 @@ therefore held to the least delay that the fast corner needs.
 18.5 Results
 ------------
 
-The grade's figures are given in the README and in runs 26 and 27. The
-flow's routed layout of commit 0dbfa2b had setup +0.171 ns at the slow
-corner and hold +0.060 ns at the fast corner, and the sign-off command's
-timing groups read +0.093 ns and +0.068 ns on it.
+The following table gives the grade against the final revision of
+release 1.3, from the release run of release 1.4 (run 28), in which both
+signed off under the release bars.
+
+============================= ======================= =======================
+Figure                        Final, 120 MHz          150 MHz grade
+============================= ======================= =======================
+setup, slow, typical, fast    +0.916, +1.323,         +0.093, +0.460,
+                              +1.556 ns               +0.659 ns
+hold, slow, typical, fast     +0.241, +0.170,         +0.275, +0.150,
+                              +0.106 ns               +0.068 ns
+worst setup path              reset input ``aresetn`` feature input
+                                                      ``feat_data[22]``
+shift setup, slow             +17.444 ns              +17.668 ns
+power while computing         48.556 mW               60.445 mW
+power while waiting           2.433 mW                3.044 mW
+IR drop, VDD and VSS          0.134, 0.075 %          0.089, 0.085 %
+synthesized cells             22,987                  22,918
+cell area, routed utilization 563,192 um2, 55.7 %     567,307 um2, 55.8 %
+spare clusters, reach         37, 192.5 um            38, 193.8 um
+latency                       11 cycles               11 cycles
+MAC occupancy                 94.9 %                  94.9 %
+============================= ======================= =======================
+
+The grade computes each frame in the final's cycles, so its frame takes
+four fifths of the time and its power while computing rises with the
+clock. The energy of a frame stays that of the final.
 
 19 Decisions
 ============

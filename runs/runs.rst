@@ -59,6 +59,10 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 26    2026-12-21 17:33 1f0a79c  sign-off 150 -0.046  -0.065 +0.053  1        0     555,088 um2 (55.4 %)   `26_grade_layout.rst`
 26    2026-12-21 18:23 0dbfa2b  final 150    +0.171  0      +0.060  0        0     567,307 um2 (55.8 %)   `26_grade_layout.rst`
 27    2026-12-21 18:20 0dbfa2b  record 150   +0.093  0      +0.068  \-       \-    567,307 um2 (55.8 %)   `27_grade_signoff_groups.rst`
+28    2026-12-21 18:47 c066310  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `28_release.rst`
+28    2026-12-21 18:47 c066310  release fin. +0.916  0      +0.106  0        0     563,192 um2 (55.7 %)   `28_release.rst`
+28    2026-12-21 18:47 c066310  release 150  +0.093  0      +0.068  0        0     567,307 um2 (55.8 %)   `28_release.rst`
+28    2026-12-21 18:47 c066310  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `28_release.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 25 (marked ``*``) ran on the working tree before commit 1f0a79c,
@@ -82,8 +86,9 @@ run 20 of all three, run 21 of the final's power over the computing and waiting 
 release 1.2's layout, run 22 of the final's power measures (layouts in a
 scratch clone), run 23 of the record rows of the final's two
 configurations, run 24 of all three with the final's wait
-configuration, and runs 25 to 27 of the 150 MHz grade (its placement
-trial, its layout and its sign-off groups with the record rows).
+configuration, runs 25 to 27 of the 150 MHz grade (its placement
+trial, its layout and its sign-off groups with the record rows), and run
+28 of all four layouts with the final's wait configuration.
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.

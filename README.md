@@ -19,10 +19,11 @@ quarter more MAC throughput.
 
 ![Routed block, 150 MHz grade of release 1.4](runs/iseo_tcn_150_route.png)
 
-The figures below are those of the release run of release 1.3 (run 24). The base and metal
-layouts are those of release 1.1, held to its GDS by a committed digest, and their figures equal
-runs 17 and 20. The final's power is given over two windows of the workload run, against release
-1.2's final over the same windows (run 21).
+The figures below are those of the release run of release 1.4 (run 28). The base and metal
+layouts are those of release 1.1 and the final's that of release 1.3, each held to its GDS by a
+committed digest, so their figures equal runs 17, 20 and 24. The final's power is given over two
+windows of the workload run, against release 1.2's final over the same windows (run 21). The
+grade's power is given over the same windows at 150 MHz and carries no target.
 
 | Target | Specification | Base | Final | Metal | Final, 150 MHz grade |
 |---|---|---|---|---|---|
@@ -38,27 +39,29 @@ runs 17 and 20. The final's power is given over two windows of the workload run,
 | Port budgets | feature 5.4 ns, result and irq 3.75 ns, AXI 6.7 ns, scan 16 ns | met in the sdc, slack and clock checks | the same | the same | the same budgets in ns, 1.27 ns inside on the feature ports; met in the sdc, slack and clock checks |
 | Outline | 3:2, 51 % starting utilization on the base netlist | 2400 x 1600 um; 54.8 % routed with spares | the base's outline, pins, macros and straps (`make compare-layouts`); 55.7 % routed | the base's layout: 0 cells added, moved or removed, base layers, outline and pins frozen | the base's outline, pins, macros and straps (`make compare-layouts-150`); 55.8 % routed |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2 | the same | the change on Metal1 to Metal4 and Via1 to Via3 only (`make compare-masks`) | the same |
-| Static IR drop | within 3 % per rail | VDD 0.083 %, VSS 0.061 % at 23.37 mW | VDD 0.134 %, VSS 0.075 % at 48.56 mW, the computing window | VDD 0.083 %, VSS 0.061 % at 23.39 mW | VDD 0.089 %, VSS 0.085 % |
+| Static IR drop | within 3 % per rail | VDD 0.083 %, VSS 0.061 % at 23.37 mW | VDD 0.134 %, VSS 0.075 % at 48.56 mW, the computing window | VDD 0.083 %, VSS 0.061 % at 23.39 mW | VDD 0.089 %, VSS 0.085 % at 60.44 mW, the computing window at 150 MHz |
 | Latency, last tap read to history write | at most 12 cycles | 10 cycles on all 1,680 channels (`make latency-probe`) | 11 cycles on all 1,680 channels, with and without residual layers | 10 cycles on all 1,680 channels | 11 cycles on all 1,680 channels, with and without residual layers (`make latency-probe-150`) |
 | Sustained MAC occupancy | at least 90 % | 95.1 % | 94.9 %, RESIDUAL set on layer 0 | 95.1 % | 94.9 % at 150 MHz, RESIDUAL set on layer 0 |
 | Size | about 30,000 cells, 32,500 after the drop | 21,529 synthesized cells; 648 spare cells in 36 clusters, every cell within 194.3 um of one | 22,987 synthesized cells; 666 spare cells in 37 clusters, within 192.5 um, the 74 spare flip-flops behind two held-off clock gates | 21,450 cells in the resynthesized netlist; the change takes 56 gates, 18 buffers and 4 flip-flops from spares | 22,918 synthesized cells; 684 spare cells in 38 clusters, within 193.8 um, the 76 spare flip-flops behind two held-off clock gates |
-| DRC, LVS, antennas | clean | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0 |
+| DRC, LVS, antennas | clean | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 |
 | Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 %, 98.47 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 (27 of 30 in run 24, before the bench timed the engine start and stop) | 99.32 %, 98.52 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 |
-| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed |  |
+| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed | PASS, 31 passed |
 
-**Release 1.3** is commit bcf74f7. One run of `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of that commit rebuilt the three revisions, found the base and metal GDS equal to
-release 1.1's, and ended with SIGNOFF PASS under the release bars on each revision and on the
-final's wait configuration, with the kit's extra DRC rules, the project's own checks, the layout
-comparison and the mask comparison passing, 46 of 46 steps in 132 minutes (run 24,
-`runs/24_release.rst`). The hand-off views of all three revisions were built from run 24 and
-passed their 47 checks each. In this
-release the final revision gains an engine clock gate, clock gates on its pin registers, pointers
-and allocator, and spare flip-flops behind held-off gates (Iseo-TCN design specification,
-section 17, and runs 21 to 23). Its function, registers and port timing are unchanged. The
-commits after bcf74f7 add records, documents and the routed picture. None of them changes a
-design source, a constraint or a layout script.
+**Release 1.4** is commit c066310. One run of `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of that commit rebuilt the four layouts, found the base and metal GDS equal to
+release 1.1's and the final's equal to release 1.3's, and ended with SIGNOFF PASS under the release
+bars on each layout and on the final's wait configuration, with the kit's extra DRC rules, the
+project's own checks, the layout and mask comparisons and the broken-copy benches passing,
+65 of 65 steps in 130 minutes (run 28, `runs/28_release.rst`). The hand-off views of all four layouts were built
+from run 28 and passed their 47 checks each. In this release the 150 MHz grade closes on the final's RTL with
+only its ID changed: the SRAM reads get their lead at the capture registers alone, and the hold
+repair keeps to what the fast corner needs at the feature inputs (Iseo-TCN design specification,
+section 18, and runs 25 to 27). The final's bench now times the engine start and stop at the
+ports, and the final's GDS is held to release 1.3's digest. The commits after c066310 add
+records, documents and README text. None of them changes a design source, a constraint or a
+layout script.
 
+- Release 1.3 is commit bcf74f7 (run 24): the final revision's power while computing and waiting.
 - Release 1.2 is commit 3b82a9b (run 20): the final revision with RESULTS_SENT.
 - Release 1.1 is commit 6f5619b (run 17): spare cells in both layouts and the metal revision.
 - Release 1.0 is commit efd5dc5 (run 14): the base and final revisions.
@@ -67,18 +70,21 @@ The open points are listed below. None is held open by the sign-off command.
 
 | Open point | Where |
 |---|---|
-| The waiting power and the SRAM share of both windows rest on the SRAM models' zero power for a deselected macro whose clock runs. | run 21 and run 22 |
-| Three mutants of the final survive: the engine gate held open longer (ENABLE's term of the settled state stuck at 0, the frame term stuck at 1, the command term inverted). They change only when the engine clock runs, which no port shows. They were not proved equal. | run 24 |
-| The layout repeats the engine gate as a second cell at the root of the SRAM branch, with the same enable, so the branch keeps its lead; the specification's one gate is two cells in the layout. | Iseo-TCN design specification, section 17.3 |
-| Power measures were judged on routed layouts, not at placement or the tree stage, because the sign-off command's power group needs routed nets. Sizing for power and a shallower tree were not tried. | run 22 |
-| The whole sign-off runs of the final and its wait configuration ran only inside the release run, under the release bars. | run 24 |
-| The engine gate stays open for the pipeline drain while the sequencer's gap counter has not saturated: 15 cycles against a drain of 13. A deeper pipeline would need that term again. Some open terms (the events, the pending RESULTS_SENT, the later weight tags) were never seen to be the last to hold the gate. | Iseo-TCN interface, section 7.5.1 |
+| The grade's feature inputs set its setup slack, +0.093 ns at sign-off: their 1.27 ns inside is shared by setup at the slow corner and hold at the fast corner, and the margin rests on the post-route swap of the repairs' hold delay cells for buffers. The derated SRAM lead keeps 0.040 ns over its 1.1 ns bound at the worst capture register. | runs 26 and 28 |
+| The grade's repairs use a hold margin of 0.05 ns, with 0.05 ns more hold uncertainty at the SRAM clock pins in the flow only, because sign-off's extraction read up to 55 ps less hold slack there. Hold at sign-off is +0.068 ns. | Iseo-TCN design specification, section 18.4 |
+| Two mutants of the final and of the grade survive the sign-off command: the engine gate held open longer (the settled-state term stuck at 0, the frame term stuck at 1). No port differs in any cycle of any run. The RTL-only monitor of the enable register (`make REVISION=final bench-final-gate`) catches both; they were not proved equal. | Iseo-TCN design specification, section 17.7 |
+| The monitor's checks of the timing table of interface section 7.5.2 were not seen to fail on their own, because its enable rule check fires first on every broken copy, and the case of a last beat one edge after FRAME_DONE (enable falls at edge 3) never arose in a form it recognised. Edge 532 of the engine start was measured on the design with its clock running and then written into the interface. | Iseo-TCN interface, section 7.5.2 |
+| The frame, ENABLE, pass, scale, result beat and FRAME_DONE terms of the engine gate's enable were never the last to hold the gate in the final's runs; a later term always outlasted them. | Iseo-TCN design specification, section 17.7 |
+| The waiting power and the SRAM share of both windows rest on the SRAM models' zero power for a deselected macro whose clock runs. | runs 21, 22 and 27 |
+| The layout repeats the engine gate as a second cell on the SRAM branch, with the same enable; the specification's one gate is two cells in each gated layout. | Iseo-TCN design specification, sections 17.3 and 18.3 |
+| Power measures of release 1.3 were judged on routed layouts only, because the power group needs routed nets. Sizing for power and a shallower tree were not tried. | run 22 |
+| The engine gate stays open for the pipeline drain while the sequencer's gap counter has not saturated: 15 cycles against a drain of 13, in the final and the grade. A deeper pipeline would need that term again. | Iseo-TCN interface, section 7.5.1 |
 | RESULTS_SENT is exact for the last frame only when the event of the frames before was cleared before the last pass ended. | Iseo-TCN integration notes, section 10.2 |
 | A bench copy whose pending flag is set by FRAME_DONE passes every run; it is argued to behave alike, not proved. Nor is the event's distance of two cycles from FRAME_DONE checked on its own. | Iseo-TCN design review, section 8 (F7) |
-| Two mutants survive in the base and metal revisions. Their proofs ran on the base RTL only. Compare points on random cycles: 348 (base), 350 (final), 349 (metal). | Iseo-TCN design review, section 6, and run 24 |
-| Not checked by sign-off: SRAM insides (black boxes), density (the chip's fill step), dynamic IR drop. | run 24, and Iseo-TCN integration notes, section 6 |
+| Two mutants survive in the base and metal revisions. Their proofs ran on the base RTL only. Compare points on random cycles: 348 (base), 350 (final), 351 (grade), 349 (metal). | Iseo-TCN design review, section 6, and run 28 |
+| Not checked by sign-off: SRAM insides (black boxes), density (the chip's fill step), dynamic IR drop. | run 28, and Iseo-TCN integration notes, section 6 |
 | The final's setup is bound by the reset inputs through a hold delay cell of 0.62 ns at each first stage. | run 24 |
-| 37 spare clusters in the final and 36 in the base instead of the plan's about 20, and a metal change of 56 gates and 18 buffers against 25 to 30 gates. The final's 200 um reach rests on closed row area (192.5 um). | runs 15, 16 and 24 |
+| 36 to 38 spare clusters against the plan's about 20, and a metal change of 56 gates and 18 buffers against 25 to 30 gates. The 200 um reach of the final and the grade rests on closed row area (192.5 and 193.8 um). | runs 15, 16, 24 and 27 |
 
 ## Use
 
@@ -103,7 +109,9 @@ its change), the metal GDS against release 1.1 and the final's against release 1
 broken-RTL cases of the final and grade benches, the final's engine gate monitor, the kept-net
 checks of the routed DEFs, the scan shift with the clock gates closed, the spare gate checks and
 the derated SRAM lead of the grade, with their broken copies, the kit's extra DRC rules and the
-sign-off command's whole runs, the final's wait configuration among them.
+sign-off command's whole runs, the final's wait configuration among them. `.ci/run` passed its
+36 steps in a fresh clone with an empty HOME in 19 min 51 s at commit c066310, beside the release
+run of release 1.4. Release 1.3's CI took 17 min 59 s alone for 32 steps.
 
 `make REVISION=final TARGET`, `make REVISION=metal TARGET` and `make REVISION=150 TARGET` run a
 target on the final or the metal revision or the final's 150 MHz grade. Their sources are the
