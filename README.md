@@ -6,7 +6,8 @@ int8 features it runs up to 16 causal convolution layers (up to four taps, dilat
 4 to 32 channels) through a 16-product MAC array, requantizes each output channel and writes it
 back as the next layer's history in eight two-port SRAM banks, or sends it on the result
 stream after the last layer. Weights and scales sit in two single-port SRAM banks loaded over
-AXI4-Lite. It is delivered in three revisions in one outline. The base revision runs the current
+AXI4-Lite. It is delivered in three revisions in one outline, and the final revision also in a
+150 MHz grade. The base revision runs the current
 keyword model and ships as the metal revision, which is the base with a third interrupt event,
 RESULTS_SENT, made as a metal-only change of the base layout on spare cells. The event tells the
 controller that no result beat is left in the block. The final revision adds a per-layer residual
