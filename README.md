@@ -111,8 +111,9 @@ broken-RTL cases of the final and grade benches, the final's engine gate monitor
 checks of the routed DEFs, the scan shift with the clock gates closed, the spare gate checks and
 the derated SRAM lead of the grade, with their broken copies, the kit's extra DRC rules and the
 sign-off command's whole runs, the final's wait configuration among them. `.ci/run` passed its
-36 steps in a fresh clone with an empty HOME in 19 min 51 s at commit c066310, beside the release
-run of release 1.4. Release 1.3's CI took 17 min 59 s alone for 32 steps.
+36 steps in a fresh clone with an empty HOME in 16 min 37 s at commit 5d41044, alone on the
+machine, and in 19 min 51 s at commit c066310 beside the release run of release 1.4. Release
+1.3's CI took 17 min 59 s alone for 32 steps.
 
 `make REVISION=final TARGET`, `make REVISION=metal TARGET` and `make REVISION=150 TARGET` run a
 target on the final or the metal revision or the final's 150 MHz grade. Their sources are the
