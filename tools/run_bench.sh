@@ -43,11 +43,14 @@ bench=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]
   awk '/^module sg13g2_slgcp_1 /,/^endmodule/' "$cells/sg13g2_stdcell.v"
 } > "$build/sg13g2_slgcp_1.v"
 
+# The design list's macros, with the cores of both macro families
+macros=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$design" |
+  sed "s#.*#$sram/&.v#")
+
 cat > "$build/files.f" <<LIST
 +define+FUNCTIONAL
-$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+$macros
 $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $build/sg13g2_slgcp_1.v
 $rtl

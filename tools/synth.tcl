@@ -7,6 +7,7 @@ set top          iseo_tcn
 set out_dir      $::env(SYNTH_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir     $::env(SRAM_DIR)
+set history_sram $::env(HISTORY_SRAM)
 set constraints  $::env(SYNTH_SDC_FILES)
 
 file mkdir $out_dir
@@ -33,7 +34,7 @@ set dont_use {
 }
 
 read_liberty -dont_use $dont_use $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/${history_sram}_slow_1p08V_125C.lib
 read_liberty $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # The clock gate wrapper instantiates sg13g2_slgcp_1, which the library
@@ -42,7 +43,7 @@ unset_dont_use sg13g2_slgcp_1
 
 read_lef -tech $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $sram_dir/lef/$history_sram.lef
 read_lef $sram_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 flow_source $platform_dir/setRC.tcl
 
