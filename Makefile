@@ -15,6 +15,9 @@
 # spare cells, made by a scripted stage on the base's routed database.
 # REVISION=150 is the final revision's 150 MHz grade, a flow variant with
 # its own constraints, patch on the final's sources and results.
+# REVISION=sp is the derivative with single-port history banks, a flow
+# variant with its own patch on the final's sources, outline, floorplan
+# and power grid.
 REVISION ?= base
 
 ifeq ($(REVISION),base)
@@ -68,8 +71,19 @@ SIGNOFF_CONFIG  = signoff/iseo_tcn_150.toml
 LATENCY_PROBE   = latency-probe-150
 CTS_HOOKS       = flow/post_cts_final.tcl
 PLACE_HOOKS     = flow/pre_global_place_final.tcl
+else ifeq ($(REVISION),sp)
+FLOW_CONFIG     = flow/sp.mk
+LAYOUT_SETTINGS = flow/config.mk flow/sp.mk
+DESIGN_LIST     = eco/design_sp.json
+SOURCES         = sp-sources
+REVISION_SUFFIX = _sp
+ECO_VARIANT     = sp_eco
+SIGNOFF_CONFIG  = signoff/iseo_tcn_sp.toml
+LATENCY_PROBE   = latency-probe-sp
+CTS_HOOKS       = flow/post_cts_final.tcl
+PLACE_HOOKS     = flow/pre_global_place_final.tcl
 else
-$(error REVISION is base, final, metal or 150, not '$(REVISION)')
+$(error REVISION is base, final, metal, 150 or sp, not '$(REVISION)')
 endif
 
 include $(FLOW_CONFIG)
@@ -130,7 +144,7 @@ $(STAMPS)/synth.sha: $(SOURCES) FORCE
 
 $(SYNTH_OUTPUTS) &: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) HISTORY_SRAM=$(HISTORY_SRAM) \
 	SYNTH_SDC_FILES="$(SYNTH_SDC_FILES)" SYNTH_RTL="$(SYNTH_RTL_FILES)" NUM_CORES=$(NUM_CORES) \
 	  $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
@@ -162,6 +176,14 @@ endef
 # The 150 MHz grade takes the base's floorplan as the final revision does
 FLOORPLAN_SCRIPTS_150 = $(FLOORPLAN_SCRIPTS_final)
 floorplan_150         = $(floorplan_final)
+
+# The derivative builds its own outline, floorplan and power grid
+FLOORPLAN_SCRIPTS_sp = flow/floorplan_sp.tcl flow/tracks.tcl flow/pdn_sp.tcl
+
+define floorplan_sp
+	$(call flow_script,floorplan_sp.tcl,2_0_floorplan_def)
+	$(FLOW) do-floorplan > /dev/null
+endef
 
 FLOORPLAN_INPUTS = $(SYNTH_OUTPUTS) $(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS_$(REVISION)) \
                    flow/report_stage.tcl flow/image.tcl tools/tools.mk $(wildcard flow/scan_insert.tcl)
@@ -522,6 +544,7 @@ clean_flow_final = $(SYNTH_DIR) $(STAMPS) $(IMAGES) $(RUN_RECORDS) $(RESULTS) $(
                    $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT) $(dir $(FLOORPLAN_DEF))
 clean_flow_metal = $(SYNTH_DIR) $(STAMPS) $(IMAGES) $(RUN_RECORDS) $(RESULTS) $(REPORTS) $(LOGS)
 clean_flow_150   = $(clean_flow_final)
+clean_flow_sp    = $(clean_flow_final)
 
 clean-flow:
 	rm -rf $(clean_flow_$(REVISION))

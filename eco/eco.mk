@@ -8,17 +8,20 @@ ECO_ROOT  := $(abspath $(ECO_DIR)/..)
 FINAL_SRC  = build/final/src
 METAL_SRC  = build/metal/src
 GRADE_SRC  = build/grade150/src
+SP_SRC     = build/sp/src
 
 # Base sources that a patch may touch, and the scripts that the copies run
 ECO_BASE_FILES = $(sort $(wildcard $(addprefix $(ECO_ROOT)/,rtl/*.sv tb/*.sv model/*.py model/*.mk tests/latency_probe.sv tests/results_sent_bad.py)))
 
-.PHONY: final-sources metal-sources grade150-sources
+.PHONY: final-sources metal-sources grade150-sources sp-sources
 
 final-sources: $(FINAL_SRC)/.patched
 
 metal-sources: $(METAL_SRC)/.patched
 
 grade150-sources: $(GRADE_SRC)/.patched
+
+sp-sources: $(SP_SRC)/.patched
 
 # A copy is made afresh whenever its patch or a base source changes
 # $(call patched_copy,PATCH,FOLDER,NAME)
@@ -37,15 +40,23 @@ $(FINAL_SRC)/.patched: $(ECO_DIR)/final.patch $(ECO_BASE_FILES)
 $(METAL_SRC)/.patched: $(ECO_DIR)/metal.patch $(ECO_BASE_FILES)
 	$(call patched_copy,$(ECO_DIR)/metal.patch,$(METAL_SRC),metal-sources)
 
-# The 150 MHz grade is the final revision's copy with the grade's own
-# patch on top
+# The 150 MHz grade and the single-port derivative are the final
+# revision's copy with their own patch on top
+# $(call final_copy,PATCH,FOLDER,NAME)
+define final_copy
+	@rm -rf $(2) && mkdir -p $(2)
+	@cp -a $(FINAL_SRC)/. $(2)/ && rm -f $(2)/.patched $(2)/patch.log
+	@cd $(2) && : > patch.log && ! [ -s $(ECO_ROOT)/$(1) ] || patch -p1 --forward --no-backup-if-mismatch --reject-file=- < $(ECO_ROOT)/$(1) > patch.log \
+	  || { cat patch.log; echo "$(3): $(1) does not apply"; exit 1; }
+	@grep -c '^patching file' $(2)/patch.log | xargs printf '$(3): %s files patched\n'
+	@touch $(2)/.patched
+endef
+
 $(GRADE_SRC)/.patched: $(FINAL_SRC)/.patched $(ECO_DIR)/grade150.patch
-	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
-	@cp -a $(FINAL_SRC)/. $(GRADE_SRC)/ && rm -f $(GRADE_SRC)/.patched $(GRADE_SRC)/patch.log
-	@cd $(GRADE_SRC) && : > patch.log && ! [ -s $(ECO_ROOT)/$(ECO_DIR)/grade150.patch ] || patch -p1 --forward --no-backup-if-mismatch --reject-file=- < $(ECO_ROOT)/$(ECO_DIR)/grade150.patch > patch.log \
-	  || { cat patch.log; echo "grade150-sources: $(ECO_DIR)/grade150.patch does not apply"; exit 1; }
-	@grep -c '^patching file' $(GRADE_SRC)/patch.log | xargs printf 'grade150-sources: %s files patched\n'
-	@touch $(GRADE_SRC)/.patched
+	$(call final_copy,$(ECO_DIR)/grade150.patch,$(GRADE_SRC),grade150-sources)
+
+$(SP_SRC)/.patched: $(FINAL_SRC)/.patched $(ECO_DIR)/sp.patch
+	$(call final_copy,$(ECO_DIR)/sp.patch,$(SP_SRC),sp-sources)
 
 # ====================================================================
 # Model checks on the patched copies

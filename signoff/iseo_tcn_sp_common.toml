@@ -1,0 +1,82 @@
+# ====================================================================
+# iseo_tcn_sp_common.toml
+# Settings that the single-port derivative's two sign-off configurations
+# share: iseo_tcn_sp.toml (every check, power while computing) and
+# iseo_tcn_sp_idle.toml (power while waiting for a frame). It is not a
+# configuration by itself.
+# ====================================================================
+
+design  = "eco/design_sp.json"
+
+# aclk is clk divided by two outside the block, rising edges aligned, so
+# every path between the two is timed in one clk period.
+related_clocks = [["clk", "aclk"]]
+
+# ====================================================================
+# Files
+# ====================================================================
+
+[files]
+synth = "build/flow/synth_sp/iseo_tcn.v"
+def   = "build/flow/results/ihp-sg13g2/iseo_tcn/sp/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/iseo_tcn/sp/6_final.gds"
+
+# ====================================================================
+# Modes
+# ====================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/iseo_tcn_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/iseo_tcn_shift.sdc"]
+
+# ====================================================================
+# Macros
+# ====================================================================
+
+# The history banks' model is the kit's single-port core behind a shell
+# that fails the run when read and write enables are both high at an
+# edge, so that the collision check also holds on the netlists, where
+# the history wrapper's own assertion is gone.
+[[macro]]
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["build/sp/src/tests/history_sram_guard.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ====================================================================
+# Scan
+# ====================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops are swapped after the floorplan and stitched after the first placement"
+
+# ====================================================================
+# Structure and crossings
+# ====================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, and the interface ignores the two low address bits"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage"]
+modes  = ["func"]
+reason = "the core reset pin is asynchronous and enters only the two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["aresetn"]
+to     = ["u_axi_reset.first_stage"]
+modes  = ["func"]
+reason = "the AXI reset pin is asynchronous and enters only the two-flop synchronizer on aclk"
