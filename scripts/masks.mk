@@ -1,6 +1,6 @@
 # ====================================================================
 # masks.mk
-# Mask comparisons of the base, metal and final layouts
+# Mask comparisons of the base, metal, final and grade layouts
 # ====================================================================
 
 MASKS_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -20,7 +20,7 @@ MASKS_RELEASE ?= $(MASKS_ROOT)/eco/release_1_1_masks.json
 
 .PHONY: compare-masks compare-masks-bad masks-test-copy compare-release compare-release-base \
         compare-release-bad release-digest compare-release-final compare-release-final-bad \
-        release-final-digest
+        release-final-digest compare-release-150 compare-release-150-bad release-150-digest
 
 # $(call masks_compare,START,CHANGED,REPORT)
 masks_compare = timeout $(MASKS_WALL_S) $(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py $(1) $(2) \
@@ -229,3 +229,30 @@ release-final-digest:
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py final=$(MASKS_FINAL) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_FINAL_RELEASE) --written-by "make release-final-digest" \
 	  --source "release 1.3, the final GDS built from commit $(RELEASE_COMMIT) by make signoff"
+
+# ====================================================================
+# 150 MHz grade against release 1.4
+# ====================================================================
+
+# The grade's GDS of release 1.4 has a digest of its own, as the final
+# has. The digest is written from any build's grade GDS, given with
+# MASKS_GRADE, and the broken copies take the site width from its DEF.
+MASKS_GRADE         ?= $(MASKS_RESULTS)/grade150/6_final.gds
+MASKS_GRADE_DEF     ?= $(basename $(MASKS_GRADE)).def
+MASKS_GRADE_RELEASE ?= $(MASKS_ROOT)/eco/release_1_4_masks.json
+
+compare-release-150:
+	@mkdir -p $(MASKS_BUILD)
+	@$(call masks_release,grade150=$(MASKS_GRADE),$(MASKS_BUILD)/release_150.rpt,$(MASKS_GRADE_RELEASE)); status=$$?; \
+	[ $$status -ne 124 ] || echo "compare-release-150: FAIL, no result within $(MASKS_WALL_S) s"; exit $$status
+
+compare-release-150-bad:
+	$(call masks_release_bad,compare-release-150-bad,grade150,$(MASKS_GRADE),$(MASKS_GRADE_DEF),$(MASKS_GRADE_RELEASE),$(MASKS_BUILD)/release-150-bad)
+
+# Writes the grade's digest from a build of the release commit. Run by
+# hand only.
+release-150-digest:
+	@test -n "$(RELEASE_COMMIT)" || { echo "release-150-digest: give RELEASE_COMMIT, the commit that built the layout"; exit 2; }
+	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py grade150=$(MASKS_GRADE) \
+	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_GRADE_RELEASE) --written-by "make release-150-digest" \
+	  --source "release 1.4, the 150 MHz grade's GDS built from commit $(RELEASE_COMMIT) by make signoff, read from $(MASKS_GRADE)"
