@@ -178,7 +178,7 @@ FLOORPLAN_SCRIPTS_150 = $(FLOORPLAN_SCRIPTS_final)
 floorplan_150         = $(floorplan_final)
 
 # The derivative builds its own outline, floorplan and power grid
-FLOORPLAN_SCRIPTS_sp = flow/floorplan_sp.tcl flow/tracks.tcl flow/pdn_sp.tcl
+FLOORPLAN_SCRIPTS_sp = flow/floorplan_sp.tcl flow/floorplan_spares_sp.tcl flow/tracks.tcl flow/pdn_sp.tcl
 
 define floorplan_sp
 	$(call flow_script,floorplan_sp.tcl,2_0_floorplan_def)

@@ -28,6 +28,9 @@ export SYNTH_DIR = $(WORK_HOME)/synth_sp
 export FLOORPLAN_DEF = $(WORK_HOME)/floorplan_sp/$(DESIGN_NAME).def
 export PDN_TCL       = $(FLOW_DIR)/pdn_sp.tcl
 
+# Spare clock gates kept until the tree hook loads them
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_spares_sp.tcl
+
 # ====================================================================
 # Placement
 # ====================================================================
