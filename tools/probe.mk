@@ -6,6 +6,8 @@
 PROBE_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROBE_BUILD  = $(PROBE_ROOT)/build/probe
 PROBE_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+PROBE_HISTORY_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+latency-probe-sp latency-probe-sp-bad: PROBE_HISTORY_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 PROBE_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 PROBE_JOBS   = 4
 
@@ -24,12 +26,15 @@ PROBE_METAL_RTL   = $(call probe_files,eco/design_metal.json)
 PROBE_METAL_BENCH = $(METAL_SRC)/tests/latency_probe.sv
 PROBE_150_RTL     = $(call probe_files,eco/design_150.json)
 PROBE_150_BENCH   = $(GRADE_SRC)/tests/latency_probe.sv
+PROBE_SP_RTL      = $(call probe_files,eco/design_sp.json)
+PROBE_SP_BENCH    = $(SP_SRC)/tests/latency_probe.sv
 
 # Cycles from a channel's last tap read to its own history write
 PROBE_BASE_CYCLES  = 10
 PROBE_FINAL_CYCLES = 11
 PROBE_METAL_CYCLES = 10
 PROBE_150_CYCLES   = $(PROBE_FINAL_CYCLES)
+PROBE_SP_CYCLES    = $(PROBE_FINAL_CYCLES)
 
 # clk period of the runs, the 150 MHz grade's own on its targets
 PROBE_PERIOD_NS = 8.333
@@ -40,7 +45,7 @@ latency-probe-150 latency-probe-150-bad: PROBE_PERIOD_NS = 6.666
 PROBE_RESIDUAL_LAYERS = 0 2 4
 
 .PHONY: latency-probe latency-probe-final latency-probe-metal latency-probe-bad latency-probe-final-bad \
-        latency-probe-metal-bad latency-probe-150 latency-probe-150-bad
+        latency-probe-metal-bad latency-probe-150 latency-probe-150-bad latency-probe-sp latency-probe-sp-bad
 
 # ====================================================================
 # Build and run
@@ -66,7 +71,7 @@ mkdir -p $(1) && \
   awk '/^module sg13g2_slgcp_1 /,/^endmodule/' $(PROBE_CELLS)/sg13g2_stdcell.v; } > $(1)/sg13g2_slgcp_1.v && \
 cd $(PROBE_ROOT) && \
 printf '%s\n' +define+FUNCTIONAL \
-  $(PROBE_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(PROBE_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(PROBE_SRAM)/$(PROBE_HISTORY_SRAM).v $(PROBE_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(PROBE_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(PROBE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(1)/sg13g2_slgcp_1.v $(2) $(3) > $(1)/files.f && \
 start=$$(date +%s) && \
@@ -123,6 +128,21 @@ latency-probe-150: grade150-sources
 	done; \
 	if [ $$failed -eq 0 ]; then echo "latency-probe-150: PASS"; \
 	else echo "latency-probe-150: FAIL ($$failed runs)"; exit 1; fi
+
+# The single-port derivative has the final's pipeline and runs as the
+# final does
+latency-probe-sp: sp-sources
+	@rm -rf $(PROBE_BUILD)/sp
+	@$(call probe_build,$(PROBE_BUILD)/sp,$(PROBE_SP_RTL),$(PROBE_SP_BENCH))
+	@failed=0; \
+	for run in plain $(PROBE_RESIDUAL_LAYERS); do \
+	  arguments=+expect_cycles=$(PROBE_SP_CYCLES); \
+	  [ $$run = plain ] || { arguments="$$arguments +residual_layer=$$run"; run=residual$$run; }; \
+	  $(call probe_run,$(PROBE_BUILD)/sp,$$run,$$arguments); \
+	  $(call probe_verdict,$(PROBE_BUILD)/sp,$$run) || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "latency-probe-sp: PASS"; \
+	else echo "latency-probe-sp: FAIL ($$failed runs)"; exit 1; fi
 
 latency-probe-metal: metal-sources
 	@rm -rf $(PROBE_BUILD)/metal
@@ -192,6 +212,10 @@ latency-probe-final-bad: final-sources
 
 latency-probe-150-bad: grade150-sources
 	@$(call probe_bad,150,$(PROBE_150_RTL),$(PROBE_150_BENCH),$(PROBE_150_CYCLES),\
+	  +residual_layer=$(firstword $(PROBE_RESIDUAL_LAYERS)))
+
+latency-probe-sp-bad: sp-sources
+	@$(call probe_bad,sp,$(PROBE_SP_RTL),$(PROBE_SP_BENCH),$(PROBE_SP_CYCLES),\
 	  +residual_layer=$(firstword $(PROBE_RESIDUAL_LAYERS)))
 
 latency-probe-metal-bad: metal-sources
