@@ -114,7 +114,7 @@ IMAGE_EXE ?= $(shell command -v openroad)
 flow_image = IMAGE_DEF=$(RESULTS)/$(1).def IMAGE_FILE=$(IMAGES)/$(2).png IMAGE_GRID=$(3) QT_QPA_PLATFORM=offscreen \
   $(FLOW) run OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=$(2)_image > /dev/null
 
-.PHONY: synth floorplan place place-paths global-place cts global-route route final eco eco-report clock-report \
+.PHONY: synth floorplan place place-paths region-report global-place cts global-route route final eco eco-report clock-report \
         clock-report-bad \
         ci-flow clean-flow FORCE
 
@@ -537,6 +537,13 @@ place-paths: $(RESULTS)/3_place.odb
 	PATHS_ODB=$(RESULTS)/3_place.odb PATHS_REPORT=$(REPORTS)/place_paths.rpt \
 	  $(call flow_script,place_paths.tcl,3_7_place_paths)
 	@cat $(REPORTS)/place_paths.rpt
+
+# Row area and cell area by floorplan region of the placed derivative
+region-report: $(RESULTS)/3_place.odb
+	@REGION_ODB=$(RESULTS)/3_place.odb REGION_REPORT=$(REPORTS)/regions.rpt \
+	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/region_report.tcl RUN_LOG_NAME_STEM=3_8_regions > /dev/null \
+	  || { tail -5 $(LOGS)/3_8_regions.log; exit 1; }
+	@cat $(REPORTS)/regions.rpt
 
 # The final revision's clean leaves the base's results alone
 clean_flow_base  = $(WORK_HOME)

@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $sram_clock_pins] != 18} {
-  error "place_paths: [llength $sram_clock_pins] SRAM clock pins, not 18"
+set expected_pins [expr {[info exists ::env(SRAM_CLOCK_PIN_COUNT)] ? $::env(SRAM_CLOCK_PIN_COUNT) : 18}]
+if {[llength $sram_clock_pins] != $expected_pins} {
+  error "place_paths: [llength $sram_clock_pins] SRAM clock pins, not $expected_pins"
 }
 set lead $::env(SRAM_CLOCK_IDEAL_LEAD)
 set_clock_latency -$lead $sram_clock_pins

@@ -13,7 +13,8 @@ export FLOW_VARIANT = sp
 
 # Single-port history banks. The lists of views in config.mk follow.
 export HISTORY_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
-export SRAM_CLOCK_PINS = A_CLK
+export SRAM_CLOCK_PINS      = A_CLK
+export SRAM_CLOCK_PIN_COUNT = 10
 
 # ====================================================================
 # Synthesis
@@ -37,13 +38,23 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_spares_sp.tcl
 
 export PLACE_DENSITY = 0.60
 
-# Descriptor register padding and TopMetal1 strap bands, as in the final
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place_final.tcl
+# Descriptor register padding and TopMetal1 strap bands, as in the
+# final, and the pin channel rows closed to all but the capture
+# registers, ties and spare clusters
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_blockages_sp.tcl
+PLACE_HOOKS += flow/capture_blockages_sp.tcl
 
-# Reset synchronizers' first stages fixed at their pins
+# Cells that the first placement leaves in the two-row gap between two
+# banks that stand back to back are left out of the spare clusters'
+# reach, since no cluster fits within 200 um of that gap's middle and
+# the legalizer moves those cells out
+export SPARE_SKIP_HALO_CELLS = 1
+
+# Reset synchronizers' first stages fixed at their pins, then the
+# history banks' capture registers and ties in their pin channels
 export RESET_SYNCHRONIZERS = u_core_reset rst_n u_axi_reset aresetn
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/reset_sync_final.tcl
-PLACE_HOOKS += flow/reset_sync_final.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture_channel_sp.tcl
+PLACE_HOOKS += flow/reset_sync_final.tcl flow/capture_channel_sp.tcl
 
 # ====================================================================
 # Clock tree
@@ -55,6 +66,19 @@ PLACE_HOOKS += flow/reset_sync_final.tcl
 export PRE_CTS_TCL  = $(FLOW_DIR)/spare_gate_final.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts_final.tcl
 CTS_HOOKS += flow/pre_cts_final.tcl flow/spare_gate_final.tcl
+
+# The SRAM branch leads the registers as in the final. The weight banks'
+# read (6.42 to 6.56 ns at the slow corner) is now the slowest on the
+# branch, so the final's least derated lead at a capture register,
+# 0.499 ns at a weight register on its routed tree, less the 0.14 ns
+# that the derivative may give up, is the bound at every capture
+# register: 0.95 times the register's arrival less 1.05 times its SRAM
+# pin's. The trial's path report gives the SRAM clock pins this lead.
+export SRAM_CLOCK_LEAD       = 0.7
+export SRAM_LEAD_DERATED_MIN = 0.36
+export SRAM_CLOCK_IDEAL_LEAD = 0.36
+export SRAM_READ_BITS        = 384
+CTS_HOOKS += scripts/sram_lead.tcl
 
 # ====================================================================
 # Detailed route

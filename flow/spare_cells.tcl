@@ -324,11 +324,39 @@ proc ::spare_cells::collect_points {} {
   variable port_count 0
   variable occupied {}
 
+  # A layout may ask for the cells that the first placement left inside
+  # a macro's halo to be left out: the legalizer moves them out later,
+  # and in a narrow gap between two banks no cluster can stand near them.
+  variable halo_cells 0
+  set halo_boxes {}
+  if {[info exists ::env(SPARE_SKIP_HALO_CELLS)] && $::env(SPARE_SKIP_HALO_CELLS)} {
+    set halo_um 40
+    if {[info exists ::env(MACRO_PLACE_HALO)] && [llength $::env(MACRO_PLACE_HALO)] > 0} {
+      set halo_um [lindex $::env(MACRO_PLACE_HALO) 0]
+    }
+    set halo [to_dbu $halo_um]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend halo_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+
   set bin [to_dbu $bin_um]
   set counts [dict create]
   foreach inst [$block getInsts] {
     if {![is_standard $inst]} continue
     lassign [center $inst] x y
+    set in_halo 0
+    foreach box $halo_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set in_halo 1; break }
+    }
+    if {$in_halo} {
+      incr halo_cells
+      continue
+    }
     lappend points $x $y
     incr cell_count
     dict incr counts [list [expr {$x / $bin}] [expr {$y / $bin}]]
@@ -741,6 +769,10 @@ proc ::spare_cells::run {} {
   puts "spare_cells: $count clusters ([dict get $kinds grid] grid, [expr {[llength $module_targets]}] module,\
     [dict get $kinds added] added of $added, $pruned grid or added clusters pruned as not needed), $total cells: [join $by_type {, }]"
   variable area_count
+  variable halo_cells
+  if {$halo_cells > 0} {
+    puts "spare_cells: $halo_cells standard cells inside a macro halo left out"
+  }
   puts [format "spare_cells: %d standard cells, %d port pins and %d area points of the first placement, largest distance to a cluster %.1f um (reach %.0f um)" \
     $cell_count $port_count $area_count [um $largest] $reach_um]
 }

@@ -24,12 +24,12 @@ KIT_CELLS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 KIT_SRAMS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_MODELS = $(KIT_CELLS)/verilog/sg13g2_udp.v \
               $(KIT_CELLS)/verilog/sg13g2_stdcell.v \
-              $(KIT_SRAMS)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+              $(KIT_SRAMS)/verilog/$(HISTORY_SRAM).v \
               $(KIT_SRAMS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(KIT_SRAMS)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
               $(KIT_SRAMS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SLOW_LIBS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $(KIT_SRAMS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+              $(KIT_SRAMS)/lib/$(HISTORY_SRAM)_slow_1p08V_125C.lib \
               $(KIT_SRAMS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Settings as the layout flow resolves them
@@ -207,6 +207,9 @@ FOURSTATE_PERIOD_NS ?=
 ifeq ($(REVISION),150)
 FOURSTATE_PERIOD_NS = 6.666
 check-fourstate check-fourstate-bad: grade150-sources
+endif
+ifeq ($(REVISION),sp)
+check-fourstate check-fourstate-bad: sp-sources
 endif
 
 fourstate_run = cd $(1) && $(call fourstate_sim,$(FOURSTATE_TOP),$(FOURSTATE_TB) $(2) $(CELL_MODELS) \
@@ -417,10 +420,15 @@ KEPT_NETLISTS = $(CHECKS_ROOT)/build/flow/synth_final/iseo_tcn.v $(KEPT_RESULTS)
 
 kept_nets = python3 $(CHECKS_DIR)/kept_nets.py --rtl $(KEPT_RTL) --instance u_regs
 
-.PHONY: kept-nets kept-nets-bad kept-nets-150
+.PHONY: kept-nets kept-nets-bad kept-nets-150 kept-nets-sp
 
 kept-nets: final-sources
 	@$(kept_nets) $(KEPT_NETLISTS)
+
+# The same terms in the single-port derivative's netlist and routed DEF
+kept-nets-sp: sp-sources
+	@python3 $(CHECKS_DIR)/kept_nets.py --rtl $(CHECKS_ROOT)/build/sp/src/rtl/iseo_regs.sv --instance u_regs \
+	  $(CHECKS_ROOT)/build/flow/synth_sp/iseo_tcn.v $(KEPT_RESULTS)/sp/6_final.def
 
 # The same terms in the 150 MHz grade's netlist and routed DEF
 kept-nets-150: grade150-sources
