@@ -111,7 +111,7 @@ flow_script = $(FLOW) run RUN_SCRIPT=$(FLOW_DIR)/$(1) RUN_LOG_NAME_STEM=$(2) > /
 # Pictures need the open tool's viewer, which the layout tool lacks.
 IMAGE_EXE ?= $(shell command -v openroad)
 # $(call flow_image,STAGE,PICTURE,GRID)
-flow_image = IMAGE_DEF=$(RESULTS)/$(1).def IMAGE_FILE=$(IMAGES)/$(2).png IMAGE_GRID=$(3) QT_QPA_PLATFORM=offscreen \
+flow_image = mkdir -p $(IMAGES) && IMAGE_DEF=$(RESULTS)/$(1).def IMAGE_FILE=$(IMAGES)/$(2).png IMAGE_GRID=$(3) QT_QPA_PLATFORM=offscreen \
   $(FLOW) run OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=$(2)_image > /dev/null
 
 .PHONY: synth floorplan place place-paths region-report global-place cts global-route route final eco eco-report clock-report \
@@ -603,20 +603,21 @@ signoff-run-idle: $(RESULTS)/6_final.gds
 	@test "$(REVISION)" = final || { echo "signoff-run-idle: the final revision has the wait configuration"; exit 1; }
 	signoff run signoff/iseo_tcn_final_idle.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iseo_tcn_final_idle
 
-# The 150 MHz grade's power over the wait for a frame, recorded without a
-# target, from the same layout
+# The 150 MHz grade's and the derivative's power over the wait for a
+# frame, recorded without a target, from the same layout
 signoff-power-idle: $(RESULTS)/6_final.gds
-	@test "$(REVISION)" = 150 || { echo "signoff-power-idle: the 150 MHz grade has this window"; exit 1; }
-	signoff run signoff/iseo_tcn_150_idle.toml --only power --out $(SIGNOFF_OUT)/iseo_tcn_150_idle_power
+	@test "$(REVISION)" = 150 -o "$(REVISION)" = sp || \
+	  { echo "signoff-power-idle: the 150 MHz grade and the derivative have this window"; exit 1; }
+	signoff run signoff/iseo_tcn$(REVISION_SUFFIX)_idle.toml --only power --out $(SIGNOFF_OUT)/iseo_tcn$(REVISION_SUFFIX)_idle_power
 
 # The kit's extra DRC rules, which a release run of this size leaves out,
 # on the layout of one revision
 drc-extra: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only drc --out $(SIGNOFF_OUT)/drc-extra-$(SIGNOFF_NAME)
 
-# The same for the four layouts, in the background beside the other
+# The same for the five layouts, in the background beside the other
 # sign-off steps, and collected at the end
-DRC_EXTRA_CONFIGS = iseo_tcn iseo_tcn_final iseo_tcn_metal iseo_tcn_150
+DRC_EXTRA_CONFIGS = iseo_tcn iseo_tcn_final iseo_tcn_metal iseo_tcn_150 iseo_tcn_sp
 
 .PHONY: drc-extra drc-extra-start drc-extra-wait
 

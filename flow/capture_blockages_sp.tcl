@@ -5,7 +5,8 @@
 
 source [file join [file dirname [info script]] pre_global_place_final.tcl]
 
-# Each row of a history bank's pin channel that lies clear of the halos
+# Each row of a history bank's pin channel, on the side of its pins,
+# that lies clear of the halos
 # is closed with a hard blockage of one row, so that the write, address
 # and enable registers, buffers and repairs stand at the channel's mouth.
 # The capture registers, ties and spare clusters in those rows are FIRM
@@ -25,19 +26,23 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend channel_halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  if {[[$inst getMaster] getName] eq $::env(HISTORY_SRAM)} { lappend channel_banks $box }
+  if {[[$inst getMaster] getName] eq $::env(HISTORY_SRAM)} {
+    set pin [[$inst findITerm {A_DOUT[0]}] getBBox]
+    lappend channel_banks [list $box [expr {[$pin yMin] + [$pin yMax] > [$box yMin] + [$box yMax]}]]
+  }
 }
 
 set channel_reach [expr {round(90.0 * $dbu)}]
 set channel_rows_closed [dict create]
 set channel_spans [dict create]
-foreach box $channel_banks {
+foreach bank $channel_banks {
+  lassign $bank box pins_up
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     set y0 [$row_box yMin]
     set y1 [$row_box yMax]
-    if {$y1 <= [$box yMin] - $channel_reach || $y0 >= [$box yMax] + $channel_reach} continue
-    if {$y0 < [$box yMax] && $y1 > [$box yMin]} continue
+    if {$pins_up ? ($y0 < [$box yMax] || $y1 > [$box yMax] + $channel_reach) \
+                 : ($y1 > [$box yMin] || $y0 < [$box yMin] - $channel_reach)} continue
     set x0 [expr {max([$row_box xMin], [$box xMin])}]
     set x1 [expr {min([$row_box xMax], [$box xMax])}]
     if {$x0 >= $x1} continue

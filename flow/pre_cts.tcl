@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {[llength $::sram_clock_pins] != 18} {
-  error "expected 18 SRAM clock pins on clk, found [llength $::sram_clock_pins]"
+set expected_pins [expr {[info exists ::env(SRAM_CLOCK_PIN_COUNT)] ? $::env(SRAM_CLOCK_PIN_COUNT) : 18}]
+if {[llength $::sram_clock_pins] != $expected_pins} {
+  error "expected $expected_pins SRAM clock pins on clk, found [llength $::sram_clock_pins]"
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins held off the register tree"
 

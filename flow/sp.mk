@@ -41,8 +41,9 @@ export PLACE_DENSITY = 0.60
 # Descriptor register padding and TopMetal1 strap bands, as in the
 # final, and the pin channel rows closed to all but the capture
 # registers, ties and spare clusters
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_blockages_sp.tcl
-PLACE_HOOKS += flow/capture_blockages_sp.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/capture_blockages_sp.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_lift_sp.tcl
+PLACE_HOOKS += flow/capture_blockages_sp.tcl flow/capture_lift_sp.tcl
 
 # Cells that the first placement leaves in the two-row gap between two
 # banks that stand back to back are left out of the spare clusters'
