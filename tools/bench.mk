@@ -6,7 +6,7 @@
 BENCH_TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 .PHONY: bench bench-fourstate bench-metal bench-metal-fourstate bench-metal-bad bench-final-bad \
-        bench-final-gate bench-final-gate-bad bench-150-bad
+        bench-final-gate bench-final-gate-bad bench-150-bad bench-sp-collision bench-sp-collision-bad
 
 # Every run of the bench, two-state, as the sign-off command runs it
 bench: $(SOURCES)
@@ -59,3 +59,34 @@ bench-final-gate: final-sources
 bench-final-gate-bad: final-sources
 	@$(GATE_MONITOR) $(call bench_bad,$@,$(FINAL_SRC),eco/design_final.json,final_gate,$(FINAL_SRC)/tests/engine_gate_bad.py,monitor)
 	@$(call bench_bad,$@,$(FINAL_SRC),eco/design_final.json,final_ports,$(FINAL_SRC)/tests/engine_gate_bad.py,ports)
+
+# ====================================================================
+# History bank collision monitor of the single-port derivative
+# ====================================================================
+
+# Every run of the derivative's bench inside the monitor of its history
+# banks, on the RTL only, then the cases totalled over the runs
+COLLISION_MONITOR = BENCH_TOP=iseo_collision_monitor_tb BENCH_EXTRA=$(abspath $(SP_SRC))/tests/bank_collision_monitor.sv
+COLLISION_CASES   = $(SP_SRC)/tests/bank_collision_bad.py
+
+bench-sp-collision: sp-sources
+	$(COLLISION_MONITOR) DESIGN_LIST=eco/design_sp.json BENCH_SUFFIX=_sp_collision $(BENCH_TOOLS_DIR)/run_bench.sh verilator
+	@python3 $(SP_SRC)/tests/bank_collision_summary.py build/tb/verilator_sp_collision eco/design_sp.json
+
+# Broken copies under the bench with the wrapper's assertion, with the
+# macro's model shell in its place, and under the monitor, whose summary
+# must then fail on the distance of the two meetings
+bench-sp-collision-bad: sp-sources
+	@$(call bench_bad,$@,$(SP_SRC),eco/design_sp.json,sp_wrapper,$(COLLISION_CASES),wrapper)
+	@$(call bench_bad,$@,$(SP_SRC),eco/design_sp.json,sp_guard,$(COLLISION_CASES),guard)
+	@$(COLLISION_MONITOR) $(call bench_bad,$@,$(SP_SRC),eco/design_sp.json,sp_monitor,$(COLLISION_CASES),monitor)
+	@for case in read_early writeback_late; do \
+	  log=build/tb/verilator_sp_monitor_bad_$$case; \
+	  if python3 $(SP_SRC)/tests/bank_collision_summary.py $$log eco/design_sp.json workload > $$log/summary.txt; then \
+	    echo "$@ $$case: NOT caught, the summary passed"; exit 1; \
+	  elif grep -q 'one edge' $$log/summary.txt; then \
+	    echo "$@ $$case: caught, $$(grep -m1 'one edge' $$log/summary.txt)"; \
+	  else \
+	    echo "$@ $$case: NOT caught for the reason intended"; exit 1; \
+	  fi; \
+	done

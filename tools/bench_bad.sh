@@ -8,8 +8,9 @@
 # A run must fail on each broken copy, and for the reason intended.
 # CASES is the script that writes the copies (the revision's own copy of
 # tests/results_sent_bad.py by default), and each of its lines may name the run after the message
-# (results_sent by default). BENCH_BAD_JOBS copies are built and run at a
-# time.
+# (results_sent by default). The message is looked for on the bench's
+# failure lines and on the simulator's error lines, where an assertion
+# reports. BENCH_BAD_JOBS copies are built and run at a time.
 set -uo pipefail
 
 target=$1
@@ -42,8 +43,8 @@ run_case() {
     if DESIGN_LIST=$case_dir/design.json BENCH_SUFFIX=_${revision}_bad_$name \
          "$tools/run_bench.sh" verilator "$run" > "$case_dir/bench.txt" 2>&1; then
         echo "$target $name: NOT caught, the run passed" > "$case_dir/verdict"
-    elif grep -q "BENCH FAIL.*$message" "$log"; then
-        echo "$target $name: caught, $(grep -m1 'BENCH FAIL' "$log" | cut -c1-110)" > "$case_dir/verdict"
+    elif grep -q -e "BENCH FAIL.*$message" -e "%Error.*$message" "$log"; then
+        echo "$target $name: caught, $(grep -m1 -e "BENCH FAIL.*$message" -e "%Error.*$message" "$log" | cut -c1-110)" > "$case_dir/verdict"
     else
         echo "$target $name: NOT caught for the reason intended" > "$case_dir/verdict"
     fi
