@@ -6,7 +6,7 @@
 BENCH_TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 .PHONY: bench bench-fourstate bench-metal bench-metal-fourstate bench-metal-bad bench-final-bad \
-        bench-final-gate bench-final-gate-bad bench-150-bad bench-sp-collision bench-sp-collision-bad
+        bench-final-gate bench-final-gate-bad bench-150-bad bench-sp-bad bench-sp-collision bench-sp-collision-bad
 
 # Every run of the bench, two-state, as the sign-off command runs it
 bench: $(SOURCES)
@@ -41,6 +41,10 @@ bench-final-bad: final-sources
 # The 150 MHz grade's cases add a copy whose ID reads the final's
 bench-150-bad: grade150-sources
 	@$(call bench_bad,$@,$(GRADE_SRC),eco/design_150.json,150)
+
+# So do the single-port derivative's
+bench-sp-bad: sp-sources
+	@$(call bench_bad,$@,$(SP_SRC),eco/design_sp.json,sp)
 
 # ====================================================================
 # Engine gate monitor of the final revision
