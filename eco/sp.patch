@@ -8,7 +8,7 @@
  // ====================================================================
  
  module iseo_hist_bank (
-@@ -15,21 +15,33 @@
+@@ -15,21 +15,34 @@
  );
  
    logic [31:0] bit_mask;
@@ -25,8 +25,9 @@
 +  assign address   = write_enable ? write_address : read_address;
 +  assign read_only = read_enable & ~write_enable;
 +
++  // Unknown enables before the reset are left to the four-state checks
 +  always_ff @(posedge clk) begin
-+    assert (!(write_enable && read_enable))
++    assert (!(write_enable === 1'b1 && read_enable === 1'b1))
 +      else $error("history bank: read and write at one edge, read %0d write %0d", read_address, write_address);
 +  end
 +
@@ -48,7 +49,7 @@
      .A_BM        (bit_mask),
      .A_BIST_CLK  (1'b0),
      .A_BIST_EN   (1'b0),
-@@ -38,24 +50,7 @@
+@@ -38,24 +51,7 @@
      .A_BIST_REN  (1'b0),
      .A_BIST_ADDR (9'd0),
      .A_BIST_DIN  (32'd0),
@@ -608,7 +609,7 @@
 +    main()
 --- a/tests/history_sram_guard.v
 +++ b/tests/history_sram_guard.v
-@@ -0,0 +1,58 @@
+@@ -0,0 +1,61 @@
 +// ====================================================================
 +// history_sram_guard.v
 +// History macro model with the bank collision check
@@ -616,8 +617,11 @@
 +
 +// The kit's single-port core behind the macro's own pins. Synthesis
 +// removes the history wrapper's assertion, so the netlist runs check the
-+// macro pins here instead: read and write enables both high at an edge
-+// fail the run. The BIST pins are tied off in the design.
++// macro pins here: read and write enables both high at an edge, which
++// would write through to the output, fail the run. The wrapper holds read
++// enable low on a write, so a read and a write that meet at its inputs
++// reach these pins as the write alone, and the bench's result checks see
++// the lost read. The BIST pins are tied off in the design.
 +module RM_IHPSG13_1P_512x32_c2_bm_bist (
 +  input         A_CLK,
 +  input         A_MEN,

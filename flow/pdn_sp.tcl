@@ -34,9 +34,11 @@
 # limits (Metal5 2.4 mA per strap, TopMetal1 90 mA per strap).
 
 # The derivative's outline keeps the base's strap pitches. Its core is
-# 1982.40 um wide, which holds 14 TopMetal1 pairs (VDD and VSS, 16 um over
+# 1982.40 um wide, which holds 14 TopMetal1 pairs (VSS and VDD, 16 um over
 # both) at a 150 um pitch, 1966 um from the first strap's edge to the
-# last's. An offset of 8.2 um leaves the same margin on both sides. The
+# last's. The offset places the first strap's centre 8.2 um into the core,
+# which leaves 5.2 um of core west of the first strap and 11.2 um east of
+# the last. The
 # Metal5 straps keep their place between the rails, every 14 rows. At
 # the final's 49 mW computing power (41 mA per rail) the estimates above
 # fall, because the TopMetal1 straps and Metal5 spans over a 416.64 um
