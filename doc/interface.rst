@@ -426,13 +426,8 @@ cases below hold when nothing else is pending.
 =============================================== ================================================
 Event at edge 0                                 Enable register and engine clock
 =============================================== ================================================
-Last result beat of a frame transferred         falls at edge max(2, D + 4), where D (at most
-(``res_valid`` and ``res_ready`` 1)             -1) is the edge that set the frame's FRAME_DONE;
-                                                the last engine edge is the same edge
-Last beat transferred at the earliest edge,     falls at edge 3
-one edge after FRAME_DONE (D = -1, as with
-``res_ready`` held at 1)
-Last beat transferred later (D at most -2)      falls at edge 2
+Last result beat of a frame transferred         falls at edge 2; the last engine edge is the
+(``res_valid`` and ``res_ready`` 1)             same edge
 Register file takes a write of CTRL with its    set at edge 0, falls at edge 1, and the engine
 current value 1 while RUNNING, a write of       clock gives edge 1 only
 CONFIG or an access to DESC_A, DESC_B or
@@ -448,6 +443,12 @@ while the engine is stopped, network legal      the network check and the histor
 Register file takes a write of ENABLE = 0       ``feat_ready`` is 0 from edge 2
 while the engine runs with no frame
 =============================================== ================================================
+
+FRAME_DONE is set at the edge of the frame's last push into the result
+FIFO, and the beat needs one more edge to reach the port's register, so
+the last beat is transferred two edges after FRAME_DONE at the earliest.
+Releases 1.3 and 1.4 listed a fall at edge 3 for a transfer one edge after
+FRAME_DONE, which the design cannot reach.
 
 The register file takes an access at the ``clk`` edge before the edge at
 which ``axi_bvalid`` or ``axi_rvalid`` rises. A weight read is the
@@ -512,6 +513,7 @@ base            0x15E0_7C01 0000_0001    base function
 final           0x15E0_7C07 0000_0111    base function, residual add, RESULTS_SENT
 metal           0x15E0_7C05 0000_0101    base function, RESULTS_SENT
 final, 150 MHz  0x15E0_7D07 0000_0111    as the final (section 9)
+single-port     0x15E1_7C07 0000_0111    as the final (section 10)
 =============== =========== ============ ========================================
 
 Software tests the bit of the feature that it needs and never compares the
@@ -639,3 +641,32 @@ AXI4-Lite, in and out           6.7 ns         9.97 ns of ``aclk``   6.63 ns of 
 
 In cycles nothing changes at the ports. Every statement of sections 1 to 8
 that counts ``clk`` or ``aclk`` cycles holds for the grade with its periods.
+
+10 Single-port derivative
+=========================
+
+The single-port derivative is the final revision built with single-port
+history memories in a smaller block. Its function, registers, pipeline,
+cycle counts and port timing are those of the final revision (sections 1
+to 8), so a program, a network and a stream of frames give the same
+results, beats and events, in the same cycles, as in the final. The
+differences are listed below.
+
+================================== ============================ ============================
+Item                               Final revision               Single-port derivative
+================================== ============================ ============================
+ID                                 0x15E0_7C07                  0x15E1_7C07
+History memories                   two-port, 512 x 32           single-port, 512 x 32
+Block outline                      2400 x 1600 um               2013 x 1342 um
+Latency, last tap read to history  11 cycles                    11 cycles
+write
+================================== ============================ ============================
+
+Bits 23:16 of the ID name the history memory (0xE0 for two-port banks,
+0xE1 for single-port ones). Bits 15:8 name the grade and bits 7:0 keep
+their meaning, so a driver that tests feature bits treats the derivative
+as the final. The history memories are not visible to software, and no
+access, event or cycle count depends on them. The pin positions and the
+power connection of the smaller block are given in the Iseo-TCN
+integration notes, section 13.
+
