@@ -627,24 +627,31 @@ drc-extra-start:
 drc-extra-wait:
 	@scripts/drc_extra.sh wait $(DRC_EXTRA_CONFIGS)
 
-# The four layouts first, the base and metal held to release 1.1, the
-# final to release 1.3, and the extra DRC rules and the bad-copy benches
-# started in the background. Then the sign-off command and the project's
-# own checks of each layout, the final's wait configuration, its closed
-# gates at the scan shift and its spare gates, the engine gate monitor,
-# the final and 150 MHz layouts against the base's, the grade's power
-# while waiting, and the metal revision's function, change and masks
-# against the base's.
+# The five layouts first, the base and metal held to release 1.1, the
+# final to release 1.3 and the 150 MHz grade to release 1.4, and the
+# extra DRC rules and the bad-copy and monitor benches started in the
+# background. Then the sign-off command and the project's own checks of
+# each layout, the final's wait configuration, its closed gates at the
+# scan shift and its spare gates, the engine gate monitor, the final and
+# 150 MHz layouts against the base's, the grade's layout steps that CI
+# left, the grade's and the derivative's power while waiting, the
+# derivative's regions, and the metal revision's function, change and
+# masks against the base's.
 REVISION_CHECKS   = signoff-run check-floorplan check-scan-shift check-fourstate \
                     check-fourstate-netlist clock-report spare-report
-BACKGROUND_CHECKS = bench-final-bad bench-150-bad bench-final-gate-bad
-SIGNOFF_STEPS     = final final:final metal:final 150:final compare-release compare-release-final \
-                    compare-release-final-bad drc-extra-start background-start \
+BACKGROUND_CHECKS = bench-final-bad bench-150-bad bench-final-gate-bad bench-sp-bad bench-sp-collision \
+                    bench-sp-collision-bad
+SIGNOFF_STEPS     = final final:final metal:final 150:final sp:final compare-release compare-release-final \
+                    compare-release-final-bad compare-release-150 compare-release-150-bad \
+                    drc-extra-start background-start \
                     $(REVISION_CHECKS) latency-probe \
                     $(addprefix final:,$(REVISION_CHECKS)) final:signoff-run-idle final:check-scan-shift-bad \
                     final:spare-report-bad latency-probe-final compare-layouts kept-nets bench-final-gate \
                     $(addprefix 150:,$(REVISION_CHECKS)) 150:signoff-power-idle 150:check-scan-shift-bad \
                     150:spare-report-bad 150:clock-report-bad latency-probe-150 compare-layouts-150 kept-nets-150 \
+                    150:equiv 150:signoff-early 150:check-fourstate-bad \
+                    $(addprefix sp:,$(REVISION_CHECKS)) sp:signoff-power-idle sp:check-scan-shift-bad \
+                    sp:spare-report-bad sp:clock-report-bad latency-probe-sp kept-nets-sp sp:region-report \
                     $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal latency-probe-metal-bad \
                     results-check results-fault metal:equiv metal:equiv-synth bench-metal-bad \
                     eco-slack eco-slack-bad compare-masks compare-masks-bad background-wait drc-extra-wait
@@ -664,12 +671,12 @@ signoff:
 # CI
 # ====================================================================
 
-# Function checks, placement and its checks for the base and the 150 MHz
-# grade, and the final's function checks. The grade's floorplan starts
-# from the base's routed database, so the base layout is finished before
-# its steps, and the base is then held to the digest of release 1.1. The
-# final's layout steps, which its release 1.3 digest now guards, and the
-# metal revision's function, ECO and mask steps are left to make signoff.
+# Function checks, placement and its checks for the base and the
+# single-port derivative, and the function checks of the final and the
+# 150 MHz grade. The base layout is finished and held to the digest of
+# release 1.1. The layout steps of the final and the grade, which their
+# release 1.3 and 1.4 digests now guard, and the metal revision's
+# function, ECO and mask steps are left to make signoff.
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
            ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
            check-fourstate check-fourstate-bad final compare-release-base compare-release-bad \
@@ -677,8 +684,9 @@ CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-
            final-results-fault kept-nets-bad latency-probe-final latency-probe-final-bad \
            spare-report spare-report-bad \
            150:signoff-function latency-probe-150 latency-probe-150-bad \
-           150:ci-flow 150:place 150:check-floorplan 150:equiv 150:signoff-early \
-           150:check-fourstate 150:check-fourstate-bad
+           sp:signoff-function latency-probe-sp latency-probe-sp-bad \
+           sp:ci-flow sp:place sp:check-floorplan sp:region-report sp:equiv sp:signoff-early \
+           sp:check-fourstate sp:check-fourstate-bad
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)
