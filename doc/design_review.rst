@@ -778,3 +778,112 @@ The review also corrected the smaller points listed below.
 |      |                                                    |                            |                          | is 7,080 cycles, as the  |
 |      |                                                    |                            |                          | final's.                 |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+
+12 Release 1.5
+==============
+
+Release 1.5 adds a derivative of the final revision with single-port
+history banks in a 2013 x 1342 um outline. Its plan (Iseo-TCN design
+specification, section 19) and its locked limits were reviewed before
+design work by one reviewer, who worked the bank schedule through the
+RTL as built. The schedule held in every case worked through: write-back
+against taps (the bank sets differ, also across the wrap from layer 15
+to 0), the layer change, the frame copy, the last layer's drain, the
+history clear, ENABLE during stopping, CONFIG_ERROR, a core reset in
+mid-pass, the residual tap-0 read, the crossbar's select of the read set,
+the engine clock gate, and write-through only with both enables high.
+The outline arithmetic, the central column and the single-port timing at
+120 MHz also held. The faults found are listed in the following table,
+with the test or run that covers each and its outcome on the derivative
+as built.
+
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| Case | Failing case                          | Severity | Fix                           | Covered by             | As built               |
++======+=======================================+==========+===============================+========================+========================+
+| R31  | The register file does not fit the    | medium   | The register file and the AXI | the trial's run record | held. The placed       |
+|      | north-west band. Above the west stack |          | slave stand in the central    | (region report),       | derivative has 91 % of |
+|      | the band has about 50,100 um2 of rows |          | column beside and below the   | floorplan check        | the register file's    |
+|      | (90 um by 557 um), while the final's  |          | north weight bank, the band   |                        | 59,209 um2 in the      |
+|      | 16 descriptors alone are about 784    |          | keeps the AXI pin registers,  |                        | middle of the central  |
+|      | scan flip-flops, 54,000 um2, before   |          | and the specification states  |                        | column and 9 % beside  |
+|      | the AXI slave and the read            |          | each region's row area        |                        | the north weight bank, |
+|      | multiplexer. The base's band had      |          | against its units' cell area. |                        | none in the band. The  |
+|      | about 125,900 um2.                    |          |                               |                        | AXI slave has 76 % of  |
+|      |                                       |          |                               |                        | its 10,504 um2 in the  |
+|      |                                       |          |                               |                        | north-west band (its   |
+|      |                                       |          |                               |                        | pin registers) and 24  |
+|      |                                       |          |                               |                        | % beside the weight    |
+|      |                                       |          |                               |                        | bank. The band's rows  |
+|      |                                       |          |                               |                        | (41,426 um2) hold      |
+|      |                                       |          |                               |                        | 13,394 um2 (run 29).   |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R32  | The pin channel rows cannot take the  | medium   | Only the capture registers    | the trial's run record | held, with two         |
+|      | base's channel load. A 416.64 um      |          | and tie cells stand in the    | (channel rows and      | additions. The 64      |
+|      | channel of 130 um has about 14 rows   |          | channel rows, the write,      | congestion at the      | capture registers and  |
+|      | between the halos, which the base's   |          | address and enable registers  | mouths at global       | 158 ties of a channel  |
+|      | load of about 4,400 um of cells would |          | at the channel's mouth in the | route)                 | are fixed in its 13    |
+|      | fill to 75 %, and a channel wide      |          | column, and the channel is    |                        | rows, which are closed |
+|      | enough for the base's fill would      |          | derived before the bands.     |                        | to other cells during  |
+|      | remove the bands.                     |          |                               |                        | the timing-driven      |
+|      |                                       |          |                               |                        | placement. One spare   |
+|      |                                       |          |                               |                        | cluster stands in each |
+|      |                                       |          |                               |                        | channel, since its far |
+|      |                                       |          |                               |                        | end is 400 um from the |
+|      |                                       |          |                               |                        | mouth. The rows are    |
+|      |                                       |          |                               |                        | opened after that      |
+|      |                                       |          |                               |                        | placement so that      |
+|      |                                       |          |                               |                        | repair buffers stand   |
+|      |                                       |          |                               |                        | beside the pins; 403   |
+|      |                                       |          |                               |                        | to 486 um2 of buffers  |
+|      |                                       |          |                               |                        | and 214 to 348 um2 of  |
+|      |                                       |          |                               |                        | write-back cells then  |
+|      |                                       |          |                               |                        | sit in each channel,   |
+|      |                                       |          |                               |                        | 35 % filled in all. No |
+|      |                                       |          |                               |                        | gcell overflows, and   |
+|      |                                       |          |                               |                        | the channel mouths     |
+|      |                                       |          |                               |                        | reach 1.90 of adjusted |
+|      |                                       |          |                               |                        | capacity on Metal2 at  |
+|      |                                       |          |                               |                        | most (run 29).         |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R33  | The outline started above 51 %. The   | low      | The die is 2013 x 1342 um,    | sign-off goals on die  | held. The floorplan    |
+|      | core needs 1,324,362 / 0.51 =         |          | with a core of 1982.40 x      | area, width and        | script builds 2013 x   |
+|      | 2,596,788 um2, and a 2010 x 1340 um   |          | 1311.66 um (2,600,235 um2), a | height; floorplan      | 1342 um and a core of  |
+|      | die gives 2,588,975 um2 of core, a    |          | start of 50.93 %, as the      | check                  | 1982.40 x 1311.66 um;  |
+|      | start of 51.15 %.                     |          | locked goals state.           |                        | the goals pass in the  |
+|      |                                       |          |                               |                        | whole run.             |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R34  | The SRAM lead cannot fall by the      | low      | The lead and the clock        | clock report's derated | held. The nominal lead |
+|      | history macros' gain. The branch also |          | report's bound are derived    | condition at every     | stays the final's 0.7  |
+|      | clocks the weight banks (6.42 to 6.56 |          | from the weight banks, at     | capture register,      | ns. The bound is the   |
+|      | ns), now slower than the single-port  |          | most 0.14 ns below the        | clock-report-bad       | final's worst derated  |
+|      | history banks (6.38 to 6.52 ns), so a |          | final's.                      |                        | lead on its routed     |
+|      | lead cut by 0.18 ns leaves each       |          |                               |                        | tree (0.499 ns, at a   |
+|      | weight capture register about 0.035   |          |                               |                        | weight register) less  |
+|      | ns short of the final's condition.    |          |                               |                        | 0.14 ns, so 0.36 ns.   |
+|      |                                       |          |                               |                        | The routed derivative  |
+|      |                                       |          |                               |                        | has 0.450 ns at its    |
+|      |                                       |          |                               |                        | worst capture          |
+|      |                                       |          |                               |                        | register, and the      |
+|      |                                       |          |                               |                        | broken tree reads      |
+|      |                                       |          |                               |                        | -2.059 ns and fails.   |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+
+The review also noted the smaller points listed below.
+
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| Note | Correction                                         | Action                     | Covered by               | As built                 |
++======+====================================================+============================+==========================+==========================+
+| F22  | The cell density outside the macros and halos      | stated in the plan; judged | the trial's region       | 42.0 % over all regions  |
+|      | rises from about 34 % to about 45 % with the       | at placement and global    | report                   | after placement, 46.6 %  |
+|      | final's routed cells.                              | route                      |                          | in the middle of the     |
+|      |                                                    |                            |                          | central column; no gcell |
+|      |                                                    |                            |                          | overflow, tightest area  |
+|      |                                                    |                            |                          | 98 % (run 29).           |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F23  | The macro writes through to its output only with   | stated in the              | the wrapper's assertion  | held. No bench run, RTL  |
+|      | read and write enables both high, and holds its    | specification; read enable | and the macro model's    | or netlist, sees both    |
+|      | last read through a write with read enable low.    | held low on every write    | check in every bench     | enables high at a macro; |
+|      | Scan shift and capture may write through at random |                            | run, the scan shift      | the scan shift check of  |
+|      | with no effect, since the BIST pins stay tied.     |                            | check with the kit's     | the routed derivative    |
+|      |                                                    |                            | model                    | passes on all 8 chains.  |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+

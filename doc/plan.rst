@@ -1255,7 +1255,7 @@ The worst setup path is still the reset input ``aresetn`` into its
 synchronizer's first stage. Every other target holds as in section 16.
 
 18 Release 1.4: 150 MHz grade of the final revision
-==================================================
+===================================================
 
 The chip's next product needs about a quarter more MAC throughput from its
 one engine. The engine's cycle counts are set by the MAC array, so the
@@ -1430,7 +1430,349 @@ The grade computes each frame in the final's cycles, so its frame takes
 four fifths of the time and its power while computing rises with the
 clock. The energy of a frame stays that of the final.
 
-19 Decisions
+19 Release 1.5: single-port derivative
+======================================
+
+The chip's cost-down version keeps the final revision's function at
+120 MHz in a smaller block. Most of the block's area is memory, and the
+two-port history macros are its largest part. The schedule of section 6
+never reads and writes one history bank at one edge, so a single-port
+macro can hold each bank. Release 1.5 adds this derivative, named ``sp``,
+as a fifth layout with its own outline, pins, floorplan and power grid,
+its locked limits (``iseo_tcn_sp.limits.toml``) and its sign-off
+configuration (``iseo_tcn_sp.toml``).
+
+The four released layouts stay exactly as released. Every change of this
+release is in files that only the derivative reads: its patch on the
+final's copy (``eco/sp.patch``), its flow variant (``flow/sp.mk``), its
+floorplan, grid and hooks (``flow/*_sp.tcl``) and its configurations.
+Shared scripts gained settings whose defaults keep the other layouts as
+they were, which the digests show. The base and metal GDS stay held to
+release 1.1's digest and the final's to release 1.3's. The 150 MHz
+grade's GDS is now held to a per-layer digest of release 1.4's
+(``eco/release_1_4_masks.json``, written by the mask comparison script
+from the release run's build of commit c066310), which ``make
+compare-release-150`` compares and ``make compare-release-150-bad`` shows
+failing for a moved cell, a Metal5 box and a changed cell.
+
+19.1 Targets
+------------
+
+The derivative signs off with the final's constraint files, unchanged,
+and with every target of the final: ``clk`` 8.333 ns and ``aclk``
+16.666 ns in ``func``, the scan shift at 25 MHz, the port budgets, 0.05
+and 0.25 ns uncertainty, 5 % OCV, setup at the slow corner and hold at the
+slow and fast corners, signals on Metal1 to Metal5 with the grid on Metal5
+and TopMetal1, 3 % static IR drop at the computing window's power, a
+latency of at most 12 cycles, at least 90 % MAC occupancy, full scan,
+spare clusters within 200 um of every cell, the kit's extra DRC rules,
+coverage and mutants. Power over both windows of section 17.1 is recorded
+against the final's and carries no target.
+
+19.2 History banks
+------------------
+
+The history macros change as the following table shows. The weight banks
+stay as they are.
+
+============================== =============================== ===============================
+Figure                         Final revision                  Derivative
+============================== =============================== ===============================
+history macro                  RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+size                           685.49 x 219.77 um              416.64 x 191.34 um
+signal pins, all on one edge   376                             188
+clock to output, slow corner   6.56 to 6.70 ns                 6.38 to 6.52 ns
+ten macros together            1,505,406 um2                   937,964 um2 (-37.7 %)
+============================== =============================== ===============================
+
+The history wrapper (``iseo_hist_bank``) keeps its ports, so nothing
+outside it changes. On a write cycle it drives the macro's write enable,
+the write address, data and byte mask. On a read cycle it drives read
+enable and the read address. The memory enable is the OR of the two. Read
+enable is held low whenever write enable is high, because with both high
+the macro drives the written word onto its output (write-through). The
+address multiplexer stands between the pin registers and the macro, in
+the wrapper: the write-back unit's write registers and the tap unit's
+read registers stay as in the final, and the SRAM inputs keep more than
+4 ns of setup slack at 120 MHz (section 19.8).
+
+The macro's output holds the word last read through a write with read
+enable low and while the macro is deselected. The capture registers of
+the gather unit take it only in the cycle after a read, as in the final.
+The kit's model behaves the same way. The BIST pins are tied off, so a
+scan shift may write through at random with no effect on any register
+that the chains observe.
+
+The wrapper asserts that write and read enable are never both 1 at an
+edge, and fails the simulation if they are. Synthesis drops the
+assertion, so the sign-off configuration gives the history macro a model
+(``tests/history_sram_guard.v``) that puts the same check on the macro's
+pins in front of the kit's single-port core. The check is therefore
+active in every bench run of the derivative, on the RTL, on the
+synthesized netlist and on the routed netlist.
+
+The derivative's ID is 0x15E1_7C07. Bits 23:16 name the history memory
+(0xE0 for two-port banks, 0xE1 for single-port ones). Bits 15:8 and 7:0
+keep their meaning (Iseo-TCN interface, section 10).
+
+19.3 Bank schedule
+------------------
+
+Three writers use the history banks, all through the write-back unit's
+write registers, and one reader, the tap unit. Register and weight
+accesses never reach a history bank. The following list gives, for each
+writer, why it never meets a read of the same bank. P is the edge of a
+pass's last tap read.
+
+* The write-back of layer ``l`` writes the region of layer ``l + 1``, in
+  the other bank set, while layer ``l`` reads its own set. This holds
+  across the wrap from layer 15 to layer 0 as well. Layer ``l + 1`` reads
+  only after the last byte of layer ``l`` is written: the last read of
+  layer ``l`` is at P + 1, its last write at P + 12 and the next layer's
+  first read at P + 13 at the earliest. The last layer writes only the
+  result FIFO.
+* The frame copy writes layer 0's region in the even banks, from P + 7 at
+  the earliest, after the pass's last tap read, and layer 0's first read
+  comes one edge after the copy's last write.
+* The history clear writes every bank, and runs only while the engine is
+  stopped, after any pass in flight has ended and before a frame is
+  taken. An ENABLE written while the engine stops, and a CONFIG_ERROR,
+  both pass through the stopped state before a clear.
+
+The residual add reads its tap-0 byte from an existing read, and a core
+reset in mid-pass clears the write-back unit's enables with the rest, so
+neither adds an access. The engine clock gate stops the write registers
+and the tap unit together, so no access is made or held while it is
+closed.
+
+The cases in which a write and a read of one bank come closest are
+listed below, with the number of times that each arises in the
+derivative's 12 bench runs and the least distance in ``clk`` edges
+between the write and the read. The collision monitor (``make
+REVISION=sp bench-sp-collision``) runs every bench run of the RTL inside
+a wrapper that watches the eight banks' pins, counts the cases and fails
+if a bank is read and written at one edge, if a write comes from no known
+writer or a clear comes during a pass, or if a read has no tap issue
+behind it. Its summary fails if a named case is never reached.
+
+======================================================== ====== ======== =====================
+Case                                                     Count  Least    Runs that reach it
+                                                                distance
+======================================================== ====== ======== =====================
+a layer's write-back, then the next layer's first read   4,383  1        11 of 12
+the frame copy's last write, then layer 0's first read   1,860  1        12 of 12
+the last layer's read, then the waiting frame copy       630    6        8 of 12
+ENABLE written while stopping, a read, then the clear    4      33       ordering
+CONFIG_ERROR between a read and a write                  44     908      config_error, residual
+engine gate closed between a read and a write            799    27       12 of 12
+core reset in a pass                                     20     267      core_reset
+the history clear, then the first read                   273    12       12 of 12
+a read, then the history clear                           443    33       11 of 12
+a read, then a later write-back                          4,263  23       11 of 12
+a read, then the frame copy                              1,092  21       12 of 12
+======================================================== ====== ======== =====================
+
+The layer change and the frame copy are exact: their first read comes one
+edge after the last write in every run, so the schedule leaves no spare
+edge there. ENABLE during stopping arises once, in the ordering run. A
+write-back directly followed by the next frame's layer 0 read never
+arises, because the last layer writes no history. Weight and register
+accesses have no path to the history banks.
+
+19.4 Outline
+------------
+
+The outline follows the specification's rule, a 3:2 rectangle at 51 %
+starting utilization on the base netlist's cells, with the derivative's
+macros, as worked below. The core keeps 15 um all round, rounded to
+whole sites and rows, as the base's does.
+
+.. code-block:: text
+
+   history macros   8 x 416.64 x 191.34 um       =   637,759 um2
+   weight macros    2 x 784.48 x 191.34 um       =   300,205 um2
+   standard cells   base netlist, 21,529 cells   =   386,398 um2
+   core at 51 %     1,324,362 / 0.51             = 2,596,788 um2
+   die at 3:2       2013 x 1342 um               = 2,701,446 um2 (-29.7 %)
+   core             1982.40 x 1311.66 um         = 2,600,235 um2
+   start            1,324,362 / 2,600,235        = 50.93 %
+
+A die of 2010 x 1340 um would start at 51.15 %, so the die is rounded up
+to hold at least the area that 51 % needs (design review, R33). The
+derivative's own netlist fills 55.9 % of the core at the floorplan stage
+and 57.5 % routed, a few points above the final's 55.7 %, since the
+function is the final's.
+
+The pins stay on their edges and in bus order, each group clear of the
+macros' halos so that it enters the band or column whose logic it
+serves: the feature stream the south-west band, the result stream and
+``irq`` the south-east band, AXI the north-west band, and scan, ``clk``
+and ``rst_n`` the south edge on both sides of weight bank 1. The
+positions are given in the Iseo-TCN integration notes, section 13.
+
+19.5 Floorplan
+--------------
+
+The floorplan keeps the final's data flow. Each history stack stands
+against the west or east core edge as two facing pairs with a pin channel
+of 130 um between the banks of a pair, and the weight banks stand at the
+north and south ends of the central column with their pins toward the
+MAC array. The macro places are those of the base's script with the new
+sizes (section 9.2). The channel was derived before the bands, as worked
+below.
+
+.. code-block:: text
+
+   channel rows     (130 - 2 x 40) / 3.78           = 13 rows of 416.64 um
+   channel row      13 x 416.64                     = 5,416 um, 20,474 um2
+   base's load      two banks' registers, ties and buffers, about 4,400 um
+                    (81 % of the channel)
+   capture only     2 x 32 capture registers and 2 x 79 ties
+                                                    = about 1,560 um (29 %)
+   stack            4 x 191.34 + 2 x 130 + 2 rows   = 1041.8 um snapped
+   bands            (1311.66 - 1041.8) / 2 - 40     = 94 and 96 um of rows
+   band rows        each side, 416.64 + 40 wide     = 41,426 and 43,152 um2
+   central column   1982.40 - 2 x 416.64 - 2 x 40   = 1069 um between halos
+   weight bank      784.48 + 2 x 40                 = 864.5 um, fits the column
+   column height    1311.66 - 2 x (191.34 + 40)     = 848 um for the logic
+
+Only the capture registers of each bank and the tie cells of its pins
+stand in the channel rows (design review, R32). A hook fixes each capture
+register on the free channel site nearest its bank's output pin, and each
+tie next to its pin, before the first placement, and closes the rest of
+the channel rows with one-row blockages for the timing-driven placement.
+The write, address and enable registers therefore stand at the channel's
+mouth in the column. The rows are opened again once the registers have
+their places, so that the buffers which repair and hold fixing put on the
+write nets stand beside the pins. The spare cluster step adds one cluster
+in each channel, because the channel's far end lies 400 um from its mouth.
+
+The bands hold about 41,000 um2 of rows each, which cannot take the
+register file (its 16 descriptors alone are about 784 scan flip-flops and
+54,000 um2). The register file and the AXI slave therefore stand in the
+central column beside and below the north weight bank, which the register
+file also reaches for weight loads, and the north-west band keeps the AXI
+pin registers (design review, R31). Each region's row area against the
+cell area of the units that it holds is listed below, from the placed
+block (run 29).
+
+================ =========== =========== ======= ==========================================
+Region           Rows, um2   Cells, um2  Density Units held
+================ =========== =========== ======= ==========================================
+west band south  43,152      12,461      28.9 %  ingress, feature port registers
+west band north  41,426      13,394      32.3 %  AXI pin registers and most of the AXI slave
+channels (4)     20,474 each 7,109 to    34.7 to capture registers, ties, one spare
+                             7,270       35.5 %  cluster, repair buffers
+east band south  43,152      18,757      43.5 %  result FIFO and result port
+east band north  41,426      0           0 %     none (no port enters there)
+column north     47,186      11,331      24.0 %  register file, AXI slave, buffers
+column middle    901,204     420,008     46.6 %  crossbar, MAC array, requantizer,
+                                                 sequencer, register file, write-back
+column south     47,186      19,242      40.8 %  write-back, ingress
+all regions      1,246,628   523,952     42.0 %
+================ =========== =========== ======= ==========================================
+
+The register file (59,209 um2 of cells) stands 91 % in the middle of the
+column and 9 % beside the north weight bank. The AXI slave (10,504 um2)
+stands 76 % in the north-west band and 24 % beside the weight bank.
+
+The density outside the macros and halos rises from about 34 % in the
+final to 42.0 %.
+
+19.6 Power grid
+---------------
+
+The grid keeps the layers and pitches of section 11, laid out for the new
+outline. The Metal5 straps (1.2 um, every 14 rows) stay between the rails
+and cross every macro's Metal4 supply pins. The TopMetal1 straps are the
+block's supply pins: 14 pairs of VSS and VDD, 6 um wide with 4 um between
+them, every 150 um from x = 20.56 um to 1986.56 um, from y = 14.9 to
+1327.4 um. The straps over a 416.64 um bank and over the 1312 um core
+height are shorter than the base's, so the drops of section 11 fall. The
+static IR drop at the computing window's power is given in section 19.8.
+
+19.7 Clock tree and hold
+------------------------
+
+The clock tree is the final's: the engine gate with its copy at the root
+of the SRAM branch, the spare gates and the data path gates of release
+1.3, the SRAM branch 0.7 ns ahead of the ``clk`` register mean and the
+``aclk`` tree at that mean. The branch also clocks the weight banks, whose
+read (6.42 to 6.56 ns at the slow corner) is now the slowest on it, so the
+lead cannot fall by the history macros' gain (design review, R34). The
+lead and the clock report's bound are derived from the weight banks as
+follows.
+
+* The final's routed tree gives a derated lead of 0.499 ns at its worst
+  capture register, a weight register (0.95 times the register's arrival
+  less 1.05 times its SRAM pin's, at the slow corner).
+* The derivative may give up at most 0.14 ns of it, so the clock report
+  checks at least 0.36 ns at every one of the 384 capture registers,
+  after the tree and after routing, and the flow's path report at
+  placement gives the SRAM pins 0.36 ns of ideal latency.
+* The nominal lead stays the final's 0.7 ns.
+
+``make REVISION=sp clock-report-bad`` hangs the SRAM branch on a
+register leaf and fails both the lead and the derated condition. Hold
+repair keeps the final's 0.15 ns margin and the least delay that the fast
+corner needs.
+
+The routed tree's figures at the slow corner are listed below (``make
+REVISION=sp clock-report``).
+
+================================ ====================================== ==================
+Branch or figure                 Rule                                   Routed
+================================ ====================================== ==================
+``clk`` register mean            the tree's own insertion delay         2.082 ns
+SRAM branch                      0.7 ns +- 0.15 ahead of the register   1.366 ns, 0.715 ns
+                                 mean                                   ahead
+derated lead at every capture    at least 0.36 ns                       0.450 ns (worst of
+register                                                                384), nominal mean
+                                                                        0.700 ns
+``aclk`` registers               the ``clk`` register mean, +- 0.15 ns  -0.020 ns
+port registers                   within 0.5 ns of their clock's mean    -0.100 ns (worst)
+SRAM input setup, slow and fast  positive                               +4.688, +6.637 ns
+SRAM input hold, slow and fast   positive                               +0.192, +0.079 ns
+SRAM output hold, fast           positive                               +1.841 ns
+================================ ====================================== ==================
+
+The repairs put 1,042 hold cells into the derivative against the final's
+1,125, of which 274 are delay cells (final 533).
+
+19.8 Results
+------------
+
+The following table gives the derivative against the final revision of
+release 1.3. The derivative's figures are those of its first whole
+sign-off run (run 30), and the final's those of the release run of
+release 1.4 (run 28).
+
+============================= ======================= =======================
+Figure                        Final                   Single-port derivative
+============================= ======================= =======================
+die area                      3,840,000 um2           2,701,446 um2 (-29.7 %)
+setup, slow, typical, fast    +0.916, +1.323,         +0.919, +1.325,
+                              +1.556 ns               +1.558 ns
+hold, slow, typical, fast     +0.241, +0.170,         +0.205, +0.143,
+                              +0.106 ns               +0.091 ns
+worst setup path              reset input ``aresetn`` reset input ``aresetn``
+shift setup, slow             +17.444 ns              +16.582 ns
+power while computing         48.556 mW               47.793 mW
+power while waiting           2.433 mW                WAITPOWER
+IR drop, VDD and VSS          0.134, 0.075 %          0.064, 0.075 %
+synthesized cells             22,987                  23,135
+cell area, routed utilization 563,192 um2, 55.7 %     556,005 um2, 57.5 %
+spare clusters, reach         37, 192.5 um            35, 194.4 um
+latency                       11 cycles               11 cycles
+MAC occupancy                 94.9 %                  94.9 %
+coverage, lines and branches  99.38, 98.61 %          99.38, 98.62 %
+mutants, all and control      28 of 30, 20 of 20      28 of 30, 20 of 20
+============================= ======================= =======================
+
+The two surviving mutants are the final's (section 17.7), and the
+derivative's routed wire is 2.35 m against the final's 2.51 m.
+
+20 Decisions
 ============
 
 The following decisions settle points that the first version of this specification
