@@ -84,3 +84,22 @@ iseo_tcn_metal,setup_slack_ns,0.714566
 iseo_tcn_metal,synth_cells,21450
 iseo_tcn_metal,timed_endpoints,22968
 iseo_tcn_metal,wire_length_um,2.29114e+06
+iseo_tcn_sp,bench_compute_from_ns,192528
+iseo_tcn_sp,bench_compute_to_ns,251533
+iseo_tcn_sp,bench_mac_busy_pct,94.9
+iseo_tcn_sp,bench_wait_cycles,2000
+iseo_tcn_sp,bench_wait_from_ns,251759
+iseo_tcn_sp,bench_wait_to_ns,268434
+iseo_tcn_sp,cell_area_um2,556005
+iseo_tcn_sp,core_area_um2,2.60023e+06
+iseo_tcn_sp,die_area_um2,2.70145e+06
+iseo_tcn_sp,excepted_endpoints,8
+iseo_tcn_sp,exceptions,9
+iseo_tcn_sp,hold_slack_ns,0.091281
+iseo_tcn_sp,max_delays_ns,2
+iseo_tcn_sp,period_ns,8.333
+iseo_tcn_sp,power_mw,47.7925
+iseo_tcn_sp,setup_slack_ns,0.918575
+iseo_tcn_sp,synth_cells,23135
+iseo_tcn_sp,timed_endpoints,24114
+iseo_tcn_sp,wire_length_um,2.34533e+06
