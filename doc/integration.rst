@@ -464,3 +464,91 @@ waiting      2,000 cycles between frames, both clocks running    3.044 mW
 
 The energy of a frame is that of the final, so the computing power scales
 with the clock. The static IR drop is signed off at the computing power.
+
+13 Single-port derivative
+=========================
+
+13.1 Block
+----------
+
+The single-port derivative is the final revision's function with
+single-port history memories in a smaller block of its own, for the
+chip's cost-down version. ``clk`` runs at 120 MHz and ``aclk`` at 60 MHz,
+and the rules of sections 2 to 4 hold unchanged: the same ports, resets,
+port budgets, modes and constraint files. Software tells it from the
+final by bits 23:16 of the ID, 0xE1 against 0xE0, and treats it as the
+final by its feature bits (Iseo-TCN interface, section 10). Every
+register, cycle count and port protocol is the final's.
+
+What changes for the chip is listed below.
+
+=================== =============================== ===============================
+Item                Final revision                  Single-port derivative
+=================== =============================== ===============================
+outline             2400 x 1600 um                  2013 x 1342 um (-29.7 %)
+ID                  0x15E0_7C07                     0x15E1_7C07
+pin positions       the base's, section 8            section 13.2
+supply straps       16 pairs on TopMetal1           14 pairs on TopMetal1
+scan chains         7 x 683 on clk, 168 on aclk     7 x 683 on clk, 169 on aclk
+timing views        the final's layout              the derivative's own layout
+=================== =============================== ===============================
+
+13.2 Pins
+---------
+
+The pins stay on their edges and in bus order, each group in the band or
+column of its logic. Their positions are listed below, in um from the
+block's lower left corner, at the die edge (the abstract
+``iseo_tcn.lef`` of ``build/handoff/sp`` gives every pin).
+
+=========================== ===== ======= ======================================
+Ports                       Edge  Layer   Positions
+=========================== ===== ======= ======================================
+``feat_*`` (34)             west  Metal3  y 35.28 to 101.22, in bus order
+``res_*`` (34), ``irq``     east  Metal3  y 35.28 to 99.12, ``irq`` at 101.22
+``aclk``, ``aresetn``       north Metal2  x 35.52 and 39.84
+``axi_*`` (114)             north Metal2  x 44.64 to 564.00
+``scan_mode``, ``scan_en``  south Metal2  x 315.36 and 337.92
+``scan_in[7:0]``            south Metal2  x 360.48 to 518.88
+``rst_n``, ``clk``          south Metal2  x 541.44 and 564.00
+``scan_out[7:0]``           south Metal2  x 1448.64 to 1697.76
+=========================== ===== ======= ======================================
+
+13.3 Power connection
+---------------------
+
+The supply pins are 14 pairs of straps on TopMetal1, 6 um wide and 4 um
+apart, every 150 um: VSS from x = 20.56 um and VDD from x = 30.56 um, up
+to VSS at 1970.56 um and VDD at 1980.56 um, each from y = 14.9 um to
+1327.4 um. The chip connects to them from TopMetal2 as in section 5, and
+the sharing of the 3 % static IR drop between block and chip is that of
+section 5. TopMetal2 stays free over the block.
+
+POWER
+13.4 Power and IR drop
+----------------------
+
+The derivative's power over the two windows of section 11.1 is given
+below against the final's. It carries no target. The figures are from the
+derivative's sign-off runs (runs 30 and 31), with the same SRAM model
+estimate as in section 11.1.
+
+============ =================================================== ============= ===============
+Window       Span                                                Final         Derivative
+============ =================================================== ============= ===============
+computing    frames 8 to 23, 94.9 % of the MAC slots busy        48.556 mW     47.793 mW
+waiting      2,000 cycles between frames, both clocks running    2.433 mW      2.304 mW
+============ =================================================== ============= ===============
+
+The static IR drop at the computing power is 0.064 % on VDD and 0.075 %
+on VSS, within the block's 0.5 % share of section 5.
+
+13.5 Scan and views
+-------------------
+
+The derivative has the final's eight chains, stitched by location in its
+own layout: seven of 683 flip-flops on ``clk`` and one of 169 on
+``aclk``. Its hand-off views are built as in section 8 with ``make
+REVISION=sp handoff``, into ``build/handoff/sp``, from its own layout and
+its own passed sign-off run. Its timing views and abstract replace the
+final's, and nothing of the final's views applies to it.

@@ -1744,8 +1744,9 @@ The repairs put 1,042 hold cells into the derivative against the final's
 
 The following table gives the derivative against the final revision of
 release 1.3. The derivative's figures are those of its first whole
-sign-off run (run 30), and the final's those of the release run of
-release 1.4 (run 28).
+sign-off run (run 30) and of its power-only run over the waiting window
+(run 31), and the final's those of the release run of release 1.4 (run
+28).
 
 ============================= ======================= =======================
 Figure                        Final                   Single-port derivative
@@ -1758,7 +1759,7 @@ hold, slow, typical, fast     +0.241, +0.170,         +0.205, +0.143,
 worst setup path              reset input ``aresetn`` reset input ``aresetn``
 shift setup, slow             +17.444 ns              +16.582 ns
 power while computing         48.556 mW               47.793 mW
-power while waiting           2.433 mW                WAITPOWER
+power while waiting           2.433 mW                2.304 mW
 IR drop, VDD and VSS          0.134, 0.075 %          0.064, 0.075 %
 synthesized cells             22,987                  23,135
 cell area, routed utilization 563,192 um2, 55.7 %     556,005 um2, 57.5 %
