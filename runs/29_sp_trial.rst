@@ -3,9 +3,9 @@
 .. Run record of the single-port derivative's floorplan trial
 .. ====================================================================
 
-==============================================================
+=====================================================
 Run 29: floorplan trial of the single-port derivative
-==============================================================
+=====================================================
 
 1 Setup
 =======

@@ -3,9 +3,9 @@
 .. Run record of the single-port derivative's layout and first sign-off
 .. ====================================================================
 
-==============================================================
+===============================================================
 Run 30: layout and first sign-off of the single-port derivative
-==============================================================
+===============================================================
 
 1 Layout
 ========
