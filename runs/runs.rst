@@ -63,7 +63,19 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 28    2026-12-21 18:47 c066310  release fin. +0.916  0      +0.106  0        0     563,192 um2 (55.7 %)   `28_release.rst`
 28    2026-12-21 18:47 c066310  release 150  +0.093  0      +0.068  0        0     567,307 um2 (55.8 %)   `28_release.rst`
 28    2026-12-21 18:47 c066310  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `28_release.rst`
+29    2026-12-21 22:28 f82d43f  detail pl. sp +0.964  0      \-      \-       \-    527,872 um2 (56.4 %)   `29_sp_trial.rst`
+29    2026-12-21 22:34 f82d43f  global rt. sp +0.892  0      +0.150  0        \-    558,759 um2 (57.6 %)   `29_sp_trial.rst`
+29    2026-12-21 22:38 75df0fb  global rt. sp +0.915  0      +0.142  0        \-    555,999 um2 (57.5 %)   `29_sp_trial.rst`
+30    2026-12-21 22:40 75df0fb  final sp     +0.919  0      +0.079  0        0     556,005 um2 (57.5 %)   `30_sp_layout.rst`
+30    2026-12-21 22:41 75df0fb  sign-off sp  +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `30_sp_layout.rst`
+31    2026-12-21 23:17 4e13636  sign-off sp  +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `31_sp_signoff.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
+
+Run 29's rows are the derivative's placement and global route in
+attempt B, with the channel rows closed on both sides of each bank and
+kept closed, and its global route in attempt D, as built. Run 30's second
+row is the first whole sign-off run, which failed only on the record rows
+that run 31 then wrote.
 
 Run 25 (marked ``*``) ran on the working tree before commit 1f0a79c,
 with an empty grade patch and without the hook that fixes the feature
@@ -87,15 +99,19 @@ release 1.2's layout, run 22 of the final's power measures (layouts in a
 scratch clone), run 23 of the record rows of the final's two
 configurations, run 24 of all three with the final's wait
 configuration, runs 25 to 27 of the 150 MHz grade (its placement
-trial, its layout and its sign-off groups with the record rows), and run
-28 of all four layouts with the final's wait configuration.
+trial, its layout and its sign-off groups with the record rows), run
+28 of all four layouts with the final's wait configuration, and runs 29
+to 31 of the single-port derivative (its floorplan trial, its layout
+with its first whole sign-off, and its record rows, power while waiting,
+extra DRC rules, benches and second whole sign-off).
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.
 
 ``runs/signoff.csv`` holds the main figures of run 15 for the base with
 its spare cells, of run 16 for the metal revision and of run 23 for the
-final revision of release 1.3 and its wait configuration, and of run 27
-for the 150 MHz grade, written by the
+final revision of release 1.3 and its wait configuration, of run 27
+for the 150 MHz grade and of run 31 for the single-port derivative,
+written by the
 sign-off command's ``--record`` option. The sign-off command compares
 every later whole run of each configuration with its own rows.

@@ -16,37 +16,48 @@ clock of its engine while it waits for a frame and gates the pin registers that 
 takes its power from 54.9 to 48.6 mW while it computes and from 13.0 to 2.4 mW while it waits.
 Release 1.4 adds a 150 MHz grade of the final revision, a fourth layout in the same outline with
 the final's function and cycle counts, ID 0x15E0_7D07, and the port budgets kept in ns, for a
-quarter more MAC throughput.
+quarter more MAC throughput. Release 1.5 adds a single-port derivative of the final revision for
+the chip's cost-down version, a fifth layout with single-port history banks in its own
+2013 x 1342 um outline (29.7 % less area), the final's function and cycle counts at 120 MHz and
+ID 0x15E1_7C07.
 
-![Routed block, 150 MHz grade of release 1.4](runs/iseo_tcn_150_route.png)
+![Routed block, single-port derivative of release 1.5](runs/iseo_tcn_sp_route.png)
 
-The figures below are those of the release run of release 1.4 (run 28). The base and metal
-layouts are those of release 1.1 and the final's that of release 1.3, each held to its GDS by a
-committed digest, so their figures equal runs 17, 20 and 24. The final's power is given over two
-windows of the workload run, against release 1.2's final over the same windows (run 21). The
-grade's power is given over the same windows at 150 MHz and carries no target.
+The figures below are those of the release run of release 1.4 (run 28) for the first four
+layouts, and of the derivative's sign-off runs (runs 30 and 31) for the fifth. The base and metal
+layouts are those of release 1.1, the final's that of release 1.3 and the grade's that of release
+1.4, each held to its GDS by a committed digest, so their figures equal runs 17, 20, 24 and 28.
+The final's power is given over two windows of the workload run, against release 1.2's final over
+the same windows (run 21). The grade's and the derivative's power is given over the same windows
+and carries no target.
 
-| Target | Specification | Base | Final | Metal | Final, 150 MHz grade |
-|---|---|---|---|---|---|
-| Power while computing, frames 8 to 23 of the workload | at least 5 % below release 1.2's 54.932 mW (goal 52.185 mW) | | 48.556 mW, 11.6 % below | | 60.445 mW at 150 MHz, no target |
-| Power while waiting, 2,000 cycles between frames, both clocks running | at least 50 % below release 1.2's 13.047 mW (goal 6.523 mW) | | 2.433 mW, 81.4 % below (an estimate: the SRAM models give no power while deselected) | | 3.044 mW at 150 MHz, no target (the same estimate) |
-| Core clock, setup at the slow corner | 120 MHz (150 MHz for the grade), 0.25 ns uncertainty, 5 % OCV | +0.906 ns (reset input aresetn), TNS 0 | +0.916 ns (reset input aresetn), TNS 0 | +0.715 ns (read data bit 2, through the change), TNS 0 | +0.093 ns at 150 MHz (feature input feat_data[22], its register at the pin), TNS 0 |
-| Setup at the typical and fast corners | positive | +1.315, +1.551 ns | +1.323, +1.556 ns | +1.315, +1.551 ns | +0.460, +0.659 ns |
-| Hold at the slow, typical and fast corners | 0.05 ns uncertainty | +0.197, +0.118, +0.060 ns | +0.241, +0.170, +0.106 ns | +0.197, +0.118, +0.060 ns, no thinner than the base's | +0.275, +0.150, +0.068 ns |
-| SRAM lead at the capture registers (grade) | derated lead at least the read's shortfall plus margin, 1.1 ns, at every capture register | | | | 1.140 ns at the worst of 384 registers, nominal 1.462 ns (routed, `make REVISION=150 clock-report`) |
-| Paths of the metal change, every mode and corner | positive, hold no thinner than the base's | | | setup +0.715 ns or more, hold +0.168 ns or more (`make eco-slack`) |  |
-| AXI4-Lite clock | clk divided by two, synchronous | timed with clk as related clocks; routed aclk register mean -0.030 ns from the clk register mean | the same; -0.005 ns | the same; -0.027 ns | 75 MHz, timed with clk as related clocks; routed aclk register mean +0.050 ns from the clk register mean |
-| Modes | func, and shift at 25 MHz | both timed at three corners; shift setup +17.272 ns | the same; +17.444 ns | the same; +16.107 ns | the same; shift setup +17.668 ns |
-| Port budgets | feature 5.4 ns, result and irq 3.75 ns, AXI 6.7 ns, scan 16 ns | met in the sdc, slack and clock checks | the same | the same | the same budgets in ns, 1.27 ns inside on the feature ports; met in the sdc, slack and clock checks |
-| Outline | 3:2, 51 % starting utilization on the base netlist | 2400 x 1600 um; 54.8 % routed with spares | the base's outline, pins, macros and straps (`make compare-layouts`); 55.7 % routed | the base's layout: 0 cells added, moved or removed, base layers, outline and pins frozen | the base's outline, pins, macros and straps (`make compare-layouts-150`); 55.8 % routed |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2 | the same | the change on Metal1 to Metal4 and Via1 to Via3 only (`make compare-masks`) | the same |
-| Static IR drop | within 3 % per rail | VDD 0.083 %, VSS 0.061 % at 23.37 mW | VDD 0.134 %, VSS 0.075 % at 48.56 mW, the computing window | VDD 0.083 %, VSS 0.061 % at 23.39 mW | VDD 0.089 %, VSS 0.085 % at 60.44 mW, the computing window at 150 MHz |
-| Latency, last tap read to history write | at most 12 cycles | 10 cycles on all 1,680 channels (`make latency-probe`) | 11 cycles on all 1,680 channels, with and without residual layers | 10 cycles on all 1,680 channels | 11 cycles on all 1,680 channels, with and without residual layers (`make latency-probe-150`) |
-| Sustained MAC occupancy | at least 90 % | 95.1 % | 94.9 %, RESIDUAL set on layer 0 | 95.1 % | 94.9 % at 150 MHz, RESIDUAL set on layer 0 |
-| Size | about 30,000 cells, 32,500 after the drop | 21,529 synthesized cells; 648 spare cells in 36 clusters, every cell within 194.3 um of one | 22,987 synthesized cells; 666 spare cells in 37 clusters, within 192.5 um, the 74 spare flip-flops behind two held-off clock gates | 21,450 cells in the resynthesized netlist; the change takes 56 gates, 18 buffers and 4 flip-flops from spares | 22,918 synthesized cells; 684 spare cells in 38 clusters, within 193.8 um, the 76 spare flip-flops behind two held-off clock gates |
-| DRC, LVS, antennas | clean | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 |
-| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 %, 98.47 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 (27 of 30 in run 24, before the bench timed the engine start and stop) | 99.32 %, 98.52 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 |
-| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed | PASS, 31 passed |
+| Target | Specification | Base | Final | Metal | Final, 150 MHz grade | Single-port derivative |
+|---|---|---|---|---|---|---|
+| Power while computing, frames 8 to 23 of the workload | at least 5 % below release 1.2's 54.932 mW (goal 52.185 mW) | | 48.556 mW, 11.6 % below | | 60.445 mW at 150 MHz, no target | 47.793 mW, no target (final 48.556 mW) |
+| Power while waiting, 2,000 cycles between frames, both clocks running | at least 50 % below release 1.2's 13.047 mW (goal 6.523 mW) | | 2.433 mW, 81.4 % below (an estimate: the SRAM models give no power while deselected) | | 3.044 mW at 150 MHz, no target (the same estimate) | 2.304 mW, no target (final 2.433 mW; the same estimate) |
+| Core clock, setup at the slow corner | 120 MHz (150 MHz for the grade), 0.25 ns uncertainty, 5 % OCV | +0.906 ns (reset input aresetn), TNS 0 | +0.916 ns (reset input aresetn), TNS 0 | +0.715 ns (read data bit 2, through the change), TNS 0 | +0.093 ns at 150 MHz (feature input feat_data[22], its register at the pin), TNS 0 | +0.919 ns (reset input aresetn), TNS 0 |
+| Setup at the typical and fast corners | positive | +1.315, +1.551 ns | +1.323, +1.556 ns | +1.315, +1.551 ns | +0.460, +0.659 ns | +1.325, +1.558 ns |
+| Hold at the slow, typical and fast corners | 0.05 ns uncertainty | +0.197, +0.118, +0.060 ns | +0.241, +0.170, +0.106 ns | +0.197, +0.118, +0.060 ns, no thinner than the base's | +0.275, +0.150, +0.068 ns | +0.205, +0.143, +0.091 ns |
+| SRAM lead at the capture registers (grade, derivative) | derated lead at least the read's shortfall plus margin, 1.1 ns (grade), or the final's worst less 0.14 ns, 0.36 ns (derivative), at every capture register | | | | 1.140 ns at the worst of 384 registers, nominal 1.462 ns (routed, `make REVISION=150 clock-report`) | 0.450 ns at the worst of 384 registers; nominal 0.700 ns (routed, `make REVISION=sp clock-report`) |
+| Paths of the metal change, every mode and corner | positive, hold no thinner than the base's | | | setup +0.715 ns or more, hold +0.168 ns or more (`make eco-slack`) |  |  |
+| AXI4-Lite clock | clk divided by two, synchronous | timed with clk as related clocks; routed aclk register mean -0.030 ns from the clk register mean | the same; -0.005 ns | the same; -0.027 ns | 75 MHz, timed with clk as related clocks; routed aclk register mean +0.050 ns from the clk register mean | timed with clk as related clocks; routed aclk register mean -0.020 ns from the clk register mean |
+| Modes | func, and shift at 25 MHz | both timed at three corners; shift setup +17.272 ns | the same; +17.444 ns | the same; +16.107 ns | the same; shift setup +17.668 ns | the same; shift setup +16.582 ns |
+| Port budgets | feature 5.4 ns, result and irq 3.75 ns, AXI 6.7 ns, scan 16 ns | met in the sdc, slack and clock checks | the same | the same | the same budgets in ns, 1.27 ns inside on the feature ports; met in the sdc, slack and clock checks | met in the sdc, slack and clock checks |
+| Outline | 3:2, 51 % starting utilization on the base netlist | 2400 x 1600 um; 54.8 % routed with spares | the base's outline, pins, macros and straps (`make compare-layouts`); 55.7 % routed | the base's layout: 0 cells added, moved or removed, base layers, outline and pins frozen | the base's outline, pins, macros and straps (`make compare-layouts-150`); 55.8 % routed | 2013 x 1342 um, starting at 50.93 % on the base netlist with its own macros (locked goals met); 57.5 % routed |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2 | the same | the change on Metal1 to Metal4 and Via1 to Via3 only (`make compare-masks`) | the same | the same |
+| Static IR drop | within 3 % per rail | VDD 0.083 %, VSS 0.061 % at 23.37 mW | VDD 0.134 %, VSS 0.075 % at 48.56 mW, the computing window | VDD 0.083 %, VSS 0.061 % at 23.39 mW | VDD 0.089 %, VSS 0.085 % at 60.44 mW, the computing window at 150 MHz | VDD 0.064 %, VSS 0.075 % at 47.79 mW, the computing window |
+| Latency, last tap read to history write | at most 12 cycles | 10 cycles on all 1,680 channels (`make latency-probe`) | 11 cycles on all 1,680 channels, with and without residual layers | 10 cycles on all 1,680 channels | 11 cycles on all 1,680 channels, with and without residual layers (`make latency-probe-150`) | 11 cycles on all 1,680 channels, with and without residual layers (`make latency-probe-sp`) |
+| Single-port history banks (derivative) | no read and write of one bank at one edge, read enable low on every write | | | | | the wrapper's assertion in every RTL run and the macro model's pin check in every netlist run pass; the closest cases are all reached, the layer change and the frame copy with one edge between write and read (`make REVISION=sp bench-sp-collision`) |
+| Sustained MAC occupancy | at least 90 % | 95.1 % | 94.9 %, RESIDUAL set on layer 0 | 95.1 % | 94.9 % at 150 MHz, RESIDUAL set on layer 0 | 94.9 %, RESIDUAL set on layer 0 |
+| Size | about 30,000 cells, 32,500 after the drop | 21,529 synthesized cells; 648 spare cells in 36 clusters, every cell within 194.3 um of one | 22,987 synthesized cells; 666 spare cells in 37 clusters, within 192.5 um, the 74 spare flip-flops behind two held-off clock gates | 21,450 cells in the resynthesized netlist; the change takes 56 gates, 18 buffers and 4 flip-flops from spares | 22,918 synthesized cells; 684 spare cells in 38 clusters, within 193.8 um, the 76 spare flip-flops behind two held-off clock gates | 23,135 synthesized cells; 630 spare cells in 35 clusters, within 194.4 um, the 70 spare flip-flops behind two held-off clock gates |
+| DRC, LVS, antennas | clean | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 |
+| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 %, 98.47 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 (27 of 30 in run 24, before the bench timed the engine start and stop) | 99.32 %, 98.52 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 | 99.38 %, 98.62 %; 28 of 30 and 20 of 20 |
+| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 30 passed (run 31, whole run; not yet under the release bars) |
+
+**Release 1.5** is in its release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit 5ae212c (run 32) started at 23:36 on 2026-12-21. Until it ends, release 1.4
+below is the released state. The derivative passed a whole sign-off run of its own configuration
+(run 31) with the record rows of its record run, and its hand-off views passed their 47 checks.
 
 **Release 1.4** is commit c066310. One run of `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of that commit rebuilt the four layouts, found the base and metal GDS equal to
@@ -71,10 +82,13 @@ The open points are listed below. None is held open by the sign-off command.
 
 | Open point | Where |
 |---|---|
+| In the derivative's netlist runs the history macro's model checks only that read and write enable never reach the macro together. The wrapper holds read enable low on a write, so a read and a write that met at its inputs would reach the macro as the write alone, and in a netlist run only the bench's result checks would see the lost read (shown on a broken copy). The wrapper's own assertion, which sees the meeting, is active in the RTL runs only, since synthesis drops it. | Iseo-TCN design specification, section 19.2, run 31 |
+| The derivative's schedule has no spare edge at a layer change or after the frame copy: the first read follows the last write by one edge in every run. ENABLE during stopping arose once, in the ordering run. | Iseo-TCN design specification, section 19.3 |
+| The derivative's channel rows hold, besides the capture registers and ties, one spare cluster each and, after they are opened again, 403 to 486 um2 of repair buffers and 214 to 348 um2 of write-back cells at their mouths. | run 29 |
 | The grade's feature inputs set its setup slack, +0.093 ns at sign-off: their 1.27 ns inside is shared by setup at the slow corner and hold at the fast corner, and the margin rests on the post-route swap of the repairs' hold delay cells for buffers. The derated SRAM lead keeps 0.040 ns over its 1.1 ns bound at the worst capture register. | runs 26 and 28 |
 | The grade's repairs use a hold margin of 0.05 ns, with 0.05 ns more hold uncertainty at the SRAM clock pins in the flow only, because sign-off's extraction read up to 55 ps less hold slack there. Hold at sign-off is +0.068 ns. | Iseo-TCN design specification, section 18.4 |
-| Two mutants of the final and of the grade survive the sign-off command: the engine gate held open longer (the settled-state term stuck at 0, the frame term stuck at 1). No port differs in any cycle of any run. The RTL-only monitor of the enable register (`make REVISION=final bench-final-gate`) catches both; they were not proved equal. | Iseo-TCN design specification, section 17.7 |
-| The monitor's checks of the timing table of interface section 7.5.2 were not seen to fail on their own, because its enable rule check fires first on every broken copy, and the case of a last beat one edge after FRAME_DONE (enable falls at edge 3) never arose in a form it recognised. Edge 532 of the engine start was measured on the design with its clock running and then written into the interface. | Iseo-TCN interface, section 7.5.2 |
+| Two mutants of the final, the grade and the derivative survive the sign-off command: the engine gate held open longer (the settled-state term stuck at 0, the frame term stuck at 1). No port differs in any cycle of any run. The RTL-only monitor of the enable register (`make REVISION=final bench-final-gate`) catches both; they were not proved equal. | Iseo-TCN design specification, section 17.7 |
+| The engine gate monitor's table checks are now each seen to fail on their own, by eight broken copies that keep the enable rule and move one table edge (`make REVISION=final bench-final-gate-bad`). Two table entries have no such copy: the weight read's `axi_rvalid` at edge 7 or later could not be moved without moving the fall edge too, and the engine start (edge 532) and stop (edge 2) are checked at the ports by the bench, not by the monitor. Edge 532 was measured on the design and then written into the interface. The interface's row for a last beat one edge after FRAME_DONE was removed, because the design cannot reach it. | Iseo-TCN interface, section 7.5.2 |
 | The frame, ENABLE, pass, scale, result beat and FRAME_DONE terms of the engine gate's enable were never the last to hold the gate in the final's runs; a later term always outlasted them. | Iseo-TCN design specification, section 17.7 |
 | The waiting power and the SRAM share of both windows rest on the SRAM models' zero power for a deselected macro whose clock runs. | runs 21, 22 and 27 |
 | The layout repeats the engine gate as a second cell on the SRAM branch, with the same enable; the specification's one gate is two cells in each gated layout. | Iseo-TCN design specification, sections 17.3 and 18.3 |
@@ -82,51 +96,57 @@ The open points are listed below. None is held open by the sign-off command.
 | The engine gate stays open for the pipeline drain while the sequencer's gap counter has not saturated: 15 cycles against a drain of 13, in the final and the grade. A deeper pipeline would need that term again. | Iseo-TCN interface, section 7.5.1 |
 | RESULTS_SENT is exact for the last frame only when the event of the frames before was cleared before the last pass ended. | Iseo-TCN integration notes, section 10.2 |
 | A bench copy whose pending flag is set by FRAME_DONE passes every run; it is argued to behave alike, not proved. Nor is the event's distance of two cycles from FRAME_DONE checked on its own. | Iseo-TCN design review, section 8 (F7) |
-| Two mutants survive in the base and metal revisions. Their proofs ran on the base RTL only. Compare points on random cycles: 348 (base), 350 (final), 351 (grade), 349 (metal). | Iseo-TCN design review, section 6, and run 28 |
+| Two mutants survive in the base and metal revisions. Their proofs ran on the base RTL only. Compare points on random cycles: 348 (base), 350 (final), 351 (grade), 349 (metal), 350 (derivative). | Iseo-TCN design review, section 6, and runs 28 and 30 |
 | Not checked by sign-off: SRAM insides (black boxes), density (the chip's fill step), dynamic IR drop. | run 28, and Iseo-TCN integration notes, section 6 |
 | The final's setup is bound by the reset inputs through a hold delay cell of 0.62 ns at each first stage. | run 24 |
-| 36 to 38 spare clusters against the plan's about 20, and a metal change of 56 gates and 18 buffers against 25 to 30 gates. The 200 um reach of the final and the grade rests on closed row area (192.5 and 193.8 um). | runs 15, 16, 24 and 27 |
+| 35 to 38 spare clusters against the plan's about 20, and a metal change of 56 gates and 18 buffers against 25 to 30 gates. The 200 um reach of the final, the grade and the derivative rests on closed row area (192.5, 193.8 and 194.4 um); the derivative's spare step leaves out cells that its first placement puts in a macro halo. | runs 15, 16, 24, 27 and 29 |
 
 ## Use
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the sign-off command's
-function checks with coverage and mutants on the base and final revisions and the 150 MHz grade,
-the reference model checks (the history mapping, the residual arithmetic over every input and
-factor, and the RESULTS_SENT rule on the final's copy), the latency probes of the base, final
-and grade with their broken copies, and for the base and the grade the flow through placement
-with its constraint, macro and supply checks, the placed-design floorplan and scan check,
-equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the
-four-state check. The base layout is routed in between, because the grade's floorplan starts
-from it, and its GDS is then compared with the digest of release 1.1. Each project check also
-runs once on a bad input, where it must fail. The run ends with a count of passed and failed
-steps.
+function checks with coverage and mutants on the base and final revisions, the 150 MHz grade and
+the single-port derivative, the reference model checks (the history mapping, the residual
+arithmetic over every input and factor, and the RESULTS_SENT rule on the final's copy), the
+latency probes of the base, final, grade and derivative with their broken copies, and for the
+base and the derivative the flow through placement with its constraint, macro and supply checks,
+the placed-design floorplan and scan check, equivalence of the placed netlist with the RTL, the
+early sign-off on the placed DEF and the four-state check, and the derivative's region report.
+The base layout is routed and its GDS compared with the digest of release 1.1. Each project
+check also runs once on a bad input, where it must fail. The run ends with a count of passed and
+failed steps.
 
-CI leaves these steps to `make signoff`: every layout step of the final revision (its flow
-through placement and the checks of its placed and routed layout, which the digest of release
-1.3 now guards), every step of the metal revision (its function checks, the RESULTS_SENT model
-check on its copy, its latency probe, the ECO stage, the mask comparison with the base and its
-broken copies, the equivalence proofs, the broken-RTL cases of its bench and the slack report of
-its change), the metal GDS against release 1.1 and the final's against release 1.3, the
-broken-RTL cases of the final and grade benches, the final's engine gate monitor, the kept-net
-checks of the routed DEFs, the scan shift with the clock gates closed, the spare gate checks and
-the derated SRAM lead of the grade, with their broken copies, the kit's extra DRC rules and the
+CI leaves these steps to `make signoff`: every layout step of the final revision and of the
+150 MHz grade (their flow through placement and the checks of their placed and routed layouts,
+which the digests of releases 1.3 and 1.4 now guard), the derivative's routed layout and its
+checks, every step of the metal revision (its function checks, the RESULTS_SENT model check on
+its copy, its latency probe, the ECO stage, the mask comparison with the base and its broken
+copies, the equivalence proofs, the broken-RTL cases of its bench and the slack report of its
+change), the metal GDS against release 1.1, the final's against release 1.3 and the grade's
+against release 1.4, the broken-RTL cases of the final, grade and derivative benches, the final's
+engine gate monitor, the derivative's collision monitor, the kept-net checks of the routed DEFs,
+the scan shift with the clock gates closed, the spare gate checks and the derated SRAM lead of
+the grade and the derivative, with their broken copies, the kit's extra DRC rules and the
 sign-off command's whole runs, the final's wait configuration among them. `.ci/run` passed its
-36 steps in a fresh clone with an empty HOME in 16 min 37 s at commit 5d41044, alone on the
-machine, and in 19 min 51 s at commit c066310 beside the release run of release 1.4. Release
-1.3's CI took 17 min 59 s alone for 32 steps.
+40 steps in a fresh clone with an empty HOME in 24 min 15 s at commit f15fec1, on a machine fully
+loaded by the derivative's sign-off runs, extra DRC rules and broken-copy benches. Release 1.4's
+CI took 16 min 37 s alone for 36 steps.
 
-`make REVISION=final TARGET`, `make REVISION=metal TARGET` and `make REVISION=150 TARGET` run a
-target on the final or the metal revision or the final's 150 MHz grade. Their sources are the
-base RTL, bench and model with `eco/final.patch` or `eco/metal.patch` applied by `make
-final-sources` or `make metal-sources` to a copy in `build/final/src` or `build/metal/src`, and
-for the grade the final's copy with `eco/grade150.patch` (`make grade150-sources`,
-`build/grade150/src`). The final revision's layout is the flow variant `final`, built into the
-base's floorplan, and the grade's is the flow variant `grade150`, built the same way with its own
-constraints (`constraints/grade150/`) and hooks (`flow/grade150.mk`). The metal revision's layout is the flow variant `metal`, made by
-`make REVISION=metal final` from the base's routed database of the same build: the change is
-mapped onto free spare cells, no cell is added, removed or moved, and only the changed nets and
-branches are routed, on Metal1 to Metal4, with every other wire held. The base RTL, bench, model
-and layout scripts are unchanged by either.
+`make REVISION=final TARGET`, `make REVISION=metal TARGET`, `make REVISION=150 TARGET` and `make
+REVISION=sp TARGET` run a target on the final or the metal revision, the final's 150 MHz grade or
+its single-port derivative. Their sources are the base RTL, bench and model with
+`eco/final.patch` or `eco/metal.patch` applied by `make final-sources` or `make metal-sources` to
+a copy in `build/final/src` or `build/metal/src`, and for the grade and the derivative the final's
+copy with `eco/grade150.patch` (`make grade150-sources`, `build/grade150/src`) or `eco/sp.patch`
+(`make sp-sources`, `build/sp/src`). The final revision's layout is the flow variant `final`,
+built into the base's floorplan, and the grade's is the flow variant `grade150`, built the same
+way with its own constraints (`constraints/grade150/`) and hooks (`flow/grade150.mk`). The
+derivative's layout is the flow variant `sp` (`flow/sp.mk`), with the final's constraints and
+hooks and its own outline, floorplan, grid and channel hooks (`flow/*_sp.tcl`). The metal
+revision's layout is the flow variant `metal`, made by `make REVISION=metal final` from the
+base's routed database of the same build: the change is mapped onto free spare cells, no cell is
+added, removed or moved, and only the changed nets and branches are routed, on Metal1 to Metal4,
+with every other wire held. The base RTL, bench, model and layout scripts are unchanged by any of
+them.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final`,
 `eco`, `clock-report`, `check-scan-shift`, `latency-probe`, `latency-probe-final`,
@@ -138,28 +158,34 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route
 clusters, their cells and the largest distance to one, and in the final the spare clock gates),
 `signoff-run-idle` (the final's wait configuration), `place-paths` (the grade's worst placed
 paths by class), `compare-layouts-150`, `kept-nets-150`, `latency-probe-150`,
-`compare-release-final` (the final GDS against release 1.3), `bench-final-gate` (the final bench
-inside the engine gate monitor, RTL only), `signoff-power-idle` (the grade's power while
-waiting), `mutant-proofs` and
+`compare-release-final` (the final GDS against release 1.3), `compare-release-150` (the grade's
+GDS against release 1.4), `bench-final-gate` (the final bench inside the engine gate monitor, RTL
+only), `signoff-power-idle` (the grade's or the derivative's power while waiting),
+`region-report` (the derivative's row and cell area by floorplan region), `latency-probe-sp`,
+`kept-nets-sp`, `bench-sp-collision` (the derivative's bench inside the bank collision monitor,
+RTL only), `bench-sp-collision-bad`, `mutant-proofs` and
 `mutant-proofs-bad` (the surviving mutants against the design, about 25 and 15 minutes,
 outside CI), and
 
-- `make signoff`, which rebuilds the four layouts from the committed files to GDS, compares the
+- `make signoff`, which rebuilds the five layouts from the committed files to GDS, compares the
   base and metal GDS with the digest of release 1.1 (`eco/release_1_1_masks.json`, `make
-  compare-release`) and the final's with the digest of release 1.3
-  (`eco/release_1_3_masks.json`, `make compare-release-final`, with its broken copies), starts the
-  kit's extra DRC rules on all four layouts and the broken-RTL cases of the final, grade and
-  final gate benches in the background, and runs on each layout the sign-off command and the
-  project's own checks (floorplan and scan, scan shift on every chain, four-state RTL and netlist,
-  clock report, spare report, latency probe). The final's wait configuration is a sign-off run of
-  its own, the grade's power while waiting a power-only run, and the final's and grade's scan
-  shift, spare report and clock report also run on broken copies. Then come the layout
-  comparisons of the final and the grade with the base, their kept nets, the final's engine gate
-  monitor, the metal revision's model checks, equivalence proofs and bench cases, the slack
-  report of the metal change and the mask comparison, and last the background results. `make
-  signoff SIGNOFF_FLAGS=--release` applies the release bars to the four sign-off runs. The extra
-  DRC rules run without them in either case.
-- `make handoff` and `make REVISION=final|metal|150 handoff`, which write the hand-off views of a
+  compare-release`), the final's with the digest of release 1.3 (`eco/release_1_3_masks.json`,
+  `make compare-release-final`) and the grade's with the digest of release 1.4
+  (`eco/release_1_4_masks.json`, `make compare-release-150`), each with its broken copies, starts
+  the kit's extra DRC rules on all five layouts and the broken-RTL cases of the final, grade,
+  final gate and derivative benches with the derivative's collision monitor in the background,
+  and runs on each layout the sign-off command and the project's own checks (floorplan and scan,
+  scan shift on every chain, four-state RTL and netlist, clock report, spare report, latency
+  probe). The final's wait configuration is a sign-off run of its own, the grade's and the
+  derivative's power while waiting are power-only runs, and the final's, grade's and derivative's
+  scan shift, spare report and clock report also run on broken copies. Then come the layout
+  comparisons of the final and the grade with the base, their kept nets and the derivative's, the
+  grade's placed-layout steps, the derivative's region report, the final's engine gate monitor,
+  the metal revision's model checks, equivalence proofs and bench cases, the slack report of the
+  metal change and the mask comparison, and last the background results. `make signoff
+  SIGNOFF_FLAGS=--release` applies the release bars to the five sign-off runs. The extra DRC
+  rules run without them in either case.
+- `make handoff` and `make REVISION=final|metal|150|sp handoff`, which write the hand-off views of a
   layout to `build/handoff/REVISION/` after its whole sign-off run has passed on the same layout,
   and check them. None of them is committed.
 
@@ -189,16 +215,17 @@ their versions in [tools/README.rst](tools/README.rst).
 - `doc/plan.rst`: design specification (function, clocks, resets, memories, mapping,
   pipeline, throughput, floorplan, clock tree, grid, scan, the final revision in section 14,
   the metal revision with the spare cells and the layout of its change in section 15,
-  release 1.2 in section 16, release 1.3, the final's power, in section 17, and release 1.4,
-  the 150 MHz grade, in section 18).
+  release 1.2 in section 16, release 1.3, the final's power, in section 17, release 1.4, the
+  150 MHz grade, in section 18, and release 1.5, the single-port derivative, in section 19).
 - `doc/interface.rst`: ports, registers and ordering rules, with the final revision's
   differences in section 7 (its engine clock in section 7.5), RESULTS_SENT of the metal and
-  final revisions in section 8 and the 150 MHz grade in section 9.
-- `doc/design_review.rst`: review findings with their fixes and tests, for all three revisions
-  and the 150 MHz grade (section 11).
+  final revisions in section 8, the 150 MHz grade in section 9 and the single-port derivative in
+  section 10.
+- `doc/design_review.rst`: review findings with their fixes and tests, for all three revisions,
+  the 150 MHz grade (section 11) and the single-port derivative (section 12).
 - `doc/integration.rst`: integration notes for all three revisions, with the changed masks of
-  the metal revision, the final's power and spare flip-flops in section 11 and the 150 MHz grade
-  in section 12.
+  the metal revision, the final's power and spare flip-flops in section 11, the 150 MHz grade
+  in section 12 and the single-port derivative in section 13.
 - `runs/runs.rst`: table of runs, with a record of each run that decided something. The routed
   pictures are `runs/iseo_tcn_route.png`, `runs/iseo_tcn_final_route.png`,
-  `runs/iseo_tcn_metal_route.png` and `runs/iseo_tcn_150_route.png`.
+  `runs/iseo_tcn_metal_route.png`, `runs/iseo_tcn_150_route.png` and `runs/iseo_tcn_sp_route.png`.
