@@ -63,9 +63,9 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 28    2026-12-21 18:47 c066310  release fin. +0.916  0      +0.106  0        0     563,192 um2 (55.7 %)   `28_release.rst`
 28    2026-12-21 18:47 c066310  release 150  +0.093  0      +0.068  0        0     567,307 um2 (55.8 %)   `28_release.rst`
 28    2026-12-21 18:47 c066310  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `28_release.rst`
-29    2026-12-21 22:28 f82d43f  detail pl. sp +0.964  0      \-      \-       \-    527,872 um2 (56.4 %)   `29_sp_trial.rst`
-29    2026-12-21 22:34 f82d43f  global rt. sp +0.892  0      +0.150  0        \-    558,759 um2 (57.6 %)   `29_sp_trial.rst`
-29    2026-12-21 22:38 75df0fb  global rt. sp +0.915  0      +0.142  0        \-    555,999 um2 (57.5 %)   `29_sp_trial.rst`
+29    2026-12-21 22:28 f82d43f  placed sp    +0.964  0      \-      \-       \-    527,872 um2 (56.4 %)   `29_sp_trial.rst`
+29    2026-12-21 22:34 f82d43f  grt sp       +0.892  0      +0.150  0        \-    558,759 um2 (57.6 %)   `29_sp_trial.rst`
+29    2026-12-21 22:38 75df0fb  grt sp       +0.915  0      +0.142  0        \-    555,999 um2 (57.5 %)   `29_sp_trial.rst`
 30    2026-12-21 22:40 75df0fb  final sp     +0.919  0      +0.079  0        0     556,005 um2 (57.5 %)   `30_sp_layout.rst`
 30    2026-12-21 22:41 75df0fb  sign-off sp  +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `30_sp_layout.rst`
 31    2026-12-21 23:17 4e13636  sign-off sp  +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `31_sp_signoff.rst`
