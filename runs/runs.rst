@@ -55,7 +55,7 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 24    2026-12-21 14:00 bcf74f7  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `24_release.rst`
 24    2026-12-21 14:00 bcf74f7  release fin. +0.916  0      +0.106  0        0     563,192 um2 (55.7 %)   `24_release.rst`
 24    2026-12-21 14:00 bcf74f7  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `24_release.rst`
-25    2026-12-21 17:15 1f0a79c* detail pl. 150 -0.030  -0.030 \-      \-       \-    533,820 um2 (54.9 %)   `25_grade_trial.rst`
+25    2026-12-21 17:15 1f0a79c* placed 150   -0.030  -0.030 \-      \-       \-    533,820 um2 (54.9 %)   `25_grade_trial.rst`
 26    2026-12-21 17:33 1f0a79c  sign-off 150 -0.046  -0.065 +0.053  1        0     555,088 um2 (55.4 %)   `26_grade_layout.rst`
 26    2026-12-21 18:23 0dbfa2b  final 150    +0.171  0      +0.060  0        0     567,307 um2 (55.8 %)   `26_grade_layout.rst`
 27    2026-12-21 18:20 0dbfa2b  record 150   +0.093  0      +0.068  \-       \-    567,307 um2 (55.8 %)   `27_grade_signoff_groups.rst`
