@@ -487,7 +487,7 @@ Item                Final revision                  Single-port derivative
 =================== =============================== ===============================
 outline             2400 x 1600 um                  2013 x 1342 um (-29.7 %)
 ID                  0x15E0_7C07                     0x15E1_7C07
-pin positions       the base's, section 8            section 13.2
+pin positions       the base's                      section 13.2
 supply straps       16 pairs on TopMetal1           14 pairs on TopMetal1
 scan chains         7 x 683 on clk, 168 on aclk     7 x 683 on clk, 169 on aclk
 timing views        the final's layout              the derivative's own layout
