@@ -6,7 +6,7 @@
 BENCH_TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 .PHONY: bench bench-fourstate bench-metal bench-metal-fourstate bench-metal-bad bench-final-bad \
-        bench-final-gate bench-final-gate-bad bench-150-bad bench-sp-bad bench-sp-collision bench-sp-collision-bad
+        bench-final-gate bench-final-gate-bad bench-sp-gate bench-sp-gate-bad bench-150-bad bench-sp-bad bench-sp-collision bench-sp-collision-bad
 
 # Every run of the bench, two-state, as the sign-off command runs it
 bench: $(SOURCES)
@@ -57,6 +57,19 @@ GATE_MONITOR = BENCH_TOP=iseo_gate_monitor_tb BENCH_EXTRA=$(abspath $(FINAL_SRC)
 bench-final-gate: final-sources
 	$(GATE_MONITOR) DESIGN_LIST=eco/design_final.json BENCH_SUFFIX=_final_gate $(BENCH_TOOLS_DIR)/run_bench.sh verilator
 	@python3 $(FINAL_SRC)/tests/engine_gate_summary.py build/tb/verilator_final_gate
+
+# The same monitor on the single-port derivative, whose engine gate,
+# sequencer and register file are the final's, with the monitor's
+# broken copies, among them the two mutants that survive the sign-off
+# command on both
+SP_GATE_MONITOR = BENCH_TOP=iseo_gate_monitor_tb BENCH_EXTRA=$(abspath $(SP_SRC))/tests/engine_gate_monitor.sv
+
+bench-sp-gate: sp-sources
+	$(SP_GATE_MONITOR) DESIGN_LIST=eco/design_sp.json BENCH_SUFFIX=_sp_gate $(BENCH_TOOLS_DIR)/run_bench.sh verilator
+	@python3 $(SP_SRC)/tests/engine_gate_summary.py build/tb/verilator_sp_gate
+
+bench-sp-gate-bad: sp-sources
+	@$(SP_GATE_MONITOR) $(call bench_bad,$@,$(SP_SRC),eco/design_sp.json,sp_gate,$(SP_SRC)/tests/engine_gate_bad.py,monitor)
 
 # Broken gate copies: under the monitor, and under the bench alone for
 # the faults that the ports show
