@@ -55,7 +55,7 @@ and carries no target.
 | Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 30 passed (run 31, whole run; not yet under the release bars) |
 
 **Release 1.5** is in its release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of commit 5ae212c (run 32) started at 23:36 on 2026-12-21. Until it ends, release 1.4
+checkout of commit 046a525 (run 32) started at 00:21 on 2026-12-22. Until it ends, release 1.4
 below is the released state. The derivative passed a whole sign-off run of its own configuration
 (run 31) with the record rows of its record run, and its hand-off views passed their 47 checks.
 
