@@ -1771,7 +1771,9 @@ mutants, all and control      28 of 30, 20 of 20      28 of 30, 20 of 20
 ============================= ======================= =======================
 
 The two surviving mutants are the final's (section 17.7), and the
-derivative's routed wire is 2.35 m against the final's 2.51 m.
+derivative's routed wire is 2.35 m against the final's 2.51 m. In the
+release run of release 1.5 (run 32) the derivative signed off under the
+release bars with the same figures, beside the four released layouts.
 
 20 Decisions
 ============

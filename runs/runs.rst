@@ -69,6 +69,11 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 30    2026-12-21 22:40 75df0fb  final sp     +0.919  0      +0.079  0        0     556,005 um2 (57.5 %)   `30_sp_layout.rst`
 30    2026-12-21 22:41 75df0fb  sign-off sp  +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `30_sp_layout.rst`
 31    2026-12-21 23:17 4e13636  sign-off sp  +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `31_sp_signoff.rst`
+32    2026-12-22 00:21 046a525  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `32_release.rst`
+32    2026-12-22 00:21 046a525  release fin. +0.916  0      +0.106  0        0     563,192 um2 (55.7 %)   `32_release.rst`
+32    2026-12-22 00:21 046a525  release 150  +0.093  0      +0.068  0        0     567,307 um2 (55.8 %)   `32_release.rst`
+32    2026-12-22 00:21 046a525  release sp   +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `32_release.rst`
+32    2026-12-22 00:21 046a525  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `32_release.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 29's rows are the derivative's placement and global route in
@@ -103,7 +108,8 @@ trial, its layout and its sign-off groups with the record rows), run
 28 of all four layouts with the final's wait configuration, and runs 29
 to 31 of the single-port derivative (its floorplan trial, its layout
 with its first whole sign-off, and its record rows, power while waiting,
-extra DRC rules, benches and second whole sign-off).
+extra DRC rules, benches and second whole sign-off), and run 32 of all
+five layouts with the final's wait configuration.
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.

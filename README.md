@@ -23,8 +23,9 @@ ID 0x15E1_7C07.
 
 ![Routed block, single-port derivative of release 1.5](runs/iseo_tcn_sp_route.png)
 
-The figures below are those of the release run of release 1.4 (run 28) for the first four
-layouts, and of the derivative's sign-off runs (runs 30 and 31) for the fifth. The base and metal
+The figures below are those of the release run of release 1.5 (run 32), which equal those of
+release 1.4's release run (run 28) for the first four layouts and of the derivative's sign-off runs
+(runs 30 and 31) for the fifth. The base and metal
 layouts are those of release 1.1, the final's that of release 1.3 and the grade's that of release
 1.4, each held to its GDS by a committed digest, so their figures equal runs 17, 20, 24 and 28.
 The final's power is given over two windows of the workload run, against release 1.2's final over
@@ -52,27 +53,26 @@ and carries no target.
 | Size | about 30,000 cells, 32,500 after the drop | 21,529 synthesized cells; 648 spare cells in 36 clusters, every cell within 194.3 um of one | 22,987 synthesized cells; 666 spare cells in 37 clusters, within 192.5 um, the 74 spare flip-flops behind two held-off clock gates | 21,450 cells in the resynthesized netlist; the change takes 56 gates, 18 buffers and 4 flip-flops from spares | 22,918 synthesized cells; 684 spare cells in 38 clusters, within 193.8 um, the 76 spare flip-flops behind two held-off clock gates | 23,135 synthesized cells; 630 spare cells in 35 clusters, within 194.4 um, the 70 spare flip-flops behind two held-off clock gates |
 | DRC, LVS, antennas | clean | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 |
 | Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 %, 98.47 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 (27 of 30 in run 24, before the bench timed the engine start and stop) | 99.32 %, 98.52 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 | 99.38 %, 98.62 %; 28 of 30 and 20 of 20 |
-| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 30 passed (run 31, whole run; not yet under the release bars) |
+| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 30 passed |
 
-**Release 1.5** is in its release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of commit 046a525 (run 32) started at 00:21 on 2026-12-22. Until it ends, release 1.4
-below is the released state. The derivative passed a whole sign-off run of its own configuration
-(run 31) with the record rows of its record run, and its hand-off views passed their 47 checks.
+**Release 1.5** is commit 046a525. One run of `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of that commit rebuilt the five layouts, found the base and metal GDS equal to
+release 1.1's, the final's to release 1.3's and the grade's to release 1.4's, and ended with
+SIGNOFF PASS under the release bars on each layout and on the final's wait configuration, with the
+kit's extra DRC rules, the project's own checks, the layout and mask comparisons, the collision
+monitor and the broken-copy benches passing, 85 of 85 steps in 156 minutes (run 32,
+`runs/32_release.rst`). A first start of that run on commit 5ae212c was stopped and started again
+(run 32 gives the reason). The hand-off views of all five layouts were built from run 32 and passed
+their 47 checks each. In this release the single-port derivative closes in its own outline on the
+final's RTL with only the history wrapper and the ID changed: the capture registers and ties stand
+in the pin channels, the register file in the central column, and the SRAM lead keeps the final's
+0.7 ns, bounded at every capture register from the weight banks (Iseo-TCN design specification,
+section 19, and runs 29 to 31). The final's engine gate monitor now has broken copies that move
+each table edge on their own, and the grade's GDS is held to release 1.4's digest. The commits
+after 046a525 add records, documents and README text. None of them changes a design source, a
+constraint or a layout script.
 
-**Release 1.4** is commit c066310. One run of `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of that commit rebuilt the four layouts, found the base and metal GDS equal to
-release 1.1's and the final's equal to release 1.3's, and ended with SIGNOFF PASS under the release
-bars on each layout and on the final's wait configuration, with the kit's extra DRC rules, the
-project's own checks, the layout and mask comparisons and the broken-copy benches passing,
-65 of 65 steps in 130 minutes (run 28, `runs/28_release.rst`). The hand-off views of all four layouts were built
-from run 28 and passed their 47 checks each. In this release the 150 MHz grade closes on the final's RTL with
-only its ID changed: the SRAM reads get their lead at the capture registers alone, and the hold
-repair keeps to what the fast corner needs at the feature inputs (Iseo-TCN design specification,
-section 18, and runs 25 to 27). The final's bench now times the engine start and stop at the
-ports, and the final's GDS is held to release 1.3's digest. The commits after c066310 add
-records, documents and README text. None of them changes a design source, a constraint or a
-layout script.
-
+- Release 1.4 is commit c066310 (run 28): the 150 MHz grade of the final revision.
 - Release 1.3 is commit bcf74f7 (run 24): the final revision's power while computing and waiting.
 - Release 1.2 is commit 3b82a9b (run 20): the final revision with RESULTS_SENT.
 - Release 1.1 is commit 6f5619b (run 17): spare cells in both layouts and the metal revision.
