@@ -125,6 +125,14 @@ The RESULTS_SENT and ID copies of the derivative
 
 The 10 copies took 1,368 s, three at a time.
 
+The final's engine gate monitor, whose gate, sequencer and register file
+the derivative shares, ran on the derivative's 12 runs at commit 046a525
+(``make REVISION=sp bench-sp-gate``, 272 s) and passed. Its broken copies
+on the derivative's sources (``make REVISION=sp bench-sp-gate-bad``, among
+them the two surviving mutants) were started once and stopped before any
+copy ran, so they are not checked on the derivative; on the final they
+are all caught (run 32).
+
 4 Not checked
 =============
 

@@ -87,7 +87,7 @@ The open points are listed below. None is held open by the sign-off command.
 | The derivative's channel rows hold, besides the capture registers and ties, one spare cluster each and, after they are opened again, 403 to 486 um2 of repair buffers and 214 to 348 um2 of write-back cells at their mouths. | run 29 |
 | The grade's feature inputs set its setup slack, +0.093 ns at sign-off: their 1.27 ns inside is shared by setup at the slow corner and hold at the fast corner, and the margin rests on the post-route swap of the repairs' hold delay cells for buffers. The derated SRAM lead keeps 0.040 ns over its 1.1 ns bound at the worst capture register. | runs 26 and 28 |
 | The grade's repairs use a hold margin of 0.05 ns, with 0.05 ns more hold uncertainty at the SRAM clock pins in the flow only, because sign-off's extraction read up to 55 ps less hold slack there. Hold at sign-off is +0.068 ns. | Iseo-TCN design specification, section 18.4 |
-| Two mutants of the final, the grade and the derivative survive the sign-off command: the engine gate held open longer (the settled-state term stuck at 0, the frame term stuck at 1). No port differs in any cycle of any run. The RTL-only monitor of the enable register (`make REVISION=final bench-final-gate`) catches both; they were not proved equal. | Iseo-TCN design specification, section 17.7 |
+| Two mutants of the final, the grade and the derivative survive the sign-off command: the engine gate held open longer (the settled-state term stuck at 0, the frame term stuck at 1). No port differs in any cycle of any run. The RTL-only monitor of the enable register (`make REVISION=final bench-final-gate`) catches both on the final's RTL; they were not proved equal. On the derivative the monitor passes its 12 runs (`make REVISION=sp bench-sp-gate`), and its broken copies there were not run. | Iseo-TCN design specification, section 17.7, run 31 |
 | The engine gate monitor's table checks are now each seen to fail on their own, by eight broken copies that keep the enable rule and move one table edge (`make REVISION=final bench-final-gate-bad`). Two table entries have no such copy: the weight read's `axi_rvalid` at edge 7 or later could not be moved without moving the fall edge too, and the engine start (edge 532) and stop (edge 2) are checked at the ports by the bench, not by the monitor. Edge 532 was measured on the design and then written into the interface. The interface's row for a last beat one edge after FRAME_DONE was removed, because the design cannot reach it. | Iseo-TCN interface, section 7.5.2 |
 | The frame, ENABLE, pass, scale, result beat and FRAME_DONE terms of the engine gate's enable were never the last to hold the gate in the final's runs; a later term always outlasted them. | Iseo-TCN design specification, section 17.7 |
 | The waiting power and the SRAM share of both windows rest on the SRAM models' zero power for a deselected macro whose clock runs. | runs 21, 22 and 27 |
