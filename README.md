@@ -7,7 +7,8 @@ int8 features it runs up to 16 causal convolution layers (up to four taps, dilat
 back as the next layer's history in eight two-port SRAM banks, or sends it on the result
 stream after the last layer. Weights and scales sit in two single-port SRAM banks loaded over
 AXI4-Lite. It is delivered in three revisions in one outline, and the final revision also in a
-150 MHz grade. The base revision runs the current
+150 MHz grade and in a smaller derivative with single-port history banks. The base revision runs
+the current
 keyword model and ships as the metal revision, which is the base with a third interrupt event,
 RESULTS_SENT, made as a metal-only change of the base layout on spare cells. The event tells the
 controller that no result beat is left in the block. The final revision adds a per-layer residual
@@ -25,8 +26,7 @@ ID 0x15E1_7C07.
 
 The figures below are those of the release run of release 1.5 (run 32), which equal those of
 release 1.4's release run (run 28) for the first four layouts and of the derivative's sign-off runs
-(runs 30 and 31) for the fifth. The base and metal
-layouts are those of release 1.1, the final's that of release 1.3 and the grade's that of release
+(runs 30 and 31) for the fifth. The base and metal layouts are those of release 1.1, the final's that of release 1.3 and the grade's that of release
 1.4, each held to its GDS by a committed digest, so their figures equal runs 17, 20, 24 and 28.
 The final's power is given over two windows of the workload run, against release 1.2's final over
 the same windows (run 21). The grade's and the derivative's power is given over the same windows
