@@ -127,9 +127,9 @@ engine gate monitor, the derivative's collision monitor, the kept-net checks of 
 the scan shift with the clock gates closed, the spare gate checks and the derated SRAM lead of
 the grade and the derivative, with their broken copies, the kit's extra DRC rules and the
 sign-off command's whole runs, the final's wait configuration among them. `.ci/run` passed its
-40 steps in a fresh clone with an empty HOME in 24 min 15 s at commit f15fec1, on a machine fully
-loaded by the derivative's sign-off runs, extra DRC rules and broken-copy benches. Release 1.4's
-CI took 16 min 37 s alone for 36 steps.
+40 steps in a fresh clone with an empty HOME in 17 min 55 s at commit ef813ab, alone on the
+machine, and in 24 min 15 s at commit f15fec1 beside the derivative's sign-off runs, extra DRC
+rules and broken-copy benches. Release 1.4's CI took 16 min 37 s alone for 36 steps.
 
 `make REVISION=final TARGET`, `make REVISION=metal TARGET`, `make REVISION=150 TARGET` and `make
 REVISION=sp TARGET` run a target on the final or the metal revision, the final's 150 MHz grade or
