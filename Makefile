@@ -17,7 +17,9 @@
 # its own constraints, patch on the final's sources and results.
 # REVISION=sp is the derivative with single-port history banks, a flow
 # variant with its own patch on the final's sources, outline, floorplan
-# and power grid.
+# and power grid. REVISION=fmetal is the final layout with the drained
+# level on its spare cells, made like the metal revision's from the
+# final's routed database.
 REVISION ?= base
 
 ifeq ($(REVISION),base)
@@ -82,8 +84,23 @@ SIGNOFF_CONFIG  = signoff/iseo_tcn_sp.toml
 LATENCY_PROBE   = latency-probe-sp
 CTS_HOOKS       = flow/post_cts_final.tcl
 PLACE_HOOKS     = flow/pre_global_place_final.tcl
+else ifeq ($(REVISION),fmetal)
+FLOW_CONFIG     = flow/fmetal.mk
+LAYOUT_SETTINGS = flow/config.mk flow/final.mk flow/fmetal.mk
+DESIGN_LIST     = eco/design_fmetal.json
+SOURCES         = fmetal-sources
+REVISION_SUFFIX = _fmetal
+ECO_VARIANT     = fmetal_eco
+SIGNOFF_CONFIG  = signoff/iseo_tcn_fmetal.toml
+LATENCY_PROBE   = latency-probe-fmetal
+CTS_HOOKS       =
+PLACE_HOOKS     =
+PLACED_DB         = $(RESULTS)/6_final.odb
+GLOBAL_PLACE_DB   = $(RESULTS)/6_final.odb
+SCAN_CHAIN_REPORT = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/final/scan_chains.txt
+SPARE_REPORT_FLAGS = --allow-used
 else
-$(error REVISION is base, final, metal, 150 or sp, not '$(REVISION)')
+$(error REVISION is base, final, metal, 150, sp or fmetal, not '$(REVISION)')
 endif
 
 include $(FLOW_CONFIG)
@@ -260,7 +277,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 # ====================================================================
 
 # The tree's groups after the tree and after routing, with their checks
-ifneq ($(REVISION),metal)
+ifeq ($(filter metal fmetal,$(REVISION)),)
 clock-report: $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb
 	$(call clock_report,cts,$(RESULTS)/4_cts.odb,placement)
 	$(call clock_report,route,$(RESULTS)/5_route.odb,$(RESULTS)/5_route.spef)
@@ -356,7 +373,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 # Final database, DEF, GDS, netlist and pictures
 # ====================================================================
 
-ifneq ($(REVISION),metal)
+ifeq ($(filter metal fmetal,$(REVISION)),)
 
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/image.tcl flow/report_stage.tcl \
                flow/report_timing.tcl flow/check_routes.tcl
@@ -386,9 +403,9 @@ else
 # The metal revision's layout is the base's routed database with the
 # change mapped onto free spares, only the changed nets routed again and
 # every other wire held. Its cells, their places and the fill are the
-# base's.
-METAL_ECO_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.sdc \
-                   $(LAYOUT_SETTINGS) flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_load.tcl \
+# base's. The fmetal revision is made the same way from the final's.
+METAL_ECO_INPUTS = $(ECO_START)/6_final.odb $(ECO_START)/6_final.def $(ECO_START)/6_final.sdc \
+                   $(LAYOUT_SETTINGS) $(ECO_MAP_SCRIPT) flow/eco_metal_route.tcl flow/eco_metal_load.tcl \
                    scripts/eco_splice.py flow/image.tcl flow/report_stage.tcl flow/report_timing.tcl \
                    flow/check_routes.tcl
 
@@ -398,14 +415,14 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef: $(RESULTS)/6_final.gds
 	@test -f $@
 
 $(STAMPS)/metal_eco.sha: $(SYNTH_OUTPUTS) FORCE
-	@test -f $(BASE_RESULTS)/6_final.odb || { echo "metal: the base layout is not built (make final)"; exit 1; }
+	@test -f $(ECO_START)/6_final.odb || { echo "$(REVISION): $(ECO_START)/6_final.odb is not built"; exit 1; }
 	$(call stamp,$(METAL_ECO_INPUTS))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/metal_eco.sha
 	@rm -rf $(RESULTS) && mkdir -p $(RESULTS) $(REPORTS) $(IMAGES)
-	ECO_ODB=$(BASE_RESULTS)/6_final.odb ECO_DEF=$(RESULTS)/7_1_eco_patched.def ECO_NETS=$(RESULTS)/7_1_eco_nets.txt \
-	  ECO_TAPS=$(RESULTS)/7_1_eco_taps.txt ECO_MAP=$(REPORTS)/eco_map.rpt $(call flow_script,eco_metal.tcl,7_1_eco_map)
-	@grep '^eco_metal:' $(LOGS)/7_1_eco_map.log
+	ECO_ODB=$(ECO_START)/6_final.odb ECO_DEF=$(RESULTS)/7_1_eco_patched.def ECO_NETS=$(RESULTS)/7_1_eco_nets.txt \
+	  ECO_TAPS=$(RESULTS)/7_1_eco_taps.txt ECO_MAP=$(REPORTS)/eco_map.rpt $(call flow_script,$(notdir $(ECO_MAP_SCRIPT)),7_1_eco_map)
+	@grep '^eco_[a-z]*:' $(LOGS)/7_1_eco_map.log
 	ECO_DEF=$(RESULTS)/7_1_eco_patched.def ECO_NETS=$(RESULTS)/7_1_eco_nets.txt ECO_TAPS=$(RESULTS)/7_1_eco_taps.txt \
 	  ECO_BRANCHES=$(RESULTS)/7_2_eco_branches.txt ECO_DRC=$$(realpath $(REPORTS))/7_2_eco_drc.rpt \
 	  ECO_ROUTED_DEF=$(RESULTS)/7_2_eco_routed.def $(call flow_script,eco_metal_route.tcl,7_2_eco_route)
@@ -413,8 +430,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/metal_eco.sha
 	python3 scripts/eco_splice.py $(RESULTS)/7_1_eco_patched.def $(RESULTS)/7_2_eco_routed.def \
 	  $(RESULTS)/7_1_eco_nets.txt $(RESULTS)/7_3_eco.def --branches $(RESULTS)/7_2_eco_branches.txt
 	ECO_DEF=$(RESULTS)/7_3_eco.def ECO_OUT=$(RESULTS)/6_1_fill.odb $(call flow_script,eco_metal_load.tcl,7_3_eco_load)
-	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
-	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
+	cp $(ECO_START)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/6_final.sdc $(RESULTS)/6_final.sdc
 	$(FLOW) do-6_report do-gds > /dev/null
 	REPORT_STAGE=final REPORT_ODB=$(RESULTS)/6_final.odb REPORT_PARASITICS=$(RESULTS)/6_final.spef \
 	  $(call flow_script,report_stage.tcl,6_2_final_report)
@@ -552,6 +569,7 @@ clean_flow_final = $(SYNTH_DIR) $(STAMPS) $(IMAGES) $(RUN_RECORDS) $(RESULTS) $(
 clean_flow_metal = $(SYNTH_DIR) $(STAMPS) $(IMAGES) $(RUN_RECORDS) $(RESULTS) $(REPORTS) $(LOGS)
 clean_flow_150   = $(clean_flow_final)
 clean_flow_sp    = $(clean_flow_final)
+clean_flow_fmetal = $(clean_flow_metal)
 
 clean-flow:
 	rm -rf $(clean_flow_$(REVISION))

@@ -9,11 +9,12 @@ FINAL_SRC  = build/final/src
 METAL_SRC  = build/metal/src
 GRADE_SRC  = build/grade150/src
 SP_SRC     = build/sp/src
+FMETAL_SRC = build/fmetal/src
 
 # Base sources that a patch may touch, and the scripts that the copies run
 ECO_BASE_FILES = $(sort $(wildcard $(addprefix $(ECO_ROOT)/,rtl/*.sv tb/*.sv model/*.py model/*.mk tests/latency_probe.sv tests/results_sent_bad.py)))
 
-.PHONY: final-sources metal-sources grade150-sources sp-sources
+.PHONY: final-sources metal-sources grade150-sources sp-sources fmetal-sources
 
 final-sources: $(FINAL_SRC)/.patched
 
@@ -22,6 +23,8 @@ metal-sources: $(METAL_SRC)/.patched
 grade150-sources: $(GRADE_SRC)/.patched
 
 sp-sources: $(SP_SRC)/.patched
+
+fmetal-sources: $(FMETAL_SRC)/.patched
 
 # A copy is made afresh whenever its patch or a base source changes
 # $(call patched_copy,PATCH,FOLDER,NAME)
@@ -40,8 +43,9 @@ $(FINAL_SRC)/.patched: $(ECO_DIR)/final.patch $(ECO_BASE_FILES)
 $(METAL_SRC)/.patched: $(ECO_DIR)/metal.patch $(ECO_BASE_FILES)
 	$(call patched_copy,$(ECO_DIR)/metal.patch,$(METAL_SRC),metal-sources)
 
-# The 150 MHz grade and the single-port derivative are the final
-# revision's copy with their own patch on top
+# The 150 MHz grade, the single-port derivative and the drained level's
+# metal-only revision are the final revision's copy with their own patch
+# on top
 # $(call final_copy,PATCH,FOLDER,NAME)
 define final_copy
 	@rm -rf $(2) && mkdir -p $(2)
@@ -57,6 +61,9 @@ $(GRADE_SRC)/.patched: $(FINAL_SRC)/.patched $(ECO_DIR)/grade150.patch
 
 $(SP_SRC)/.patched: $(FINAL_SRC)/.patched $(ECO_DIR)/sp.patch
 	$(call final_copy,$(ECO_DIR)/sp.patch,$(SP_SRC),sp-sources)
+
+$(FMETAL_SRC)/.patched: $(FINAL_SRC)/.patched $(ECO_DIR)/fmetal.patch
+	$(call final_copy,$(ECO_DIR)/fmetal.patch,$(FMETAL_SRC),fmetal-sources)
 
 # ====================================================================
 # Model checks on the patched copies

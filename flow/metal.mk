@@ -20,3 +20,5 @@ export SYNTH_DIR = $(WORK_HOME)/synth_metal
 # ====================================================================
 
 BASE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ECO_START      = $(BASE_RESULTS)
+ECO_MAP_SCRIPT = flow/eco_metal.tcl

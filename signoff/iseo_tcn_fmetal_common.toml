@@ -1,0 +1,103 @@
+# ====================================================================
+# iseo_tcn_fmetal_common.toml
+# Settings that the fmetal revision's two sign-off configurations share:
+# iseo_tcn_fmetal.toml (power while computing) and iseo_tcn_fmetal_idle.toml
+# (power while waiting for a frame). It is not a configuration by itself.
+# ====================================================================
+
+design  = "eco/design_fmetal.json"
+
+# aclk is clk divided by two outside the block, rising edges aligned, so
+# every path between the two is timed in one clk period.
+related_clocks = [["clk", "aclk"]]
+
+# ====================================================================
+# Files
+# ====================================================================
+
+[files]
+synth = "build/flow/synth_fmetal/iseo_tcn.v"
+def   = "build/flow/results/ihp-sg13g2/iseo_tcn/fmetal/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/iseo_tcn/fmetal/6_final.gds"
+
+# ====================================================================
+# Frozen floorplan
+# ====================================================================
+
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/iseo_tcn/final/6_final.def"
+keep   = ["base_layers", "outline", "pins", "pin_order"]
+layers = ["Metal5", "TopMetal1", "Via4", "TopVia1"]
+reason = "the fmetal revision is a metal-only change of the final layout: every cell, its place and the fill stay, and the power grid and the final's Metal5 signal wires stay on Metal5, TopMetal1 and the vias to them"
+
+# ====================================================================
+# Modes
+# ====================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/iseo_tcn_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/iseo_tcn_shift.sdc"]
+
+# ====================================================================
+# Macros
+# ====================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ====================================================================
+# Scan
+# ====================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops are swapped after the floorplan and stitched after the first placement"
+
+# ====================================================================
+# Structure and crossings
+# ====================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, and the interface ignores the two low address bits"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage"]
+modes  = ["func"]
+reason = "the core reset pin is asynchronous and enters only the two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["aresetn"]
+to     = ["u_axi_reset.first_stage"]
+modes  = ["func"]
+reason = "the AXI reset pin is asynchronous and enters only the two-flop synchronizer on aclk"
+
+# ====================================================================
+# Metal-only change
+# ====================================================================
+
+# The change lives on spare cells that the final layout already holds
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
