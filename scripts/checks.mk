@@ -376,11 +376,21 @@ mutant-proofs-bad:
 # The worst setup and hold of the change's paths in every mode and corner
 # of the metal revision's sign-off run, and its fast hold against the
 # base's run
+ifeq ($(REVISION),fmetal)
+ECO_SLACK_BUILD  = $(CHECKS_ROOT)/build/eco_slack_fmetal
+ECO_SLACK_RUN    = $(CHECKS_ROOT)/build/signoff/iseo_tcn_fmetal
+ECO_SLACK_BASE   = $(CHECKS_ROOT)/build/signoff/iseo_tcn_final
+ECO_SLACK_MAP    = $(CHECKS_ROOT)/build/flow/reports/ihp-sg13g2/iseo_tcn/fmetal/eco_map.rpt
+ECO_SLACK_WIDENED = 'u_regs.response_rdata[3]$$' 'u_regs.response_rdata[4]$$' 'spare_clock_enable$$'
+ECO_SLACK_BAD_END = u_regs.response_rdata[4]$$
+else
 ECO_SLACK_BUILD  = $(CHECKS_ROOT)/build/eco_slack
 ECO_SLACK_RUN    = $(CHECKS_ROOT)/build/signoff/iseo_tcn_metal
 ECO_SLACK_BASE   = $(CHECKS_ROOT)/build/signoff/iseo_tcn
 ECO_SLACK_MAP    = $(CHECKS_ROOT)/build/flow/reports/ihp-sg13g2/iseo_tcn/metal/eco_map.rpt
 ECO_SLACK_WIDENED = 'u_regs.irq$$' 'u_regs.response_rdata[2]$$'
+ECO_SLACK_BAD_END = u_regs.irq$$
+endif
 
 eco_slack = python3 $(CHECKS_DIR)/eco_slack.py --map $(ECO_SLACK_MAP) --widened $(ECO_SLACK_WIDENED)
 
@@ -390,16 +400,16 @@ eco-slack:
 	@mkdir -p $(ECO_SLACK_BUILD)
 	@$(eco_slack) --run $(ECO_SLACK_RUN) --base-run $(ECO_SLACK_BASE) --report $(ECO_SLACK_BUILD)/eco_slack.rpt
 
-# A copy of the run whose slow-corner table gives the setup path into the
-# irq register a slack of -0.010 ns must fail
+# A copy of the run whose slow-corner table gives the setup path into a
+# widened register a slack of -0.010 ns must fail
 eco-slack-bad:
 	@rm -rf $(ECO_SLACK_BUILD)/bad && mkdir -p $(ECO_SLACK_BUILD)/bad
 	@cp -r $(ECO_SLACK_RUN)/timing $(ECO_SLACK_BUILD)/bad/
 	@table=$(ECO_SLACK_BUILD)/bad/timing/func/slow_1p08V_125C/sta.tsv; \
 	python3 -c 'import sys; path = sys.argv[1]; lines = open(path).read().split("\n"); \
-	found = [i for i, l in enumerate(lines) if l.startswith("slack\tmax\tsetup") and "\tu_regs.irq$$" in l]; \
-	assert found, "no setup line of the irq register"; f = lines[found[0]].split("\t"); f[4] = "-0.010"; \
-	lines[found[0]] = "\t".join(f); open(path, "w").write("\n".join(lines))' $$table || exit 2; \
+	found = [i for i, l in enumerate(lines) if l.startswith("slack\tmax\tsetup") and "\t" + sys.argv[2] in l]; \
+	assert found, "no setup line of " + sys.argv[2]; f = lines[found[0]].split("\t"); f[4] = "-0.010"; \
+	lines[found[0]] = "\t".join(f); open(path, "w").write("\n".join(lines))' $$table '$(ECO_SLACK_BAD_END)' || exit 2; \
 	$(eco_slack) --run $(ECO_SLACK_BUILD)/bad --base-run $(ECO_SLACK_BASE) --report $(ECO_SLACK_BUILD)/bad/eco_slack.rpt \
 	  > $(ECO_SLACK_BUILD)/bad/eco_slack.log; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL  func slow' $(ECO_SLACK_BUILD)/bad/eco_slack.log; then \

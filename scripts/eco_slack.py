@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ====================================================================
 # eco_slack.py
-# Slack of the metal change's paths from a sign-off run
+# Slack of a metal-only change's paths from a sign-off run
 # ====================================================================
 
 import argparse
@@ -15,7 +15,7 @@ def read_map(path):
     registers = {}
     for line in open(path):
         fields = line.split()
-        if len(fields) == 4 and fields[1] == "register":
+        if len(fields) >= 4 and fields[1] == "register":
             registers[fields[0]] = fields[2]
     if not registers:
         raise ValueError(f"no register in {path}")
@@ -51,10 +51,10 @@ def instance(pin):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--run", required=True, help="sign-off output folder of the metal revision")
-    parser.add_argument("--base-run", required=True, help="sign-off output folder of the base revision")
+    parser.add_argument("--run", required=True, help="sign-off output folder of the changed revision")
+    parser.add_argument("--base-run", required=True, help="sign-off output folder of the revision that the change starts from")
     parser.add_argument("--map", required=True, help="mapping report of the ECO stage")
-    parser.add_argument("--widened", nargs="+", required=True, help="registers of the base whose D the change widens")
+    parser.add_argument("--widened", nargs="+", required=True, help="registers of the start layout whose D the change widens")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -96,12 +96,12 @@ def main():
         hold_fast = min(row[2] for row in rows if row[0] == "min" and row[1] == "hold")
         base_rows = base.get((mode, corner))
         if base_rows is None:
-            failures.append(f"the base run has no {mode} {corner} table")
+            failures.append(f"the start layout's run has no {mode} {corner} table")
             continue
         base_hold = min(row[2] for row in base_rows if row[0] == "min" and row[1] == "hold")
-        lines.append(f"worst hold {mode} {corner}: metal {hold_fast:+.6f} ns, base {base_hold:+.6f} ns")
+        lines.append(f"worst hold {mode} {corner}: changed {hold_fast:+.6f} ns, start {base_hold:+.6f} ns")
         if hold_fast < base_hold:
-            failures.append(f"hold at {corner} thinner than the base's ({hold_fast:+.6f} < {base_hold:+.6f} ns)")
+            failures.append(f"hold at {corner} thinner than the start layout's ({hold_fast:+.6f} < {base_hold:+.6f} ns)")
     if hold_fast is None:
         failures.append("no fast corner of the func mode")
 
