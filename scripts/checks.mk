@@ -251,27 +251,30 @@ SCAN_SHIFT_TB     = $(CHECKS_DIR)/scan_shift_tb.sv
 SCAN_SHIFT_TOP    = iseo_scan_shift_tb
 SCAN_SHIFT_WALL_S ?= 600
 FINAL_DB          ?= $(FLOW_RESULTS)/6_final.odb
+
+# +define+GATES_CLOSED checks the clock gates after the resets, all closed
+# unless +define+SPARE_CLOCK_RUNS opens the clk spare gate
 SCAN_SHIFT_DEFINES ?=
 
 scan_shift_report = test -f $(SCAN_CHAIN_REPORT) || \
   { echo "scan_shift: FAIL, no chain report $(SCAN_CHAIN_REPORT)"; exit 1; }
 
-# $(call scan_shift_netlist,WORK_DIR)
+# $(call scan_shift_netlist,WORK_DIR,DATABASE)
 scan_shift_netlist = rm -rf $(1) && mkdir -p $(1) && \
-  printf 'read_db %s\nwrite_verilog %s\n' $(FINAL_DB) $(1)/netlist.v > $(1)/write_netlist.tcl && \
+  printf 'read_db %s\nwrite_verilog %s\n' $(2) $(1)/netlist.v > $(1)/write_netlist.tcl && \
   { $(PNR_SCRIPT) $(1)/write_netlist.tcl > $(1)/write_netlist.log 2>&1 && test -s $(1)/netlist.v || \
-    { echo "scan_shift: FAIL, no netlist from $(FINAL_DB)"; tail -5 $(1)/write_netlist.log; exit 1; }; }
+    { echo "scan_shift: FAIL, no netlist from $(2)"; tail -5 $(1)/write_netlist.log; exit 1; }; }
 
-# $(call scan_shift_run,WORK_DIR,NETLIST)
+# $(call scan_shift_run,WORK_DIR,NETLIST,DEFINES)
 scan_shift_run = cd $(1) && timeout $(SCAN_SHIFT_WALL_S) \
-  $(call scan_shift_sim,$(SCAN_SHIFT_TOP),$(SCAN_SHIFT_DEFINES) $(SCAN_SHIFT_TB) $(2) $(CELL_MODELS) +chains=$(SCAN_CHAIN_REPORT)) \
+  $(call scan_shift_sim,$(SCAN_SHIFT_TOP),$(3) $(SCAN_SHIFT_TB) $(2) $(CELL_MODELS) +chains=$(SCAN_CHAIN_REPORT)) \
   > sim.log 2>&1; status=$$?; grep -E '^(scan_shift|ERROR|FATAL)' sim.log || tail -20 sim.log; \
   [ $$status -eq 0 ] || echo "scan_shift: simulator exit $$status"
 
 check-scan-shift: $(FINAL_DB)
 	@$(scan_shift_report)
-	@$(call scan_shift_netlist,$(SCAN_SHIFT_BUILD)/good)
-	@$(call scan_shift_run,$(SCAN_SHIFT_BUILD)/good,netlist.v); \
+	@$(call scan_shift_netlist,$(SCAN_SHIFT_BUILD)/good,$(FINAL_DB))
+	@$(call scan_shift_run,$(SCAN_SHIFT_BUILD)/good,netlist.v,$(SCAN_SHIFT_DEFINES)); \
 	[ $$status -eq 0 ] && grep -q '^scan_shift: PASS' sim.log
 
 # Copies with chain 3 broken at its middle flip-flop, whose SCD is left
@@ -280,17 +283,36 @@ check-scan-shift: $(FINAL_DB)
 # own cases.
 SCAN_SHIFT_BAD_CASES = cut skip $(SCAN_SHIFT_GATE_BAD_CASES)
 
-check-scan-shift-bad: $(FINAL_DB)
+# An ECO that runs the clk spare gate must also fail on the netlist that
+# it starts from (start), and on its own netlist with the gate expected
+# closed (held)
+SCAN_SHIFT_RUNNING   = $(filter +define+SPARE_CLOCK_RUNS,$(SCAN_SHIFT_DEFINES))
+SCAN_SHIFT_START_DB ?= $(ECO_START)/6_final.odb
+SCAN_SHIFT_RULE_CASES = $(if $(SCAN_SHIFT_RUNNING),start held)
+
+check-scan-shift-bad: $(FINAL_DB) $(if $(SCAN_SHIFT_RULE_CASES),$(SCAN_SHIFT_START_DB))
 	@$(scan_shift_report)
-	@$(call scan_shift_netlist,$(SCAN_SHIFT_BUILD)/bad)
+	@$(call scan_shift_netlist,$(SCAN_SHIFT_BUILD)/bad,$(FINAL_DB))
+	$(if $(SCAN_SHIFT_RULE_CASES),@$(call scan_shift_netlist,$(SCAN_SHIFT_BUILD)/bad/start,$(SCAN_SHIFT_START_DB)))
 	@missed=0; \
 	for case in $(SCAN_SHIFT_BAD_CASES); do \
 	  work=$(SCAN_SHIFT_BUILD)/bad/$$case; mkdir -p $$work; \
 	  python3 $(CHECKS_ROOT)/tests/cases/scan_shift_bad.py --netlist $(SCAN_SHIFT_BUILD)/bad/netlist.v \
 	    --chains $(SCAN_CHAIN_REPORT) --case $$case --output $$work/netlist.v \
 	    || { echo "$$case: broken copy not made"; missed=1; continue; }; \
-	  ( $(call scan_shift_run,$$work,netlist.v); exit $$status ); status=$$?; \
+	  ( $(call scan_shift_run,$$work,netlist.v,$(SCAN_SHIFT_DEFINES)); exit $$status ); status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^scan_shift: FAIL' $$work/sim.log; then \
+	    echo "$$case: caught"; else echo "$$case: NOT caught (exit $$status)"; missed=1; fi; \
+	done; \
+	for case in $(SCAN_SHIFT_RULE_CASES); do \
+	  work=$(SCAN_SHIFT_BUILD)/bad/$$case; mkdir -p $$work; \
+	  if [ $$case = start ]; then \
+	    ( $(call scan_shift_run,$$work,netlist.v,$(SCAN_SHIFT_DEFINES)); exit $$status ); status=$$?; \
+	  else \
+	    ( $(call scan_shift_run,$$work,../netlist.v,$(filter-out $(SCAN_SHIFT_RUNNING),$(SCAN_SHIFT_DEFINES))); \
+	      exit $$status ); status=$$?; \
+	  fi; \
+	  if [ $$status -ne 0 ] && grep -q '^scan_shift: FAIL, u_spare_clock_gate ' $$work/sim.log; then \
 	    echo "$$case: caught"; else echo "$$case: NOT caught (exit $$status)"; missed=1; fi; \
 	done; exit $$missed
 

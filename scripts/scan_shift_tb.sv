@@ -112,6 +112,16 @@ module iseo_scan_shift_tb;
     return lfsr[0];
   endfunction
 
+  // Clock gates and their state after the resets
+  localparam string GATE_NAMES [3] = '{"u_engine_gate", "u_spare_clock_gate", "u_spare_aclk_gate"};
+`ifdef SPARE_CLOCK_RUNS
+  localparam logic GATE_OPEN [3] = '{1'b0, 1'b1, 1'b0};
+`else
+  localparam logic GATE_OPEN [3] = '{1'b0, 1'b0, 1'b0};
+`endif
+  logic gate_value [3];
+  logic gated_clock [3];
+
   logic pattern [CHAINS][];
   int   compared [CHAINS];
   int   mismatches [CHAINS];
@@ -144,9 +154,11 @@ module iseo_scan_shift_tb;
     end
 
 `ifdef GATES_CLOSED
-    // Both resets in functional mode, then idle cycles, so that the
-    // engine clock gate and the spare clock gates are closed by their
-    // enables when the shift starts and only scan_en opens them
+    // Both resets in functional mode, then idle cycles, so that each clock
+    // gate stands as its enable leaves it when the shift starts. The engine
+    // and spare gates are closed and only scan_en opens them. With
+    // SPARE_CLOCK_RUNS the clk spare gate's enable register loads 1 after
+    // the core reset, so that gate must be open instead.
     scan_en   = 1'b0;
     scan_mode = 1'b0;
     rst_n     = 1'b0;
@@ -155,13 +167,30 @@ module iseo_scan_shift_tb;
     rst_n   = 1'b1;
     aresetn = 1'b1;
     repeat (32) @(negedge clk);
-    if (dut.\u_engine_gate.u_clock_gate.u_cell .GATE !== 1'b0 ||
-        dut.\u_spare_clock_gate.u_cell .GATE !== 1'b0 ||
-        dut.\u_spare_aclk_gate.u_cell .GATE !== 1'b0) begin
-      $display("scan_shift: FAIL, a clock gate is not closed by its enable before the shift");
-      $fatal(1, "scan_shift: gates open before the shift");
+
+    // GATE before the shift, GCLK in the next high phase
+    gate_value[0] = dut.\u_engine_gate.u_clock_gate.u_cell .GATE;
+    gate_value[1] = dut.\u_spare_clock_gate.u_cell .GATE;
+    gate_value[2] = dut.\u_spare_aclk_gate.u_cell .GATE;
+    @(posedge clk);
+    #(SHIFT_PERIOD / 4);
+    gated_clock[0] = dut.\u_engine_gate.u_clock_gate.u_cell .GCLK;
+    gated_clock[1] = dut.\u_spare_clock_gate.u_cell .GCLK;
+    gated_clock[2] = dut.\u_spare_aclk_gate.u_cell .GCLK;
+    @(negedge clk);
+
+    errors = 0;
+    foreach (GATE_NAMES[gate]) begin
+      if (gate_value[gate] !== GATE_OPEN[gate] || gated_clock[gate] !== GATE_OPEN[gate]) begin
+        $display("scan_shift: FAIL, %s has GATE %b and GCLK %b in the high phase, it must be %s",
+                 GATE_NAMES[gate], gate_value[gate], gated_clock[gate], GATE_OPEN[gate] ? "open" : "closed");
+        errors++;
+      end
     end
-    $display("scan_shift: engine and spare clock gates closed by their enables, shift starts");
+    if (errors != 0) $fatal(1, "scan_shift: %0d clock gates not as their enables must leave them", errors);
+    foreach (GATE_NAMES[gate])
+      $display("scan_shift: %s %s by its enable", GATE_NAMES[gate], GATE_OPEN[gate] ? "open" : "closed");
+    $display("scan_shift: shift starts");
     scan_en   = 1'b1;
     scan_mode = 1'b1;
 `endif
