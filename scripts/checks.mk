@@ -89,10 +89,13 @@ SPARE_LEF      = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARE_LIMIT_UM = 200
 
 # --allow-used for a layout after a metal-only ECO: spares that the ECO
-# wired into the logic are then listed, not failed
+# wired into the logic are then listed, not failed, with the reach left to
+# the free clusters. --running-gate=NET with --clock-gates for an ECO that
+# starts a spare clock gate: its enable register's D must be on a tie-high.
 SPARE_REPORT_FLAGS ?=
 
-spare_report = python3 $(CHECKS_DIR)/spare_report.py --lef $(SPARE_LEF) --limit $(SPARE_LIMIT_UM) $(SPARE_REPORT_FLAGS)
+spare_script = python3 $(CHECKS_DIR)/spare_report.py --lef $(SPARE_LEF) --limit $(SPARE_LIMIT_UM)
+spare_report = $(spare_script) $(SPARE_REPORT_FLAGS)
 
 .PHONY: spare-report spare-report-bad
 
@@ -106,7 +109,15 @@ spare-report: $(SPARE_DEF)
 # stand behind clock gates adds its own cases.
 SPARE_BAD_CASES = missing:clusters moved:clusters untied:ties $(SPARE_GATE_BAD_CASES)
 
-spare-report-bad: $(SPARE_DEF)
+# An ECO that starts a spare gate must also fail the gate check with its
+# own flags on the layout it starts from (start), and without
+# --running-gate on its own layout (held)
+SPARE_RUNNING_FLAGS = $(filter --running-gate=%,$(SPARE_REPORT_FLAGS))
+SPARE_HELD_FLAGS    = $(filter-out --running-gate=%,$(SPARE_REPORT_FLAGS))
+SPARE_START_DEF    ?= $(ECO_START)/6_final.def
+SPARE_RULE_CASES    = $(if $(SPARE_RUNNING_FLAGS),start held)
+
+spare-report-bad: $(SPARE_DEF) $(if $(SPARE_RULE_CASES),$(SPARE_START_DEF))
 	@mkdir -p $(SPARE_BUILD)/bad
 	@missed=0; \
 	for pair in $(SPARE_BAD_CASES); do \
@@ -117,6 +128,19 @@ spare-report-bad: $(SPARE_DEF)
 	  $(spare_report) --def $$base.def > $$base.log 2>&1; status=$$?; \
 	  rm -f $$base.def; \
 	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$group " $$base.log; then \
+	    echo "$$case: caught"; grep -A2 '^FAIL' $$base.log; \
+	  else \
+	    echo "$$case: NOT caught (exit $$status)"; grep '^FAIL' $$base.log; missed=1; \
+	  fi; \
+	done; \
+	for case in $(SPARE_RULE_CASES); do \
+	  base=$(SPARE_BUILD)/bad/$$case; \
+	  if [ $$case = start ]; then \
+	    $(spare_report) --def $(SPARE_START_DEF) > $$base.log 2>&1; status=$$?; want=tie-high; \
+	  else \
+	    $(spare_script) $(SPARE_HELD_FLAGS) --def $(SPARE_DEF) > $$base.log 2>&1; status=$$?; want=tie-low; \
+	  fi; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  gates ' $$base.log && grep -q "/D is driven from .*, not from a $$want" $$base.log; then \
 	    echo "$$case: caught"; grep -A2 '^FAIL' $$base.log; \
 	  else \
 	    echo "$$case: NOT caught (exit $$status)"; grep '^FAIL' $$base.log; missed=1; \

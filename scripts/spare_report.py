@@ -279,6 +279,7 @@ def analyse(layout, lef, span_um):
         problems = []
         untied = []   # inputs on no net
         used = []     # inputs on other nets, outputs loaded: taken by an ECO
+        taken = set()
         clocks = []
 
         counts = {t: 0 for t in TYPES}
@@ -328,6 +329,7 @@ def analyse(layout, lef, span_um):
                     net = pins.get(pin)
                     if net != tie:
                         (untied if net is None else used).append(f"{name}/{pin} on {net or 'no net'}, not {tie}")
+                        taken.add(name)
                 root = clock_root(layout, lef, pins.get("CLK"))
                 clocks.append(root or "none")
             else:
@@ -335,16 +337,20 @@ def analyse(layout, lef, span_um):
                     net = pins.get(pin)
                     if net != lo:
                         (untied if net is None else used).append(f"{name}/{pin} on {net or 'no net'}, not {lo}")
+                        taken.add(name)
                 for pin in signal_pins(lef, master, "OUTPUT"):
                     net = pins.get(pin)
                     if net is not None and loads_besides(layout, net, name, pin):
                         used.append(f"{name}/{pin} drives {net}")
+                        taken.add(name)
 
         # Nothing but the cluster's own cells on its tie nets
-        for net in (lo, hi):
+        for net, tie in ((lo, f"spare_{index}_tielo_0"), (hi, f"spare_{index}_tiehi_0")):
             for component, pin in layout.nets.get(net, []):
                 if component == "PIN" or not component.startswith(f"spare_{index}_"):
                     used.append(f"{net} reaches {component}/{pin}")
+                    if tie in layout.components:
+                        taken.add(tie)
 
         clusters.append({
             "index": index,
@@ -355,6 +361,7 @@ def analyse(layout, lef, span_um):
             "problems": problems,
             "untied": untied,
             "used": used,
+            "taken": sorted(taken),
             "complete": not problems and len(cells) == CLUSTER_SIZE,
             "full": not problems and not untied and not used and len(cells) == CLUSTER_SIZE,
         })
@@ -381,6 +388,45 @@ def largest_distance(layout, lef, clusters, allow_used=False):
         if distance > worst[0]:
             worst = (distance, name, c, nearest)
     return count, worst
+
+
+# Pins that a metal change leaves on the clock tree and the scan chain
+UNCHANGED_PINS = ("CLK", "SCD", "SCE")
+
+
+def used_spares(layout, lef, clusters):
+    """Spares taken by a metal change: (type, name, cluster, reach in um, farthest cell).
+    The reach is the largest distance to a driver of its moved inputs or to a
+    load of its outputs, scan inputs and the cluster's own tie loads aside."""
+    rows = []
+    for cluster in clusters:
+        own = f"spare_{cluster['index']}_"
+        ties = (f"{own}lo", f"{own}hi")
+        for name in cluster["taken"]:
+            master = layout.components[name][0]
+            ends = set()
+            for pin, net in layout.pins_of.get(name, {}).items():
+                if pin in UNCHANGED_PINS:
+                    continue
+                if lef.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                    ends.update(component for component, load in layout.nets.get(net, [])
+                                if component not in ("PIN", name) and load != "SCD"
+                                and not (net in ties and component.startswith(own)))
+                elif net not in ties:
+                    source = driver_of(layout, lef, net)
+                    if source is not None and source[0] != "PIN":
+                        ends.add(source[0])
+            here = center_um(layout, lef, name)
+            reach, farthest = 0.0, "-"
+            for end in sorted(ends):
+                there = center_um(layout, lef, end)
+                if here is None or there is None:
+                    continue
+                distance = math.hypot(there[0] - here[0], there[1] - here[1])
+                if distance > reach:
+                    reach, farthest = distance, end
+            rows.append((SPARE_NAME.match(name).group(2), name, cluster["index"], reach, farthest))
+    return sorted(rows, key=lambda row: (TYPES.index(row[0]), row[1]))
 
 
 # ====================================================================
@@ -441,10 +487,10 @@ def gate_of(layout, net):
     return gates[0] if gates else None
 
 
-def check_gates(layout, lef):
+def check_gates(layout, lef, running=()):
     """Every spare flop behind a spare clock gate whose enable register holds 0,
-    and nothing else behind one. Returns the problems, a line for each gate,
-    and the counts of gates and flops."""
+    or loads 1 for a gate in running, and nothing else behind one. Returns the
+    problems, a line for each gate, and the counts of gates and flops."""
     problems = []
     summary = []
     gates = set()
@@ -462,12 +508,14 @@ def check_gates(layout, lef):
 
         source, inversions, _ = trace_back(layout, lef, pins.get("GATE"))
         register = source[0] if source and source[0] != "PIN" else ""
+        tie = None
         if not re.match(rf"^{enable}(\$|$)", register) or source[1] != "Q" or inversions % 2:
             problems.append(f"{gate}/GATE is driven from {describe(source)}, not from {enable}/Q")
         else:
             tie = driver_of(layout, lef, layout.pins_of[register].get("D"))
-            if tie is None or tie[0] == "PIN" or not layout.components[tie[0]][0].startswith("sg13g2_tielo"):
-                problems.append(f"{register}/D is driven from {describe(tie)}, not from a tie-low")
+            wanted = ("sg13g2_tiehi", "tie-high") if gated_net in running else ("sg13g2_tielo", "tie-low")
+            if tie is None or tie[0] == "PIN" or not layout.components[tie[0]][0].startswith(wanted[0]):
+                problems.append(f"{register}/D is driven from {describe(tie)}, not from a {wanted[1]}")
             register_clock = clock_root(layout, lef, layout.pins_of[register].get("CLK"))
             if register_clock != clock:
                 problems.append(f"{register}/CLK traces to {register_clock or 'no port'}, not {clock}")
@@ -485,7 +533,8 @@ def check_gates(layout, lef):
             problems.append(f"{gate} drives no spare flop")
         depths = [depth for _, _, depth in sinks] or [0]
         summary.append(f"{gate}: {len(sinks)} sinks on {gated_net}, {len(cells)} tree cells, "
-                       f"{min(depths)} to {max(depths)} levels, GATE from {register or 'elsewhere'}")
+                       f"{min(depths)} to {max(depths)} levels, GATE from {register or 'elsewhere'}" +
+                       (f", D from {describe(tie)}" if gated_net in running and tie else ""))
 
     flops = sorted(name for name in layout.components
                    if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == "dff")
@@ -504,7 +553,7 @@ def check_gates(layout, lef):
 # Report
 # ====================================================================
 
-def report(layout, lef, limit, span_um, out, allow_used=False, clock_gates=False):
+def report(layout, lef, limit, span_um, out, allow_used=False, clock_gates=False, running=()):
     clusters = analyse(layout, lef, span_um)
     failures = 0
     lines = []
@@ -532,6 +581,21 @@ def report(layout, lef, limit, span_um, out, allow_used=False, clock_gates=False
                     f" {' '.join(c['clocks']) or '-'}")
     body.append(f"{'total':<24}  " + " ".join(f"{totals[t]:>5}" for t in TYPES) +
                 f" {sum(totals.values()):>5}  {sum(c['full'] for c in clusters)} of {len(clusters)} full")
+
+    # Spares taken by a metal change
+    if allow_used:
+        taken = used_spares(layout, lef, clusters)
+        body.append("")
+        if taken:
+            body.append(f"{'Type':<8}{'Spare':<24}{'Cluster':>8}{'Reach um':>10}  Farthest connected cell")
+        for kind, name, index, reach, farthest in taken:
+            body.append(f"{kind:<8}{name:<24}{index:>8}{reach:10.1f}  {farthest}")
+        by_type = defaultdict(int)
+        for row in taken:
+            by_type[row[0]] += 1
+        body.append(f"{'total':<8}{len(taken)} spares taken" +
+                    "".join(f", {by_type[t]} {t}" for t in TYPES if by_type[t]) +
+                    f", from {len({row[2] for row in taken})} of {len(clusters)} clusters")
 
     full = [c for c in clusters if c["full"]]
     incomplete = [f"cluster {c['index']}: {p}" for c in clusters for p in c["problems"]]
@@ -563,10 +627,15 @@ def report(layout, lef, limit, span_um, out, allow_used=False, clock_gates=False
             ", ".join(f"{n} on {clock}" for clock, n in sorted(clock_count.items())), unclocked)
 
     if clock_gates:
-        problems, summary, gate_count, flop_count = check_gates(layout, lef)
+        problems, summary, gate_count, flop_count = check_gates(layout, lef, running)
+        if running:
+            held = [net for net, _, _ in SPARE_GATES if net not in running]
+            enables = f"that loads 1 ({', '.join(running)}) or holds 0 ({', '.join(held) or 'none'})"
+        else:
+            enables = "that holds 0"
         verdict("gates", not problems,
                 f"{flop_count} spare flops behind {gate_count} clock gates, GATE from an enable register "
-                f"that holds 0, SCE on {SCAN_ENABLE_PORT}",
+                f"{enables}, SCE on {SCAN_ENABLE_PORT}",
                 problems)
         for line in summary:
             lines.append(f"INFO  gates      {line}")
@@ -582,6 +651,16 @@ def report(layout, lef, limit, span_um, out, allow_used=False, clock_gates=False
                 f"{name} at {place}" + (f" to cluster {nearest}" if nearest else "") +
                 f", over {count} cells, limit {limit:.0f} um")
         verdict("distance", distance <= limit, text)
+
+    # Reach left to the free clusters after a metal change
+    if allow_used:
+        count, (distance, name, where, nearest) = largest_distance(layout, lef, clusters)
+        if name is not None and nearest is None:
+            lines.append("INFO  reach      no full free cluster left")
+        elif name is not None:
+            lines.append(f"INFO  reach      largest {distance:.1f} um from a standard cell to the nearest full free "
+                         f"cluster, {name} at ({where[0]:.1f}, {where[1]:.1f}) to cluster {nearest}, "
+                         f"{'within' if distance <= limit else 'over'} the {limit:.0f} um limit")
 
     print("\n".join(body), file=out)
     print("", file=out)
@@ -735,6 +814,9 @@ def main():
     parser.add_argument("--clock-gates", action="store_true",
                         help="every spare flop must be clocked from a spare clock gate through buffers and "
                              "inverters alone, with the gate's GATE from its enable register and its SCE on scan_en")
+    parser.add_argument("--running-gate", action="append", default=[], choices=[g[0] for g in SPARE_GATES],
+                        help="net of a spare clock gate that a metal change runs: its enable register's D must "
+                             "be on a tie-high, and the other gates' on a tie-low (with --clock-gates)")
     parser.add_argument("--report", help="also write the report here")
     parser.add_argument("--break", dest="case", choices=("missing", "moved", "untied") + GATE_CASES)
     parser.add_argument("--cluster", help="cluster to break, two digits (default: the middle one)")
@@ -742,6 +824,8 @@ def main():
     args = parser.parse_args()
 
     try:
+        if args.running_gate and not args.clock_gates:
+            parser.error("--running-gate needs --clock-gates")
         if args.case:
             if not args.output:
                 parser.error("--break needs --output")
@@ -758,12 +842,14 @@ def main():
     print(f"spare_report: {args.def_file}")
     if args.report:
         buffer = io.StringIO()
-        failures = report(layout, lef, args.limit, args.span, buffer, args.allow_used, args.clock_gates)
+        failures = report(layout, lef, args.limit, args.span, buffer, args.allow_used, args.clock_gates,
+                          args.running_gate)
         text = f"spare_report: {args.def_file}\n" + buffer.getvalue()
         open(args.report, "w").write(text)
         sys.stdout.write(buffer.getvalue())
     else:
-        failures = report(layout, lef, args.limit, args.span, sys.stdout, args.allow_used, args.clock_gates)
+        failures = report(layout, lef, args.limit, args.span, sys.stdout, args.allow_used, args.clock_gates,
+                          args.running_gate)
     return 1 if failures else 0
 
 
