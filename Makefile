@@ -98,7 +98,10 @@ PLACE_HOOKS     =
 PLACED_DB         = $(RESULTS)/6_final.odb
 GLOBAL_PLACE_DB   = $(RESULTS)/6_final.odb
 SCAN_CHAIN_REPORT = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/final/scan_chains.txt
-SPARE_REPORT_FLAGS = --allow-used
+# The change runs the clk spare gate. The final's settings, read below,
+# would replace these check flags, so they are marked override.
+override SPARE_REPORT_FLAGS = --allow-used --clock-gates --running-gate=spare_clock
+override SCAN_SHIFT_DEFINES = +define+GATES_CLOSED +define+SPARE_CLOCK_RUNS
 else
 $(error REVISION is base, final, metal, 150, sp or fmetal, not '$(REVISION)')
 endif
