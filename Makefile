@@ -618,11 +618,12 @@ SIGNOFF_FLAGS ?=
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 
-# The final revision's second configuration: the same layout, with power
-# and IR drop over the wait for a frame
+# The second configuration of the final and fmetal revisions: the same
+# layout, with power and IR drop over the wait for a frame
 signoff-run-idle: $(RESULTS)/6_final.gds
-	@test "$(REVISION)" = final || { echo "signoff-run-idle: the final revision has the wait configuration"; exit 1; }
-	signoff run signoff/iseo_tcn_final_idle.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iseo_tcn_final_idle
+	@test "$(REVISION)" = final -o "$(REVISION)" = fmetal || \
+	  { echo "signoff-run-idle: the final and fmetal revisions have the wait configuration"; exit 1; }
+	signoff run signoff/iseo_tcn$(REVISION_SUFFIX)_idle.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iseo_tcn$(REVISION_SUFFIX)_idle
 
 # The 150 MHz grade's and the derivative's power over the wait for a
 # frame, recorded without a target, from the same layout
@@ -638,7 +639,7 @@ drc-extra: $(RESULTS)/6_final.gds
 
 # The same for the five layouts, in the background beside the other
 # sign-off steps, and collected at the end
-DRC_EXTRA_CONFIGS = iseo_tcn iseo_tcn_final iseo_tcn_metal iseo_tcn_150 iseo_tcn_sp
+DRC_EXTRA_CONFIGS = iseo_tcn iseo_tcn_final iseo_tcn_metal iseo_tcn_150 iseo_tcn_sp iseo_tcn_fmetal
 
 .PHONY: drc-extra drc-extra-start drc-extra-wait
 
@@ -648,22 +649,24 @@ drc-extra-start:
 drc-extra-wait:
 	@scripts/drc_extra.sh wait $(DRC_EXTRA_CONFIGS)
 
-# The five layouts first, the base and metal held to release 1.1, the
-# final to release 1.3 and the 150 MHz grade to release 1.4, and the
-# extra DRC rules and the bad-copy and monitor benches started in the
-# background. Then the sign-off command and the project's own checks of
-# each layout, the final's wait configuration, its closed gates at the
-# scan shift and its spare gates, the engine gate monitor, the final and
-# 150 MHz layouts against the base's, the grade's layout steps that CI
-# left, the grade's and the derivative's power while waiting, the
-# derivative's regions, and the metal revision's function, change and
-# masks against the base's.
+# The six layouts first, the base and metal held to release 1.1, the
+# final to release 1.3, the 150 MHz grade to release 1.4 and the
+# derivative to release 1.5, the fmetal revision's masks held to the
+# final's, and the extra DRC rules and the bad-copy and monitor benches
+# started in the background. Then the sign-off command and the project's
+# own checks of each layout, the wait configurations of the final and
+# fmetal revisions, their gates at the scan shift and their spare gates,
+# the engine gate monitor, the final and 150 MHz layouts against the
+# base's, the grade's layout steps that CI left, the grade's and the
+# derivative's power while waiting, the derivative's regions, and the
+# function and change of both metal-only revisions.
 REVISION_CHECKS   = signoff-run check-floorplan check-scan-shift check-fourstate \
                     check-fourstate-netlist clock-report spare-report
 BACKGROUND_CHECKS = bench-final-bad bench-150-bad bench-final-gate-bad bench-sp-bad bench-sp-collision \
-                    bench-sp-collision-bad
-SIGNOFF_STEPS     = final final:final metal:final 150:final sp:final compare-release compare-release-final \
-                    compare-release-final-bad compare-release-150 compare-release-150-bad \
+                    bench-sp-collision-bad bench-sp-gate-bad bench-fmetal-bad
+SIGNOFF_STEPS     = final final:final metal:final 150:final sp:final fmetal:final compare-release compare-release-final \
+                    compare-release-final-bad compare-release-150 compare-release-150-bad compare-release-sp \
+                    compare-release-sp-bad compare-masks-fmetal compare-masks-fmetal-bad \
                     drc-extra-start background-start \
                     $(REVISION_CHECKS) latency-probe \
                     $(addprefix final:,$(REVISION_CHECKS)) final:signoff-run-idle final:check-scan-shift-bad \
@@ -675,7 +678,10 @@ SIGNOFF_STEPS     = final final:final metal:final 150:final sp:final compare-rel
                     sp:spare-report-bad sp:clock-report-bad latency-probe-sp kept-nets-sp sp:region-report \
                     $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal latency-probe-metal-bad \
                     results-check results-fault metal:equiv metal:equiv-synth bench-metal-bad \
-                    eco-slack eco-slack-bad compare-masks compare-masks-bad background-wait drc-extra-wait
+                    eco-slack eco-slack-bad compare-masks compare-masks-bad \
+                    $(addprefix fmetal:,$(REVISION_CHECKS)) fmetal:signoff-run-idle fmetal:check-scan-shift-bad \
+                    fmetal:spare-report-bad latency-probe-fmetal latency-probe-fmetal-bad fmetal:equiv fmetal:equiv-synth \
+                    fmetal:eco-slack fmetal:eco-slack-bad background-wait drc-extra-wait
 
 .PHONY: background-start background-wait
 
@@ -718,3 +724,10 @@ ci:
 
 runs/iseo_tcn$(REVISION_SUFFIX)_route.png: $(RESULTS)/6_final.gds
 	convert $(IMAGES)/route.png -resize 720x -colors 64 $@
+
+# The nets and spares of a metal-only change, in the window that holds them
+runs/iseo_tcn$(REVISION_SUFFIX)_change.png: $(RESULTS)/6_final.gds flow/image_change.tcl
+	mkdir -p $(IMAGES) && IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_MAP=$(REPORTS)/eco_map.rpt IMAGE_FILE=$(IMAGES)/change.png \
+	  QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_DIR)/image_change.tcl \
+	  RUN_LOG_NAME_STEM=change_image > /dev/null
+	convert $(IMAGES)/change.png -resize 720x -colors 64 $@
