@@ -381,12 +381,12 @@ set gates {
   differ1       xor2  {write_pointer1 read_pointer1}  fifo
   same2         xnor2 {write_pointer2 read_pointer2}  fifo
   same3         xnor2 {write_pointer3 read_pointer3}  fifo
-  same4         xnor2 {write_pointer4 read_pointer4}  fifo
+  differ4       xor2  {write_pointer4 read_pointer4}  fifo
   same01        nor2  {differ0 differ1}               fifo
   same23        and2  {same2 same3}                   fifo
   same03        and2  {same01 same23}                 fifo
-  drained_next  a21oi {same03 same4 res_valid}        fifo
-  inside_next   inv   {drained_next}                  fifo
+  idle4         nor2  {differ4 res_valid}             fifo
+  inside_next   nand2 {same03 idle4}                  fifo
 }
 
 # Long crossings go through spare buffers spaced along the way
