@@ -135,6 +135,7 @@ flow_image = mkdir -p $(IMAGES) && IMAGE_DEF=$(RESULTS)/$(1).def IMAGE_FILE=$(IM
   $(FLOW) run OPENROAD_EXE=$(IMAGE_EXE) RUN_SCRIPT=$(FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=$(2)_image > /dev/null
 
 .PHONY: synth floorplan place place-paths region-report global-place cts global-route route final eco eco-report clock-report \
+        eco-wires-bad \
         clock-report-bad \
         ci-flow clean-flow FORCE
 
@@ -432,6 +433,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/metal_eco.sha
 	@grep -E '^eco_metal_route:|Completing 100%|Total wire length =' $(LOGS)/7_2_eco_route.log | tail -5
 	python3 scripts/eco_splice.py $(RESULTS)/7_1_eco_patched.def $(RESULTS)/7_2_eco_routed.def \
 	  $(RESULTS)/7_1_eco_nets.txt $(RESULTS)/7_3_eco.def --branches $(RESULTS)/7_2_eco_branches.txt
+	python3 scripts/eco_wires.py $(RESULTS)/7_2_eco_routed.def $(RESULTS)/7_1_eco_nets.txt \
+	  $(RESULTS)/7_2_eco_branches.txt $(REPORTS)/eco_wires.rpt
 	ECO_DEF=$(RESULTS)/7_3_eco.def ECO_OUT=$(RESULTS)/6_1_fill.odb $(call flow_script,eco_metal_load.tcl,7_3_eco_load)
 	cp $(ECO_START)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(ECO_START)/6_final.sdc $(RESULTS)/6_final.sdc
@@ -449,6 +452,14 @@ $(RESULTS)/6_final.gds: $(STAMPS)/metal_eco.sha
 	  $(RESULTS)/6_final.sdc $(IMAGES)/route.png
 
 endif
+
+# The wire report must fail on a net list that names a net it cannot find
+eco-wires-bad:
+	@printf 'eco_missing_net\n' | cat - $(RESULTS)/7_1_eco_nets.txt > $(REPORTS)/eco_wires_bad_nets.txt
+	@python3 scripts/eco_wires.py $(RESULTS)/7_2_eco_routed.def $(REPORTS)/eco_wires_bad_nets.txt \
+	  $(RESULTS)/7_2_eco_branches.txt $(REPORTS)/eco_wires_bad.rpt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  eco_missing_net' $(REPORTS)/eco_wires_bad.rpt; then \
+	  echo "eco-wires-bad: caught"; else echo "eco-wires-bad: NOT caught (exit $$status)"; exit 1; fi
 
 # ====================================================================
 # ECO on the routed block
@@ -681,7 +692,7 @@ SIGNOFF_STEPS     = final final:final metal:final 150:final sp:final fmetal:fina
                     eco-slack eco-slack-bad compare-masks compare-masks-bad \
                     $(addprefix fmetal:,$(REVISION_CHECKS)) fmetal:signoff-run-idle fmetal:check-scan-shift-bad \
                     fmetal:spare-report-bad latency-probe-fmetal latency-probe-fmetal-bad fmetal:equiv fmetal:equiv-synth \
-                    fmetal:eco-slack fmetal:eco-slack-bad background-wait drc-extra-wait
+                    fmetal:eco-slack fmetal:eco-slack-bad fmetal:eco-wires-bad background-wait drc-extra-wait
 
 .PHONY: background-start background-wait
 
