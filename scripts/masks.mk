@@ -1,6 +1,6 @@
 # ====================================================================
 # masks.mk
-# Mask comparisons of the base, metal, final and grade layouts
+# Mask comparisons of the layouts and their releases
 # ====================================================================
 
 MASKS_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -20,7 +20,8 @@ MASKS_RELEASE ?= $(MASKS_ROOT)/eco/release_1_1_masks.json
 
 .PHONY: compare-masks compare-masks-bad masks-test-copy compare-release compare-release-base \
         compare-release-bad release-digest compare-release-final compare-release-final-bad \
-        release-final-digest compare-release-150 compare-release-150-bad release-150-digest
+        release-final-digest compare-release-150 compare-release-150-bad release-150-digest \
+        compare-release-sp compare-release-sp-bad release-sp-digest
 
 # $(call masks_compare,START,CHANGED,REPORT)
 masks_compare = timeout $(MASKS_WALL_S) $(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py $(1) $(2) \
@@ -256,3 +257,30 @@ release-150-digest:
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py grade150=$(MASKS_GRADE) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_GRADE_RELEASE) --written-by "make release-150-digest" \
 	  --source "release 1.4, the 150 MHz grade's GDS built from commit $(RELEASE_COMMIT) by make signoff, read from $(MASKS_GRADE)"
+
+# ====================================================================
+# Single-port derivative against release 1.5
+# ====================================================================
+
+# The derivative's GDS of release 1.5 has a digest of its own, written
+# and used as the grade's is. The broken copies take the site width from
+# the derivative's DEF.
+MASKS_SP         ?= $(MASKS_RESULTS)/sp/6_final.gds
+MASKS_SP_DEF     ?= $(basename $(MASKS_SP)).def
+MASKS_SP_RELEASE ?= $(MASKS_ROOT)/eco/release_1_5_masks.json
+
+compare-release-sp:
+	@mkdir -p $(MASKS_BUILD)
+	@$(call masks_release,sp=$(MASKS_SP),$(MASKS_BUILD)/release_sp.rpt,$(MASKS_SP_RELEASE)); status=$$?; \
+	[ $$status -ne 124 ] || echo "compare-release-sp: FAIL, no result within $(MASKS_WALL_S) s"; exit $$status
+
+compare-release-sp-bad:
+	$(call masks_release_bad,compare-release-sp-bad,sp,$(MASKS_SP),$(MASKS_SP_DEF),$(MASKS_SP_RELEASE),$(MASKS_BUILD)/release-sp-bad)
+
+# Writes the derivative's digest from a build of the release commit.
+# Run by hand only.
+release-sp-digest:
+	@test -n "$(RELEASE_COMMIT)" || { echo "release-sp-digest: give RELEASE_COMMIT, the commit that built the layout"; exit 2; }
+	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py sp=$(MASKS_SP) \
+	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_SP_RELEASE) --written-by "make release-sp-digest" \
+	  --source "release 1.5, the single-port derivative's GDS built from commit $(RELEASE_COMMIT) by make signoff, read from $(MASKS_SP)"
