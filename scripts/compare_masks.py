@@ -364,13 +364,23 @@ def compare(start, changed, names, allowed, report):
         name = changed.instance_names.get(key)
         if name is None or names_added.get(name) == key:
             items.append(f"added {instance_text(key, name, dbu)}")
+    renamed = 0
+    for key in sorted(set(start.instances) & set(changed.instances)):
+        first, second = start.instance_names.get(key), changed.instance_names.get(key)
+        if first != second:
+            items.append(f"renamed {instance_text(key, first, dbu)} to {second}")
+            renamed += 1
     count = sum(start.instances.values())
     if items:
-        text = (f"{moved} moved, {sum(removed.values()) - moved} removed and {sum(added.values()) - moved} added "
-                f"of {count} cell instances")
+        counts = f"{moved} moved, {sum(removed.values()) - moved} removed"
+        if renamed:
+            counts += f", {sum(added.values()) - moved} added and {renamed} renamed"
+        else:
+            counts += f" and {sum(added.values()) - moved} added"
+        text = f"{counts} of {count} cell instances"
     else:
         vias_added, vias_removed = difference(start.vias, changed.vias)
-        text = (f"{count} cell instances with the same cell and transformation, "
+        text = (f"{count} cell instances with the same cell, transformation and name, "
                 f"{sum(start.vias.values())} via instances compared as shapes "
                 f"({sum(vias_added.values())} added, {sum(vias_removed.values())} removed)")
     report.verdict("instances", not items, text, items)
@@ -439,20 +449,40 @@ def side_digest(side, names):
     }
 
 
-def compare_digest(name, found, expected, report):
+def digest_layer(key):
+    layer, _, datatype = key.split()[-1].partition("/")
+    return (int(layer), int(datatype))
+
+
+# Free layers may differ from the digest. Only the layers are then
+# compared, because a change of wires also changes the via instances
+# and may add via cells.
+def compare_digest(name, found, expected, report, free=None):
     report.add(f"Layout '{name}' against its released digest")
     report.add("")
     report.add(f"{'Layer':<28} {'Released':>9} {'Rebuilt':>9}  Content")
     keys = sorted(set(found["layers"]) | set(expected["layers"]))
     changed = []
+    free_changed = []
     for key in keys:
         first = expected["layers"].get(key, {"shapes": 0, "sha256": None})
         second = found["layers"].get(key, {"shapes": 0, "sha256": None})
         same = first == second
+        held = not free or digest_layer(key) not in free
         if not same:
-            changed.append(key)
-        report.add(f"{key:<28} {first['shapes']:>9} {second['shapes']:>9}  {'equal' if same else 'CHANGED'}")
+            (changed if held else free_changed).append(key)
+        content = "equal" if same else "CHANGED" if held else "changed, free"
+        report.add(f"{key:<28} {first['shapes']:>9} {second['shapes']:>9}  {content}")
     report.add("")
+    if free:
+        count = sum(1 for key in keys if digest_layer(key) not in free)
+        text = (f"{count} held layers equal to the release, {len(free_changed)} free layers changed"
+                if not changed
+                else f"{len(changed)} of {count} held layers changed: " + ", ".join(key.split()[0] for key in changed))
+        report.verdict("layers", not changed, text)
+        report.add("")
+        report.add("Instances and sub-cells are not compared with the digest while layers are free.")
+        return
     text = (f"{len(keys)} layers equal to the release" if not changed
             else f"{len(changed)} of {len(keys)} layers changed: " + ", ".join(key.split()[0] for key in changed))
     report.verdict("layers", not changed, text)
@@ -509,6 +539,9 @@ def main():
     parser.add_argument("--layers", help="the kit's layer properties, by default sg13g2.lyp under PDK_ROOT")
     parser.add_argument("--report", help="file for the report, which is also printed")
     parser.add_argument("--digest", help="digest to compare each NAME=GDS with, allowing no change")
+    parser.add_argument("--free-layers", nargs="+", metavar="LAYER",
+                        help="with --digest, layers that may differ from it; the others are held, "
+                             "and instances and sub-cells are not compared")
     parser.add_argument("--write-digest", help="write the digest of each NAME=GDS to this file")
     parser.add_argument("--source", default="", help="what the layouts of --write-digest were built from")
     parser.add_argument("--written-by", default="make release-digest",
@@ -523,6 +556,8 @@ def main():
     try:
         if arguments.digest and arguments.write_digest:
             raise InputError("--digest and --write-digest exclude each other")
+        if arguments.free_layers and not arguments.digest:
+            raise InputError("--free-layers needs --digest")
         if arguments.layers is None:
             raise InputError("no layer table: PDK_ROOT is not set and --layers is not given")
         names = read_layer_table(arguments.layers)
@@ -556,10 +591,14 @@ def main():
             for name, path in pairs:
                 if name not in released:
                     raise InputError(f"the digest holds no layout '{name}', only {', '.join(sorted(released))}")
+            free = None
+            if arguments.free_layers:
+                free = allowed_layers(arguments.free_layers, names)
+                report.add("compare_masks: free     " + " ".join(layer_name(key, names) for key in sorted(free)))
             for name, path in pairs:
                 report.add(f"compare_masks: {name:<8} {path}")
                 report.add("")
-                compare_digest(name, side_digest(Side(path, names), names), released[name], report)
+                compare_digest(name, side_digest(Side(path, names), names), released[name], report, free)
                 report.add("")
         else:
             if len(arguments.layouts) != 2:
