@@ -21,7 +21,8 @@ MASKS_RELEASE ?= $(MASKS_ROOT)/eco/release_1_1_masks.json
 .PHONY: compare-masks compare-masks-bad masks-test-copy compare-release compare-release-base \
         compare-release-bad release-digest compare-release-final compare-release-final-bad \
         release-final-digest compare-release-150 compare-release-150-bad release-150-digest \
-        compare-release-sp compare-release-sp-bad release-sp-digest
+        compare-release-sp compare-release-sp-bad release-sp-digest \
+        compare-masks-fmetal compare-masks-fmetal-bad masks-fmetal-test-copy
 
 # $(call masks_compare,START,CHANGED,REPORT)
 masks_compare = timeout $(MASKS_WALL_S) $(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py $(1) $(2) \
@@ -83,6 +84,15 @@ elif case == "master":
 elif case == "metal5":
     top.shapes(layout.layer(67, 0)).insert(db.Box(x, y, x + 1600, y + 1600))
     print("masks_copy: one Metal5 box added at the middle of the block")
+
+elif case == "held":
+    top.shapes(layout.layer(1, 0)).insert(db.Box(x, y, x + 1600, y + 1600))
+    print("masks_copy: one Activ box added at the middle of the block")
+
+elif case == "renamed":
+    name = str(chosen.property(1))
+    chosen.set_property(1, f"{name}_renamed")
+    print(f"masks_copy: {name} ({chosen.cell.name}) renamed {name}_renamed")
 
 else:
     sys.exit(f"masks_copy: no case '{case}'")
@@ -284,3 +294,92 @@ release-sp-digest:
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py sp=$(MASKS_SP) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_SP_RELEASE) --written-by "make release-sp-digest" \
 	  --source "release 1.5, the single-port derivative's GDS built from commit $(RELEASE_COMMIT) by make signoff, read from $(MASKS_SP)"
+
+# ====================================================================
+# Metal-only revision of the final
+# ====================================================================
+
+# The fmetal revision may change the final's routed layout on Metal1 to
+# Metal4 and Via1 to Via3 only. Its GDS is checked in two parts, side by
+# side: every other layer against release 1.3's digest of the final, and
+# its cells, their places and names and its fill against the final of
+# the same build, as compare-masks does for the metal revision.
+MASKS_FMETAL      ?= $(MASKS_RESULTS)/fmetal/6_final.gds
+MASKS_FMETAL_TEST  = $(MASKS_BUILD)/test-fmetal/6_final.gds
+
+# $(call masks_fmetal,FINAL,FMETAL,REPORT)
+# Writes REPORT_release.rpt and REPORT_final.rpt and sets release and
+# final to the exit codes of the two parts. The digest's layout is named
+# final, so the fmetal GDS goes by that name. A shell variable given as
+# REPORT must be braced, or the suffix joins its name.
+masks_fmetal = { $(call masks_release,final=$(2),$(3)_release.rpt,$(MASKS_FINAL_RELEASE)) --free-layers $(MASKS_ALLOW); } \
+  > /dev/null 2>&1 & pid=$$!; \
+  $(call masks_compare,$(1),$(2),$(3)_final.rpt) > /dev/null 2>&1; final=$$?; \
+  wait $$pid; release=$$?
+
+compare-masks-fmetal:
+	@mkdir -p $(MASKS_BUILD)
+	@rm -f $(MASKS_BUILD)/fmetal_release.rpt $(MASKS_BUILD)/fmetal_final.rpt; \
+	$(call masks_fmetal,$(MASKS_FINAL),$(MASKS_FMETAL),$(MASKS_BUILD)/fmetal); \
+	echo "== held layers against release 1.3 (exit $$release)"; cat $(MASKS_BUILD)/fmetal_release.rpt; \
+	echo "== cells and layers against the final (exit $$final)"; cat $(MASKS_BUILD)/fmetal_final.rpt; \
+	for status in $$release $$final; do \
+	  [ $$status -ne 124 ] || echo "compare-masks-fmetal: FAIL, no result within $(MASKS_WALL_S) s"; \
+	done; \
+	if [ $$release -eq 0 ] && [ $$final -eq 0 ]; then echo "compare-masks-fmetal: PASS"; \
+	else echo "compare-masks-fmetal: FAIL"; exit 1; fi
+
+# Stands in for the fmetal GDS until it is built
+masks-fmetal-test-copy:
+	@test -f $(MASKS_FINAL) || { echo "masks-fmetal-test-copy: no final layout $(MASKS_FINAL)"; exit 2; }
+	@if [ ! $(MASKS_FMETAL_TEST) -nt $(MASKS_FINAL) ]; then \
+	  $(call masks_make_copy,$(MASKS_FINAL),$(MASKS_FMETAL_TEST),wires,$(MASKS_FINAL_DEF)); fi
+
+# Broken copies of the fmetal GDS, or of its test copy, each given as
+# CASE:RELEASE:FINAL with the group and word expected in the FAIL line
+# of each part, or - where that part must pass. The held case adds its
+# Activ box to a copy of the final as well. A change that both layouts
+# share since the release can only be caught by the release part.
+FMETAL_BAD_CASES = cell:-:instances/moved master:-:cells/differs renamed:-:instances/renamed \
+                   metal5:layers/Metal5.drawing:layers/Metal5.drawing held:layers/Activ.drawing:-
+FMETAL_BAD_BOTH  = held
+
+ifneq ($(wildcard $(MASKS_FMETAL)),)
+FMETAL_BAD_SOURCE = $(MASKS_FMETAL)
+FMETAL_BAD_PREREQUISITE =
+else
+FMETAL_BAD_SOURCE = $(MASKS_FMETAL_TEST)
+FMETAL_BAD_PREREQUISITE = masks-fmetal-test-copy
+endif
+
+# A part passes its case when it passes where - is expected, or fails
+# with exit 1 in exactly one group, the one expected.
+compare-masks-fmetal-bad: $(FMETAL_BAD_PREREQUISITE)
+	@mkdir -p $(MASKS_BUILD)/fmetal-bad
+	@echo "compare-masks-fmetal-bad: broken copies of $(FMETAL_BAD_SOURCE)"
+	@judge() { \
+	  if [ "$$2" = - ]; then [ $$1 -eq 0 ]; return; fi; \
+	  [ $$1 -eq 1 ] && [ $$(grep -c '^FAIL' $$3) -eq 1 ] && grep -A1 "^FAIL  $${2%%/*} " $$3 | grep -q "$${2#*/}"; \
+	}; \
+	missed=0; \
+	for entry in $(FMETAL_BAD_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; expect_release=$${rest%%:*}; expect_final=$${rest#*:}; \
+	  base=$(MASKS_BUILD)/fmetal-bad/$$case; start=$(MASKS_FINAL); rm -f $$base*.rpt; \
+	  { $(call masks_make_copy,$(FMETAL_BAD_SOURCE),$$base.gds,$$case,$(MASKS_FINAL_DEF)); } > $$base.make.log 2>&1 \
+	    || { echo "$$case: broken copy not made"; tail -5 $$base.make.log; missed=1; continue; }; \
+	  if echo " $(FMETAL_BAD_BOTH) " | grep -q " $$case "; then \
+	    start=$$base.final.gds; \
+	    { $(call masks_make_copy,$(MASKS_FINAL),$$start,$$case,$(MASKS_FINAL_DEF)); } >> $$base.make.log 2>&1 \
+	      || { echo "$$case: broken copy of the final not made"; tail -5 $$base.make.log; missed=1; continue; }; \
+	  fi; \
+	  grep -m1 '^masks_copy:' $$base.make.log; \
+	  [ $$start = $(MASKS_FINAL) ] || echo "$$case: the same edit in a copy of the final"; \
+	  $(call masks_fmetal,$$start,$$base.gds,$${base}); \
+	  if judge $$release $$expect_release $${base}_release.rpt && judge $$final $$expect_final $${base}_final.rpt; then \
+	    echo "$$case: caught (release part exit $$release, final part exit $$final)"; \
+	  else \
+	    echo "$$case: NOT caught (release part exit $$release, expected $$expect_release; final part exit $$final, expected $$expect_final)"; \
+	    missed=1; \
+	  fi; \
+	  grep -h -A1 '^FAIL' $${base}_release.rpt $${base}_final.rpt 2>/dev/null | grep -v -e '^--$$' -e '^$$'; \
+	done; exit $$missed
