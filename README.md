@@ -70,7 +70,9 @@ in the pin channels, the register file in the central column, and the SRAM lead 
 section 19, and runs 29 to 31). The final's engine gate monitor now has broken copies that move
 each table edge on their own, and the grade's GDS is held to release 1.4's digest. The commits
 after 046a525 add records, documents and README text. None of them changes a design source, a
-constraint or a layout script.
+constraint or a layout script. The derivative's GDS is now held to a digest of release 1.5's
+(`eco/release_1_5_masks.json`, `make compare-release-sp`), written from a clean build of 046a525
+by `make signoff`.
 
 - Release 1.4 is commit c066310 (run 28): the 150 MHz grade of the final revision.
 - Release 1.3 is commit bcf74f7 (run 24): the final revision's power while computing and waiting.
@@ -159,8 +161,11 @@ clusters, their cells and the largest distance to one, and in the final the spar
 `signoff-run-idle` (the final's wait configuration), `place-paths` (the grade's worst placed
 paths by class), `compare-layouts-150`, `kept-nets-150`, `latency-probe-150`,
 `compare-release-final` (the final GDS against release 1.3), `compare-release-150` (the grade's
-GDS against release 1.4), `bench-final-gate` (the final bench inside the engine gate monitor, RTL
-only), `signoff-power-idle` (the grade's or the derivative's power while waiting),
+GDS against release 1.4), `compare-release-sp` (the derivative's GDS against release 1.5),
+`compare-masks-fmetal` (the fmetal revision's layers outside Metal1 to Metal4 and Via1 to Via3
+against release 1.3's final, and its cells against the final of the same build),
+`bench-final-gate` (the final bench inside the engine gate monitor, RTL only),
+`signoff-power-idle` (the grade's or the derivative's power while waiting),
 `region-report` (the derivative's row and cell area by floorplan region), `latency-probe-sp`,
 `kept-nets-sp`, `bench-sp-collision` (the derivative's bench inside the bank collision monitor,
 RTL only), `bench-sp-collision-bad`, `mutant-proofs` and
