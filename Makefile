@@ -673,9 +673,9 @@ drc-extra-wait:
 # function and change of both metal-only revisions. The fmetal revision's
 # routed netlist is held to the RTL by the sign-off command's rtl and equiv
 # checks and by the equivalence run on its synthesized netlist; the
-# project's own run on the routed netlist is inconclusive there, because
-# the final's layout carries a second SRAM clock gate that has no partner
-# in the RTL.
+# project's own run on the routed netlist ends inconclusive there, with no
+# relation found between the registers. Among the registers without a
+# partner it names the second SRAM clock gate of the final's layout.
 REVISION_CHECKS   = signoff-run check-floorplan check-scan-shift check-fourstate \
                     check-fourstate-netlist clock-report spare-report
 BACKGROUND_CHECKS = bench-final-bad bench-150-bad bench-final-gate-bad bench-sp-bad bench-sp-collision \
