@@ -82,3 +82,9 @@ results-check results-fault: MODEL_DIR = $(METAL_SRC)/model
 
 final-results-check final-results-fault: final-sources
 	@$(MAKE) --no-print-directory -f $(FINAL_SRC)/model/model.mk $(patsubst final-%,%,$@)
+
+# Level and event checks and their faults on the fmetal revision's copy
+.PHONY: fmetal-drained-check fmetal-drained-fault fmetal-results-check fmetal-results-fault
+
+fmetal-drained-check fmetal-drained-fault fmetal-results-check fmetal-results-fault: fmetal-sources
+	@$(MAKE) --no-print-directory -f $(FMETAL_SRC)/model/model.mk $(patsubst fmetal-%,%,$@)

@@ -133,3 +133,485 @@
    // ------------------------------------------------------------------
    // Engine clock demand
    // ------------------------------------------------------------------
+--- a/model/iseo_model.py
++++ b/model/iseo_model.py
+@@ -20,13 +20,14 @@
+ BANK_SETS = 2
+ 
+ # Revisions and their ID values
+-REVISIONS = ("base", "final", "metal")
+-IDENTITY = {"base": 0x15E07C01, "final": 0x15E07C07, "metal": 0x15E07C05}
++REVISIONS = ("base", "final", "metal", "fmetal")
++IDENTITY = {"base": 0x15E07C01, "final": 0x15E07C07, "metal": 0x15E07C05, "fmetal": 0x15E07C0F}
+ 
+ # Feature bits, ID bits 7:0
+ FEATURE_BASE = 0x01
+ FEATURE_RESIDUAL = 0x02
+ FEATURE_RESULTS_SENT = 0x04
++FEATURE_DRAINED = 0x08
+ FEATURE_MASK = 0xFF
+ 
+ # Register addresses
+@@ -47,6 +48,13 @@
+ IRQ_ERROR = 0x2
+ IRQ_RESULTS_SENT = 0x4
+ 
++# STATUS bits
++STATUS_BUSY = 0x01
++STATUS_RUNNING = 0x02
++STATUS_CLEARING = 0x04
++STATUS_ERROR = 0x08
++STATUS_DRAINED = 0x10
++
+ # Result FIFO entries, not counting the output register
+ FIFO_DEPTH = 16
+ 
+@@ -79,6 +87,10 @@
+     return bool(features(revision) & FEATURE_RESULTS_SENT)
+ 
+ 
++def has_drained(revision):
++    return bool(features(revision) & FEATURE_DRAINED)
++
++
+ def irq_bits(revision):
+     """IRQ_STATUS and IRQ_ENABLE bits that the revision implements."""
+     bits = IRQ_FRAME_DONE | IRQ_ERROR
+@@ -426,10 +438,15 @@
+     In the final revision the residual add's extra pipeline cycle delays the
+     push, and the pending flag and event move with it. The rule is stated at
+     the FIFO, so the same steps hold for the final and metal revisions.
++
++    The fmetal revision adds the drained level, a register that loads
++    res_valid or a non-empty FIFO at every edge and resets to 0. STATUS bit 4
++    (DRAINED) reads its inverse, sampled at the same edge as BUSY.
+     """
+ 
+     def __init__(self, revision="base"):
+         self.sends_event = has_results_sent(revision)
++        self.has_level = has_drained(revision)
+         self.reset()
+ 
+     def reset(self):
+@@ -438,6 +455,18 @@
+         self.res_valid = False
+         self.pending = False
+         self.event = False
++        self.level = False
++
++    @property
++    def drained(self):
++        """DRAINED as a STATUS read sampled at the next edge returns it."""
++        return self.has_level and not self.level
++
++    def status(self, busy=False, running=False, clearing=False, error=False):
++        """STATUS word of a read sampled at the next edge."""
++        return ((STATUS_BUSY if busy else 0) | (STATUS_RUNNING if running else 0)
++                | (STATUS_CLEARING if clearing else 0) | (STATUS_ERROR if error else 0)
++                | (STATUS_DRAINED if self.drained else 0))
+ 
+     @property
+     def inside(self):
+@@ -450,6 +479,7 @@
+             raise ValueError("last without a push")
+         transfer = self.res_valid and res_ready
+         drained = transfer and not push and self.fifo == 0
++        self.level = self.has_level and (self.res_valid or self.fifo > 0)
+ 
+         # Event registered like FRAME_DONE
+         self.event = self.sends_event and drained and self.pending
+--- a/model/check_results_sent.py
++++ b/model/check_results_sent.py
+@@ -13,7 +13,7 @@
+ import time
+ import traceback
+ 
+-from iseo_model import (FEATURE_BASE, FEATURE_RESIDUAL, FEATURE_RESULTS_SENT, FIFO_DEPTH,
++from iseo_model import (FEATURE_BASE, FEATURE_DRAINED, FEATURE_RESIDUAL, FEATURE_RESULTS_SENT, FIFO_DEPTH,
+                         IDENTITY, IRQ_ERROR, IRQ_FRAME_DONE, IRQ_RESULTS_SENT, REVISIONS,
+                         ConfigError, Engine, InterruptRegisters, Layer, Network, ResultPath,
+                         WeightMemory, check_network, features)
+@@ -359,7 +359,8 @@
+     # The other bits are unchanged, and the base has no bit 2
+     implemented = {"base": IRQ_FRAME_DONE | IRQ_ERROR,
+                    "final": IRQ_FRAME_DONE | IRQ_ERROR | IRQ_RESULTS_SENT,
+-                   "metal": IRQ_FRAME_DONE | IRQ_ERROR | IRQ_RESULTS_SENT}
++                   "metal": IRQ_FRAME_DONE | IRQ_ERROR | IRQ_RESULTS_SENT,
++                   "fmetal": IRQ_FRAME_DONE | IRQ_ERROR | IRQ_RESULTS_SENT}
+     for revision in REVISIONS:
+         registers = make_registers(revision, fault)
+         registers.step(IRQ_FRAME_DONE | IRQ_ERROR | IRQ_RESULTS_SENT, enable=0x7)
+@@ -417,7 +418,8 @@
+     section = Section("identity")
+     expected = {"base": (0x15E07C01, FEATURE_BASE),
+                 "final": (0x15E07C07, FEATURE_BASE | FEATURE_RESIDUAL | FEATURE_RESULTS_SENT),
+-                "metal": (0x15E07C05, FEATURE_BASE | FEATURE_RESULTS_SENT)}
++                "metal": (0x15E07C05, FEATURE_BASE | FEATURE_RESULTS_SENT),
++                "fmetal": (0x15E07C0F, FEATURE_BASE | FEATURE_RESIDUAL | FEATURE_RESULTS_SENT | FEATURE_DRAINED)}
+     for revision in REVISIONS:
+         value = identity(revision, fault)
+         error = None
+--- a/model/model.mk
++++ b/model/model.mk
+@@ -1,6 +1,6 @@
+ # ====================================================================
+ # model.mk
+-# Reference model, history mapping, residual and event checks
++# Reference model, history mapping, residual, event and level checks
+ # ====================================================================
+ 
+ MODEL_DIR       := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+@@ -13,8 +13,10 @@
+ RESULTS_FAULTS  := no-push-term pending-every-push no-pending fifo-empty-only late-event \
+                    clear-wins id-final-feature final-without-event final-irq-without-bit-2 \
+                    final-old-id
++DRAINED_FAULTS  := fifo-only second-stage reset-inside level-stopped id-without-drained busy-early
+ 
+-.PHONY: model-check model-fault residual-check residual-fault results-check results-fault
++.PHONY: model-check model-fault residual-check residual-fault results-check results-fault \
++        drained-check drained-fault
+ 
+ # Each planted fault must end its check with exit code 1 (checks failed).
+ # Any other code means the check could not run, which must not count as a
+@@ -49,3 +51,9 @@
+ 
+ results-fault:
+ 	$(call run_faults,results-fault,$(MODEL_DIR)/check_results_sent.py,$(RESULTS_FAULTS))
++
++drained-check:
++	PYTHONDONTWRITEBYTECODE=1 timeout $(MODEL_LIMIT) $(MODEL_PYTHON) $(MODEL_DIR)/check_drained.py
++
++drained-fault:
++	$(call run_faults,drained-fault,$(MODEL_DIR)/check_drained.py,$(DRAINED_FAULTS))
+--- a/model/check_drained.py
++++ b/model/check_drained.py
+@@ -0,0 +1,329 @@
++#!/usr/bin/env python3
++# ====================================================================
++# check_drained.py
++# Check of the drained level and STATUS bit 4
++# ====================================================================
++
++import sys
++
++sys.dont_write_bytecode = True
++
++import argparse
++import random
++import time
++import traceback
++
++from iseo_model import (FEATURE_DRAINED, FIFO_DEPTH, IDENTITY, REVISIONS, STATUS_BUSY,
++                        STATUS_DRAINED, ResultPath, features, has_drained)
++
++SHOWN_FAILURES = 5
++EXIT_FAILED = 1
++EXIT_NOT_RUN = 2
++
++RANDOM_RUNS = 200
++RUN_CYCLES = 2000
++
++# Edges from the last issue of the last layer to its push
++PUSH_LATENCY = 11
++
++FAULTS = {
++    "fifo-only": "level from the FIFO alone, without the output register",
++    "second-stage": "level through a second register",
++    "reset-inside": "level resets to 1, DRAINED to 0",
++    "level-stopped": "level register never clocked",
++    "id-without-drained": "fmetal ID without feature bit 3",
++    "busy-early": "BUSY falls one edge after the last push",
++}
++
++
++class Section:
++    def __init__(self, name):
++        self.name = name
++        self.passed = 0
++        self.failed = 0
++        self.failures = []
++        self.note = ""
++
++    def record(self, label, error):
++        if error:
++            self.failed += 1
++            if len(self.failures) < SHOWN_FAILURES:
++                self.failures.append(f"{label}: {error}")
++        else:
++            self.passed += 1
++
++    def report(self, seconds):
++        for line in self.failures:
++            print(f"  FAIL {line}")
++        if self.failed > len(self.failures):
++            print(f"  ... {self.failed - len(self.failures)} more failures")
++        note = f", {self.note}" if self.note else ""
++        print(f"{self.name}: {self.passed} passed, {self.failed} failed ({seconds:.1f} s{note})")
++
++
++# --------------------------------------------------------------------
++# Planted faults
++# --------------------------------------------------------------------
++
++class FaultyResultPath(ResultPath):
++    """The model's result path with one planted fault in the level."""
++
++    def __init__(self, revision, fault):
++        self.fault = fault
++        super().__init__(revision)
++
++    def reset(self):
++        super().reset()
++        self.first_stage = False
++        if self.fault == "reset-inside":
++            self.level = True
++
++    def step(self, push=False, last=False, res_ready=False):
++        level_input = self.res_valid or self.fifo > 0
++        if self.fault == "fifo-only":
++            level_input = self.fifo > 0
++        level = self.level
++        transfer = super().step(push, last, res_ready)
++        if self.fault == "second-stage":
++            self.level, self.first_stage = self.first_stage, level_input
++        elif self.fault == "level-stopped":
++            self.level = level
++        else:
++            self.level = self.has_level and level_input
++        return transfer
++
++
++def make_path(revision, fault):
++    return FaultyResultPath(revision, fault) if fault in FAULTS else ResultPath(revision)
++
++
++def identity(revision, fault):
++    if fault == "id-without-drained" and revision == "fmetal":
++        return IDENTITY[revision] & ~FEATURE_DRAINED
++    return IDENTITY[revision]
++
++
++# --------------------------------------------------------------------
++# Engine timing
++# --------------------------------------------------------------------
++
++class Frames:
++    """Result frames of the last layer. Each frame is (start, beats, spacing):
++    its first issue comes at edge start or once the FIFO has room for all its
++    beats, and its beats are pushed PUSH_LATENCY edges after their issues,
++    spacing edges apart. BUSY, as a read sampled at an edge returns it, is 1
++    from a frame's start to one edge after its last push."""
++
++    def __init__(self, frames, ready, fault=None):
++        self.waiting = sorted(frames)
++        self.ready = ready
++        self.fault = fault
++        self.pushes = []
++        self.issues = 0
++        self.next_issue = 0
++        self.last_push = None
++        self.started = []
++
++    def busy_sample(self, edge):
++        tail = 1 if self.fault == "busy-early" else 2
++        if self.pushes or self.issues:
++            return True
++        return self.last_push is not None and edge < self.last_push + tail
++
++    def inputs(self, path, edge):
++        # Next frame, once the room for it is reserved
++        if not self.issues and self.waiting and self.waiting[0][0] <= edge:
++            start, beats, spacing = self.waiting[0]
++            if FIFO_DEPTH - path.fifo - len(self.pushes) >= beats:
++                self.waiting.pop(0)
++                self.started.append(edge)
++                self.issues, self.spacing, self.next_issue = beats, spacing, edge
++        if self.issues and edge == self.next_issue:
++            self.issues -= 1
++            self.pushes.append((edge + PUSH_LATENCY, self.issues == 0))
++            self.next_issue = edge + self.spacing
++        push = last = False
++        if self.pushes and self.pushes[0][0] == edge:
++            _, last = self.pushes.pop(0)
++            push = True
++            self.last_push = edge
++        return push, last, self.ready(edge)
++
++
++def run(path, frames, cycles):
++    """Steps the path. Returns per edge: res_valid before the edge, push,
++    transfer, BUSY and DRAINED of a read sampled at the edge, beats inside
++    before the edge, and whether a frame started at the edge."""
++    trace = []
++    for edge in range(cycles):
++        busy = frames.busy_sample(edge)
++        status = path.status(busy=busy)
++        valid, inside = path.res_valid, path.inside
++        starts = len(frames.started)
++        push, last, ready = frames.inputs(path, edge)
++        transfer = path.step(push, last, ready)
++        trace.append((edge, valid, push, transfer, bool(status & STATUS_BUSY),
++                      bool(status & STATUS_DRAINED), inside, len(frames.started) != starts))
++    return trace
++
++
++def trace_errors(trace):
++    """DRAINED against the ports, and what BUSY = 0 with DRAINED = 1 promises"""
++    for index, (edge, valid, push, transfer, busy, drained, inside, started) in enumerate(trace):
++        if index == 0:
++            continue
++        held = trace[index - 1][1] or valid
++        if drained == held:
++            return f"edge {edge}: DRAINED {int(drained)} with res_valid {int(trace[index - 1][1])} then {int(valid)}"
++        if not busy and drained:
++            if inside:
++                return f"edge {edge}: BUSY 0 and DRAINED 1 with {inside} beats inside"
++            for later in trace[index:]:
++                if later[7]:
++                    break
++                if later[2]:
++                    return f"edge {edge}: BUSY 0 and DRAINED 1, then a push at edge {later[0]}"
++    return None
++
++
++# --------------------------------------------------------------------
++# Sections
++# --------------------------------------------------------------------
++
++def random_run(number, fault):
++    rng = random.Random(number)
++    mode = number % 3
++    if mode == 0:
++        ready = lambda edge: True
++    elif mode == 1:
++        chance = rng.random()
++        ready = lambda edge, chance=chance: rng.random() < chance
++    else:
++        stall = rng.randrange(10, 150)
++        ready = lambda edge, stall=stall: (edge // stall) % 2 == 1
++    frames, start = [], 5
++    for _ in range(rng.randint(1, 30)):
++        start += rng.randint(0, 80)
++        frames.append((start, rng.randint(1, 8), rng.randint(1, 8)))
++    path = make_path("fmetal", fault)
++    schedule = Frames(frames, ready, fault)
++    trace = run(path, schedule, RUN_CYCLES)
++    return trace, trace_errors(trace)
++
++
++def check_rule(fault):
++    section = Section("level rule")
++    most = 0
++    for number in range(RANDOM_RUNS):
++        trace, error = random_run(number, fault)
++        section.record(f"run {number} receiver mode {number % 3}", error)
++        most = max([most] + [entry[6] for entry in trace])
++    if most != FIFO_DEPTH + 1:
++        section.record("occupancy", f"at most {most} beats inside, {FIFO_DEPTH + 1} expected")
++    section.note = f"{RANDOM_RUNS} runs of {RUN_CYCLES} edges, up to {most} beats inside"
++    return section
++
++
++def check_cases(fault):
++    """The closest cases, each at its own edge"""
++    section = Section("closest cases")
++
++    # Last push at T + 11: BUSY reads 1 at T + 12, 0 at T + 13 with the beat
++    # still seen, then the beat leaves at T + 13 and DRAINED reads 1 at T + 15
++    path = make_path("fmetal", fault)
++    frames = Frames([(10, 1, 1)], lambda edge: True, fault)
++    trace = run(path, frames, 60)
++    push = [entry[0] for entry in trace if entry[2]]
++    seen = [(int(entry[4]), int(entry[5])) for entry in trace[push[0] + 1:push[0] + 5]]
++    expected = [(1, 1), (0, 0), (0, 0), (0, 1)]
++    section.record("BUSY and DRAINED after the last push",
++                   None if seen == expected else f"{seen}, {expected} expected")
++    section.record("last push rule", trace_errors(trace))
++
++    # Beat held in the output register with the FIFO empty
++    path = make_path("fmetal", fault)
++    trace = run(path, Frames([(10, 1, 1)], lambda edge: edge >= 50, fault), 60)
++    section.record("beat held in the output register",
++                   None if [entry[5] for entry in trace[30:50]] == [False] * 20 else "DRAINED 1 while held")
++
++    # 17 beats held, the engine idle
++    path = make_path("fmetal", fault)
++    frames = Frames([(2 + index, 1, 1) for index in range(FIFO_DEPTH + 1)], lambda edge: edge >= 150, fault)
++    trace = run(path, frames, 200)
++    held = trace[140]
++    section.record("17 beats held with the engine idle",
++                   None if (held[6], held[4], held[5]) == (FIFO_DEPTH + 1, False, False)
++                   else f"{held[6]} inside, BUSY {int(held[4])}, DRAINED {int(held[5])}")
++
++    # Push into the empty FIFO at the edge of the last transfer
++    path = make_path("fmetal", fault)
++    seen = []
++    for push, ready in [(True, False), (False, False), (False, False), (True, True),
++                        (False, True), (False, True), (False, True), (False, True)]:
++        path.step(push, push, ready)
++        seen.append(int(path.drained))
++    # The held beat leaves at edge 3 as the next one is pushed. At edge 5
++    # the output register is empty and only the FIFO term holds the level.
++    section.record("push at a transfer", None if seen == [1, 0, 0, 0, 0, 0, 1, 1]
++                   else f"DRAINED {seen}, [1, 0, 0, 0, 0, 0, 1, 1] expected")
++
++    # Core reset with beats inside, and the reset value
++    for beats in (0, 3):
++        path = make_path("fmetal", fault)
++        run(path, Frames([(1, beats, 1)] if beats else [], lambda edge: False, fault), 40)
++        path.reset()
++        section.record(f"core reset with {beats} beats inside",
++                       None if path.drained and path.inside == 0 else "DRAINED 0 after the core reset")
++    return section
++
++
++def check_identity(fault):
++    """ID per revision and STATUS bit 4, which only bit 3 brings"""
++    section = Section("identity")
++    for revision in REVISIONS:
++        value = identity(revision, fault)
++        named = bool(value & FEATURE_DRAINED)
++        expected = revision == "fmetal"
++        section.record(f"{revision} ID bit 3", None if named == expected == has_drained(revision)
++                       and features(revision) == value & 0xFF else f"ID {value:#010x}")
++        path = make_path(revision, fault)
++        path.reset()
++        section.record(f"{revision} STATUS bit 4", None if bool(path.status() & STATUS_DRAINED) == expected
++                       else f"STATUS {path.status():#x} after reset")
++    section.record("fmetal ID", None if identity("fmetal", fault) == 0x15E07C0F
++                   else f"ID {identity('fmetal', fault):#010x}")
++    return section
++
++
++# --------------------------------------------------------------------
++# Main
++# --------------------------------------------------------------------
++
++def main():
++    parser = argparse.ArgumentParser(description="drained level check")
++    parser.add_argument("--fault", choices=sorted(FAULTS), help="run with a planted fault")
++    options = parser.parse_args()
++
++    if options.fault:
++        print(f"fault {options.fault}: {FAULTS[options.fault]}")
++
++    sections = []
++    for check in (check_rule, check_cases, check_identity):
++        start = time.monotonic()
++        section = check(options.fault)
++        section.report(time.monotonic() - start)
++        sections.append(section)
++
++    passed = sum(section.passed for section in sections)
++    failed = sum(section.failed for section in sections)
++    print(f"check_drained: {passed} passed, {failed} failed")
++    return EXIT_FAILED if failed else 0
++
++
++if __name__ == "__main__":
++    try:
++        sys.exit(main())
++    except Exception:
++        traceback.print_exc()
++        print("check_drained: could not run")
++        sys.exit(EXIT_NOT_RUN)
