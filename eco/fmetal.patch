@@ -615,3 +615,503 @@
 +        traceback.print_exc()
 +        print("check_drained: could not run")
 +        sys.exit(EXIT_NOT_RUN)
+--- a/tb/iseo_tcn_tb.sv
++++ b/tb/iseo_tcn_tb.sv
+@@ -118,6 +118,7 @@
+ 
+   function automatic void finish_bench();
+     $display("engine start and stop: %0d starts and %0d stops timed", starts_timed, stops_timed);
++    if (HAS_DRAINED) drained_summary();
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+     $finish;
+@@ -403,6 +404,150 @@
+   end
+ 
+   // ==================================================================
++  // Drained level
++  // ==================================================================
++
++  // The level register loads res_valid || !fifo_empty at every edge. Where
++  // the output register loads, res_valid at the next edge equals
++  // !fifo_empty, and where it holds, res_valid is 1 at both edges. The
++  // level that a STATUS read samples at edge n is therefore res_valid at
++  // edge n - 1 or at edge n, seen from the ports alone.
++  localparam int HISTORY = 64;
++
++  bit     valid_history[HISTORY];
++  bit     ready_history[HISTORY];
++  bit     feat_history[HISTORY];
++  bit     last_history[HISTORY];
++  int     due_history[HISTORY];
++
++  longint history_cyc       = -1;   // last edge in the history
++  longint drained_claim     = -1;   // sample edge of a read with BUSY = 0 and DRAINED = 1
++  longint drained_sample    = -1;
++  bit     core_reset_inside = 1'b0;
++  bit     axi_reset_inside  = 1'b0;
++  int     drained_reads     = 0;
++  int     drained_ones      = 0;
++  int     after_transfer    = 0;    // sampled one edge after the last transfer
++  int     after_drain       = 0;    // sampled two edges after it
++  int     first_idle        = 0;    // BUSY = 0 at the edge after the last push's pointer
++  int     push_transfer_one = 0;    // push into the empty FIFO at a transfer, one edge later
++  int     push_transfer_two = 0;    // the same, two edges later
++  int     held_stopped      = 0;    // 17 beats held, engine stopped
++  int     reset_reads       = 0;    // first read after a core reset with beats inside
++  int     axi_reset_reads   = 0;    // first read after an AXI reset with beats inside
++  int     variant_waits     = 0;    // interrupt variant, DRAINED = 0 and a wait
++  int     variant_direct    = 0;    // interrupt variant, DRAINED = 1 at once
++  int     variant_landing[3] = '{0, 0, 0};   // event before, with, after the clear
++
++  function automatic bit valid_at(longint n);
++    return valid_history[n % HISTORY];
++  endfunction
++
++  function automatic bit transfer_at(longint n);
++    return valid_history[n % HISTORY] && ready_history[n % HISTORY];
++  endfunction
++
++  // Port history at every edge, and the promise of an earlier read
++  function automatic void drained_track();
++    bit feat_taken = feat_valid === 1'b1 && feat_ready === 1'b1;
++    valid_history[cyc % HISTORY] = res_valid === 1'b1;
++    ready_history[cyc % HISTORY] = res_ready === 1'b1;
++    feat_history[cyc % HISTORY]  = feat_taken;
++    last_history[cyc % HISTORY]  = res_valid === 1'b1 && exp_last.size() > 0 && exp_last[0];
++    due_history[cyc % HISTORY]   = exp_data.size();
++    history_cyc = cyc;
++    if (rst_q1 === 1'b0 && rst_q2 === 1'b1 && (res_valid === 1'b1 || exp_data.size() > 0))
++      core_reset_inside = 1'b1;
++    if (ar_q1 === 1'b0 && ar_q2 === 1'b1 && (res_valid === 1'b1 || exp_data.size() > 0))
++      axi_reset_inside = 1'b1;
++    if (drained_claim >= 0) begin
++      if (feat_taken) drained_claim = -1;
++      else if (res_valid === 1'b1) begin
++        fail($sformatf("result beat at cycle %0d after a STATUS read with BUSY = 0 and DRAINED = 1 at edge %0d, before a new frame",
++                       cyc, drained_claim));
++        drained_claim = -1;
++      end
++    end
++  endfunction
++
++  // STATUS read whose register file sample was taken at edge at
++  function automatic void drained_read(logic [31:0] status, longint at);
++    bit occupied, expected;
++    if (at < 2 || history_cyc - at > HISTORY - 4 || at + 1 > history_cyc) begin
++      fail($sformatf("bench error: STATUS sample edge %0d out of the history at cycle %0d", at, cyc));
++      return;
++    end
++    occupied   = valid_at(at - 1) || valid_at(at);
++    expected = !occupied;
++    drained_sample = at;
++    drained_reads++;
++    if (status[4]) drained_ones++;
++    if (status[4] !== expected) begin
++      if (!occupied)
++        fail($sformatf("STATUS %08h sampled at edge %0d: DRAINED 0, 1 expected with the FIFO and the output register empty",
++                       status, at));
++      else if (valid_at(at - 1))
++        fail($sformatf("STATUS %08h sampled at edge %0d: DRAINED 1, 0 expected with a beat in the output register",
++                       status, at));
++      else
++        fail($sformatf("STATUS %08h sampled at edge %0d: DRAINED 1, 0 expected with a beat in the FIFO",
++                       status, at));
++    end
++
++    // What BUSY = 0 and DRAINED = 1 promise
++    if (status[0] === 1'b0 && status[4] === 1'b1) begin
++      if (due_history[at % HISTORY] != 0)
++        fail($sformatf("STATUS %08h sampled at edge %0d: BUSY = 0 and DRAINED = 1 with %0d result beats not delivered",
++                       status, at, due_history[at % HISTORY]));
++      drained_claim = at;
++      for (longint n = at + 1; n <= history_cyc && drained_claim >= 0; n++) begin
++        if (feat_history[n % HISTORY]) drained_claim = -1;
++        else if (valid_at(n)) begin
++          fail($sformatf("result beat at cycle %0d after a STATUS read with BUSY = 0 and DRAINED = 1 at edge %0d, before a new frame",
++                         n, at));
++          drained_claim = -1;
++        end
++      end
++    end
++
++    // Closest cases
++    if (transfer_at(at - 1) && !valid_at(at) && !valid_at(at + 1)) after_transfer++;
++    if (transfer_at(at - 2) && !valid_at(at - 1) && !valid_at(at)) after_drain++;
++    if (transfer_at(at - 1) && !valid_at(at) && valid_at(at + 1)) push_transfer_one++;
++    if (transfer_at(at - 2) && !valid_at(at - 1) && valid_at(at)) push_transfer_two++;
++    if (status[0] === 1'b0 && !valid_at(at - 1) && valid_at(at) && last_history[at % HISTORY]) first_idle++;
++    if (status[0] === 1'b0 && due_history[at % HISTORY] == FIFO_BEATS + 1 && !ready_history[at % HISTORY] &&
++        !ctrl_m && exp_data.size() == FIFO_BEATS + 1) begin
++      held_stopped++;
++      if (status[4] !== 1'b0)
++        fail($sformatf("STATUS %08h with 17 beats held and the engine stopped: DRAINED 1", status));
++    end
++    if (core_reset_inside) begin
++      reset_reads++;
++      core_reset_inside = 1'b0;
++    end
++    if (axi_reset_inside) begin
++      axi_reset_reads++;
++      axi_reset_inside = 1'b0;
++    end
++  endfunction
++
++  function automatic void drained_summary();
++    $display("drained: %0d STATUS reads checked, %0d with DRAINED = 1", drained_reads, drained_ones);
++    $display("drained case sampled one edge after the last transfer: %0d", after_transfer);
++    $display("drained case sampled two edges after the last transfer: %0d", after_drain);
++    $display("drained case first BUSY = 0 after the last push: %0d", first_idle);
++    $display("drained case push into the empty FIFO at a transfer, one edge later: %0d", push_transfer_one);
++    $display("drained case push into the empty FIFO at a transfer, two edges later: %0d", push_transfer_two);
++    $display("drained case 17 beats held with the engine stopped: %0d", held_stopped);
++    $display("drained case first read after a core reset with beats inside: %0d", reset_reads);
++    $display("drained case first read after an AXI reset with beats inside: %0d", axi_reset_reads);
++    $display("drained case interrupt variant with a wait: %0d, without: %0d", variant_waits, variant_direct);
++    $display("drained case interrupt variant, event before, with and after the clear: %0d, %0d, %0d",
++             variant_landing[0], variant_landing[1], variant_landing[2]);
++  endfunction
++
++  // ==================================================================
+   // Stream monitor and scoreboard
+   // ==================================================================
+ 
+@@ -551,6 +696,7 @@
+   int s0, s1, s2;
+ 
+   always @(posedge clk) begin
++    if (HAS_DRAINED) drained_track();
+     taken = (rst_q2 === 1'b0);
+     if (taken) begin
+       if (feat_ready !== 1'b0) fail("feat_ready is not 0 while the core reset is taken (interface section 5.3)");
+@@ -883,6 +1029,10 @@
+     end
+     if (ar_done) accesses++;
+     rd_stage = 0;
++    // The register file samples the read three edges before the first
++    // aclk edge that shows rvalid
++    if (HAS_DRAINED && addr_kind(addr) == K_STATUS && cls == 0 && resp === RESP_OKAY && shown >= 0)
++      drained_read(data, shown - 3);
+   endtask
+ 
+   // ==================================================================
+@@ -1075,6 +1225,7 @@
+     logic [1:0]  resp;
+     int          cls;
+     axi_read_body(addr, data, resp, cls);
++    if (addr_kind(addr) == K_STATUS) mask &= ~STATUS_DRAINED;
+     if (resp !== exp_resp)
+       fail($sformatf("read of %04h %s answered %02b, %02b expected", addr, what, resp, exp_resp));
+     else if ((data & mask) !== (exp & mask))
+@@ -1358,7 +1509,7 @@
+       feat_low_until = b + 480;
+       // The network check may still run at the first read
+       poll_status_body(32'hF & ~STATUS_BUSY, STATUS_CLEARING, 100, "CLEARING", status);
+-      if (status !== (STATUS_BUSY | STATUS_CLEARING))
++      if ((status & ~STATUS_DRAINED) !== (STATUS_BUSY | STATUS_CLEARING))
+         fail($sformatf("STATUS %08h during the history clear, 00000005 expected", status));
+       poll_status_body(STATUS_RUNNING | STATUS_CLEARING | STATUS_ERROR, STATUS_RUNNING, 3000, "RUNNING", status);
+       if (cyc - b < 480)
+@@ -1367,7 +1518,7 @@
+     end else begin
+       feat_low_until = 0;
+       poll_status_body(STATUS_ERROR, STATUS_ERROR, 600, "CONFIG_ERROR", status);
+-      if (status !== STATUS_ERROR) fail($sformatf("STATUS %08h after a failed check, 00000008 expected", status));
++      if ((status & ~STATUS_DRAINED) !== STATUS_ERROR) fail($sformatf("STATUS %08h after a failed check, 00000008 expected", status));
+       err_state       = 1;
+       irq_quiet_until = cyc + 4;
+     end
+@@ -1384,7 +1535,7 @@
+       stops_timed++;
+     end
+     poll_status_body(STATUS_BUSY | STATUS_RUNNING | STATUS_CLEARING, 0, timeout, "stop", status);
+-    if (status !== 0) fail($sformatf("STATUS %08h after the stop, 00000000 expected", status));
++    if ((status & ~STATUS_DRAINED) !== 0) fail($sformatf("STATUS %08h after the stop, 00000000 expected", status));
+     clk_wait(2);
+     feat_low_flag  = 1'b1;
+     cfg_open       = 1'b1;
+@@ -3065,8 +3216,8 @@
+     rd_expect(ADDR_ID, ID_VALUE, RESP_OKAY, '1, "ID");
+     rd_raw(ADDR_ID, data, resp);
+     if (data[31:8] !== 24'h15E07C || data[7:0] !== FEATURES)
+-      fail($sformatf("ID %08h: feature bits base, residual, results sent must read %b, %b, %b", data,
+-                     FEATURES[0], FEATURES[1], FEATURES[2]));
++      fail($sformatf("ID %08h: feature bits base, residual, results sent, drained must read %b, %b, %b, %b", data,
++                     FEATURES[0], FEATURES[1], FEATURES[2], FEATURES[3]));
+ 
+     slow_network();
+     program_network();
+@@ -3818,6 +3969,231 @@
+   endtask
+ 
+   // ==================================================================
++  // Test: DRAINED
++  // ==================================================================
++
++  int read_latency  = 0;   // edges from a read's start to its sample edge
++  int write_latency = 0;   // the same for a write
++  int push_latency  = 0;   // edges from a one-beat frame's beat to its result's rise
++
++  task automatic status_at(longint start, output logic [31:0] status);
++    while (cyc < start) @(posedge clk);
++    rd_status(status);
++  endtask
++
++  // Returns at the edge at which res_valid rises with a frame's last beat
++  task automatic wait_last_rise(output longint rise, input int timeout = 5000);
++    longint start = cyc;
++    do @(posedge clk);
++    while (!(res_valid === 1'b1 && exp_last.size() > 0 && exp_last[0] && !valid_at(cyc - 1)) &&
++           cyc - start < timeout);
++    if (cyc - start >= timeout) fail("no result beat after a timed frame");
++    rise = cyc;
++  endtask
++
++  task automatic measure_latencies();
++    logic [31:0] status;
++    longint      start, rise;
++    aclk_edge();
++    start = cyc;
++    rd_status(status);
++    read_latency = int'(drained_sample - start);
++    aclk_edge();
++    start = cyc;
++    wr(ADDR_IRQ_STATUS, IRQ_RESULTS_SENT);
++    write_latency = int'(b_first_cyc - 3 - start);
++    clk_wait(IDLE_CYCLES);
++    aclk_edge();
++    start = cyc + 4;
++    first_beat_at(start);
++    wait_last_rise(rise);
++    push_latency = int'(rise - start);
++    wait_results_out();
++    note($sformatf("drained: reads sampled %0d edges after their start, writes taken %0d, results rise %0d edges after the beat",
++                   read_latency, write_latency, push_latency));
++  endtask
++
++  // One-beat frames and a fast receiver. STATUS is sampled from two
++  // edges before the result's rise (its push) to three after it, across
++  // the first BUSY = 0, the last transfer and the first DRAINED = 1.
++  task automatic sweep_last_push();
++    logic [31:0] status;
++    longint      start, at;
++    for (int offset = -2; offset <= 3; offset++) begin
++      clk_wait(IDLE_CYCLES);
++      aclk_edge();
++      start = cyc + 2 * ((push_latency + 8) / 2);
++      at    = start + read_latency - offset - push_latency;
++      fork
++        first_beat_at(at);
++        status_at(start, status);
++      join
++      wait_results_out();
++    end
++  endtask
++
++  // Two-beat frames whose first beat is held until the second one's push,
++  // swept by one edge either way, and STATUS sampled one to four edges
++  // later. Each frame starts on a quiet engine, like the timing frame,
++  // because a running engine clock moves the pushes by one edge.
++  task automatic sweep_push_transfer();
++    logic [31:0] status;
++    longint      start, at, push, rise;
++    int          last_latency;
++    clk_wait(IDLE_CYCLES);
++    aclk_edge();
++    at = cyc + 4;
++    first_beat_at(at);
++    wait_last_rise(rise);
++    last_latency = int'(rise - 2 - at);
++    wait_results_out();
++    for (int free_at = -1; free_at <= 1; free_at++) begin
++      for (int offset = 1; offset <= 4; offset++) begin
++        rx_mode = 3;
++        clk_wait(IDLE_CYCLES);
++        aclk_edge();
++        start = cyc + 2 * ((last_latency + 8) / 2);
++        push  = start + read_latency - offset;
++        at    = push - last_latency;
++        fork
++          first_beat_at(at);
++          status_at(start, status);
++          begin
++            while (cyc < push - 1 + free_at) @(posedge clk);
++            rx_mode = 0;
++          end
++        join
++        wait_results_out();
++      end
++    end
++  endtask
++
++  // Interrupt variant of the stop: ENABLE = 0, BUSY = 0, RESULTS_SENT
++  // cleared, STATUS read after the clear's write response, and a wait for
++  // RESULTS_SENT only if DRAINED reads 0. The held beats are released so
++  // that the event falls from three edges before the clear to past the
++  // STATUS read.
++  task automatic interrupt_stop(int free_at);
++    logic [31:0] status;
++    longint      start, clear_edge, event_edge;
++    int          events = sent_events;
++    fill_held(2);
++    disable_engine();
++    aclk_edge();
++    start = cyc;
++    fork
++      begin
++        while (cyc < start + free_at) @(posedge clk);
++        rx_mode = 0;
++      end
++    join_none
++    wr(ADDR_IRQ_STATUS, IRQ_RESULTS_SENT);
++    clear_edge = b_first_cyc - 3;
++    rd_status(status);
++    if (status[4] === 1'b0) begin
++      variant_waits++;
++      while (irq !== 1'b1 && cyc - start < 2000) @(posedge clk);
++      if (irq !== 1'b1) fail("interrupt stop: DRAINED 0 after the clear, and RESULTS_SENT never came");
++    end else variant_direct++;
++    wait_results_out();
++    if (sent_events == events) fail("interrupt stop: no RESULTS_SENT event from the held beats");
++    if (frames_out != frames_in) fail("interrupt stop: result frames left after the sequence");
++
++    // IRQ_STATUS bit 2 sets one edge after the last transfer
++    event_edge = sent_event_cyc + 1;
++    if (event_edge < clear_edge) variant_landing[0]++;
++    else if (event_edge == clear_edge) variant_landing[1]++;
++    else variant_landing[2]++;
++    clear_irq();
++    enable_engine();
++  endtask
++
++  task automatic require_case(int count, string what);
++    if (count == 0) fail($sformatf("drained: no %s", what));
++  endtask
++
++  task automatic test_drained();
++    logic [31:0] status, data;
++    logic [1:0]  resp;
++    int          cls;
++    bit          fast = axi_fast;
++
++    slow_network();
++    program_network();
++    one_beat_network();
++    program_network();
++    wr(ADDR_IRQ_ENABLE, IRQ_RESULTS_SENT);
++    rx_mode = 0;
++    gap_pct = 0;
++    enable_engine();
++    clear_irq();
++    axi_fast = 1'b1;
++    measure_latencies();
++    sweep_last_push();
++    disable_engine();
++    slow_network();
++    program_descriptors();
++    enable_engine();
++    sweep_push_transfer();
++    disable_engine();
++    one_beat_network();
++    program_descriptors();
++    enable_engine();
++
++    // 17 beats held when the engine stops, then the polling stop
++    fill_held(FIFO_BEATS + 1);
++    disable_engine();
++    rd_status(status);
++    rx_mode = 0;
++    poll_status(STATUS_BUSY | STATUS_DRAINED, STATUS_DRAINED, 2000, "BUSY = 0 and DRAINED = 1", status);
++    if (exp_data.size() != 0 || frames_out != frames_in)
++      fail($sformatf("polling stop: %0d result beats due after BUSY = 0 and DRAINED = 1", exp_data.size()));
++    clear_irq();
++    enable_engine();
++
++    // AXI reset with beats inside: the level stays
++    fill_held(2);
++    aclk_edge();
++    axi_reset_pulse();
++    axi_reset_wait_end();
++    axi_read(ADDR_STATUS, data, resp, cls, 0);
++    rx_mode = 0;
++    wait_results_out();
++    poll_status(STATUS_BUSY | STATUS_DRAINED, STATUS_DRAINED, 2000, "DRAINED after the AXI reset", status);
++
++    // Core reset with beats inside: DRAINED reads 1 at once
++    fill_held(2);
++    core_reset();
++    first_cycle_after_core_reset();
++    axi_read(ADDR_STATUS, data, resp, cls, 0);
++    if (resp !== RESP_OKAY || data !== STATUS_DRAINED)
++      fail($sformatf("STATUS read in the first cycle after a core reset with beats inside returned %02b/%08h, OKAY/%08h expected",
++                     resp, data, STATUS_DRAINED));
++    rx_mode = 0;
++    program_descriptors();
++    wr(ADDR_IRQ_ENABLE, IRQ_RESULTS_SENT);
++    enable_engine();
++    clear_irq();
++
++    // Interrupt variant, the event swept across the clear
++    for (int free_at = write_latency - 6; free_at <= write_latency + 12; free_at++)
++      interrupt_stop(free_at < 0 ? 0 : free_at);
++    axi_fast = fast;
++    disable_engine();
++
++    require_case(after_transfer, "STATUS sampled one edge after the last transfer");
++    require_case(first_idle, "first BUSY = 0 sampled after the last push");
++    require_case(push_transfer_two, "STATUS sampled two edges after a push at a transfer");
++    require_case(held_stopped, "STATUS with 17 beats held and the engine stopped");
++    require_case(reset_reads, "STATUS read after a core reset with beats inside");
++    require_case(axi_reset_reads, "STATUS read after an AXI reset with beats inside");
++    require_case(variant_waits, "interrupt variant that waited for RESULTS_SENT");
++    require_case(variant_direct, "interrupt variant that found DRAINED = 1");
++    require_case(variant_landing[0] * variant_landing[2], "interrupt variant with the event both before and after the clear");
++    check_idle_registers();
++  endtask
++
++  // ==================================================================
+   // Command processes
+   // ==================================================================
+ 
+@@ -4054,6 +4430,7 @@
+       "results_sent": begin
+         test_results_sent();
+         test_held_last_beat();
++        if (HAS_DRAINED) test_drained();
+       end
+       "residual": begin
+         test_desc_c();
+@@ -4071,6 +4448,7 @@
+       "idle_core_reset":   test_idle_core_reset();
+       "idle_axi_reset":    test_idle_axi_reset();
+       "held_last_beat":    test_held_last_beat();
++      "drained":           test_drained();
+       default:        fail($sformatf("unknown test %s", test_name));
+     endcase
+     if (model.unwritten_reads != 0) fail("bench error: the model read weight rows that were never written");
+--- a/tb/iseo_tcn_tb_pkg.sv
++++ b/tb/iseo_tcn_tb_pkg.sv
+@@ -24,11 +24,14 @@
+   localparam int FEATURE_BASE         = 1;
+   localparam int FEATURE_RESIDUAL     = 2;
+   localparam int FEATURE_RESULTS_SENT = 4;
++  localparam int FEATURE_DRAINED      = 8;
+ 
+   // Revision under test, named by its feature bits
+-  localparam logic [7:0] FEATURES         = 8'(FEATURE_BASE | FEATURE_RESIDUAL | FEATURE_RESULTS_SENT);
++  localparam logic [7:0] FEATURES         = 8'(FEATURE_BASE | FEATURE_RESIDUAL | FEATURE_RESULTS_SENT |
++                                               FEATURE_DRAINED);
+   localparam bit         HAS_RESIDUAL     = (FEATURES & FEATURE_RESIDUAL) != 0;
+   localparam bit         HAS_RESULTS_SENT = (FEATURES & FEATURE_RESULTS_SENT) != 0;
++  localparam bit         HAS_DRAINED      = (FEATURES & FEATURE_DRAINED) != 0;
+ 
+   localparam logic [31:0] ID_VALUE    = {24'h15E0_7C, FEATURES};
+   localparam logic [31:0] CONFIG_MASK = 32'h0000_3F0F;
+@@ -51,6 +54,7 @@
+   localparam int STATUS_RUNNING  = 2;
+   localparam int STATUS_CLEARING = 4;
+   localparam int STATUS_ERROR    = 8;
++  localparam int STATUS_DRAINED  = 16;
+ 
+   localparam int ROWS       = 512;
+   localparam int FIFO_BEATS = 16;
