@@ -6,7 +6,8 @@
 BENCH_TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 .PHONY: bench bench-fourstate bench-metal bench-metal-fourstate bench-metal-bad bench-final-bad \
-        bench-final-gate bench-final-gate-bad bench-sp-gate bench-sp-gate-bad bench-150-bad bench-sp-bad bench-sp-collision bench-sp-collision-bad
+        bench-final-gate bench-final-gate-bad bench-sp-gate bench-sp-gate-bad bench-150-bad bench-sp-bad bench-sp-collision bench-sp-collision-bad \
+        bench-fmetal-drained bench-fmetal-bad
 
 # Every run of the bench, two-state, as the sign-off command runs it
 bench: $(SOURCES)
@@ -107,3 +108,23 @@ bench-sp-collision-bad: sp-sources
 	    echo "$@ $$case: NOT caught for the reason intended"; exit 1; \
 	  fi; \
 	done
+
+# ====================================================================
+# Drained level of the fmetal revision
+# ====================================================================
+
+# Every run of the fmetal bench inside the monitor of the level register,
+# which compares the level with the bench's port reference at every edge
+# and the sample edge of every STATUS read that the bench judged
+DRAINED_MONITOR = BENCH_TOP=iseo_drained_monitor_tb BENCH_EXTRA=$(abspath $(FMETAL_SRC))/tests/drained_monitor.sv
+DRAINED_CASES   = $(FMETAL_SRC)/tests/drained_bad.py
+
+bench-fmetal-drained: fmetal-sources
+	$(DRAINED_MONITOR) DESIGN_LIST=eco/design_fmetal.json BENCH_SUFFIX=_fmetal_drained $(BENCH_TOOLS_DIR)/run_bench.sh verilator
+	@grep -h '^drained monitor' build/tb/verilator_fmetal_drained/*.log | sort | uniq -c | sort -rn | head -4
+
+# Broken level copies under the bench alone, and the reset value, which
+# only the monitor can see, under the monitor
+bench-fmetal-bad: fmetal-sources
+	@$(call bench_bad,$@,$(FMETAL_SRC),eco/design_fmetal.json,fmetal,$(DRAINED_CASES),ports)
+	@$(DRAINED_MONITOR) $(call bench_bad,$@,$(FMETAL_SRC),eco/design_fmetal.json,fmetal_monitor,$(DRAINED_CASES),monitor)

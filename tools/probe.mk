@@ -28,6 +28,8 @@ PROBE_150_RTL     = $(call probe_files,eco/design_150.json)
 PROBE_150_BENCH   = $(GRADE_SRC)/tests/latency_probe.sv
 PROBE_SP_RTL      = $(call probe_files,eco/design_sp.json)
 PROBE_SP_BENCH    = $(SP_SRC)/tests/latency_probe.sv
+PROBE_FMETAL_RTL   = $(call probe_files,eco/design_fmetal.json)
+PROBE_FMETAL_BENCH = $(FMETAL_SRC)/tests/latency_probe.sv
 
 # Cycles from a channel's last tap read to its own history write
 PROBE_BASE_CYCLES  = 10
@@ -35,6 +37,7 @@ PROBE_FINAL_CYCLES = 11
 PROBE_METAL_CYCLES = 10
 PROBE_150_CYCLES   = $(PROBE_FINAL_CYCLES)
 PROBE_SP_CYCLES    = $(PROBE_FINAL_CYCLES)
+PROBE_FMETAL_CYCLES = $(PROBE_FINAL_CYCLES)
 
 # clk period of the runs, the 150 MHz grade's own on its targets
 PROBE_PERIOD_NS = 8.333
@@ -45,7 +48,8 @@ latency-probe-150 latency-probe-150-bad: PROBE_PERIOD_NS = 6.666
 PROBE_RESIDUAL_LAYERS = 0 2 4
 
 .PHONY: latency-probe latency-probe-final latency-probe-metal latency-probe-bad latency-probe-final-bad \
-        latency-probe-metal-bad latency-probe-150 latency-probe-150-bad latency-probe-sp latency-probe-sp-bad
+        latency-probe-metal-bad latency-probe-150 latency-probe-150-bad latency-probe-sp latency-probe-sp-bad \
+        latency-probe-fmetal latency-probe-fmetal-bad
 
 # ====================================================================
 # Build and run
@@ -144,6 +148,20 @@ latency-probe-sp: sp-sources
 	if [ $$failed -eq 0 ]; then echo "latency-probe-sp: PASS"; \
 	else echo "latency-probe-sp: FAIL ($$failed runs)"; exit 1; fi
 
+# The fmetal revision has the final's pipeline and runs as the final does
+latency-probe-fmetal: fmetal-sources
+	@rm -rf $(PROBE_BUILD)/fmetal
+	@$(call probe_build,$(PROBE_BUILD)/fmetal,$(PROBE_FMETAL_RTL),$(PROBE_FMETAL_BENCH))
+	@failed=0; \
+	for run in plain $(PROBE_RESIDUAL_LAYERS); do \
+	  arguments=+expect_cycles=$(PROBE_FMETAL_CYCLES); \
+	  [ $$run = plain ] || { arguments="$$arguments +residual_layer=$$run"; run=residual$$run; }; \
+	  $(call probe_run,$(PROBE_BUILD)/fmetal,$$run,$$arguments); \
+	  $(call probe_verdict,$(PROBE_BUILD)/fmetal,$$run) || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "latency-probe-fmetal: PASS"; \
+	else echo "latency-probe-fmetal: FAIL ($$failed runs)"; exit 1; fi
+
 latency-probe-metal: metal-sources
 	@rm -rf $(PROBE_BUILD)/metal
 	@$(call probe_build,$(PROBE_BUILD)/metal,$(PROBE_METAL_RTL),$(PROBE_METAL_BENCH))
@@ -220,3 +238,7 @@ latency-probe-sp-bad: sp-sources
 
 latency-probe-metal-bad: metal-sources
 	@$(call probe_bad,metal,$(PROBE_METAL_RTL),$(PROBE_METAL_BENCH),$(PROBE_METAL_CYCLES),)
+
+latency-probe-fmetal-bad: fmetal-sources
+	@$(call probe_bad,fmetal,$(PROBE_FMETAL_RTL),$(PROBE_FMETAL_BENCH),$(PROBE_FMETAL_CYCLES),\
+	  +residual_layer=$(firstword $(PROBE_RESIDUAL_LAYERS)))
