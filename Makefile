@@ -697,6 +697,7 @@ SIGNOFF_STEPS     = final final:final metal:final 150:final sp:final fmetal:fina
                     eco-slack eco-slack-bad compare-masks compare-masks-bad \
                     $(addprefix fmetal:,$(REVISION_CHECKS)) fmetal:signoff-run-idle fmetal:check-scan-shift-bad \
                     fmetal:spare-report-bad latency-probe-fmetal latency-probe-fmetal-bad fmetal:equiv-synth \
+                    fmetal-drained-check fmetal-drained-fault bench-fmetal-drained \
                     fmetal:eco-slack fmetal:eco-slack-bad fmetal:eco-wires-bad background-wait drc-extra-wait
 
 .PHONY: background-start background-wait
@@ -715,11 +716,12 @@ signoff:
 # ====================================================================
 
 # Function checks, placement and its checks for the base and the
-# single-port derivative, and the function checks of the final and the
-# 150 MHz grade. The base layout is finished and held to the digest of
-# release 1.1. The layout steps of the final and the grade, which their
-# release 1.3 and 1.4 digests now guard, and the metal revision's
-# function, ECO and mask steps are left to make signoff.
+# single-port derivative, and the function checks of the final, the
+# 150 MHz grade and the fmetal revision. The base layout is finished and
+# held to the digest of release 1.1. The layout steps of the final and the
+# grade, which their release 1.3 and 1.4 digests now guard, the metal
+# revision's function, ECO and mask steps, and the fmetal revision's ECO,
+# layout checks and masks are left to make signoff.
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
            ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
            check-fourstate check-fourstate-bad final compare-release-base compare-release-bad \
@@ -729,7 +731,9 @@ CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-
            150:signoff-function latency-probe-150 latency-probe-150-bad \
            sp:signoff-function latency-probe-sp latency-probe-sp-bad \
            sp:ci-flow sp:place sp:check-floorplan sp:region-report sp:equiv sp:signoff-early \
-           sp:check-fourstate sp:check-fourstate-bad
+           sp:check-fourstate sp:check-fourstate-bad \
+           fmetal:signoff-function fmetal-drained-check fmetal-drained-fault fmetal-results-check \
+           latency-probe-fmetal latency-probe-fmetal-bad bench-fmetal-bad
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)
