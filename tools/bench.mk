@@ -121,7 +121,10 @@ DRAINED_CASES   = $(FMETAL_SRC)/tests/drained_bad.py
 
 bench-fmetal-drained: fmetal-sources
 	$(DRAINED_MONITOR) DESIGN_LIST=eco/design_fmetal.json BENCH_SUFFIX=_fmetal_drained $(BENCH_TOOLS_DIR)/run_bench.sh verilator
-	@grep -h '^drained monitor' build/tb/verilator_fmetal_drained/*.log | sort | uniq -c | sort -rn | head -4
+	@cat build/tb/verilator_fmetal_drained/*.log | awk '/^drained monitor: .* in the core reset/ { reset += $$3; edges += $$9; inside += $$12 } \
+	  /^drained monitor: .* sample edges compared/ { samples += $$3 } \
+	  END { printf "drained monitor: %d edges in core resets, %d edges compared, %d with a beat inside, %d sample edges\n", \
+	        reset, edges, inside, samples }'
 
 # Broken level copies under the bench alone, and the reset value, which
 # only the monitor can see, under the monitor
