@@ -73,7 +73,7 @@ judge() {
 
 case $simulator in
   verilator)
-    verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+    verilator --binary --timing -j "${BENCH_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
       -Mdir "$build/obj" -o iseo_tcn_tb -f "$build/files.f" > "$build/build.log" 2>&1 ||
       { tail -30 "$build/build.log"; exit 1; }
     for run in "${tests[@]}"; do
