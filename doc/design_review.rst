@@ -887,3 +887,81 @@ The review also noted the smaller points listed below.
 |      | with no effect, since the BIST pins stay tied.     |                            | check with the kit's     | the routed derivative    |
 |      |                                                    |                            | model                    | passes on all 8 chains.  |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+
+13 Release 1.6
+==============
+
+Release 1.6 adds STATUS bit 4 DRAINED and ID bit 3 to the final revision
+as a metal-only change of its routed layout, the ``fmetal`` revision
+(Iseo-TCN design specification, section 20). The plan was reviewed once
+before design work by one reviewer, who had the requirements, the plan and
+the project as of release 1.5 and worked the change through the final's
+RTL as built. The exactness of a STATUS read with BUSY = 0 and DRAINED = 1
+held with no cycle to spare. These cases held as well: a push into the
+empty FIFO at the edge of a transfer, 17 beats held inside with
+``res_ready`` at 0, the interrupt variant with the clear served first,
+the engine clock gate, a core reset alone, an AXI reset alone,
+CONFIG_ERROR and ENABLE toggles, the power of the opened spare subtree,
+the crossing's setup and hold against release 1.1's event path, spare
+counts and reach, and the metal-only limits. The faults found are listed
+in the following table, with the test or run that covers each and its
+outcome as built.
+
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| Case | Failing case                          | Severity | Fix                           | Covered by             | As built               |
++======+=======================================+==========+===============================+========================+========================+
+| R35  | A tie-high on the spare gate's enable | high     | The enable register stays on  | sign-off's constrained | held. The register's D |
+|      | hides the spares from timing          |          | the gate, and the change      | check in both modes,   | is on spare_07_tiehi_0 |
+|      | analysis. In shift mode scan_en is 1  |          | moves its D from its tie-low  | the slack report of    | and the gate's enable  |
+|      | and the enable would be a constant 1, |          | to a spare tie-high, so that  | the change's paths     | is the register's      |
+|      | the condition of run 22 in which      |          | it loads 1 at the first edge  | (make REVISION=fmetal  | output. Nothing is     |
+|      | timing analysis passes no clock       |          | after the core reset.         | eco-slack)             | unconstrained in       |
+|      | through the gate, so the 72 spare     |          |                               |                        | either mode, and the   |
+|      | flip-flops, the level's among them,   |          |                               |                        | level register's D has |
+|      | are timed in no mode; in functional   |          |                               |                        | +4.953 ns of setup     |
+|      | mode both gate inputs are constants   |          |                               |                        | (slow) and +0.171 ns   |
+|      | too.                                  |          |                               |                        | of hold (fast), the    |
+|      |                                       |          |                               |                        | enable register +0.145 |
+|      |                                       |          |                               |                        | ns of hold (fast) (run |
+|      |                                       |          |                               |                        | 34).                   |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R36  | The scan shift check and the spare    | medium   | In this revision only, the    | check-scan-shift,      | held. Both pass on the |
+|      | report fail on the opened gate. The   |          | shift check expects the clk   | spare-report and their | revision. Each fails   |
+|      | shift simulation requires the clk     |          | spare gate open and the aclk  | bad cases on the       | with the revision's    |
+|      | spare gate closed 32 cycles after     |          | spare gate and the engine and | revision               | expectation on the     |
+|      | both resets, and the spare report     |          | data path gates closed, and   |                        | final's layout and     |
+|      | requires a tie-low on that gate's     |          | the spare report requires a   |                        | with the final's       |
+|      | enable register.                      |          | tie-high on that enable       |                        | expectation on the     |
+|      |                                       |          | register.                     |                        | revision's layout      |
+|      |                                       |          |                               |                        | (check-scan-shift-bad  |
+|      |                                       |          |                               |                        | and spare-report-bad,  |
+|      |                                       |          |                               |                        | cases start and held). |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| R37  | The interrupt variant can wait        | low      | The integration notes issue   | the results_sent run's | held. 19 interrupt     |
+|      | forever when the STATUS read          |          | the STATUS read only after    | interrupt variant      | sequences end, 6 of    |
+|      | overtakes the clear. With one beat in |          | the clear's write response,   |                        | them by waiting for    |
+|      | the output register and the write     |          | and the testbench runs that   |                        | RESULTS_SENT, with the |
+|      | data two aclk cycles behind the read  |          | sequence.                     |                        | event set before the   |
+|      | address, the slave serves the read    |          |                               |                        | clear 3 times, in its  |
+|      | first (DRAINED = 0), the beat leaves  |          |                               |                        | cycle once and after   |
+|      | and sets RESULTS_SENT, and the clear  |          |                               |                        | it 15 times (run 34).  |
+|      | then removes it.                      |          |                               |                        |                        |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+
+The review also noted the smaller points listed below.
+
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| Note | Correction                                         | Action                     | Covered by               | As built                 |
++======+====================================================+============================+==========================+==========================+
+| F24  | The level passes through exactly one register from | stated in the              | bench-fmetal-bad         | held. The copy fails:    |
+|      | the FIFO pointers and the output register's valid. | specification; a broken    |                          | BUSY = 0 and DRAINED = 1 |
+|      | A second stage breaks the exactness claim.         | copy with a second stage   |                          | with a result beat not   |
+|      |                                                    |                            |                          | delivered.               |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F25  | The register file samples BUSY and DRAINED at one  | stated in the              | the testbench's          | held. The monitor found  |
+|      | edge for one STATUS read, and results_active holds | specification              | reference at every       | no difference at 785,814 |
+|      | the engine gate open while a beat is inside, so    |                            | STATUS read and the RTL  | edges and 5,119 STATUS   |
+|      | the level is constant while the gate is closed.    |                            | monitor at every edge    | reads over the 12 runs   |
+|      |                                                    |                            |                          | (make                    |
+|      |                                                    |                            |                          | bench-fmetal-drained).   |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+

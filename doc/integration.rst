@@ -552,3 +552,109 @@ own layout: seven of 683 flip-flops on ``clk`` and one of 169 on
 REVISION=sp handoff``, into ``build/handoff/sp``, from its own layout and
 its own passed sign-off run. Its timing views and abstract replace the
 final's, and nothing of the final's views applies to it.
+
+14 Drained level
+================
+
+14.1 Block
+----------
+
+The ``fmetal`` revision is the final revision with STATUS bit 4 DRAINED,
+made as a metal-only change of the final's routed layout on its spare
+cells. Its outline, pins, supply straps, base layers, scan chains, ports,
+port budgets, modes and constraint files are the final's. What changes for
+the chip is listed below.
+
+=================== =============================== ===============================
+Item                Final revision                  fmetal revision
+=================== =============================== ===============================
+ID                  0x15E0_7C07                     0x15E0_7C0F (feature bit 3)
+STATUS bit 4        0                               DRAINED, reset 1
+masks               release 1.3                     release 1.3's base layers and
+                                                    TopMetal1, new Metal1 to
+                                                    Metal4 and Via1 to Via3
+timing views        the final's layout              the revision's own layout
+=================== =============================== ===============================
+
+The hand-off views are built with ``make REVISION=fmetal handoff`` into
+``build/handoff/fmetal``, from the revision's layout and its passed
+sign-off run. They replace the final's, since the change adds loads to
+nets of the final and runs the ``clk`` spare gate.
+
+14.2 Stopping the result receiver
+---------------------------------
+
+On a part whose ID bit 3 is 1 the controller can stop the result receiver
+exactly however closely the frames follow each other. Either sequence
+below replaces section 10.2, and the receiver must keep taking beats until
+it ends.
+
+Polling:
+
+1. Stop the front end after its last frame and write ``CTRL.ENABLE`` = 0.
+2. Read STATUS until BUSY is 0 and DRAINED is 1 in one read.
+3. Stop the receiver's clock or power the receiver down.
+
+The sequence ends because no beat is pushed once BUSY reads 0, so the
+receiver takes at most 17 beats before the FIFO and the output register
+are empty, and the level shows that two edges after the last transfer.
+
+Interrupt:
+
+1. Stop the front end after its last frame, write ``CTRL.ENABLE`` = 0 and
+   read STATUS until BUSY is 0.
+2. Write 1 to ``IRQ_STATUS`` bit 2 to clear RESULTS_SENT, and wait for the
+   write response.
+3. Read STATUS. If DRAINED is 1, go to step 5.
+4. Wait until ``IRQ_STATUS.RESULTS_SENT`` is 1, by ``irq`` with
+   ``IRQ_ENABLE`` bit 2 set or by polling.
+5. Stop the receiver's clock or power the receiver down.
+
+The STATUS read of step 3 must be issued only after the write response of
+step 2. The slave may serve a read while a write waits for its data, so a
+read issued earlier can be sampled before the clear. If a beat then left
+between the two, its event would be removed by the clear, and step 4
+would wait for an event that never comes.
+
+The wait of step 4 always ends. A read that returns DRAINED = 0 shows
+that a beat was still inside at the edge before its sample edge, and no
+beat has been pushed since BUSY read 0. The last push of a pass is a
+frame's last beat, which arms the event. The event is set only by a
+transfer that leaves the FIFO and the output register empty, so it has
+not been set between that push and the edge before the sample. The
+receiver takes the remaining beats, and the transfer of the last one sets
+RESULTS_SENT in IRQ_STATUS at the read's sample edge or later. The clear
+took effect before its write response, and so before that edge. Were the
+clear and the event in one cycle, the event would win (Iseo-TCN
+interface, section 8.4).
+
+An AXI reset during either sequence touches neither the level nor the
+event. A core reset drops the beats inside the block without an event and
+reads DRAINED = 1 afterwards, and the receiver then drops its partial
+result frame (section 3).
+
+14.3 Power and IR drop
+----------------------
+
+The change runs the ``clk`` spare gate, whose subtree of 43 buffers and
+72 spare flip-flops had been held off. The following table gives the
+power of both windows of section 11 against the final's (run 34).
+
+============ =================================================== ============= ===============
+Window       Activity                                            Final         fmetal revision
+============ =================================================== ============= ===============
+computing    frames 8 to 23 of the workload                      48.556 mW     49.855 mW
+waiting      2,000 cycles between frames, both clocks running    2.433 mW      3.726 mW
+============ =================================================== ============= ===============
+
+The opened subtree costs about 1.3 mW in each window. Release 1.3's goals
+(52.185 mW and 6.523 mW) hold, so the gate has no functional enable.
+
+14.4 Other revisions
+--------------------
+
+The 150 MHz grade and the single-port derivative read 0 in ID bit 3 and
+STATUS bit 4, and a controller stops their receiver by section 10.2. They
+take the level at their next RTL release, from the final's sources with
+the revision's patch, as a register of the write-back unit rather than a
+spare flip-flop.

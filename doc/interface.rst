@@ -502,6 +502,7 @@ Bit Feature
 0   base function, sections 1 to 6
 1   residual add and DESC_C, section 7
 2   RESULTS_SENT, this section
+3   DRAINED, section 11
 === ====================================================================
 
 The ID of each revision is given in the following table.
@@ -514,6 +515,7 @@ final           0x15E0_7C07 0000_0111    base function, residual add, RESULTS_SE
 metal           0x15E0_7C05 0000_0101    base function, RESULTS_SENT
 final, 150 MHz  0x15E0_7D07 0000_0111    as the final (section 9)
 single-port     0x15E1_7C07 0000_0111    as the final (section 10)
+fmetal          0x15E0_7C0F 0000_1111    as the final, and DRAINED (section 11)
 =============== =========== ============ ========================================
 
 Software tests the bit of the feature that it needs and never compares the
@@ -670,3 +672,28 @@ access, event or cycle count depends on them. The pin positions and the
 power connection of the smaller block are given in the Iseo-TCN
 integration notes, section 13.
 
+11 Drained level
+================
+
+The ``fmetal`` revision is the final revision with one more status bit,
+made as a metal-only change of the final's layout. Its function,
+pipeline, cycle counts, port timing and every other register are those of
+the final revision (sections 1 to 8). The differences are listed below.
+
+=========== ====== =========== ====== ==========================================
+Register    Bit    Field       Reset  Function
+=========== ====== =========== ====== ==========================================
+ID          3      feature     1      the part has DRAINED (ID 0x15E0_7C0F)
+STATUS      4      DRAINED     1      no result beat in the result FIFO or the
+                                      output register, read-only
+=========== ====== =========== ====== ==========================================
+
+DRAINED is registered once from the FIFO's pointers and the output
+register's valid, and a STATUS read samples it at the same edge as BUSY.
+It therefore reads 0 for one more read after the last beat's transfer: a
+read sampled one edge after that transfer returns 0, and one sampled two
+edges after it returns 1. A STATUS read that returns BUSY = 0 and
+DRAINED = 1 shows that every beat of every result frame has been
+transferred and that no beat is pushed before a new frame starts. Other
+revisions read 0 in STATUS bit 4 and ID bit 3. The stop sequences that
+use DRAINED are given in the Iseo-TCN integration notes, section 14.

@@ -1775,7 +1775,219 @@ derivative's routed wire is 2.35 m against the final's 2.51 m. In the
 release run of release 1.5 (run 32) the derivative signed off under the
 release bars with the same figures, beside the four released layouts.
 
-20 Decisions
+20 Release 1.6: drained level of the final revision
+===================================================
+
+The stop sequence of the Iseo-TCN integration notes (section 10.2) is
+exact only when frames arrive further apart than a pass and the
+controller's response, because RESULTS_SENT is sticky and the event of
+earlier frames can be set while the last pass still runs. A chip that
+powers its result receiver down after the last frame needs a level that
+says that no result beat is left inside. Release 1.6 adds that level,
+STATUS bit 4 DRAINED, to the final revision as a metal-only change of the
+final's routed layout. The revision is named ``fmetal``. It is the first
+change that uses the spare flip-flops behind the held-off clock gate of
+section 17.5.
+
+The final's base layers are those of release 1.3 and stay as they are.
+The change is a scripted stage (``flow/eco_fmetal.tcl``) on the final's
+routed database of the same build, and its sign-off configurations are
+``iseo_tcn_fmetal.toml`` (computing window) and
+``iseo_tcn_fmetal_idle.toml`` (waiting window), which include the locked
+limits of the final. The final's sources, scripts and GDS are unchanged.
+The derivative's GDS is now held to a per-layer digest of release 1.5
+(``eco/release_1_5_masks.json``, written by the mask comparison script
+from the release run's build of commit 046a525).
+
+20.1 Targets
+------------
+
+The revision keeps the final's function, ports, cycle counts, latency
+(11 of 12 cycles), register map and every target, and signs off with the
+final's constraint files unchanged. Release 1.3's power goals stand for
+it in both windows: 52.185 mW while computing and 6.523 mW while waiting.
+Only Metal1 to Metal4 and Via1 to Via3 may change. Every cell of the
+final, its place and the fill stay, and the [frozen] table holds the
+final's base layers, outline and pins.
+
+20.2 Function
+-------------
+
+The following table gives the new bits. The base, metal, grade and
+derivative keep their IDs and read 0 in both.
+
+=========== ====== =========== ====== ==========================================
+Register    Bit    Field       Reset  Function
+=========== ====== =========== ====== ==========================================
+STATUS      4      DRAINED     1      no beat in the result FIFO or the output
+                                      register, read-only
+ID          3      feature     1      the part has DRAINED (ID 0x15E0_7C0F)
+=========== ====== =========== ====== ==========================================
+
+One register in the write-back unit (``beats_inside``) loads
+``res_valid || !fifo_empty`` at every ``clk`` edge. It runs on the output
+of the ``clk`` spare gate and resets to 0 with the core reset, so it holds
+the opposite sense of DRAINED, and the register file's read data inverts
+it. The gate's enable register loads 1 at the first edge after the core
+reset, so the register is clocked from the second edge on. The FIFO is
+empty and ``res_valid`` is 0 after the core reset, and the register file
+blocks accesses for two edges after it, so no STATUS read can see the
+register before its first clocked value. The register file samples BUSY
+and DRAINED at one edge for one STATUS read. While the engine clock gate
+is closed nothing is inside, because ``results_active`` holds the gate
+open while a beat is in the FIFO or the output register, so the level is
+constant then.
+
+20.3 Exactness
+--------------
+
+A STATUS read that returns BUSY = 0 and DRAINED = 1 shows that every beat
+of every result frame has been transferred and that no beat will be
+pushed before a new frame starts. With the last issue of the last layer at
+cycle T, the last push is at edge T+11 and the write pointer shows it from
+cycle T+12. The level register takes it at the end of T+12 and shows the
+beat from T+13. BUSY first reads 0 at T+13, after the sequencer's drain
+gap. A read that returns BUSY = 0 is therefore sampled at T+13 or later,
+when the level already holds the last push, and a level of 0 at that
+sample means that the FIFO and the output register had emptied after the
+last push. A new frame raises BUSY before its first push. The claim holds
+with no cycle to spare. A second register stage on the level would show
+the state before the last push at T+13, and a read there could return
+BUSY = 0 and DRAINED = 1 with the beat still inside.
+
+The level lags a transfer by one edge. After the last beat leaves at a
+transfer edge, a read sampled one edge later still returns DRAINED = 0,
+and the first DRAINED = 1 comes from a read sampled two edges later. A
+push into an empty FIFO at the edge of a transfer keeps the level at 1,
+because the pointers differ from that edge on while ``res_valid`` falls.
+The testbench reaches each close case in its ``results_sent`` run, counts
+it in the log and fails if one is missing. The following table gives the
+counts (run 34).
+
+================================================================ =====
+Case                                                             Count
+================================================================ =====
+STATUS sampled one edge after the last transfer                  6
+STATUS sampled two edges after the last transfer                 6
+first read with BUSY = 0 after the last push                     3
+push into the empty FIFO at a transfer, read one edge later      1
+push into the empty FIFO at a transfer, read two edges later     1
+17 beats held with ``res_ready`` at 0 when the engine stops      2
+first read after a core reset with beats inside                  2
+first read after an AXI reset with beats inside                  2
+interrupt variant that waited for RESULTS_SENT                   6
+interrupt variant that found DRAINED = 1 at once                 13
+================================================================ =====
+
+In the same run the testbench checks DRAINED at each of 1,695 STATUS
+reads (1,654 with DRAINED = 1) against a reference taken from
+``res_valid`` at the sample edge and the edge before, and checks that no
+beat follows a read with BUSY = 0 and DRAINED = 1 before a new frame. An
+RTL-only monitor (``make bench-fmetal-drained``) compares the level
+register with that reference at every edge of the 12 runs.
+
+20.4 Layout of the change
+-------------------------
+
+The change was estimated from its logic at about 19 cells: ten gates for
+the level (five pointer-bit compares and a six-input OR), six for the two
+read-data terms on the select terms that the final's RTL keeps by name
+(``u_regs.access_ok``, ``hit_id``, ``hit_status``), one or two repeaters,
+the flip-flop and the tie. As built it takes 23 spares from 11 of the 37
+clusters, as the following table shows.
+
+================ ====== ============================================
+Spare type       Cells  Use
+================ ====== ============================================
+xor2, xnor2      3, 2   pointer-bit compares
+nor2, nand2      4, 2   level and read terms
+and2, mux2       1, 2   level (AND), read data bit 4 (OR)
+or2, a21oi       2, 1   read terms (the a21oi as a NAND)
+buf              4      two repeaters on the 1.28 mm crossing, two
+                        source buffers beside ``request_write`` and
+                        ``write_pointer[4]``
+dff              1      level register, ``spare_04_dff_1``, 156 um from
+                        the FIFO's registers
+tiehi            1      D of the spare gate's enable register
+================ ====== ============================================
+
+The level register is the free ``clk`` spare flip-flop nearest to the
+FIFO's pointer registers. Its D is rebuilt from the pointers and
+``res_valid``, because the synthesized netlist names no net of the FIFO's
+empty flag, and its RESET_B comes from the nearest leaf of the
+synchronized core reset's tree with room for a load. Read data bits 3 and
+4 take an OR on their flip-flops' D, fed by ``access_ok``, ``hit_id``,
+``hit_status`` and ``request_write``. The spare gate's enable register
+stays on the gate, and its D moves from its tie-low to the tie-high of
+cluster 07, so the register loads 1 at the first edge after the core
+reset. The gate's enable is not tied directly, because with a constant
+enable and ``scan_en`` held by a mode, timing analysis passes no clock
+through the gate (section 17.5). The gate's test enable stays on
+``scan_en``, and the used flip-flop stays in its chain, so full scan and
+the chain order hold. The ``aclk`` spare gate stays held off.
+
+Signals of the final that feed the change from over 200 um away do so
+through a free spare buffer beside their driver, so that the final's net
+gains only a short branch. The first mapping left ``res_valid``'s branch
+to a gate 415 um away with an antenna ratio of 581 on Metal4, which the
+stage's antenna check stopped. 36 nets are routed whole and 18 branches
+join nets of the final (``u_regs.hit_id``, which has no straight piece of
+3.2 um to join, is routed again whole). The new wire is 9,720 um: 117 um
+on Metal1, 1,676 on Metal2, 4,487 on Metal3 and 3,440 on Metal4
+(``eco_wires.rpt``). Nothing is routed on Metal5 or above.
+
+In this revision the ``clk`` spare gate runs by design, so the scan shift
+check expects it open after the resets and the ``aclk`` spare gate and the
+engine and data path gates closed, and the spare report requires a
+tie-high on that gate's enable register and a tie-low on the other's. Both
+fail on the final's layout under the revision's expectation and on the
+revision's layout under the final's. The mask comparison holds every
+layer of the revision's GDS but Metal1 to Metal4 and Via1 to Via3 to the
+digest of release 1.3, and counts cells added, moved, removed or renamed
+against the final's GDS of the same build (0), each seen to fail on broken
+copies.
+
+20.5 Results
+------------
+
+The following table gives the revision against the final of release 1.3
+(run 34, the sign-off runs of the computing and waiting windows). The
+change's paths are those that start or end at the level register or end
+at read data bits 3 and 4 or at the spare gate's enable register
+(``make REVISION=fmetal eco-slack``).
+
+=============================== ======================= =======================
+Figure                          Final                   fmetal
+=============================== ======================= =======================
+setup, slow, typical, fast      +0.916, +1.323,         +0.916, +1.323,
+                                +1.556 ns               +1.556 ns
+hold, slow, typical, fast       +0.241, +0.170,         +0.241, +0.170,
+                                +0.106 ns               +0.106 ns
+change's paths, setup                                   +1.356 ns (slow)
+change's paths, hold                                    +0.171 ns (fast)
+level register D, setup, hold                           +4.953 ns (slow),
+                                                        +0.171 ns (fast)
+power while computing           48.556 mW               49.855 mW (goal 52.185)
+power while waiting             2.433 mW                3.726 mW (goal 6.523)
+spares used, clusters                                   23, 11 of 37
+reach to a full free cluster    192.5 um                425.9 um
+latency, MAC occupancy          11 cycles, 94.9 %       11 cycles, 94.9 %
+coverage, lines and branches    99.38, 98.61 %          99.38, 98.62 %
+mutants, all and control        28 of 30, 20 of 20      28 of 30, 20 of 20
+=============================== ======================= =======================
+
+The opened spare subtree (43 buffers and 72 spare flip-flops clocked at
+120 MHz) costs 1.30 mW while computing and 1.29 mW while waiting. Both
+goals hold with the tie-high, so no functional enable was added for the
+gate. The worst setup path of the change at the slow corner is an
+existing path into read data bit 3; the new term into bit 4 has +1.361
+ns. The worst hold of the whole block at the fast corner is +0.106 ns,
+no thinner than the final's. After the change the spare distance check
+still finds a complete cluster within 192.5 um of every cell when every
+cluster is counted, but the nearest cluster with all its spares free can
+be 425.9 um away.
+
+21 Decisions
 ============
 
 The following decisions settle points that the first version of this specification

@@ -74,7 +74,14 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 32    2026-12-22 00:21 046a525  release 150  +0.093  0      +0.068  0        0     567,307 um2 (55.8 %)   `32_release.rst`
 32    2026-12-22 00:21 046a525  release sp   +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `32_release.rst`
 32    2026-12-22 00:21 046a525  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `32_release.rst`
+33    2026-12-22 04:39 881f341  final fmetal +0.914  0      +0.097  \-       0     563,192 um2 (55.7 %)   `33_fmetal_layout.rst`
+33    2026-12-22 04:52 840000a  final fmetal +0.914  0      +0.097  \-       0     563,192 um2 (55.7 %)   `33_fmetal_layout.rst`
+34    2026-12-22 05:54 7f0c2f9  record fmet. +0.916  0      +0.106  \-       \-    563,192 um2 (55.7 %)   `34_fmetal_signoff.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
+
+Run 33's rows are the flow's own report after the change's stage, the
+first of the mapping that sign-off's equivalence checks rejected (try D)
+and the second as built (try E).
 
 Run 29's rows are the derivative's placement and global route in
 attempt B, with the channel rows closed on both sides of each bank and
@@ -108,8 +115,10 @@ trial, its layout and its sign-off groups with the record rows), run
 28 of all four layouts with the final's wait configuration, and runs 29
 to 31 of the single-port derivative (its floorplan trial, its layout
 with its first whole sign-off, and its record rows, power while waiting,
-extra DRC rules, benches and second whole sign-off), and run 32 of all
-five layouts with the final's wait configuration.
+extra DRC rules, benches and second whole sign-off), run 32 of all
+five layouts with the final's wait configuration, and runs 33 and 34 of
+the fmetal revision (its metal-only change, and its sign-off groups with
+the record rows of both windows).
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.
@@ -117,7 +126,8 @@ for comments.
 ``runs/signoff.csv`` holds the main figures of run 15 for the base with
 its spare cells, of run 16 for the metal revision and of run 23 for the
 final revision of release 1.3 and its wait configuration, of run 27
-for the 150 MHz grade and of run 31 for the single-port derivative,
+for the 150 MHz grade, of run 31 for the single-port derivative and of
+run 34 for the fmetal revision and its wait configuration,
 written by the
 sign-off command's ``--record`` option. The sign-off command compares
 every later whole run of each configuration with its own rows.
