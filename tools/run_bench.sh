@@ -73,7 +73,11 @@ judge() {
 
 case $simulator in
   verilator)
+    # The generated code compiles without optimization. At the default
+    # level one source file of the bench took about 6 minutes, against
+    # 60 s in all at -O0, and the runs take about four times longer.
     verilator --binary --timing -j "${BENCH_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
       -Mdir "$build/obj" -o iseo_tcn_tb -f "$build/files.f" > "$build/build.log" 2>&1 ||
       { tail -30 "$build/build.log"; exit 1; }
     for run in "${tests[@]}"; do
