@@ -692,6 +692,7 @@ SIGNOFF_STEPS     = final final:final metal:final 150:final sp:final fmetal:fina
                     150:equiv 150:signoff-early 150:check-fourstate-bad \
                     $(addprefix sp:,$(REVISION_CHECKS)) sp:signoff-power-idle sp:check-scan-shift-bad \
                     sp:spare-report-bad sp:clock-report-bad latency-probe-sp kept-nets-sp sp:region-report \
+                    sp:equiv sp:signoff-early sp:check-fourstate-bad \
                     $(addprefix metal:,$(REVISION_CHECKS)) latency-probe-metal latency-probe-metal-bad \
                     results-check results-fault metal:equiv metal:equiv-synth bench-metal-bad \
                     eco-slack eco-slack-bad compare-masks compare-masks-bad \
@@ -715,13 +716,13 @@ signoff:
 # CI
 # ====================================================================
 
-# Function checks, placement and its checks for the base and the
-# single-port derivative, and the function checks of the final, the
-# 150 MHz grade and the fmetal revision. The base layout is finished and
-# held to the digest of release 1.1. The layout steps of the final and the
-# grade, which their release 1.3 and 1.4 digests now guard, the metal
-# revision's function, ECO and mask steps, and the fmetal revision's ECO,
-# layout checks and masks are left to make signoff.
+# Function checks, placement and its checks for the base, and the
+# function checks of the final, the 150 MHz grade, the single-port
+# derivative and the fmetal revision. The base layout is finished and held
+# to the digest of release 1.1. The layout steps of the final, the grade
+# and the derivative, which their release 1.3, 1.4 and 1.5 digests now
+# guard, the metal revision's function, ECO and mask steps, and the fmetal
+# revision's ECO, layout checks and masks are left to make signoff.
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
            ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
            check-fourstate check-fourstate-bad final compare-release-base compare-release-bad \
@@ -730,8 +731,6 @@ CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-
            spare-report spare-report-bad \
            150:signoff-function latency-probe-150 latency-probe-150-bad \
            sp:signoff-function latency-probe-sp latency-probe-sp-bad \
-           sp:ci-flow sp:place sp:check-floorplan sp:region-report sp:equiv sp:signoff-early \
-           sp:check-fourstate sp:check-fourstate-bad \
            fmetal:signoff-function fmetal-drained-check fmetal-drained-fault fmetal-results-check \
            latency-probe-fmetal latency-probe-fmetal-bad bench-fmetal-bad
 
