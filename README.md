@@ -106,26 +106,30 @@ The open points are listed below. None is held open by the sign-off command.
 ## Use
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the sign-off command's
-function checks with coverage and mutants on the base and final revisions, the 150 MHz grade and
-the single-port derivative, the reference model checks (the history mapping, the residual
-arithmetic over every input and factor, and the RESULTS_SENT rule on the final's copy), the
-latency probes of the base, final, grade and derivative with their broken copies, and for the
-base and the derivative the flow through placement with its constraint, macro and supply checks,
-the placed-design floorplan and scan check, equivalence of the placed netlist with the RTL, the
-early sign-off on the placed DEF and the four-state check, and the derivative's region report.
-The base layout is routed and its GDS compared with the digest of release 1.1. Each project
-check also runs once on a bad input, where it must fail. The run ends with a count of passed and
-failed steps.
+function checks with coverage and mutants on the base and final revisions, the 150 MHz grade,
+the single-port derivative and the fmetal revision, the reference model checks (the history
+mapping, the residual arithmetic over every input and factor, the RESULTS_SENT rule on the
+final's copy, and the drained level with its faults and the RESULTS_SENT rule on the fmetal
+copy), the latency probes of the base, final, grade, derivative and fmetal revision with their
+broken copies, the fmetal bench on its broken level copies, and for the base the flow through
+placement with its constraint, macro and supply checks, the placed-design floorplan and scan
+check, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and
+the four-state check. The base layout is routed and its GDS compared with the digest of release
+1.1. Each project check also runs once on a bad input, where it must fail. The run ends with a
+count of passed and failed steps.
 
-CI leaves these steps to `make signoff`: every layout step of the final revision and of the
-150 MHz grade (their flow through placement and the checks of their placed and routed layouts,
-which the digests of releases 1.3 and 1.4 now guard), the derivative's routed layout and its
-checks, every step of the metal revision (its function checks, the RESULTS_SENT model check on
+CI leaves these steps to `make signoff`: every layout step of the final revision, the 150 MHz
+grade and the single-port derivative (their flow through placement and the checks of their
+placed and routed layouts, which the digests of releases 1.3, 1.4 and 1.5 now guard), the
+fmetal revision's ECO stage, its layout checks, the slack and wire reports of its change, its
+mask comparisons with their broken copies, its equivalence proof on the synthesized netlist, the
+level monitor and its wait configuration, every step of the metal revision (its function checks, the RESULTS_SENT model check on
 its copy, its latency probe, the ECO stage, the mask comparison with the base and its broken
 copies, the equivalence proofs, the broken-RTL cases of its bench and the slack report of its
-change), the metal GDS against release 1.1, the final's against release 1.3 and the grade's
-against release 1.4, the broken-RTL cases of the final, grade and derivative benches, the final's
-engine gate monitor, the derivative's collision monitor, the kept-net checks of the routed DEFs,
+change), the metal GDS against release 1.1, the final's against release 1.3, the grade's
+against release 1.4 and the derivative's against release 1.5, the broken-RTL cases of the final, grade and derivative benches, the final's
+engine gate monitor with its broken copies on the final and the derivative, the derivative's
+collision monitor, the kept-net checks of the routed DEFs,
 the scan shift with the clock gates closed, the spare gate checks and the derated SRAM lead of
 the grade and the derivative, with their broken copies, the kit's extra DRC rules and the
 sign-off command's whole runs, the final's wait configuration among them. `.ci/run` passed its
@@ -133,13 +137,15 @@ sign-off command's whole runs, the final's wait configuration among them. `.ci/r
 machine, and in 24 min 15 s at commit f15fec1 beside the derivative's sign-off runs, extra DRC
 rules and broken-copy benches. Release 1.4's CI took 16 min 37 s alone for 36 steps.
 
-`make REVISION=final TARGET`, `make REVISION=metal TARGET`, `make REVISION=150 TARGET` and `make
-REVISION=sp TARGET` run a target on the final or the metal revision, the final's 150 MHz grade or
-its single-port derivative. Their sources are the base RTL, bench and model with
+`make REVISION=final TARGET`, `make REVISION=metal TARGET`, `make REVISION=150 TARGET`, `make
+REVISION=sp TARGET` and `make REVISION=fmetal TARGET` run a target on the final or the metal
+revision, the final's 150 MHz grade, its single-port derivative or its metal-only fmetal
+revision. Their sources are the base RTL, bench and model with
 `eco/final.patch` or `eco/metal.patch` applied by `make final-sources` or `make metal-sources` to
 a copy in `build/final/src` or `build/metal/src`, and for the grade and the derivative the final's
 copy with `eco/grade150.patch` (`make grade150-sources`, `build/grade150/src`) or `eco/sp.patch`
-(`make sp-sources`, `build/sp/src`). The final revision's layout is the flow variant `final`,
+(`make sp-sources`, `build/sp/src`) or `eco/fmetal.patch` (`make fmetal-sources`,
+`build/fmetal/src`). The final revision's layout is the flow variant `final`,
 built into the base's floorplan, and the grade's is the flow variant `grade150`, built the same
 way with its own constraints (`constraints/grade150/`) and hooks (`flow/grade150.mk`). The
 derivative's layout is the flow variant `sp` (`flow/sp.mk`), with the final's constraints and
@@ -147,7 +153,9 @@ hooks and its own outline, floorplan, grid and channel hooks (`flow/*_sp.tcl`). 
 revision's layout is the flow variant `metal`, made by `make REVISION=metal final` from the
 base's routed database of the same build: the change is mapped onto free spare cells, no cell is
 added, removed or moved, and only the changed nets and branches are routed, on Metal1 to Metal4,
-with every other wire held. The base RTL, bench, model and layout scripts are unchanged by any of
+with every other wire held. The fmetal revision's layout is the flow variant `fmetal`, made the
+same way by `make REVISION=fmetal final` from the final's routed database
+(`flow/eco_fmetal.tcl`). The base RTL, bench, model and layout scripts are unchanged by any of
 them.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final`,
@@ -165,6 +173,10 @@ GDS against release 1.4), `compare-release-sp` (the derivative's GDS against rel
 `compare-masks-fmetal` (the fmetal revision's layers outside Metal1 to Metal4 and Via1 to Via3
 against release 1.3's final, and its cells against the final of the same build),
 `bench-final-gate` (the final bench inside the engine gate monitor, RTL only),
+`bench-fmetal-drained` (the fmetal bench inside the level register's monitor, RTL only),
+`bench-fmetal-bad`, `fmetal-drained-check`, `latency-probe-fmetal`, `eco-slack` and
+`eco-wires-bad` (with `REVISION=fmetal`, the change's paths and its wires by layer),
+`runs/iseo_tcn_fmetal_change.png` (the picture of the change),
 `signoff-power-idle` (the grade's or the derivative's power while waiting),
 `region-report` (the derivative's row and cell area by floorplan region), `latency-probe-sp`,
 `kept-nets-sp`, `bench-sp-collision` (the derivative's bench inside the bank collision monitor,
@@ -172,25 +184,32 @@ RTL only), `bench-sp-collision-bad`, `mutant-proofs` and
 `mutant-proofs-bad` (the surviving mutants against the design, about 25 and 15 minutes,
 outside CI), and
 
-- `make signoff`, which rebuilds the five layouts from the committed files to GDS, compares the
+- `make signoff`, which rebuilds the six layouts from the committed files to GDS, compares the
   base and metal GDS with the digest of release 1.1 (`eco/release_1_1_masks.json`, `make
   compare-release`), the final's with the digest of release 1.3 (`eco/release_1_3_masks.json`,
-  `make compare-release-final`) and the grade's with the digest of release 1.4
-  (`eco/release_1_4_masks.json`, `make compare-release-150`), each with its broken copies, starts
-  the kit's extra DRC rules on all five layouts and the broken-RTL cases of the final, grade,
-  final gate and derivative benches with the derivative's collision monitor in the background,
+  `make compare-release-final`), the grade's with the digest of release 1.4
+  (`eco/release_1_4_masks.json`, `make compare-release-150`) and the derivative's with the digest
+  of release 1.5 (`eco/release_1_5_masks.json`, `make compare-release-sp`), each with its broken
+  copies, and the fmetal revision's masks with release 1.3's and its cells with the final's (`make
+  compare-masks-fmetal`, with broken copies), starts the kit's extra DRC rules on all six layouts
+  and the broken-RTL cases of the final, grade, derivative and fmetal benches, the gate monitor
+  copies of the final and the derivative and the derivative's collision monitor in the
+  background,
   and runs on each layout the sign-off command and the project's own checks (floorplan and scan,
   scan shift on every chain, four-state RTL and netlist, clock report, spare report, latency
-  probe). The final's wait configuration is a sign-off run of its own, the grade's and the
+  probe). The wait configurations of the final and the fmetal revision are sign-off runs of their
+own, the grade's and the
   derivative's power while waiting are power-only runs, and the final's, grade's and derivative's
   scan shift, spare report and clock report also run on broken copies. Then come the layout
   comparisons of the final and the grade with the base, their kept nets and the derivative's, the
   grade's placed-layout steps, the derivative's region report, the final's engine gate monitor,
   the metal revision's model checks, equivalence proofs and bench cases, the slack report of the
-  metal change and the mask comparison, and last the background results. `make signoff
-  SIGNOFF_FLAGS=--release` applies the release bars to the five sign-off runs. The extra DRC
+  metal change and the mask comparison, the fmetal revision's scan shift and spare report with
+  their start and held cases, equivalence proof, level checks and monitor, slack and wire reports
+  of its change, and last the background results. `make signoff SIGNOFF_FLAGS=--release` applies
+  the release bars to the eight sign-off runs. The extra DRC
   rules run without them in either case.
-- `make handoff` and `make REVISION=final|metal|150|sp handoff`, which write the hand-off views of a
+- `make handoff` and `make REVISION=final|metal|150|sp|fmetal handoff`, which write the hand-off views of a
   layout to `build/handoff/REVISION/` after its whole sign-off run has passed on the same layout,
   and check them. None of them is committed.
 
@@ -221,16 +240,20 @@ their versions in [tools/README.rst](tools/README.rst).
   pipeline, throughput, floorplan, clock tree, grid, scan, the final revision in section 14,
   the metal revision with the spare cells and the layout of its change in section 15,
   release 1.2 in section 16, release 1.3, the final's power, in section 17, release 1.4, the
-  150 MHz grade, in section 18, and release 1.5, the single-port derivative, in section 19).
+  150 MHz grade, in section 18, release 1.5, the single-port derivative, in section 19, and
+  release 1.6, the fmetal revision's drained level, in section 20).
 - `doc/interface.rst`: ports, registers and ordering rules, with the final revision's
   differences in section 7 (its engine clock in section 7.5), RESULTS_SENT of the metal and
-  final revisions in section 8, the 150 MHz grade in section 9 and the single-port derivative in
-  section 10.
+  final revisions in section 8, the 150 MHz grade in section 9, the single-port derivative in
+  section 10 and the fmetal revision's DRAINED in section 11.
 - `doc/design_review.rst`: review findings with their fixes and tests, for all three revisions,
-  the 150 MHz grade (section 11) and the single-port derivative (section 12).
+  the 150 MHz grade (section 11), the single-port derivative (section 12) and the fmetal
+  revision (section 13).
 - `doc/integration.rst`: integration notes for all three revisions, with the changed masks of
   the metal revision, the final's power and spare flip-flops in section 11, the 150 MHz grade
-  in section 12 and the single-port derivative in section 13.
+  in section 12, the single-port derivative in section 13 and the fmetal revision with its stop
+  sequences in section 14.
 - `runs/runs.rst`: table of runs, with a record of each run that decided something. The routed
   pictures are `runs/iseo_tcn_route.png`, `runs/iseo_tcn_final_route.png`,
-  `runs/iseo_tcn_metal_route.png`, `runs/iseo_tcn_150_route.png` and `runs/iseo_tcn_sp_route.png`.
+  `runs/iseo_tcn_metal_route.png`, `runs/iseo_tcn_150_route.png` and `runs/iseo_tcn_sp_route.png`,
+  and the fmetal revision's change is pictured in `runs/iseo_tcn_fmetal_change.png`.
