@@ -1848,7 +1848,7 @@ cycle T, the last push is at edge T+11 and the write pointer shows it from
 cycle T+12. The level register takes it at the end of T+12 and shows the
 beat from T+13. BUSY first reads 0 at T+13, after the sequencer's drain
 gap. A read that returns BUSY = 0 is therefore sampled at T+13 or later,
-when the level already holds the last push, and a level of 0 at that
+when the register already holds the last push, and DRAINED = 1 at that
 sample means that the FIFO and the output register had emptied after the
 last push. A new frame raises BUSY before its first push. The claim holds
 with no cycle to spare. A second register stage on the level would show
