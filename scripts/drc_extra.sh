@@ -8,7 +8,8 @@ set -uo pipefail
 # The sign-off command leaves the kit's extra DRC rules out of a release
 # run of this size. Its drc check without the release bars runs them, for
 # 35 to 50 minutes a layout, so the runs go in the background while the
-# other sign-off steps go on, and a later step collects them.
+# other sign-off steps go on, and a later step collects them. Six at once
+# beside a sign-off run and the background benches ran out of memory.
 #   drc_extra.sh start NAME...   one run per sign-off configuration
 #   drc_extra.sh wait NAME...    fails unless each run ended with exit 0
 out=build/signoff
@@ -20,15 +21,30 @@ shift || true
 case $action in
 
 start)
+    # At most DRC_EXTRA_JOBS runs at a time, each holding a slot lock, so
+    # that the runs beside the sign-off steps stay within the memory
     mkdir -p $out/drc-extra
+    jobs=${DRC_EXTRA_JOBS:-2}
     for name in "$@"; do
         config=signoff/$name.toml
         [ -f "$config" ] || { echo "drc-extra: no configuration $config"; exit 2; }
         rm -f $out/drc-extra/$name.rc $out/drc-extra/$name.pid
-        setsid bash -c "signoff run $config --only drc --out $out/drc-extra-$name \
-            > $out/drc-extra/$name.log 2>&1; echo \$? > $out/drc-extra/$name.rc" < /dev/null > /dev/null 2>&1 &
+        setsid bash -c '
+            jobs=$1 name=$2 config=$3 out=$4
+            while :; do
+                for slot in $(seq 1 "$jobs"); do
+                    exec 9> "$out/drc-extra/slot$slot.lock"
+                    if flock -n 9; then
+                        signoff run "$config" --only drc --out "$out/drc-extra-$name" > "$out/drc-extra/$name.log" 2>&1
+                        echo $? > "$out/drc-extra/$name.rc"
+                        exit 0
+                    fi
+                    exec 9>&-
+                done
+                sleep 30
+            done' drc-extra "$jobs" "$name" "$config" "$out" < /dev/null > /dev/null 2>&1 &
         echo $! > $out/drc-extra/$name.pid
-        echo "drc-extra: $name started ($config, output in $out/drc-extra-$name)"
+        echo "drc-extra: $name queued ($config, at most $jobs at a time, output in $out/drc-extra-$name)"
     done
     ;;
 
