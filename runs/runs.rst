@@ -77,6 +77,12 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 33    2026-12-22 04:39 881f341  final fmetal +0.914  0      +0.097  \-       0     563,192 um2 (55.7 %)   `33_fmetal_layout.rst`
 33    2026-12-22 04:52 840000a  final fmetal +0.914  0      +0.097  \-       0     563,192 um2 (55.7 %)   `33_fmetal_layout.rst`
 34    2026-12-22 05:54 7f0c2f9  record fmet. +0.916  0      +0.106  \-       \-    563,192 um2 (55.7 %)   `34_fmetal_signoff.rst`
+35    2026-12-22 14:10 365e74a  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `35_release.rst`
+35    2026-12-22 14:10 365e74a  release fin. +0.916  0      +0.106  0        0     563,192 um2 (55.7 %)   `35_release.rst`
+35    2026-12-22 14:10 365e74a  release 150  +0.093  0      +0.068  0        0     567,307 um2 (55.8 %)   `35_release.rst`
+35    2026-12-22 14:10 365e74a  release sp   +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `35_release.rst`
+35    2026-12-22 14:10 365e74a  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `35_release.rst`
+35    2026-12-22 14:10 365e74a  release fme. +0.916  0      +0.106  \-       0     563,192 um2 (55.7 %)   `35_release.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 33's rows are the flow's own report after the change's stage, the
@@ -116,9 +122,10 @@ trial, its layout and its sign-off groups with the record rows), run
 to 31 of the single-port derivative (its floorplan trial, its layout
 with its first whole sign-off, and its record rows, power while waiting,
 extra DRC rules, benches and second whole sign-off), run 32 of all
-five layouts with the final's wait configuration, and runs 33 and 34 of
+five layouts with the final's wait configuration, runs 33 and 34 of
 the fmetal revision (its metal-only change, and its sign-off groups with
-the record rows of both windows).
+the record rows of both windows), and run 35 of all six layouts with the
+wait configurations of the final and the fmetal revision.
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.
