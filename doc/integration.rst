@@ -638,7 +638,8 @@ result frame (section 3).
 
 The change runs the ``clk`` spare gate, whose subtree of 43 buffers and
 72 spare flip-flops had been held off. The following table gives the
-power of both windows of section 11 against the final's (run 34).
+power of both windows of section 11 against the final's (run 34, and the
+release run of release 1.6, run 35, with the same figures).
 
 ============ =================================================== ============= ===============
 Window       Activity                                            Final         fmetal revision
@@ -648,7 +649,10 @@ waiting      2,000 cycles between frames, both clocks running    2.433 mW      3
 ============ =================================================== ============= ===============
 
 The opened subtree costs about 1.3 mW in each window. Release 1.3's goals
-(52.185 mW and 6.523 mW) hold, so the gate has no functional enable.
+(52.185 mW and 6.523 mW) hold, so the gate has no functional enable. The
+static IR drop of the computing window is 0.134 % on VDD and 0.075 % on
+VSS, as in the final, and 0.077 % and 0.045 % in the waiting window
+(run 35).
 
 14.4 Other revisions
 --------------------

@@ -1951,7 +1951,8 @@ copies.
 ------------
 
 The following table gives the revision against the final of release 1.3
-(run 34, the sign-off runs of the computing and waiting windows). The
+(run 34, the sign-off runs of the computing and waiting windows; the
+release run of release 1.6, run 35, gave the same figures). The
 change's paths are those that start or end at the level register or end
 at read data bits 3 and 4 or at the spare gate's enable register
 (``make REVISION=fmetal eco-slack``).

@@ -20,60 +20,69 @@ the final's function and cycle counts, ID 0x15E0_7D07, and the port budgets kept
 quarter more MAC throughput. Release 1.5 adds a single-port derivative of the final revision for
 the chip's cost-down version, a fifth layout with single-port history banks in its own
 2013 x 1342 um outline (29.7 % less area), the final's function and cycle counts at 120 MHz and
-ID 0x15E1_7C07.
+ID 0x15E1_7C07. Release 1.6 adds the fmetal revision, a sixth layout: the final revision with
+STATUS bit 4 DRAINED, a registered level that is 1 only when no result beat is left in the block,
+so that one STATUS read shows that a stopped stream has drained, and ID bit 3 (0x15E0_7C0F). It is
+a metal-only change of the final's routed layout on 23 of its spare cells, among them a spare
+flip-flop behind the spare clock gate that the change opens.
 
-![Routed block, single-port derivative of release 1.5](runs/iseo_tcn_sp_route.png)
+![Nets of the fmetal revision's metal-only change, release 1.6](runs/iseo_tcn_fmetal_change.png)
 
-The figures below are those of the release run of release 1.5 (run 32), which equal those of
-release 1.4's release run (run 28) for the first four layouts and of the derivative's sign-off runs
-(runs 30 and 31) for the fifth. The base and metal layouts are those of release 1.1, the final's that of release 1.3 and the grade's that of release
-1.4, each held to its GDS by a committed digest, so their figures equal runs 17, 20, 24 and 28.
-The final's power is given over two windows of the workload run, against release 1.2's final over
-the same windows (run 21). The grade's and the derivative's power is given over the same windows
-and carries no target.
+The figures below are those of the release run of release 1.6 (run 35), which equal those of
+release 1.5's release run (run 32) for the first five layouts and of the fmetal revision's sign-off
+groups (run 34) for the sixth. The base and metal layouts are those of release 1.1, the final's
+that of release 1.3, the grade's that of release 1.4 and the derivative's that of release 1.5,
+each held to its GDS by a committed digest, so their figures equal runs 17, 20, 24, 28 and 32.
+The final's and the fmetal revision's power is given over two windows of the workload run, against
+release 1.2's final over the same windows (run 21). The grade's and the derivative's power is
+given over the same windows and carries no target.
 
-| Target | Specification | Base | Final | Metal | Final, 150 MHz grade | Single-port derivative |
-|---|---|---|---|---|---|---|
-| Power while computing, frames 8 to 23 of the workload | at least 5 % below release 1.2's 54.932 mW (goal 52.185 mW) | | 48.556 mW, 11.6 % below | | 60.445 mW at 150 MHz, no target | 47.793 mW, no target (final 48.556 mW) |
-| Power while waiting, 2,000 cycles between frames, both clocks running | at least 50 % below release 1.2's 13.047 mW (goal 6.523 mW) | | 2.433 mW, 81.4 % below (an estimate: the SRAM models give no power while deselected) | | 3.044 mW at 150 MHz, no target (the same estimate) | 2.304 mW, no target (final 2.433 mW; the same estimate) |
-| Core clock, setup at the slow corner | 120 MHz (150 MHz for the grade), 0.25 ns uncertainty, 5 % OCV | +0.906 ns (reset input aresetn), TNS 0 | +0.916 ns (reset input aresetn), TNS 0 | +0.715 ns (read data bit 2, through the change), TNS 0 | +0.093 ns at 150 MHz (feature input feat_data[22], its register at the pin), TNS 0 | +0.919 ns (reset input aresetn), TNS 0 |
-| Setup at the typical and fast corners | positive | +1.315, +1.551 ns | +1.323, +1.556 ns | +1.315, +1.551 ns | +0.460, +0.659 ns | +1.325, +1.558 ns |
-| Hold at the slow, typical and fast corners | 0.05 ns uncertainty | +0.197, +0.118, +0.060 ns | +0.241, +0.170, +0.106 ns | +0.197, +0.118, +0.060 ns, no thinner than the base's | +0.275, +0.150, +0.068 ns | +0.205, +0.143, +0.091 ns |
-| SRAM lead at the capture registers (grade, derivative) | derated lead at least the read's shortfall plus margin, 1.1 ns (grade), or the final's worst less 0.14 ns, 0.36 ns (derivative), at every capture register | | | | 1.140 ns at the worst of 384 registers, nominal 1.462 ns (routed, `make REVISION=150 clock-report`) | 0.450 ns at the worst of 384 registers; nominal 0.700 ns (routed, `make REVISION=sp clock-report`) |
-| Paths of the metal change, every mode and corner | positive, hold no thinner than the base's | | | setup +0.715 ns or more, hold +0.168 ns or more (`make eco-slack`) |  |  |
-| AXI4-Lite clock | clk divided by two, synchronous | timed with clk as related clocks; routed aclk register mean -0.030 ns from the clk register mean | the same; -0.005 ns | the same; -0.027 ns | 75 MHz, timed with clk as related clocks; routed aclk register mean +0.050 ns from the clk register mean | timed with clk as related clocks; routed aclk register mean -0.020 ns from the clk register mean |
-| Modes | func, and shift at 25 MHz | both timed at three corners; shift setup +17.272 ns | the same; +17.444 ns | the same; +16.107 ns | the same; shift setup +17.668 ns | the same; shift setup +16.582 ns |
-| Port budgets | feature 5.4 ns, result and irq 3.75 ns, AXI 6.7 ns, scan 16 ns | met in the sdc, slack and clock checks | the same | the same | the same budgets in ns, 1.27 ns inside on the feature ports; met in the sdc, slack and clock checks | met in the sdc, slack and clock checks |
-| Outline | 3:2, 51 % starting utilization on the base netlist | 2400 x 1600 um; 54.8 % routed with spares | the base's outline, pins, macros and straps (`make compare-layouts`); 55.7 % routed | the base's layout: 0 cells added, moved or removed, base layers, outline and pins frozen | the base's outline, pins, macros and straps (`make compare-layouts-150`); 55.8 % routed | 2013 x 1342 um, starting at 50.93 % on the base netlist with its own macros (locked goals met); 57.5 % routed |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2 | the same | the change on Metal1 to Metal4 and Via1 to Via3 only (`make compare-masks`) | the same | the same |
-| Static IR drop | within 3 % per rail | VDD 0.083 %, VSS 0.061 % at 23.37 mW | VDD 0.134 %, VSS 0.075 % at 48.56 mW, the computing window | VDD 0.083 %, VSS 0.061 % at 23.39 mW | VDD 0.089 %, VSS 0.085 % at 60.44 mW, the computing window at 150 MHz | VDD 0.064 %, VSS 0.075 % at 47.79 mW, the computing window |
-| Latency, last tap read to history write | at most 12 cycles | 10 cycles on all 1,680 channels (`make latency-probe`) | 11 cycles on all 1,680 channels, with and without residual layers | 10 cycles on all 1,680 channels | 11 cycles on all 1,680 channels, with and without residual layers (`make latency-probe-150`) | 11 cycles on all 1,680 channels, with and without residual layers (`make latency-probe-sp`) |
-| Single-port history banks (derivative) | no read and write of one bank at one edge, read enable low on every write | | | | | the wrapper's assertion in every RTL run and the macro model's pin check in every netlist run pass; the closest cases are all reached, the layer change and the frame copy with one edge between write and read (`make REVISION=sp bench-sp-collision`) |
-| Sustained MAC occupancy | at least 90 % | 95.1 % | 94.9 %, RESIDUAL set on layer 0 | 95.1 % | 94.9 % at 150 MHz, RESIDUAL set on layer 0 | 94.9 %, RESIDUAL set on layer 0 |
-| Size | about 30,000 cells, 32,500 after the drop | 21,529 synthesized cells; 648 spare cells in 36 clusters, every cell within 194.3 um of one | 22,987 synthesized cells; 666 spare cells in 37 clusters, within 192.5 um, the 74 spare flip-flops behind two held-off clock gates | 21,450 cells in the resynthesized netlist; the change takes 56 gates, 18 buffers and 4 flip-flops from spares | 22,918 synthesized cells; 684 spare cells in 38 clusters, within 193.8 um, the 76 spare flip-flops behind two held-off clock gates | 23,135 synthesized cells; 630 spare cells in 35 clusters, within 194.4 um, the 70 spare flip-flops behind two held-off clock gates |
-| DRC, LVS, antennas | clean | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 |
-| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 %, 98.47 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 (27 of 30 in run 24, before the bench timed the engine start and stop) | 99.32 %, 98.52 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 | 99.38 %, 98.62 %; 28 of 30 and 20 of 20 |
-| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 30 passed |
+| Target | Specification | Base | Final | Metal | Final, 150 MHz grade | Single-port derivative | fmetal: final with DRAINED, metal-only |
+|---|---|---|---|---|---|---|---|
+| Power while computing, frames 8 to 23 of the workload | at least 5 % below release 1.2's 54.932 mW (goal 52.185 mW) | | 48.556 mW, 11.6 % below | | 60.445 mW at 150 MHz, no target | 47.793 mW, no target (final 48.556 mW) | 49.855 mW, 9.2 % below (final 48.556 mW; +1.299 mW for the opened spare subtree) |
+| Power while waiting, 2,000 cycles between frames, both clocks running | at least 50 % below release 1.2's 13.047 mW (goal 6.523 mW) | | 2.433 mW, 81.4 % below (an estimate: the SRAM models give no power while deselected) | | 3.044 mW at 150 MHz, no target (the same estimate) | 2.304 mW, no target (final 2.433 mW; the same estimate) | 3.726 mW, 71.4 % below (final 2.433 mW; +1.293 mW; the same estimate) |
+| Core clock, setup at the slow corner | 120 MHz (150 MHz for the grade), 0.25 ns uncertainty, 5 % OCV | +0.906 ns (reset input aresetn), TNS 0 | +0.916 ns (reset input aresetn), TNS 0 | +0.715 ns (read data bit 2, through the change), TNS 0 | +0.093 ns at 150 MHz (feature input feat_data[22], its register at the pin), TNS 0 | +0.919 ns (reset input aresetn), TNS 0 | +0.916 ns (reset input aresetn), TNS 0 |
+| Setup at the typical and fast corners | positive | +1.315, +1.551 ns | +1.323, +1.556 ns | +1.315, +1.551 ns | +0.460, +0.659 ns | +1.325, +1.558 ns | +1.323, +1.556 ns |
+| Hold at the slow, typical and fast corners | 0.05 ns uncertainty | +0.197, +0.118, +0.060 ns | +0.241, +0.170, +0.106 ns | +0.197, +0.118, +0.060 ns, no thinner than the base's | +0.275, +0.150, +0.068 ns | +0.205, +0.143, +0.091 ns | +0.241, +0.170, +0.106 ns, no thinner than the final's |
+| SRAM lead at the capture registers (grade, derivative) | derated lead at least the read's shortfall plus margin, 1.1 ns (grade), or the final's worst less 0.14 ns, 0.36 ns (derivative), at every capture register | | | | 1.140 ns at the worst of 384 registers, nominal 1.462 ns (routed, `make REVISION=150 clock-report`) | 0.450 ns at the worst of 384 registers; nominal 0.700 ns (routed, `make REVISION=sp clock-report`) | |
+| Paths of the metal change, every mode and corner | positive, hold no thinner than the base's (the final's for fmetal) | | | setup +0.715 ns or more, hold +0.168 ns or more (`make eco-slack`) |  |  | setup +1.356 ns or more, hold +0.171 ns or more; level register D +4.953 ns (slow), +0.171 ns (fast) (`make REVISION=fmetal eco-slack`) |
+| AXI4-Lite clock | clk divided by two, synchronous | timed with clk as related clocks; routed aclk register mean -0.030 ns from the clk register mean | the same; -0.005 ns | the same; -0.027 ns | 75 MHz, timed with clk as related clocks; routed aclk register mean +0.050 ns from the clk register mean | timed with clk as related clocks; routed aclk register mean -0.020 ns from the clk register mean | the final's clock tree unchanged; -0.006 ns |
+| Modes | func, and shift at 25 MHz | both timed at three corners; shift setup +17.272 ns | the same; +17.444 ns | the same; +16.107 ns | the same; shift setup +17.668 ns | the same; shift setup +16.582 ns | the same; shift setup +17.203 ns (through the change's read data bit 4) |
+| Port budgets | feature 5.4 ns, result and irq 3.75 ns, AXI 6.7 ns, scan 16 ns | met in the sdc, slack and clock checks | the same | the same | the same budgets in ns, 1.27 ns inside on the feature ports; met in the sdc, slack and clock checks | met in the sdc, slack and clock checks | the same |
+| Outline | 3:2, 51 % starting utilization on the base netlist | 2400 x 1600 um; 54.8 % routed with spares | the base's outline, pins, macros and straps (`make compare-layouts`); 55.7 % routed | the base's layout: 0 cells added, moved or removed, base layers, outline and pins frozen | the base's outline, pins, macros and straps (`make compare-layouts-150`); 55.8 % routed | 2013 x 1342 um, starting at 50.93 % on the base netlist with its own macros (locked goals met); 57.5 % routed | the final's layout: 0 cells added, moved, removed or renamed; base layers, outline and pins frozen (`make compare-masks-fmetal`) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2 | the same | the change on Metal1 to Metal4 and Via1 to Via3 only (`make compare-masks`) | the same | the same | the change on Metal1 to Metal4 and Via1 to Via3 only; every other layer equal to release 1.3's final (`make compare-masks-fmetal`) |
+| Static IR drop | within 3 % per rail | VDD 0.083 %, VSS 0.061 % at 23.37 mW | VDD 0.134 %, VSS 0.075 % at 48.56 mW, the computing window | VDD 0.083 %, VSS 0.061 % at 23.39 mW | VDD 0.089 %, VSS 0.085 % at 60.44 mW, the computing window at 150 MHz | VDD 0.064 %, VSS 0.075 % at 47.79 mW, the computing window | VDD 0.134 %, VSS 0.075 % at 49.86 mW, the computing window |
+| Latency, last tap read to history write | at most 12 cycles | 10 cycles on all 1,680 channels (`make latency-probe`) | 11 cycles on all 1,680 channels, with and without residual layers | 10 cycles on all 1,680 channels | 11 cycles on all 1,680 channels, with and without residual layers (`make latency-probe-150`) | 11 cycles on all 1,680 channels, with and without residual layers (`make latency-probe-sp`) | 11 cycles on all 1,680 channels, with and without residual layers (`make latency-probe-fmetal`) |
+| Single-port history banks (derivative) | no read and write of one bank at one edge, read enable low on every write | | | | | the wrapper's assertion in every RTL run and the macro model's pin check in every netlist run pass; the closest cases are all reached, the layer change and the frame copy with one edge between write and read (`make REVISION=sp bench-sp-collision`) | |
+| STATUS bit 4 DRAINED (fmetal) | read-only, reset 1, 1 only when no result beat is in the FIFO or the output register; ID bit 3 | | | | | | checked against the model at every STATUS read in every bench run, the closest cases counted (`make REVISION=fmetal bench`); the level monitor on the RTL (`make bench-fmetal-drained`); five broken copies caught (`make bench-fmetal-bad`) |
+| Sustained MAC occupancy | at least 90 % | 95.1 % | 94.9 %, RESIDUAL set on layer 0 | 95.1 % | 94.9 % at 150 MHz, RESIDUAL set on layer 0 | 94.9 %, RESIDUAL set on layer 0 | 94.9 %, RESIDUAL set on layer 0 |
+| Size | about 30,000 cells, 32,500 after the drop | 21,529 synthesized cells; 648 spare cells in 36 clusters, every cell within 194.3 um of one | 22,987 synthesized cells; 666 spare cells in 37 clusters, within 192.5 um, the 74 spare flip-flops behind two held-off clock gates | 21,450 cells in the resynthesized netlist; the change takes 56 gates, 18 buffers and 4 flip-flops from spares | 22,918 synthesized cells; 684 spare cells in 38 clusters, within 193.8 um, the 76 spare flip-flops behind two held-off clock gates | 23,135 synthesized cells; 630 spare cells in 35 clusters, within 194.4 um, the 70 spare flip-flops behind two held-off clock gates | the final's cells and spares; the change takes 21 gates, 1 flip-flop and 1 tie-high from 11 clusters (estimate about 19 cells); a cluster with all its spares free within 425.9 um of every cell, a cluster within 192.5 um |
+| DRC, LVS, antennas | clean | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 | 0, clean, 0; the kit's extra rules 0 |
+| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 99.30 %, 98.47 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 (27 of 30 in run 24, before the bench timed the engine start and stop) | 99.32 %, 98.52 %; 28 of 30 and 20 of 20 | 99.38 %, 98.61 %; 28 of 30 and 20 of 20 | 99.38 %, 98.62 %; 28 of 30 and 20 of 20 | 99.38 %, 98.62 %; 28 of 30 and 20 of 20 |
+| Sign-off | SIGNOFF PASS under the release bars | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 30 passed | PASS, 31 passed; wait configuration PASS, 31 passed |
 
-**Release 1.5** is commit 046a525. One run of `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of that commit rebuilt the five layouts, found the base and metal GDS equal to
-release 1.1's, the final's to release 1.3's and the grade's to release 1.4's, and ended with
-SIGNOFF PASS under the release bars on each layout and on the final's wait configuration, with the
-kit's extra DRC rules, the project's own checks, the layout and mask comparisons, the collision
-monitor and the broken-copy benches passing, 85 of 85 steps in 156 minutes (run 32,
-`runs/32_release.rst`). A first start of that run on commit 5ae212c was stopped and started again
-(run 32 gives the reason). The hand-off views of all five layouts were built from run 32 and passed
-their 47 checks each. In this release the single-port derivative closes in its own outline on the
-final's RTL with only the history wrapper and the ID changed: the capture registers and ties stand
-in the pin channels, the register file in the central column, and the SRAM lead keeps the final's
-0.7 ns, bounded at every capture register from the weight banks (Iseo-TCN design specification,
-section 19, and runs 29 to 31). The final's engine gate monitor now has broken copies that move
-each table edge on their own, and the grade's GDS is held to release 1.4's digest. The commits
-after 046a525 add records, documents and README text. None of them changes a design source, a
-constraint or a layout script. The derivative's GDS is now held to a digest of release 1.5's
-(`eco/release_1_5_masks.json`, `make compare-release-sp`), written from a clean build of 046a525
-by `make signoff`.
+**Release 1.6** is commit 365e74a. One run of `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of that commit rebuilt the six layouts, found the base and metal GDS equal to
+release 1.1's, the final's to release 1.3's, the grade's to release 1.4's and the derivative's to
+release 1.5's, found every layer of the fmetal GDS outside Metal1 to Metal4 and Via1 to Via3 equal
+to release 1.3's final with no cell added, moved, removed or renamed, and ended with SIGNOFF PASS
+under the release bars on each layout and on the wait configurations of the final and the fmetal
+revision, with the kit's extra DRC rules, the project's own checks, the layout and mask
+comparisons, the monitors and the broken-copy benches passing, 112 of 112 steps in 93 minutes
+(run 35, `runs/35_release.rst`). Two earlier starts did not finish: the first ran out of memory
+with six extra DRC runs beside the base's sign-off run, which commit 365e74a limits to two at a
+time, and the second ended with the working session (run 35 gives both). The hand-off views of
+all six layouts were built from run 35 and passed their 47 checks each. In this release the fmetal
+revision adds DRAINED to the final with every cell of the final's layout in its place: the change
+takes 21 gates, 1 flip-flop and 1 tie-high from 11 spare clusters and adds 9,720 um of wire on
+Metal1 to Metal4, its paths have setup +1.356 ns or more and hold +0.171 ns or more, and the
+opened spare subtree costs 1.30 mW, within release 1.3's power goals (Iseo-TCN design
+specification, section 20, and runs 33 to 35). The commits after 365e74a add records, documents
+and README text. None of them changes a design source, a constraint or a layout script.
 
+- Release 1.5 is commit 046a525 (run 32): the single-port derivative of the final revision, 85 of
+  85 steps of its release run; its GDS is held to a digest of release 1.5's
+  (`eco/release_1_5_masks.json`, `make compare-release-sp`), written from a clean build of 046a525.
 - Release 1.4 is commit c066310 (run 28): the 150 MHz grade of the final revision.
 - Release 1.3 is commit bcf74f7 (run 24): the final revision's power while computing and waiting.
 - Release 1.2 is commit 3b82a9b (run 20): the final revision with RESULTS_SENT.
@@ -84,6 +93,11 @@ The open points are listed below. None is held open by the sign-off command.
 
 | Open point | Where |
 |---|---|
+| The project's own equivalence run on the fmetal revision's routed netlist (`make REVISION=fmetal equiv`) ends inconclusive: it finds no relation between the registers, and among the registers without a partner it names the final layout's second SRAM clock gate. The routed netlist is held to the RTL by the sign-off command's rtl and equiv checks (348 of 17,786 compare points on random cycles) and the synthesized netlist of the patched RTL by the project's equivalence run (`make REVISION=fmetal equiv-synth`). | runs 33 and 35 |
+| After the fmetal change the nearest spare cluster with all its spares free can be 425.9 um from a cell; the spare distance check, which counts every cluster, still finds one within 192.5 um. | Iseo-TCN design specification, section 20.5 |
+| DRAINED at 1 while the core reset is held is checked only by the level monitor (`make bench-fmetal-drained`), which runs on the RTL only; the broken copy with reset value 0 is caught by the monitor, not by the bench's STATUS reads. | Iseo-TCN design review, section 13 |
+| The fmetal revision opens the `clk` spare gate, so its subtree of 43 buffers and 72 spare flip-flops runs in both windows: 1.30 mW while computing and 1.29 mW while waiting above the final. No functional enable was added, since both goals hold. | Iseo-TCN design specification, section 20.5 |
+| The fmetal change's worst setup path is +1.356 ns, through an existing path into read data bit 3; its level register's D has +4.953 ns. The change takes 23 spares against an estimate of about 19. | Iseo-TCN design specification, sections 20.4 and 20.5 |
 | In the derivative's netlist runs the history macro's model checks only that read and write enable never reach the macro together. The wrapper holds read enable low on a write, so a read and a write that met at its inputs would reach the macro as the write alone, and in a netlist run only the bench's result checks would see the lost read (shown on a broken copy). The wrapper's own assertion, which sees the meeting, is active in the RTL runs only, since synthesis drops it. | Iseo-TCN design specification, section 19.2, run 31 |
 | The derivative's schedule has no spare edge at a layer change or after the frame copy: the first read follows the last write by one edge in every run. ENABLE during stopping arose once, in the ordering run. | Iseo-TCN design specification, section 19.3 |
 | The derivative's channel rows hold, besides the capture registers and ties, one spare cluster each and, after they are opened again, 403 to 486 um2 of repair buffers and 214 to 348 um2 of write-back cells at their mouths. | run 29 |
@@ -96,9 +110,9 @@ The open points are listed below. None is held open by the sign-off command.
 | The layout repeats the engine gate as a second cell on the SRAM branch, with the same enable; the specification's one gate is two cells in each gated layout. | Iseo-TCN design specification, sections 17.3 and 18.3 |
 | Power measures of release 1.3 were judged on routed layouts only, because the power group needs routed nets. Sizing for power and a shallower tree were not tried. | run 22 |
 | The engine gate stays open for the pipeline drain while the sequencer's gap counter has not saturated: 15 cycles against a drain of 13, in the final and the grade. A deeper pipeline would need that term again. | Iseo-TCN interface, section 7.5.1 |
-| RESULTS_SENT is exact for the last frame only when the event of the frames before was cleared before the last pass ended. | Iseo-TCN integration notes, section 10.2 |
+| RESULTS_SENT is exact for the last frame only when the event of the frames before was cleared before the last pass ended. The fmetal revision's DRAINED closes this for parts with ID bit 3; the final, the grade and the derivative take the level only at their next RTL release. | Iseo-TCN integration notes, sections 10.2 and 14 |
 | A bench copy whose pending flag is set by FRAME_DONE passes every run; it is argued to behave alike, not proved. Nor is the event's distance of two cycles from FRAME_DONE checked on its own. | Iseo-TCN design review, section 8 (F7) |
-| Two mutants survive in the base and metal revisions. Their proofs ran on the base RTL only. Compare points on random cycles: 348 (base), 350 (final), 351 (grade), 349 (metal), 350 (derivative). | Iseo-TCN design review, section 6, and runs 28 and 30 |
+| Two mutants survive in the base and metal revisions. Their proofs ran on the base RTL only. Compare points on random cycles: 348 (base), 350 (final), 351 (grade), 349 (metal), 350 (derivative), 348 (fmetal). | Iseo-TCN design review, section 6, and runs 28, 30 and 35 |
 | Not checked by sign-off: SRAM insides (black boxes), density (the chip's fill step), dynamic IR drop. | run 28, and Iseo-TCN integration notes, section 6 |
 | The final's setup is bound by the reset inputs through a hold delay cell of 0.62 ns at each first stage. | run 24 |
 | 35 to 38 spare clusters against the plan's about 20, and a metal change of 56 gates and 18 buffers against 25 to 30 gates. The 200 um reach of the final, the grade and the derivative rests on closed row area (192.5, 193.8 and 194.4 um); the derivative's spare step leaves out cells that its first placement puts in a macro halo. | runs 15, 16, 24, 27 and 29 |
