@@ -146,10 +146,12 @@ engine gate monitor with its broken copies on the final and the derivative, the 
 collision monitor, the kept-net checks of the routed DEFs,
 the scan shift with the clock gates closed, the spare gate checks and the derated SRAM lead of
 the grade and the derivative, with their broken copies, the kit's extra DRC rules and the
-sign-off command's whole runs, the final's wait configuration among them. `.ci/run` passed its
-40 steps in a fresh clone with an empty HOME in 17 min 55 s at commit ef813ab, alone on the
-machine, and in 24 min 15 s at commit f15fec1 beside the derivative's sign-off runs, extra DRC
-rules and broken-copy benches. Release 1.4's CI took 16 min 37 s alone for 36 steps.
+sign-off command's whole runs, the wait configurations of the final and the fmetal revision among
+them. `.ci/run` passed its 39 steps in a fresh clone of commit 365e74a with an empty HOME in
+13 min 49 s, alone on the machine, on the day of release 1.6's release run, whose steps ran about
+twice as fast as release 1.5's (run 35). Before the derivative's layout steps left CI and the
+fmetal revision's function steps (225 s of this run) joined it, CI passed 40 steps in 17 min 55 s
+at commit ef813ab, alone on the machine.
 
 `make REVISION=final TARGET`, `make REVISION=metal TARGET`, `make REVISION=150 TARGET`, `make
 REVISION=sp TARGET` and `make REVISION=fmetal TARGET` run a target on the final or the metal
