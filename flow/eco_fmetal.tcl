@@ -1,6 +1,6 @@
 # ====================================================================
 # eco_fmetal.tcl
-# Drained level mapped onto the final layout's spares
+# Drained level and its gate enable on the final's spares
 # ====================================================================
 
 read_db $::env(ECO_ODB)
@@ -103,6 +103,11 @@ foreach bit {0 1 2 3 4} {
   flop_q read_pointer$bit  "u_writeback.read_pointer\\\[$bit\\\]\$*"
 }
 flop_q request_write {u_axi_slave.request_write$*}
+
+# The push strobe is not a net of the netlist. The write pointer's bit 0
+# changes exactly at a push, so its D against its Q gives the strobe.
+set pointer0_flop [find_inst {u_writeback.write_pointer\[0\]$*}]
+dict set signals write_pointer0_next [pin_net $pointer0_flop D]
 
 # Select terms that the final's RTL keeps by name for such a change
 foreach name {access_ok hit_id hit_status} {
@@ -368,14 +373,21 @@ set regs_home [center $rdata4_flop]
 set crossing [distance [center $level_flop] $regs_home]
 puts "eco_fmetal: read data register [um $crossing] um from the level register"
 
+set enable_home [center $enable_flop]
+set pointer0_home [center $pointer0_flop]
+set enable_crossing [distance $fifo_home $enable_home]
+puts "eco_fmetal: gate enable register [um $enable_crossing] um from the FIFO's registers"
+
 # ====================================================================
 # The change as gates
 # ====================================================================
 
 # Output, function, inputs (in the cell's pin order: A B, A1 A2 B1, or
 # A0 A1 S) and home: "fifo" beside the FIFO's registers, "regs" beside
-# the read data registers, or a fraction of the way from the level
-# register to them for repeaters.
+# the read data registers, "pointer0" beside the write pointer's bit 0,
+# or for repeaters a fraction of the way from the level register to the
+# read data registers, or "enable" and a fraction of the way from the
+# FIFO's registers to the gate's enable register.
 set gates {
   differ0       xor2  {write_pointer0 read_pointer0}  fifo
   differ1       xor2  {write_pointer1 read_pointer1}  fifo
@@ -389,6 +401,16 @@ set gates {
   inside_next   nand2 {same03 idle4}                  fifo
 }
 
+# The push strobe is the write pointer's bit 0 D against its Q. The XOR
+# spares of the cluster beside that flip-flop serve the level's compare,
+# and the next free XOR is over 500 um away, so the strobe is built there
+# as NOT (both OR neither) from a NOR and an AND-OR-invert.
+lappend gates {*}{
+  push_neither  nor2  {write_pointer0 write_pointer0_next} pointer0
+  push          a21oi {write_pointer0 write_pointer0_next push_neither} pointer0
+  demand        or2   {push inside_next}              fifo
+}
+
 # Long crossings go through spare buffers spaced along the way
 set repeat_um 600
 set repeaters [expr {int($crossing / double($dbu) / $repeat_um)}]
@@ -398,6 +420,18 @@ for {set index 1} {$index <= $repeaters} {incr index} {
   set previous inside_$index
 }
 set inside_far $previous
+
+# The gate enable's cells are placed after the level's, whose places
+# they do not move
+set enable_gates {push_neither push demand}
+set repeaters [expr {int($enable_crossing / double($dbu) / $repeat_um)}]
+set previous demand
+for {set index 1} {$index <= $repeaters} {incr index} {
+  lappend gates demand_$index buf [list $previous] [list enable [expr {double($index) / ($repeaters + 1)}]]
+  lappend enable_gates demand_$index
+  set previous demand_$index
+}
+set demand_far $previous
 
 lappend gates {*}[subst {
   status_ok_n   nand2 {access_ok hit_status}          regs
@@ -412,8 +446,9 @@ lappend gates {*}[subst {
 # Register, D, the flip-flop's own cell
 set flops [list inside inside_next $level_flop]
 
-# Flip-flop D pins that take the new values
-set widened [list $rdata3_flop rdata3_next $rdata4_flop rdata4_next]
+# Flip-flop D pins that take the new values. The gate's enable register
+# leaves its tie-low.
+set widened [list $rdata3_flop rdata3_next $rdata4_flop rdata4_next $enable_flop $demand_far]
 
 # ====================================================================
 # Mapping
@@ -453,15 +488,26 @@ proc home_point {home} {
   if {$home eq "regs"} {
     return $::regs_home
   }
-  lassign [center $::level_flop] x0 y0
-  lassign $::regs_home x1 y1
-  return [list [expr {round($x0 + $home * ($x1 - $x0))}] [expr {round($y0 + $home * ($y1 - $y0))}]]
+  if {$home eq "pointer0"} {
+    return $::pointer0_home
+  }
+  if {[lindex $home 0] eq "enable"} {
+    lassign $::fifo_home x0 y0
+    lassign $::enable_home x1 y1
+    set share [lindex $home 1]
+  } else {
+    lassign [center $::level_flop] x0 y0
+    lassign $::regs_home x1 y1
+    set share $home
+  }
+  return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
 }
 
 # Anchor of a gate on the second pass: its inputs and its loads. A
-# repeater keeps its place on the way.
+# repeater keeps its place on the way, and so does the push strobe's XOR
+# beside the write pointer.
 proc anchor {name inputs home} {
-  if {[string is double -strict $home]} {
+  if {[string is double -strict $home] || [lindex $home 0] eq "enable" || $home eq "pointer0"} {
     return [home_point $home]
   }
   set points {}
@@ -471,6 +517,9 @@ proc anchor {name inputs home} {
     }
   }
   foreach {output function loads where} $::gates {
+    if {$output in $::enable_gates && $name ni $::enable_gates} {
+      continue
+    }
     if {$name in $loads && [dict exists $::place $output]} {
       lappend points [dict get $::place $output]
     }
@@ -652,16 +701,6 @@ foreach {inst output} $widened {
   rewire $inst D [signal $output]
 }
 
-# The spare gate's enable register loads 1 from a spare tie-high, the
-# nearest one, in place of its own tie-low
-lassign [nearest tiehi [center $enable_flop]] tie tie_distance
-if {$tie eq ""} {
-  error "eco_fmetal: no free spare tie-high"
-}
-take tiehi $tie
-rewire $enable_flop D [output_net $tie]
-lappend mapping [list enable_high tiehi [$tie getName] [[$tie getMaster] getName] [um $tie_distance]]
-
 # No changed net may drive more loads than the constraints allow
 set crowded {}
 dict for {name net} [dict merge $changed [dict map {name pins} $gained {$block findNet $name}]] {
@@ -751,5 +790,5 @@ foreach row $mapping {
 }
 close $channel
 
-puts "eco_fmetal: [expr {[llength $gates] / 4}] gates, 1 register, 1 tie, [llength $changed_names] nets to route, [dict size $gained] nets of the final with new branches"
+puts "eco_fmetal: [expr {[llength $gates] / 4}] gates, 1 register, [llength $changed_names] nets to route, [dict size $gained] nets of the final with new branches"
 write_def $::env(ECO_DEF)
