@@ -98,10 +98,15 @@ PLACE_HOOKS     =
 PLACED_DB         = $(RESULTS)/6_final.odb
 GLOBAL_PLACE_DB   = $(RESULTS)/6_final.odb
 SCAN_CHAIN_REPORT = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/final/scan_chains.txt
-# The change runs the clk spare gate. The final's settings, read below,
-# would replace these check flags, so they are marked override.
-override SPARE_REPORT_FLAGS = --allow-used --clock-gates --running-gate=spare_clock
-override SCAN_SHIFT_DEFINES = +define+GATES_CLOSED +define+SPARE_CLOCK_RUNS
+# The change drives the clk spare gate's enable register from logic, so the
+# gate is closed after the resets as in the final. The final's settings,
+# read below, would replace these check settings, so they are marked
+# override.
+override SPARE_REPORT_FLAGS        = --allow-used --clock-gates --functional-gate=spare_clock
+override SPARE_GATE_BAD_CASES      = ungated:gates gate_high:gates gate_other:gates \
+                                     enable_high:gates enable_low:gates
+override SCAN_SHIFT_DEFINES        = +define+GATES_CLOSED
+override SCAN_SHIFT_GATE_BAD_CASES = open enable_high
 else
 $(error REVISION is base, final, metal, 150, sp or fmetal, not '$(REVISION)')
 endif

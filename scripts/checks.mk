@@ -90,8 +90,9 @@ SPARE_LIMIT_UM = 200
 
 # --allow-used for a layout after a metal-only ECO: spares that the ECO
 # wired into the logic are then listed, not failed, with the reach left to
-# the free clusters. --running-gate=NET with --clock-gates for an ECO that
-# starts a spare clock gate: its enable register's D must be on a tie-high.
+# the free clusters. --functional-gate=NET with --clock-gates for an ECO
+# that drives a spare clock gate's enable from logic: its enable
+# register's D must then come from a logic cell, not from a tie or a port.
 SPARE_REPORT_FLAGS ?=
 
 spare_script = python3 $(CHECKS_DIR)/spare_report.py --lef $(SPARE_LEF) --limit $(SPARE_LIMIT_UM)
@@ -109,13 +110,14 @@ spare-report: $(SPARE_DEF)
 # stand behind clock gates adds its own cases.
 SPARE_BAD_CASES = missing:clusters moved:clusters untied:ties $(SPARE_GATE_BAD_CASES)
 
-# An ECO that starts a spare gate must also fail the gate check with its
-# own flags on the layout it starts from (start), and without
-# --running-gate on its own layout (held)
-SPARE_RUNNING_FLAGS = $(filter --running-gate=%,$(SPARE_REPORT_FLAGS))
-SPARE_HELD_FLAGS    = $(filter-out --running-gate=%,$(SPARE_REPORT_FLAGS))
-SPARE_START_DEF    ?= $(ECO_START)/6_final.def
-SPARE_RULE_CASES    = $(if $(SPARE_RUNNING_FLAGS),start held)
+# An ECO that drives a spare gate's enable from logic must also fail the
+# gate check with its own flags on the layout it starts from, where D is
+# on a tie-low (start), and without --functional-gate on its own layout
+# (held)
+SPARE_FUNCTIONAL_FLAGS = $(filter --functional-gate=%,$(SPARE_REPORT_FLAGS))
+SPARE_HELD_FLAGS       = $(filter-out --functional-gate=%,$(SPARE_REPORT_FLAGS))
+SPARE_START_DEF       ?= $(ECO_START)/6_final.def
+SPARE_RULE_CASES       = $(if $(SPARE_FUNCTIONAL_FLAGS),start held)
 
 spare-report-bad: $(SPARE_DEF) $(if $(SPARE_RULE_CASES),$(SPARE_START_DEF))
 	@mkdir -p $(SPARE_BUILD)/bad
@@ -136,7 +138,7 @@ spare-report-bad: $(SPARE_DEF) $(if $(SPARE_RULE_CASES),$(SPARE_START_DEF))
 	for case in $(SPARE_RULE_CASES); do \
 	  base=$(SPARE_BUILD)/bad/$$case; \
 	  if [ $$case = start ]; then \
-	    $(spare_report) --def $(SPARE_START_DEF) > $$base.log 2>&1; status=$$?; want=tie-high; \
+	    $(spare_report) --def $(SPARE_START_DEF) > $$base.log 2>&1; status=$$?; want='logic cell'; \
 	  else \
 	    $(spare_script) $(SPARE_HELD_FLAGS) --def $(SPARE_DEF) > $$base.log 2>&1; status=$$?; want=tie-low; \
 	  fi; \
@@ -276,8 +278,8 @@ SCAN_SHIFT_TOP    = iseo_scan_shift_tb
 SCAN_SHIFT_WALL_S ?= 600
 FINAL_DB          ?= $(FLOW_RESULTS)/6_final.odb
 
-# +define+GATES_CLOSED checks the clock gates after the resets, all closed
-# unless +define+SPARE_CLOCK_RUNS opens the clk spare gate
+# +define+GATES_CLOSED checks that every clock gate is closed after the
+# resets
 SCAN_SHIFT_DEFINES ?=
 
 scan_shift_report = test -f $(SCAN_CHAIN_REPORT) || \
@@ -307,17 +309,9 @@ check-scan-shift: $(FINAL_DB)
 # own cases.
 SCAN_SHIFT_BAD_CASES = cut skip $(SCAN_SHIFT_GATE_BAD_CASES)
 
-# An ECO that runs the clk spare gate must also fail on the netlist that
-# it starts from (start), and on its own netlist with the gate expected
-# closed (held)
-SCAN_SHIFT_RUNNING   = $(filter +define+SPARE_CLOCK_RUNS,$(SCAN_SHIFT_DEFINES))
-SCAN_SHIFT_START_DB ?= $(ECO_START)/6_final.odb
-SCAN_SHIFT_RULE_CASES = $(if $(SCAN_SHIFT_RUNNING),start held)
-
-check-scan-shift-bad: $(FINAL_DB) $(if $(SCAN_SHIFT_RULE_CASES),$(SCAN_SHIFT_START_DB))
+check-scan-shift-bad: $(FINAL_DB)
 	@$(scan_shift_report)
 	@$(call scan_shift_netlist,$(SCAN_SHIFT_BUILD)/bad,$(FINAL_DB))
-	$(if $(SCAN_SHIFT_RULE_CASES),@$(call scan_shift_netlist,$(SCAN_SHIFT_BUILD)/bad/start,$(SCAN_SHIFT_START_DB)))
 	@missed=0; \
 	for case in $(SCAN_SHIFT_BAD_CASES); do \
 	  work=$(SCAN_SHIFT_BUILD)/bad/$$case; mkdir -p $$work; \
@@ -326,17 +320,6 @@ check-scan-shift-bad: $(FINAL_DB) $(if $(SCAN_SHIFT_RULE_CASES),$(SCAN_SHIFT_STA
 	    || { echo "$$case: broken copy not made"; missed=1; continue; }; \
 	  ( $(call scan_shift_run,$$work,netlist.v,$(SCAN_SHIFT_DEFINES)); exit $$status ); status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^scan_shift: FAIL' $$work/sim.log; then \
-	    echo "$$case: caught"; else echo "$$case: NOT caught (exit $$status)"; missed=1; fi; \
-	done; \
-	for case in $(SCAN_SHIFT_RULE_CASES); do \
-	  work=$(SCAN_SHIFT_BUILD)/bad/$$case; mkdir -p $$work; \
-	  if [ $$case = start ]; then \
-	    ( $(call scan_shift_run,$$work,netlist.v,$(SCAN_SHIFT_DEFINES)); exit $$status ); status=$$?; \
-	  else \
-	    ( $(call scan_shift_run,$$work,../netlist.v,$(filter-out $(SCAN_SHIFT_RUNNING),$(SCAN_SHIFT_DEFINES))); \
-	      exit $$status ); status=$$?; \
-	  fi; \
-	  if [ $$status -ne 0 ] && grep -q '^scan_shift: FAIL, u_spare_clock_gate ' $$work/sim.log; then \
 	    echo "$$case: caught"; else echo "$$case: NOT caught (exit $$status)"; missed=1; fi; \
 	done; exit $$missed
 

@@ -112,13 +112,8 @@ module iseo_scan_shift_tb;
     return lfsr[0];
   endfunction
 
-  // Clock gates and their state after the resets
+  // Clock gates, closed after the resets
   localparam string GATE_NAMES [3] = '{"u_engine_gate", "u_spare_clock_gate", "u_spare_aclk_gate"};
-`ifdef SPARE_CLOCK_RUNS
-  localparam logic GATE_OPEN [3] = '{1'b0, 1'b1, 1'b0};
-`else
-  localparam logic GATE_OPEN [3] = '{1'b0, 1'b0, 1'b0};
-`endif
   logic gate_value [3];
   logic gated_clock [3];
 
@@ -156,9 +151,7 @@ module iseo_scan_shift_tb;
 `ifdef GATES_CLOSED
     // Both resets in functional mode, then idle cycles, so that each clock
     // gate stands as its enable leaves it when the shift starts. The engine
-    // and spare gates are closed and only scan_en opens them. With
-    // SPARE_CLOCK_RUNS the clk spare gate's enable register loads 1 after
-    // the core reset, so that gate must be open instead.
+    // and spare gates are closed and only scan_en opens them.
     scan_en   = 1'b0;
     scan_mode = 1'b0;
     rst_n     = 1'b0;
@@ -181,15 +174,14 @@ module iseo_scan_shift_tb;
 
     errors = 0;
     foreach (GATE_NAMES[gate]) begin
-      if (gate_value[gate] !== GATE_OPEN[gate] || gated_clock[gate] !== GATE_OPEN[gate]) begin
-        $display("scan_shift: FAIL, %s has GATE %b and GCLK %b in the high phase, it must be %s",
-                 GATE_NAMES[gate], gate_value[gate], gated_clock[gate], GATE_OPEN[gate] ? "open" : "closed");
+      if (gate_value[gate] !== 1'b0 || gated_clock[gate] !== 1'b0) begin
+        $display("scan_shift: FAIL, %s has GATE %b and GCLK %b in the high phase, it must be closed",
+                 GATE_NAMES[gate], gate_value[gate], gated_clock[gate]);
         errors++;
       end
     end
-    if (errors != 0) $fatal(1, "scan_shift: %0d clock gates not as their enables must leave them", errors);
-    foreach (GATE_NAMES[gate])
-      $display("scan_shift: %s %s by its enable", GATE_NAMES[gate], GATE_OPEN[gate] ? "open" : "closed");
+    if (errors != 0) $fatal(1, "scan_shift: %0d clock gates not closed after the resets", errors);
+    foreach (GATE_NAMES[gate]) $display("scan_shift: %s closed by its enable", GATE_NAMES[gate]);
     $display("scan_shift: shift starts");
     scan_en   = 1'b1;
     scan_mode = 1'b1;

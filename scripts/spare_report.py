@@ -40,14 +40,16 @@ TIE_NET = re.compile(r"^spare_(\d{2})_(lo|hi)$")
 CLOCK_PORTS = ("clk", "aclk")
 
 # Clock gates of the final revision's spare flops: the net that each
-# drives, its clock port and its enable register, which holds 0. Their
-# trees may hold buffers and inverters alone.
+# drives, its clock port and its enable register, whose D is on a tie-low.
+# A metal change may give one register a D from logic instead. Their trees
+# may hold buffers and inverters alone.
 SPARE_GATES = (("spare_clock", "clk", "spare_clock_enable"),
                ("spare_aclk", "aclk", "spare_aclk_enable"))
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_")
+TIE_CELL = re.compile(r"^sg13g2_tie")
 SCAN_ENABLE_PORT = "scan_en"
-GATE_CASES = ("ungated", "gate_high", "gate_other")
+GATE_CASES = ("ungated", "gate_high", "gate_other", "enable_high", "enable_low")
 
 # A cluster's cells lie within this distance of its centre, in um
 CLUSTER_SPAN_UM = 60.0
@@ -473,11 +475,13 @@ def tree_sinks(layout, lef, net):
     return sinks, cells
 
 
-def describe(source):
+def describe(source, layout=None):
     if source is None:
         return "nothing"
     if source[0] == "PIN":
         return f"port {source[1]}"
+    if layout is not None and source[0] in layout.components:
+        return f"{source[0]}/{source[1]} ({layout.components[source[0]][0]})"
     return "/".join(source)
 
 
@@ -487,10 +491,21 @@ def gate_of(layout, net):
     return gates[0] if gates else None
 
 
-def check_gates(layout, lef, running=()):
-    """Every spare flop behind a spare clock gate whose enable register holds 0,
-    or loads 1 for a gate in running, and nothing else behind one. Returns the
-    problems, a line for each gate, and the counts of gates and flops."""
+def logic_source(layout, lef, source):
+    """Whether a D's source is the output of a logic cell, tie cells aside"""
+    if source is None or source[0] == "PIN":
+        return False
+    master = layout.components[source[0]][0]
+    cell = lef.get(master)
+    return (cell is not None and not TIE_CELL.match(master) and not NOT_LOGIC_NAMES.match(master)
+            and cell["class"] not in NOT_LOGIC_CLASSES)
+
+
+def check_gates(layout, lef, functional=()):
+    """Every spare flop behind a spare clock gate whose enable register has
+    its D on a tie-low, or from a logic cell for a gate in functional, and
+    nothing else behind one. Returns the problems, a line for each gate, and
+    the counts of gates and flops."""
     problems = []
     summary = []
     gates = set()
@@ -508,14 +523,23 @@ def check_gates(layout, lef, running=()):
 
         source, inversions, _ = trace_back(layout, lef, pins.get("GATE"))
         register = source[0] if source and source[0] != "PIN" else ""
-        tie = None
+        data = None
         if not re.match(rf"^{enable}(\$|$)", register) or source[1] != "Q" or inversions % 2:
             problems.append(f"{gate}/GATE is driven from {describe(source)}, not from {enable}/Q")
         else:
-            tie = driver_of(layout, lef, layout.pins_of[register].get("D"))
-            wanted = ("sg13g2_tiehi", "tie-high") if gated_net in running else ("sg13g2_tielo", "tie-low")
-            if tie is None or tie[0] == "PIN" or not layout.components[tie[0]][0].startswith(wanted[0]):
-                problems.append(f"{register}/D is driven from {describe(tie)}, not from a {wanted[1]}")
+            if gated_net in functional:
+                # Buffers and inverters ahead of D are looked through, so that
+                # a tie behind a repeater still fails.
+                data, _, repeaters = trace_back(layout, lef, layout.pins_of[register].get("D"))
+                if not logic_source(layout, lef, data):
+                    through = {0: "", 1: " through a buffer"}.get(len(repeaters),
+                                                                  f" through {len(repeaters)} buffers")
+                    problems.append(f"{register}/D is driven from {describe(data, layout)}{through}, "
+                                    f"not from a logic cell")
+            else:
+                data = driver_of(layout, lef, layout.pins_of[register].get("D"))
+                if data is None or data[0] == "PIN" or not layout.components[data[0]][0].startswith("sg13g2_tielo"):
+                    problems.append(f"{register}/D is driven from {describe(data, layout)}, not from a tie-low")
             register_clock = clock_root(layout, lef, layout.pins_of[register].get("CLK"))
             if register_clock != clock:
                 problems.append(f"{register}/CLK traces to {register_clock or 'no port'}, not {clock}")
@@ -534,7 +558,7 @@ def check_gates(layout, lef, running=()):
         depths = [depth for _, _, depth in sinks] or [0]
         summary.append(f"{gate}: {len(sinks)} sinks on {gated_net}, {len(cells)} tree cells, "
                        f"{min(depths)} to {max(depths)} levels, GATE from {register or 'elsewhere'}" +
-                       (f", D from {describe(tie)}" if gated_net in running and tie else ""))
+                       (f", D from {describe(data, layout)}" if gated_net in functional and data else ""))
 
     flops = sorted(name for name in layout.components
                    if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == "dff")
@@ -553,7 +577,7 @@ def check_gates(layout, lef, running=()):
 # Report
 # ====================================================================
 
-def report(layout, lef, limit, span_um, out, allow_used=False, clock_gates=False, running=()):
+def report(layout, lef, limit, span_um, out, allow_used=False, clock_gates=False, functional=()):
     clusters = analyse(layout, lef, span_um)
     failures = 0
     lines = []
@@ -627,10 +651,11 @@ def report(layout, lef, limit, span_um, out, allow_used=False, clock_gates=False
             ", ".join(f"{n} on {clock}" for clock, n in sorted(clock_count.items())), unclocked)
 
     if clock_gates:
-        problems, summary, gate_count, flop_count = check_gates(layout, lef, running)
-        if running:
-            held = [net for net, _, _ in SPARE_GATES if net not in running]
-            enables = f"that loads 1 ({', '.join(running)}) or holds 0 ({', '.join(held) or 'none'})"
+        problems, summary, gate_count, flop_count = check_gates(layout, lef, functional)
+        if functional:
+            held = [net for net, _, _ in SPARE_GATES if net not in functional]
+            enables = (f"with D from logic ({', '.join(functional)}) "
+                       f"or on a tie-low ({', '.join(held) or 'none'})")
         else:
             enables = "that holds 0"
         verdict("gates", not problems,
@@ -675,8 +700,9 @@ def report(layout, lef, limit, span_um, out, allow_used=False, clock_gates=False
 
 def break_def(path, case, output, cluster=None):
     """A copy of the DEF with one cluster broken (missing, moved or untied), a
-    spare flop out of its gate's tree (ungated), or the clk gate's GATE on a
-    tie-high (gate_high) or on another register (gate_other)"""
+    spare flop out of its gate's tree (ungated), the clk gate's GATE on a
+    tie-high (gate_high) or on another register (gate_other), or its enable
+    register's D on a new tie-high (enable_high) or tie-low (enable_low)"""
     if case in GATE_CASES:
         return break_gate(path, case, output, cluster)
     layout_text = open(path).read().split("\n")
@@ -742,8 +768,11 @@ def break_gate(path, case, output, cluster=None):
     # ungated: a spare flop's clock pin joins the net that clocks the gate,
     # a leaf of the port's tree. gate_high: GATE on a new tie-high.
     # gate_other: GATE on the net at the enable register's scan input, the
-    # Q of the flop ahead of it in its chain.
+    # Q of the flop ahead of it in its chain. enable_high, enable_low: the
+    # enable register's D on a new tie beside the register.
     tie = None
+    tie_cell, tie_pin = "sg13g2_tiehi", "L_HI"
+    registers = [c for c, p in layout.nets.get(layout.pins_of[gate].get("GATE"), []) if p == "Q"]
     if case == "ungated":
         indices = sorted({SPARE_NAME.match(n).group(1) for n in layout.components if SPARE_NAME.match(n)})
         index = cluster if cluster is not None else indices[len(indices) // 2]
@@ -751,12 +780,18 @@ def break_gate(path, case, output, cluster=None):
         if component not in layout.components:
             raise InputError(f"no {component} in {path}")
         target = layout.pins_of[gate].get("CLK")
+    elif case in ("enable_high", "enable_low"):
+        if not registers or "D" not in layout.pins_of[registers[0]]:
+            raise InputError(f"{gate}/GATE is not on a register's Q in {path}")
+        component, pin = registers[0], "D"
+        target = tie = f"spare_{case}"
+        if case == "enable_low":
+            tie_cell, tie_pin = "sg13g2_tielo", "L_LO"
     else:
         component, pin = gate, "GATE"
         if case == "gate_high":
             target = tie = "spare_gate_high"
         else:
-            registers = [c for c, p in layout.nets.get(layout.pins_of[gate].get("GATE"), []) if p == "Q"]
             if not registers or "SCD" not in layout.pins_of[registers[0]]:
                 raise InputError(f"{gate}/GATE is not on a scan register's Q in {path}")
             target = layout.pins_of[registers[0]]["SCD"]
@@ -774,10 +809,10 @@ def break_gate(path, case, output, cluster=None):
                 count = int(stripped.split()[1]) + 1
                 out.append(f"{section} {count} ;")
                 if section == "COMPONENTS":
-                    x, y = layout.components[gate][2:4]
-                    out.append(f"    - {tie} sg13g2_tiehi + PLACED ( {x} {y} ) N ;")
+                    x, y = layout.components[component][2:4]
+                    out.append(f"    - {tie} {tie_cell} + PLACED ( {x} {y} ) N ;")
                 else:
-                    out.append(f"    - {tie} ( {tie} L_HI ) ( {component} {pin} ) + USE SIGNAL ;")
+                    out.append(f"    - {tie} ( {tie} {tie_pin} ) ( {component} {pin} ) + USE SIGNAL ;")
                 changed += 1
                 continue
         elif stripped.startswith("END COMPONENTS") or stripped.startswith("END NETS"):
@@ -814,9 +849,10 @@ def main():
     parser.add_argument("--clock-gates", action="store_true",
                         help="every spare flop must be clocked from a spare clock gate through buffers and "
                              "inverters alone, with the gate's GATE from its enable register and its SCE on scan_en")
-    parser.add_argument("--running-gate", action="append", default=[], choices=[g[0] for g in SPARE_GATES],
-                        help="net of a spare clock gate that a metal change runs: its enable register's D must "
-                             "be on a tie-high, and the other gates' on a tie-low (with --clock-gates)")
+    parser.add_argument("--functional-gate", action="append", default=[], choices=[g[0] for g in SPARE_GATES],
+                        help="net of a spare clock gate whose enable a metal change takes from logic: its enable "
+                             "register's D must come from a logic cell, through buffers at most, not from a tie "
+                             "cell or a port, and the other gates' D stays on a tie-low (with --clock-gates)")
     parser.add_argument("--report", help="also write the report here")
     parser.add_argument("--break", dest="case", choices=("missing", "moved", "untied") + GATE_CASES)
     parser.add_argument("--cluster", help="cluster to break, two digits (default: the middle one)")
@@ -824,8 +860,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        if args.running_gate and not args.clock_gates:
-            parser.error("--running-gate needs --clock-gates")
+        if args.functional_gate and not args.clock_gates:
+            parser.error("--functional-gate needs --clock-gates")
         if args.case:
             if not args.output:
                 parser.error("--break needs --output")
@@ -843,13 +879,13 @@ def main():
     if args.report:
         buffer = io.StringIO()
         failures = report(layout, lef, args.limit, args.span, buffer, args.allow_used, args.clock_gates,
-                          args.running_gate)
+                          args.functional_gate)
         text = f"spare_report: {args.def_file}\n" + buffer.getvalue()
         open(args.report, "w").write(text)
         sys.stdout.write(buffer.getvalue())
     else:
         failures = report(layout, lef, args.limit, args.span, sys.stdout, args.allow_used, args.clock_gates,
-                          args.running_gate)
+                          args.functional_gate)
     return 1 if failures else 0
 
 

@@ -1,6 +1,6 @@
 # ====================================================================
 # scan_shift_bad.py
-# Netlist copies with one scan chain broken
+# Netlist copies with one scan chain broken or one clock gate open
 # ====================================================================
 
 import argparse
@@ -10,7 +10,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--chains", required=True, help="scan chain report")
-parser.add_argument("--case", required=True, choices=["cut", "skip", "open"])
+parser.add_argument("--case", required=True, choices=["cut", "skip", "open", "enable_high"])
 parser.add_argument("--chain", type=int, default=3)
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
@@ -45,6 +45,22 @@ if args.case == "open":
     with open(args.output, "w") as output:
         output.write(text[:start] + "1'b1" + text[end:])
     print(f"scan_shift_bad: open, {name} GATE {old_net} -> 1'b1")
+    sys.exit(0)
+
+# enable_high: D of the clk spare gate's enable register tied high, so that
+# the register loads 1 after the core reset and the gate is open before
+# the shift
+if args.case == "enable_high":
+    gate = "\\u_spare_clock_gate.u_cell"
+    if gate not in instances or "GATE" not in instances[gate][1]:
+        sys.exit("scan_shift_bad: no clk spare clock gate in the netlist")
+    register = drivers.get(instances[gate][1]["GATE"][0])
+    if register is None or not SCAN_FLOP.fullmatch(instances[register][0]) or "D" not in instances[register][1]:
+        sys.exit(f"scan_shift_bad: {gate} GATE is not on a scan flip-flop's Q")
+    old_net, start, end = instances[register][1]["D"]
+    with open(args.output, "w") as output:
+        output.write(text[:start] + "1'b1" + text[end:])
+    print(f"scan_shift_bad: enable_high, {register} D {old_net} -> 1'b1")
     sys.exit(0)
 
 # Last flip-flop of the chain, as the stitch report names it
