@@ -22,3 +22,10 @@ to_ns   = "compute_to_ns"
 [[goal]]
 figure = "power_mw"
 max    = 52.185
+
+# Release 1.7 target: the gate enable of the level's spare clock gate
+# brings the window back to within 0.3 mW of the final's 48.556 mW
+# (run 35, release 1.6 run on the same windows)
+[[goal]]
+figure = "power_mw"
+max    = 48.856

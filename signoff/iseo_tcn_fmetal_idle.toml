@@ -24,3 +24,10 @@ to_ns   = "wait_to_ns"
 [[goal]]
 figure = "power_mw"
 max    = 6.523
+
+# Release 1.7 target: the gate enable of the level's spare clock gate
+# brings the window back to within 0.1 mW of the final's 2.433 mW
+# (run 35, release 1.6 run on the same windows)
+[[goal]]
+figure = "power_mw"
+max    = 2.533
