@@ -114,17 +114,17 @@ bench-sp-collision-bad: sp-sources
 # ====================================================================
 
 # Every run of the fmetal bench inside the monitor of the level register,
-# which compares the level with the bench's port reference at every edge
-# and the sample edge of every STATUS read that the bench judged
+# which compares the level with the bench's port reference at every edge,
+# checks the sample edge of every STATUS read that the bench judged and
+# that the level's clock runs at every edge where its D and Q differ. The
+# summary totals the level clock's counts and the closest cases over the
+# runs, and fails on a case never reached or a log without its counts.
 DRAINED_MONITOR = BENCH_TOP=iseo_drained_monitor_tb BENCH_EXTRA=$(abspath $(FMETAL_SRC))/tests/drained_monitor.sv
 DRAINED_CASES   = $(FMETAL_SRC)/tests/drained_bad.py
 
 bench-fmetal-drained: fmetal-sources
 	$(DRAINED_MONITOR) DESIGN_LIST=eco/design_fmetal.json BENCH_SUFFIX=_fmetal_drained $(BENCH_TOOLS_DIR)/run_bench.sh verilator
-	@cat build/tb/verilator_fmetal_drained/*.log | awk '/^drained monitor: .* in the core reset/ { reset += $$3; edges += $$9; inside += $$12 } \
-	  /^drained monitor: .* sample edges compared/ { samples += $$3 } \
-	  END { printf "drained monitor: %d edges in core resets, %d edges compared, %d with a beat inside, %d sample edges\n", \
-	        reset, edges, inside, samples }'
+	@python3 $(FMETAL_SRC)/tests/drained_summary.py build/tb/verilator_fmetal_drained eco/design_fmetal.json
 
 # Broken level copies under the bench alone, and the reset value, which
 # only the monitor can see, under the monitor
