@@ -723,11 +723,12 @@ signoff:
 
 # Function checks, placement and its checks for the base, and the
 # function checks of the final, the 150 MHz grade, the single-port
-# derivative and the fmetal revision. The base layout is finished and held
-# to the digest of release 1.1. The layout steps of the final, the grade
-# and the derivative, which their release 1.3, 1.4 and 1.5 digests now
-# guard, the metal revision's function, ECO and mask steps, and the fmetal
-# revision's ECO, layout checks and masks are left to make signoff.
+# derivative and the fmetal revision, the last with its level monitor.
+# The base layout is finished and held to the digest of release 1.1. The
+# layout steps of the final, the grade and the derivative, which their
+# release 1.3, 1.4 and 1.5 digests now guard, the metal revision's
+# function, ECO and mask steps, and the fmetal revision's ECO, layout
+# checks and masks are left to make signoff.
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \
            ci-flow place check-floorplan check-floorplan-bad equiv signoff-early \
            check-fourstate check-fourstate-bad final compare-release-base compare-release-bad \
@@ -737,7 +738,7 @@ CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-
            150:signoff-function latency-probe-150 latency-probe-150-bad \
            sp:signoff-function latency-probe-sp latency-probe-sp-bad \
            fmetal:signoff-function fmetal-drained-check fmetal-drained-fault fmetal-results-check \
-           latency-probe-fmetal latency-probe-fmetal-bad bench-fmetal-bad
+           latency-probe-fmetal latency-probe-fmetal-bad bench-fmetal-drained bench-fmetal-bad
 
 ci:
 	@scripts/ci.sh $(CI_STEPS)
