@@ -430,7 +430,8 @@ eco-slack:
 	@$(eco_slack) --run $(ECO_SLACK_RUN) --base-run $(ECO_SLACK_BASE) --report $(ECO_SLACK_BUILD)/eco_slack.rpt
 
 # A copy of the run whose slow-corner table gives the setup path into a
-# widened register a slack of -0.010 ns must fail
+# widened register a slack of -0.010 ns must fail, and so must a widened
+# register that no path reaches
 eco-slack-bad:
 	@rm -rf $(ECO_SLACK_BUILD)/bad && mkdir -p $(ECO_SLACK_BUILD)/bad
 	@cp -r $(ECO_SLACK_RUN)/timing $(ECO_SLACK_BUILD)/bad/
@@ -444,6 +445,11 @@ eco-slack-bad:
 	if [ $$status -eq 1 ] && grep -q '^FAIL  func slow' $(ECO_SLACK_BUILD)/bad/eco_slack.log; then \
 	  echo "eco-slack-bad: caught"; grep '^FAIL' $(ECO_SLACK_BUILD)/bad/eco_slack.log; \
 	else echo "eco-slack-bad: NOT caught (exit $$status)"; exit 1; fi
+	@python3 $(CHECKS_DIR)/eco_slack.py --map $(ECO_SLACK_MAP) --widened $(ECO_SLACK_WIDENED) 'eco_absent_register$$' \
+	  --run $(ECO_SLACK_RUN) --base-run $(ECO_SLACK_BASE) --report $(ECO_SLACK_BUILD)/bad/eco_slack_absent.rpt \
+	  > $(ECO_SLACK_BUILD)/bad/eco_slack_absent.log; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  eco_absent_register .*not timed' $(ECO_SLACK_BUILD)/bad/eco_slack_absent.log; then \
+	  echo "eco-slack-bad: absent register caught"; else echo "eco-slack-bad: absent register NOT caught (exit $$status)"; exit 1; fi
 
 # ====================================================================
 # Kept select terms of the final revision

@@ -89,6 +89,23 @@ def main():
         if worst_setup[2] < 0 or worst_hold[2] < 0:
             failures.append(f"{mode} {corner}: negative slack on a path of the change")
 
+    # Each widened register's own paths, so that a new input is named
+    lines.append("")
+    lines.append(f"{'Widened register':<28} {'Mode':<6} {'Corner':<16} {'Setup':>8} {'Hold':>8}  Worst setup start")
+    for name in args.widened:
+        for (mode, corner), rows in sorted(metal.items()):
+            ends = [row for row in rows if instance(row[3]).startswith(name)]
+            setup = [row for row in ends if row[0] == "max" and row[1] == "setup"]
+            hold = [row for row in ends if row[0] == "min" and row[1] == "hold"]
+            if not setup or not hold:
+                failures.append(f"{name.rstrip('$')} {mode} {corner}: not timed")
+                continue
+            worst_setup = min(setup, key=lambda row: row[2])
+            worst_hold = min(hold, key=lambda row: row[2])
+            lines.append(f"{name.rstrip('$'):<28} {mode:<6} {corner:<16} {worst_setup[2]:>+8.3f} "
+                         f"{worst_hold[2]:>+8.3f}  {worst_setup[4]}")
+    lines.append("")
+
     # Hold at the fast corner against the base's
     for (mode, corner), rows in sorted(metal.items()):
         if mode != "func" or not corner.startswith("fast"):
