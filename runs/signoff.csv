@@ -81,14 +81,14 @@ iseo_tcn_fmetal,core_area_um2,3.71669e+06
 iseo_tcn_fmetal,die_area_um2,3.84e+06
 iseo_tcn_fmetal,excepted_endpoints,8
 iseo_tcn_fmetal,exceptions,9
-iseo_tcn_fmetal,hold_slack_ns,0.106008
+iseo_tcn_fmetal,hold_slack_ns,0.105984
 iseo_tcn_fmetal,max_delays_ns,2
 iseo_tcn_fmetal,period_ns,8.333
-iseo_tcn_fmetal,power_mw,49.855
+iseo_tcn_fmetal,power_mw,48.6135
 iseo_tcn_fmetal,setup_slack_ns,0.915814
-iseo_tcn_fmetal,synth_cells,23039
-iseo_tcn_fmetal,timed_endpoints,24286
-iseo_tcn_fmetal,wire_length_um,2.51854e+06
+iseo_tcn_fmetal,synth_cells,23004
+iseo_tcn_fmetal,timed_endpoints,24288
+iseo_tcn_fmetal,wire_length_um,2.51992e+06
 iseo_tcn_fmetal_idle,bench_compute_from_ns,192528
 iseo_tcn_fmetal_idle,bench_compute_to_ns,251533
 iseo_tcn_fmetal_idle,bench_mac_busy_pct,94.9
@@ -100,14 +100,14 @@ iseo_tcn_fmetal_idle,core_area_um2,3.71669e+06
 iseo_tcn_fmetal_idle,die_area_um2,3.84e+06
 iseo_tcn_fmetal_idle,excepted_endpoints,8
 iseo_tcn_fmetal_idle,exceptions,9
-iseo_tcn_fmetal_idle,hold_slack_ns,0.106008
+iseo_tcn_fmetal_idle,hold_slack_ns,0.105984
 iseo_tcn_fmetal_idle,max_delays_ns,2
 iseo_tcn_fmetal_idle,period_ns,8.333
-iseo_tcn_fmetal_idle,power_mw,3.72576
+iseo_tcn_fmetal_idle,power_mw,2.43339
 iseo_tcn_fmetal_idle,setup_slack_ns,0.915814
-iseo_tcn_fmetal_idle,synth_cells,23039
-iseo_tcn_fmetal_idle,timed_endpoints,24286
-iseo_tcn_fmetal_idle,wire_length_um,2.51854e+06
+iseo_tcn_fmetal_idle,synth_cells,23004
+iseo_tcn_fmetal_idle,timed_endpoints,24288
+iseo_tcn_fmetal_idle,wire_length_um,2.51992e+06
 iseo_tcn_metal,bench_mac_busy_pct,95.1
 iseo_tcn_metal,cell_area_um2,532289
 iseo_tcn_metal,core_area_um2,3.71669e+06
