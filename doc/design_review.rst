@@ -965,3 +965,68 @@ The review also noted the smaller points listed below.
 |      |                                                    |                            |                          | (make                    |
 |      |                                                    |                            |                          | bench-fmetal-drained).   |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+
+14 Release 1.7
+==============
+
+Release 1.7 gives the ``clk`` spare gate of the ``fmetal`` revision a
+functional enable, ``push || X``, as a second metal-only change of the
+final's routed layout (Iseo-TCN design specification, section 21). The
+plan was reviewed once before design work by one reviewer, who had the
+requirements, the plan and the project as of release 1.6 and worked the
+rule through the kit's clock gate model and the final's FIFO as built. The
+rule held. A cycle model of 200,000 cycles with random pushes,
+``res_ready``, a full FIFO, a push and a transfer at one edge and core
+resets gave no miss with the rule, 8,809 with X alone and 20,297 with the
+strobe alone. These cases held as well: a push at the edge at which the
+last beat leaves, at the edge before the gate closes and at the first edge
+after it closed, a core reset and an AXI reset, the engine clock gate, the
+strobe as bit 0's D against its Q, the scan shift check's expectation
+after the resets, the spare report, both power windows, the new path's
+setup and hold over about 1.2 mm, and the spares it needs. Release 1.7
+replaces the tie-high of R35 and the expectation of R36 for this revision.
+The fault found is listed in the following table, with the test or run
+that covers it and its outcome as built.
+
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+| Case | Failing case                          | Severity | Fix                           | Covered by             | As built               |
++======+=======================================+==========+===============================+========================+========================+
+| R38  | The documents of release 1.6 forbid   | low      | The revision's two new power  | the documents of       | held. Specification    |
+|      | the change. The specification allows  |          | goals (2.533 mW waiting,      | release 1.7 and the    | sections 20 and 21 and |
+|      | a functional enable for the gate only |          | 48.856 mW computing) replace  | goals check in both    | integration notes      |
+|      | if a power goal fails, and the        |          | that rule for the revision,   | sign-off               | sections 11.2 and 14   |
+|      | integration notes say that the gate   |          | and the specification and the | configurations         | describe the           |
+|      | has none because the goals hold. Run  |          | integration notes describe    |                        | register's D on push   |
+|      | 35 meets both goals, so with release  |          | the enable register as built. |                        | || X. Both goals hold  |
+|      | 1.7 built the documents would state   |          |                               |                        | at 48.614 mW computing |
+|      | the opposite of the delivered layout. |          |                               |                        | and 2.433 mW waiting   |
+|      |                                       |          |                               |                        | (run 36).              |
++------+---------------------------------------+----------+-------------------------------+------------------------+------------------------+
+
+The review also noted the smaller points listed below.
+
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| Note | Correction                                         | Action                     | Covered by               | As built                 |
++======+====================================================+============================+==========================+==========================+
+| F26  | A fault that holds the gate open, the enable       | stated in the              | the goals check, the     | held. The mutant with    |
+|      | register stuck at 1 or release 1.6's tie-high,     | specification; goals in    | sign-off command's       | the enable register      |
+|      | changes no port in any cycle. A mutant of it is    | both configurations        | mutants                  | stuck at 1 was proved    |
+|      | proved equal, and only a power goal catches it.    |                            |                          | equal to the design (run |
+|      |                                                    |                            |                          | 36). Release 1.6's       |
+|      |                                                    |                            |                          | layout, which has the    |
+|      |                                                    |                            |                          | fault by design, drew    |
+|      |                                                    |                            |                          | 49.855 mW and 3.726 mW   |
+|      |                                                    |                            |                          | (run 35), above both     |
+|      |                                                    |                            |                          | goals of release 1.7.    |
+|      |                                                    |                            |                          | Not run as a broken copy |
+|      |                                                    |                            |                          | of its own.              |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F27  | The open share can be counted from the ports. The  | the RTL monitor counts the | the level monitor (make  | partly. The monitor      |
+|      | gate is open at edge n+1 exactly when X was 1 in   | share                      | bench-fmetal-drained)    | counts the pulses at the |
+|      | cycle n-1 or n, and X in a cycle equals res_valid  |                            |                          | gate's output (270 of    |
+|      | in that cycle or the next.                         |                            |                          | 7,080 edges computing, 0 |
+|      |                                                    |                            |                          | of 2,001 waiting), not   |
+|      |                                                    |                            |                          | from the ports, so the   |
+|      |                                                    |                            |                          | port form was not        |
+|      |                                                    |                            |                          | compared with it.        |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+

@@ -414,15 +414,18 @@ aclk  ``u_spare_aclk_gate.u_cell``  ``spare_aclk_enable``  ``spare_aclk``  2, in
 ===== ============================= ====================== =============== ================================
 
 A metal change that uses a spare flip-flop of the final must open the gate
-of that flip-flop's clock: its ``GATE`` pin is taken off the enable
-register's ``Q`` and tied high (a spare tie-high serves), or joined to a
-new enable of the change. The gates are dont_touch in the database, as
-the spare cells are, so the change clears that before it rewires
-``GATE``. The flip-flop's ``D`` and ``RESET_B`` are then rewired from the
-cluster's tie nets to the new logic and to the reset that the function
-needs. An open gate clocks every spare behind it, which costs clock power
-(about 0.37 mW for all of them) but no function, because the unused
-spares hold their tied inputs and drive only the next scan input.
+of that flip-flop's clock. The gate's ``GATE`` pin stays on the enable
+register's ``Q``, and the register's ``D`` moves from its tie-low to the
+change's enable logic, as in the fmetal revision (section 14). ``GATE``
+must not be tied, because with a constant enable and ``scan_en`` held by
+a mode, timing analysis passes no clock through the gate and the spares
+behind it are timed in no mode. The enable cells are dont_touch in the
+database, as the spare cells are, so the change clears that before it
+rewires them. The flip-flop's ``D`` and ``RESET_B`` are then rewired from
+the cluster's tie nets to the new logic and to the reset that the
+function needs. An open gate clocks every spare behind it, which costs
+clock power but no function, because the unused spares hold their tied
+inputs and drive only the next scan input.
 
 12 150 MHz grade of the final revision
 ======================================
@@ -573,13 +576,21 @@ STATUS bit 4        0                               DRAINED, reset 1
 masks               release 1.3                     release 1.3's base layers and
                                                     TopMetal1, new Metal1 to
                                                     Metal4 and Via1 to Via3
+``clk`` spare gate  held off, opens in scan shift   runs in the cycle after a push
+                                                    and while a beat is inside
 timing views        the final's layout              the revision's own layout
 =================== =============================== ===============================
+
+Release 1.7 replaces the layout of release 1.6, whose ``clk`` spare gate
+ran for good. For the chip it changes power alone. Ports, ID, registers,
+timing constraints, scan chains and the masks' base layers are those of
+release 1.6, while Metal1 to Metal4 and Via1 to Via3 differ from release
+1.6's, so only the layout of release 1.7 may be taken.
 
 The hand-off views are built with ``make REVISION=fmetal handoff`` into
 ``build/handoff/fmetal``, from the revision's layout and its passed
 sign-off run. They replace the final's, since the change adds loads to
-nets of the final and runs the ``clk`` spare gate.
+nets of the final and clocks the ``clk`` spare gate's subtree.
 
 14.2 Stopping the result receiver
 ---------------------------------
@@ -636,23 +647,28 @@ result frame (section 3).
 14.3 Power and IR drop
 ----------------------
 
-The change runs the ``clk`` spare gate, whose subtree of 43 buffers and
-72 spare flip-flops had been held off. The following table gives the
-power of both windows of section 11 against the final's (run 34, and the
-release run of release 1.6, run 35, with the same figures).
+The ``clk`` spare gate's enable register loads ``push || res_valid ||
+!fifo_empty`` at every ``clk`` edge and resets to 0 with the core reset,
+so the gate passes a pulse only in the cycle after a FIFO push and while a
+result beat is inside. Its subtree of 43 buffers and 72 spare flip-flops,
+the level register among them, is otherwise still, and after the resets
+and in the waiting window the gate is closed, as in the final. The
+gate's test enable is ``scan_en``, so the spares shift with their chains.
+The following table gives the power of both windows of section 11
+against the final's and release 1.6's (run 36; the final and release 1.6
+from run 35).
 
-============ =================================================== ============= ===============
-Window       Activity                                            Final         fmetal revision
-============ =================================================== ============= ===============
-computing    frames 8 to 23 of the workload                      48.556 mW     49.855 mW
-waiting      2,000 cycles between frames, both clocks running    2.433 mW      3.726 mW
-============ =================================================== ============= ===============
+============ =================================================== ============= ============= ==============
+Window       Activity                                            Final         Release 1.6   Release 1.7
+============ =================================================== ============= ============= ==============
+computing    frames 8 to 23 of the workload                      48.556 mW     49.855 mW     48.614 mW
+waiting      2,000 cycles between frames, both clocks running    2.433 mW      3.726 mW      2.433 mW
+============ =================================================== ============= ============= ==============
 
-The opened subtree costs about 1.3 mW in each window. Release 1.3's goals
-(52.185 mW and 6.523 mW) hold, so the gate has no functional enable. The
-static IR drop of the computing window is 0.134 % on VDD and 0.075 % on
-VSS, as in the final, and 0.077 % and 0.045 % in the waiting window
-(run 35).
+The revision's goals are 48.856 mW and 2.533 mW, and release 1.3's goals
+(52.185 mW and 6.523 mW) stand as well. The static IR drop of the
+computing window is 0.134 % on VDD and 0.075 % on VSS, as in the final,
+and 0.034 % and 0.032 % in the waiting window (run 36).
 
 14.4 Other revisions
 --------------------

@@ -1828,8 +1828,10 @@ One register in the write-back unit (``beats_inside``) loads
 ``res_valid || !fifo_empty`` at every ``clk`` edge. It runs on the output
 of the ``clk`` spare gate and resets to 0 with the core reset, so it holds
 the opposite sense of DRAINED, and the register file's read data inverts
-it. The gate's enable register loads 1 at the first edge after the core
-reset, so the register is clocked from the second edge on. The FIFO is
+it. In release 1.6 the gate's enable register loaded 1 at the first edge
+after the core reset, so the register was clocked from the second edge
+on. Release 1.7 clocks it only while the level can change (section 21.2).
+The FIFO is
 empty and ``res_valid`` is 0 after the core reset, and the register file
 blocks accesses for two edges after it, so no STATUS read can see the
 register before its first clocked value. The register file samples BUSY
@@ -1908,7 +1910,8 @@ buf              4      two repeaters on the 1.28 mm crossing, two
                         ``write_pointer[4]``
 dff              1      level register, ``spare_04_dff_1``, 156 um from
                         the FIFO's registers
-tiehi            1      D of the spare gate's enable register
+tiehi            1      D of the spare gate's enable register (release
+                        1.6 only)
 ================ ====== ============================================
 
 The level register is the free ``clk`` spare flip-flop nearest to the
@@ -1918,9 +1921,10 @@ empty flag, and its RESET_B comes from the nearest leaf of the
 synchronized core reset's tree with room for a load. Read data bits 3 and
 4 take an OR on their flip-flops' D, fed by ``access_ok``, ``hit_id``,
 ``hit_status`` and ``request_write``. The spare gate's enable register
-stays on the gate, and its D moves from its tie-low to the tie-high of
-cluster 07, so the register loads 1 at the first edge after the core
-reset. The gate's enable is not tied directly, because with a constant
+stays on the gate. In release 1.6 its D moved from its tie-low to the
+tie-high of cluster 07, so the register loaded 1 at the first edge after
+the core reset, and release 1.7 gives it the rule of section 21.2. The
+gate's enable is not tied directly, because with a constant
 enable and ``scan_en`` held by a mode, timing analysis passes no clock
 through the gate (section 17.5). The gate's test enable stays on
 ``scan_en``, and the used flip-flop stays in its chain, so full scan and
@@ -1936,12 +1940,10 @@ join nets of the final (``u_regs.hit_id``, which has no straight piece of
 on Metal1, 1,676 on Metal2, 4,487 on Metal3 and 3,440 on Metal4
 (``eco_wires.rpt``). Nothing is routed on Metal5 or above.
 
-In this revision the ``clk`` spare gate runs by design, so the scan shift
-check expects it open after the resets and the ``aclk`` spare gate and the
-engine and data path gates closed, and the spare report requires a
-tie-high on that gate's enable register and a tie-low on the other's. Both
-fail on the final's layout under the revision's expectation and on the
-revision's layout under the final's. The mask comparison holds every
+In release 1.6 the ``clk`` spare gate ran by design, so the scan shift
+check expected it open after the resets, and the spare report required a
+tie-high on that gate's enable register. Section 21.4 gives the
+expectations of release 1.7. The mask comparison holds every
 layer of the revision's GDS but Metal1 to Metal4 and Via1 to Via3 to the
 digest of release 1.3, and counts cells added, moved, removed or renamed
 against the final's GDS of the same build (0), each seen to fail on broken
@@ -1979,8 +1981,8 @@ mutants, all and control        28 of 30, 20 of 20      28 of 30, 20 of 20
 
 The opened spare subtree (43 buffers and 72 spare flip-flops clocked at
 120 MHz) costs 1.30 mW while computing and 1.29 mW while waiting. Both
-goals hold with the tie-high, so no functional enable was added for the
-gate. The worst setup path of the change at the slow corner is an
+goals held with the tie-high, and release 1.6 added no functional enable
+for the gate. Release 1.7 adds it, with goals of its own (section 21). The worst setup path of the change at the slow corner is an
 existing path into read data bit 3; the new term into bit 4 has +1.361
 ns. The worst hold of the whole block at the fast corner is +0.106 ns,
 no thinner than the final's. After the change the spare distance check
@@ -1988,7 +1990,245 @@ still finds a complete cluster within 192.5 um of every cell when every
 cluster is counted, but the nearest cluster with all its spares free can
 be 425.9 um away.
 
-21 Decisions
+21 Release 1.7: gate enable of the level register
+==================================================
+
+Release 1.6 ran the ``clk`` spare gate for good, so its subtree of 43
+buffers and 72 spare flip-flops was clocked in both power windows for one
+flip-flop whose input changes only while result beats move. It cost
+1.30 mW while computing and 1.29 mW while waiting (run 35), and the
+waiting window, on which an always-on chip lives, rose from the final's
+2.433 mW to 3.726 mW. Release 1.7 gives the gate's enable register a
+functional input as a second metal-only change of the final's routed
+layout, so that the subtree runs only while the level can change.
+
+The revision keeps its name ``fmetal``, its ID 0x15E0_7C0F, its function
+at the ports and its two sign-off configurations. The layout of release
+1.7 replaces that of release 1.6, which commit 365e74a still rebuilds. The
+change is made by the same scripted stage on the final's routed database
+of the same build. Release 1.6's gates keep their spares, and the
+tie-high that release 1.6 used is free again.
+
+21.1 Targets
+------------
+
+Every target of section 20.1 stands, with the final's constraint files
+unchanged. The revision has two new power goals, measured on the routed
+layout over the windows of section 17.1 against the final of the same
+build. They replace, for this revision, the rule of release 1.6 that the
+gate gets a functional enable only if a goal fails.
+
+=========== =============== ================ =========================
+Window      Final (run 35)  Goal, release    Goal, release 1.3
+                            1.7
+=========== =============== ================ =========================
+computing   48.556 mW       48.856 mW        52.185 mW
+waiting     2.433 mW        2.533 mW         6.523 mW
+=========== =============== ================ =========================
+
+21.2 Enable rule
+----------------
+
+The level register loads X = ``res_valid || !fifo_empty`` at each edge at
+which the spare gate passes a pulse. The gate's latch is transparent while
+``clk`` is low, so the gate passes a pulse at edge n+1 exactly when the
+enable register loaded 1 at edge n, that is, when the register's D was 1
+in the cycle that ends at edge n. The level is exact when the register is
+clocked at every edge at which X differs from the level, so D must be 1 in
+the cycle before each change of X. The following table gives the three
+ways in which X changes.
+
+============== ============================= ============================ ===============
+Change of X    Cause                         D is 1 in the cycle ending    Level clocked
+                                             at the cause's edge because
+============== ============================= ============================ ===============
+rise           push at edge P (the write     the push strobe is 1         P+1
+               pointer moves at P, and the
+               output register loads only
+               from a non-empty FIFO)
+fall           transfer of the last beat     X is 1                       M+1
+               at edge M
+fall           core reset                    the reset clears the FIFO,   none needed
+                                             ``res_valid``, the level and
+                                             the enable register together
+============== ============================= ============================ ===============
+
+The enable register's D is therefore ``push || X``. After X falls the gate
+passes one more pulse, at which the level loads 0, and closes at the
+second edge. The last push of a pass at T+11 opens the gate for T+12, and
+the level shows the beat from T+13, as in section 20.3, so the exactness
+argument is unchanged. Three cases lie closest to a miss.
+
+- A push into the empty FIFO at the first edge after the gate closed.
+  The strobe loads 1 into the enable register at that edge, and the level
+  takes X at the next.
+- A push at the edge at which the last beat leaves. X stays 1, and the
+  gate stays open.
+- A push at the edge after X fell, at which the enable register would
+  load 0. The strobe keeps the gate open for the edge at which the level
+  takes the new X.
+
+A register stage between the rule and the enable register, or the rule
+without either term, misses a change. With X alone the level rises one
+edge late after a push into the empty FIFO. With the strobe alone it never
+falls.
+
+The netlist names neither net. The push strobe is rebuilt from the write
+pointer's bit 0, whose D differs from its Q exactly at a push (bit 0
+toggles at each push, and synthesis infers no clock gate on the pointer),
+and X is the net that release 1.6 built for the level's D. The gate's
+enable stays on its register, and its test enable on ``scan_en``, so
+timing analysis still sees a clock through the gate in both modes
+(section 20.4).
+
+21.3 Power estimate
+-------------------
+
+While waiting no beat is inside, because the window starts after
+FRAME_DONE and RESULTS_SENT are served, so the gate is closed and the
+window should return to the final's figure plus the enable register's new
+input, well within 0.1 mW. While computing the gate runs only while result
+beats are inside. The RTL monitor of section 21.5 counts the edges at
+which the gate passes a pulse in each window of the workload run. The
+estimate is that share times the subtree's cost in release 1.6 (1.30 mW),
+from the RTL alone. The new cells and wires add a little to it.
+
+=========== ================= ============ =================
+Window      Open edges        Share        Estimate
+=========== ================= ============ =================
+computing   270 of 7,080      3.81 %       +0.05 mW       
+waiting     0 of 2,001           0 %          +0 mW          
+=========== ================= ============ =================
+
+21.4 Layout of the change
+-------------------------
+
+The stage adds four spares to release 1.6's mapping and takes the
+tie-high out. The push strobe is built beside the write pointer's bit 0
+in cluster 04, whose XOR spares already serve the level's compare (the
+next free XOR lies 528 um away). It is NOT (both OR neither) of the
+flip-flop's D and Q, a NOR and an AND-OR-invert. An OR in cluster 03
+joins it with the level's D net, and one spare buffer in cluster 08 drives
+the 1.13 mm to the enable register beside the gate. The flip-flop's D net
+is routed again whole, since it has no straight piece of 3.2 um to join.
+The following table gives the new cells.
+
+================ ================== ======== ====================================
+Function         Spare              From     Input
+                                    home
+================ ================== ======== ====================================
+neither          spare_04_nor2_0    135 um   write pointer bit 0, its D
+push strobe      spare_04_a21oi_0   139 um   write pointer bit 0, its D, neither
+enable D         spare_03_or2_0     416 um   push strobe, level's D
+repeater         spare_08_buf_0     86 um    enable D
+================ ================== ======== ====================================
+
+The revision now takes 26 spares from 11 of the 37 clusters: xor2 3,
+xnor2 2, nor2 5, nand2 2, and2 1, mux2 2, or2 3, a21oi 2, buf 5 and dff 1.
+43 nets are routed whole and 17 branches join nets of the final, 11,175 um
+in all: 121 um on Metal1, 1,730 on Metal2, 5,533 on Metal3 and 3,791 on
+Metal4 (``eco_wires.rpt``). The four new nets take 1,189 um. Nothing is
+routed on Metal5 or above.
+
+After the resets both spare gates are closed again, so the scan shift
+check expects every gate closed, as for the final. The spare report
+requires a logic cell behind the ``clk`` enable register's D in this
+revision and a tie-low in the others. The scan shift check fails on a copy
+with release 1.6's tie-high, and the spare report fails on copies with a
+tie-high or a tie-low, on the final's layout under the revision's rule,
+and on the revision's layout under the final's.
+
+21.5 Verification
+-----------------
+
+The RTL patch gives the enable register ``level_demand = push ||
+res_valid || !fifo_empty`` from the write-back unit. The testbench's
+DRAINED checks are those of release 1.6. The RTL monitor of the level
+register (``make bench-fmetal-drained``) also asserts at every ``clk`` edge
+that the level register is clocked whenever its D differs from its Q,
+counts the open edges, and counts the closest cases over the 12 runs,
+failing if one is missing. The following table gives the counts
+(run 36).
+
+================================================================ =====
+Case                                                             Count
+================================================================ =====
+push with X at 0 at the first edge without a pulse               481
+push at the transfer of the only beat inside                     19
+push one edge after X fell                                       22
+engine stopped with 17 beats held and ``res_ready`` at 0         1
+core reset taken with a beat inside                              5
+================================================================ =====
+
+Over the 12 runs the monitor saw 786,018 ``clk`` edges, 54,954 of them
+with a pulse through the gate (6.99 %), and 10,853 edges at which the
+level's D differed from its Q, each with a pulse. The windows are those of
+the workload run's FIGURE lines, and the waiting window counts 2,001 edges
+because its start lies after a ``clk`` edge. The 17-beat stop is reached
+once, in the ``results_sent`` run. Broken copies with the enable register's
+D on X alone, on the strobe alone and through a second register stage
+fail under the monitor (the level's clock closed at an edge at which D
+differs from Q) and under the testbench alone (a late rise of the level,
+or a level that never falls). A fault that holds the gate open, such as
+the enable register stuck at 1 or release 1.6's tie-high, changes no port
+in any cycle, so no testbench check can see it, and the monitor's check,
+which looks for a missing pulse, passes it too. Only the power goals catch
+it: release 1.6's layout, which has that fault by design, drew 49.855 mW
+and 3.726 mW (run 35), above both goals of section 21.1. The reference model's cycle check of the level models
+the enable register and the gate as well, with faults for X alone and the
+strobe alone.
+
+21.6 Results
+------------
+
+The following table gives the revision against the final of the same
+build (run 36, the whole sign-off runs of both windows; the final's
+figures are those of run 35). The change's paths are those that start or
+end at the level register or end at read data bits 3 and 4 or at the
+spare gate's enable register (``make REVISION=fmetal eco-slack``).
+
+=============================== ===================== ==========================
+Figure                          Final                 fmetal, release 1.7
+=============================== ===================== ==========================
+setup, slow, typical, fast      +0.916, +1.323,       +0.916, +1.323,
+                                +1.556 ns             +1.556 ns
+hold, slow, typical, fast       +0.241, +0.170,       +0.241, +0.170,
+                                +0.106 ns             +0.106 ns (+0.105984
+                                (+0.105910 ns)        ns)
+shift setup, slow                                     +17.191 ns
+change's paths, setup                                 +1.356 ns (slow)
+change's paths, hold                                  +0.171 ns (fast)
+enable register D, setup                              +3.460 ns (slow), from
+                                                      ``read_pointer[2]``
+enable register D, hold                               +0.211 ns (fast)
+power while computing           48.556 mW             48.614 mW (goal 48.856)
+power while waiting             2.433 mW              2.433 mW (goal 2.533)
+IR drop, VDD and VSS            0.134, 0.075 %        0.134, 0.075 %
+spares used, clusters                                 26, 11 of 37
+reach to a full free cluster    192.5 um              468.0 um
+latency, MAC occupancy          11 cycles, 94.9 %     11 cycles, 94.9 %
+coverage, lines and branches    99.38, 98.61 %        99.38, 98.62 %
+mutants, all and control        28 of 30, 20 of 20    28 of 30, 20 of 20
+=============================== ===================== ==========================
+
+While computing the revision draws 0.058 mW more than the final, against
+an estimate of 0.05 mW. While waiting it draws 0.0004 mW more (2.4334
+against 2.4330 mW), so the gate stays closed through the window, as the
+monitor's count of 0 open edges says.
+Of the subtree's 1.30 mW of release 1.6, 1.24 mW is saved while
+computing and 1.29 mW while waiting. The enable register's D has +3.460
+ns of setup at the slow corner, through the level's compare from the read
+pointer and the OR, and +0.211 ns of hold at the fast corner. The worst
+hold of the whole block at the fast corner is +0.105984 ns, no thinner
+than the final's +0.105910 ns. Nothing is unconstrained in either mode.
+Cluster 08, which the repeater takes, had all its spares free
+before, so the nearest cluster with all its spares free can now be
+468.0 um from a cell (425.9 um in release 1.6). The spare distance check,
+which counts every cluster, still finds one within 192.5 um. The mutant that holds the enable register at 1 is
+proved equal to the design by the sign-off command's mutant run, as the
+review expected (section 21.5).
+
+22 Decisions
 ============
 
 The following decisions settle points that the first version of this specification
