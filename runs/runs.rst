@@ -85,6 +85,12 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 35    2026-12-22 14:10 365e74a  release fme. +0.916  0      +0.106  \-       0     563,192 um2 (55.7 %)   `35_release.rst`
 36    2026-12-22 16:50 2c18d4b  final fmetal +0.914  0      +0.097  \-       0     563,192 um2 (55.7 %)   `36_fmetal_enable.rst`
 36    2026-12-22 17:07 46f7e91  sign-off fme +0.916  0      +0.106  \-       0     563,192 um2 (55.7 %)   `36_fmetal_enable.rst`
+37    2026-12-22 17:56 57d4f1b  release base +0.906  0      +0.060  1        0     532,289 um2 (54.8 %)   `37_release.rst`
+37    2026-12-22 17:56 57d4f1b  release fin. +0.916  0      +0.106  0        0     563,192 um2 (55.7 %)   `37_release.rst`
+37    2026-12-22 17:56 57d4f1b  release 150  +0.093  0      +0.068  0        0     567,307 um2 (55.8 %)   `37_release.rst`
+37    2026-12-22 17:56 57d4f1b  release sp   +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `37_release.rst`
+37    2026-12-22 17:56 57d4f1b  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `37_release.rst`
+37    2026-12-22 17:56 57d4f1b  release fme. +0.916  0      +0.106  \-       0     563,192 um2 (55.7 %)   `37_release.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 33's rows are the flow's own report after the change's stage, the
@@ -127,9 +133,10 @@ extra DRC rules, benches and second whole sign-off), run 32 of all
 five layouts with the final's wait configuration, runs 33 and 34 of
 the fmetal revision (its metal-only change, and its sign-off groups with
 the record rows of both windows), run 35 of all six layouts with the
-wait configurations of the final and the fmetal revision, and run 36 of
+wait configurations of the final and the fmetal revision, run 36 of
 the fmetal revision's gate enable of release 1.7 with its record rows and
-whole sign-off runs of both windows.
+whole sign-off runs of both windows, and run 37 of all six layouts with
+the wait configurations of the final and the fmetal revision.
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.
