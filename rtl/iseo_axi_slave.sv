@@ -59,6 +59,13 @@ module iseo_axi_slave (
   logic        write_address_held_next;
   logic        write_data_held_next;
   logic        read_address_held_next;
+  logic        write_address_stale;
+  logic        write_data_stale;
+  logic        read_address_stale;
+  logic        write_address_stale_next;
+  logic        write_data_stale_next;
+  logic        read_address_stale_next;
+  logic        selected_stale;
   logic [15:0] write_address;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
@@ -114,14 +121,22 @@ module iseo_axi_slave (
   assign select_read    = (state == STATE_IDLE) && read_address_held && !write_complete;
   assign select_access  = select_write || select_read;
 
-  // An access selected while the core reset is seen is answered at once
-  // with SLVERR and never reaches the core.
-  assign issue  = select_access && rst_core_n;
-  assign refuse = select_access && !rst_core_n;
+  // An address or write data held while the core reset is seen stays
+  // stale until its access is selected. An access selected while the core
+  // reset is seen, or with a stale part, is answered at once with SLVERR
+  // and never reaches the core, so nothing accepted before a core reset is
+  // served after it.
+  assign selected_stale = select_write ? (write_address_stale || write_data_stale) : read_address_stale;
+  assign issue          = select_access && rst_core_n && !selected_stale;
+  assign refuse         = select_access && (!rst_core_n || selected_stale);
 
   assign write_address_held_next = (write_address_held && !select_write) || write_address_taken;
   assign write_data_held_next    = (write_data_held && !select_write) || write_data_taken;
   assign read_address_held_next  = (read_address_held && !select_read) || read_address_taken;
+
+  assign write_address_stale_next = write_address_held_next && (write_address_stale || !rst_core_n);
+  assign write_data_stale_next    = write_data_held_next && (write_data_stale || !rst_core_n);
+  assign read_address_stale_next  = read_address_held_next && (read_address_stale || !rst_core_n);
 
   // Response detection, blocked by the core reset
   assign core_answered = (state == STATE_WAIT) && rst_core_n && (response_toggle != response_seen);
@@ -159,16 +174,22 @@ module iseo_axi_slave (
 
   always_ff @(posedge aclk or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
-      state              <= STATE_IDLE;
-      access_write       <= 1'b0;
-      write_address_held <= 1'b0;
-      write_data_held    <= 1'b0;
-      read_address_held  <= 1'b0;
+      state               <= STATE_IDLE;
+      access_write        <= 1'b0;
+      write_address_held  <= 1'b0;
+      write_data_held     <= 1'b0;
+      read_address_held   <= 1'b0;
+      write_address_stale <= 1'b0;
+      write_data_stale    <= 1'b0;
+      read_address_stale  <= 1'b0;
     end else begin
-      state              <= state_next;
-      write_address_held <= write_address_held_next;
-      write_data_held    <= write_data_held_next;
-      read_address_held  <= read_address_held_next;
+      state               <= state_next;
+      write_address_held  <= write_address_held_next;
+      write_data_held     <= write_data_held_next;
+      read_address_held   <= read_address_held_next;
+      write_address_stale <= write_address_stale_next;
+      write_data_stale    <= write_data_stale_next;
+      read_address_stale  <= read_address_stale_next;
       if (select_access) begin
         access_write <= select_write;
       end

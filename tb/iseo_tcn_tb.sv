@@ -1424,6 +1424,85 @@ module iseo_tcn_tb;
     else model.write_word(n_wbase[0] + 3, 1, data, 4'hF);
     after_core_reset_checks();
 
+    // Write queued behind a held read response. The master takes the
+    // response only after the core reset, so the write that the slave
+    // accepted before the reset is in flight at it, whatever its length.
+    for (int round = 0; round < 3; round++) begin
+      int         reset_cycles = (round == 0) ? 4 : (round == 1) ? 16 : 64;
+      logic [1:0] queued_resp;
+      aclk_edge();
+      #(drive_delay);
+      axi_arvalid = 1'b1;
+      axi_araddr  = ADDR_ID;
+      do @(posedge aclk); while (axi_arready !== 1'b1);
+      #(drive_delay);
+      axi_arvalid = 1'b0;
+      axi_awvalid = 1'b1;
+      axi_awaddr  = ADDR_CTRL;
+      axi_wvalid  = 1'b1;
+      axi_wdata   = 32'd1;
+      axi_wstrb   = 4'hF;
+      @(posedge aclk);
+      if (axi_awready !== 1'b1 || axi_wready !== 1'b1) fail("bench error: CTRL write not taken behind the read");
+      #(drive_delay);
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+      while (axi_rvalid !== 1'b1) @(posedge aclk);
+      core_reset_assert();
+      clk_wait(reset_cycles - 1);
+      core_reset_release();
+      core_reset_wait_end();
+      repeat (4) @(posedge aclk);
+      #(drive_delay);
+      axi_rready = 1'b1;
+      do @(posedge aclk); while (axi_rvalid !== 1'b1);
+      #(drive_delay);
+      axi_rready = 1'b0;
+      axi_bready = 1'b1;
+      do @(posedge aclk); while (axi_bvalid !== 1'b1);
+      queued_resp = axi_bresp;
+      #(drive_delay);
+      axi_bready = 1'b0;
+      if (queued_resp !== RESP_SLVERR)
+        fail($sformatf("CTRL write queued behind a held response at a %0d-cycle core reset answered %02b, SLVERR expected (interface section 5.3)",
+                       reset_cycles, queued_resp));
+      after_core_reset_checks();
+    end
+
+    // Write whose address is accepted before the core reset and whose data
+    // comes after the release: in flight at the reset as well
+    begin
+      logic [1:0] queued_resp;
+      aclk_edge();
+      #(drive_delay);
+      axi_awvalid = 1'b1;
+      axi_awaddr  = ADDR_CTRL;
+      do @(posedge aclk); while (axi_awready !== 1'b1);
+      #(drive_delay);
+      axi_awvalid = 1'b0;
+      core_reset_assert();
+      clk_wait(3);
+      core_reset_release();
+      core_reset_wait_end();
+      repeat (2) @(posedge aclk);
+      #(drive_delay);
+      axi_wvalid = 1'b1;
+      axi_wdata  = 32'd1;
+      axi_wstrb  = 4'hF;
+      axi_bready = 1'b1;
+      do @(posedge aclk); while (axi_wready !== 1'b1);
+      #(drive_delay);
+      axi_wvalid = 1'b0;
+      while (axi_bvalid !== 1'b1) @(posedge aclk);
+      queued_resp = axi_bresp;
+      #(drive_delay);
+      axi_bready = 1'b0;
+      if (queued_resp !== RESP_SLVERR)
+        fail($sformatf("CTRL write with its address accepted before a core reset and its data after it answered %02b, SLVERR expected (interface section 5.3)",
+                       queued_resp));
+      after_core_reset_checks();
+    end
+
     // Weights kept: results right from the first frame
     program_descriptors();
     wr(ADDR_IRQ_ENABLE, 1);
