@@ -665,11 +665,10 @@ drc-extra-start:
 drc-extra-wait:
 	@scripts/drc_extra.sh wait $(DRC_EXTRA_CONFIGS)
 
-# The six layouts first, the base and metal held to release 1.1, the
-# final to release 1.3, the 150 MHz grade to release 1.4 and the
-# derivative to release 1.5, the fmetal revision's masks held to the
-# final's, and the extra DRC rules and the bad-copy and monitor benches
-# started in the background. Then the sign-off command and the project's
+# The six layouts first, the base, metal, final, 150 MHz grade and
+# derivative held to their release 1.8 digests, the fmetal revision's
+# masks held to the final's, and the extra DRC rules and the bad-copy and
+# monitor benches started in the background. Then the sign-off command and the project's
 # own checks of each layout, the wait configurations of the final and
 # fmetal revisions, their gates at the scan shift and their spare gates,
 # the engine gate monitor, the final and 150 MHz layouts against the
@@ -724,9 +723,9 @@ signoff:
 # Function checks, placement and its checks for the base, and the
 # function checks of the final, the 150 MHz grade, the single-port
 # derivative and the fmetal revision, the last with its level monitor.
-# The base layout is finished and held to the digest of release 1.1. The
+# The base layout is finished and held to its release 1.8 digest. The
 # layout steps of the final, the grade and the derivative, which their
-# release 1.3, 1.4 and 1.5 digests now guard, the metal revision's
+# release 1.8 digests guard, the metal revision's
 # function, ECO and mask steps, and the fmetal revision's ECO, layout
 # checks and masks are left to make signoff.
 CI_STEPS = signoff-function model-check model-fault latency-probe latency-probe-bad \

@@ -94,7 +94,11 @@ set_input_delay -clock aclk 0.0 [get_ports aresetn]
 
 # rst_n changes at any time against clk, so its route to the synchronizer
 # is bounded to a quarter of the period instead of being timed to clk.
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n]
+# The bound ends at the first stage. Synthesis may build the scan bypass
+# multiplexer with a consensus term, through which the case analysis on
+# scan_mode does not block rst_n, and such a path is timed to clk like
+# any input.
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_core_reset.first_stage*}]
 
 # No hold check on rst_n: it changes at any time, and the synchronizer
 # resolves the change.
@@ -102,7 +106,7 @@ set_false_path -hold -from [get_ports rst_n]
 
 # aresetn changes at any time against aclk, so its route to the
 # synchronizer is bounded like that of rst_n.
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports aresetn]
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports aresetn] -to [get_cells {u_axi_reset.first_stage*}]
 
 # No hold check on aresetn, for the same reason as rst_n.
 set_false_path -hold -from [get_ports aresetn]

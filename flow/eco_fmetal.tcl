@@ -155,6 +155,20 @@ foreach load [signal_loads [pin_net $second Q]] {
 if {$reset_root eq ""} {
   error "eco_fmetal: no scan bypass found behind u_core_reset"
 }
+
+# Synthesis may put a consensus gate behind the multiplexer, which reads
+# the second stage and the reset port as well. The tree then starts at
+# that gate's output.
+set bypass_loads [signal_loads $reset_root]
+if {[llength $bypass_loads] == 1} {
+  set consensus [[lindex $bypass_loads 0] getInst]
+  if {![string match "sg13g2_buf*" [[$consensus getMaster] getName]] &&
+      ![string match "sg13g2_inv*" [[$consensus getMaster] getName]] &&
+      [$consensus findITerm RESET_B] eq "NULL"} {
+    set reset_root [output_net $consensus]
+    puts "eco_fmetal: reset tree from [$consensus getName] behind the scan bypass"
+  }
+}
 set reset_nets [list [list $reset_root 0]]
 for {set index 0} {$index < [llength $reset_nets]} {incr index} {
   lassign [lindex $reset_nets $index] net inverted

@@ -63,13 +63,27 @@ proc center {inst} {
 # The synchronized reset is the scan-bypass multiplexer behind the
 # synchronizer's second stage. Its buffer tree reaches every register, and
 # a change takes the reset from a leaf of that tree near its own cells.
+# Synthesis may put a consensus gate behind the multiplexer, which reads
+# the second stage and the reset port as well, and the tree then starts
+# at that gate's output.
 proc reset_root {synchronizer} {
   set second [find_inst "$synchronizer.second_stage*"]
   foreach load [signal_loads [pin_net $second Q]] {
     set cell [$load getInst]
-    if {[string match "*mux2*" [[$cell getMaster] getName]]} {
-      return [output_net $cell]
+    if {![string match "*mux2*" [[$cell getMaster] getName]]} {
+      continue
     }
+    set root [output_net $cell]
+    set bypass_loads [signal_loads $root]
+    if {[llength $bypass_loads] == 1} {
+      set consensus [[lindex $bypass_loads 0] getInst]
+      set master [[$consensus getMaster] getName]
+      if {![string match "sg13g2_buf*" $master] && ![string match "sg13g2_inv*" $master] &&
+          [$consensus findITerm RESET_B] eq "NULL"} {
+        set root [output_net $consensus]
+      }
+    }
+    return $root
   }
   error "eco_metal: no scan bypass found behind $synchronizer"
 }
@@ -921,10 +935,32 @@ if {[llength $crowded] > 0} {
 # Nets to route again
 # ====================================================================
 
-# The held layers must not lose a shape with the wires that go
-set held_layers {Metal5 TopMetal1 Via4 TopVia1}
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
+
+# A net of the base that gains pins is joined on a straight piece of its
+# wire on Metal2 to Metal4 of 3.2 um or more. A net without one is routed
+# again as a whole.
+dict for {name pins} $gained {
+  set net [$block findNet $name]
+  set joinable 0
+  $walker begin [$net getWire]
+  while {[$walker next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal2 Metal3 Metal4}} {
+      continue
+    }
+    if {max([$shape getDX], [$shape getDY]) >= 3.2 * $dbu} {
+      set joinable 1
+    }
+  }
+  if {!$joinable} {
+    puts "eco_metal: $name has no straight piece to join and is routed again"
+    touch $net
+  }
+}
+
+# The held layers must not lose a shape with the wires that go
+set held_layers {Metal5 TopMetal1 Via4 TopVia1}
 set changed_names [lsort [dict keys $changed]]
 foreach name $changed_names {
   set net [dict get $changed $name]

@@ -60,6 +60,75 @@ set branch_layers {Metal2 Metal3 Metal4}
 # branch alone holds for the joined net. Lower pieces count as farther.
 set branch_penalty {Metal2 300 Metal3 150 Metal4 0}
 
+# A new pin sees, up to Metal4, every piece that is joined to its own
+# below Metal5. A piece that reaches the net's pins only through Metal5,
+# such as a hop between two Metal5 wires, would charge the new gate alone
+# and break the antenna rules, so the branch joins only pieces that reach
+# a Via1 or Metal1 shape, and thus a pin, below Metal5.
+proc root {parent_name index} {
+  upvar $parent_name parent
+  while {[lindex $parent $index] != $index} {
+    set index [lindex $parent $index]
+  }
+  return $index
+}
+
+proc pinned_shapes {net} {
+  set shape  [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  set items {}
+  $walker begin [$net getWire]
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    lappend items [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+
+  set count [llength $items]
+  set parent {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend parent $index
+  }
+  for {set first 0} {$first < $count} {incr first} {
+    lassign [lindex $items $first] layers_a ax1 ay1 ax2 ay2
+    if {[lsearch -regexp $layers_a {^(Metal5|TopMetal1|TopMetal2)$}] >= 0 && [llength $layers_a] == 2} continue
+    for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+      lassign [lindex $items $second] layers_b bx1 by1 bx2 by2
+      if {[lsearch -regexp $layers_b {^(Metal5|TopMetal1|TopMetal2)$}] >= 0 && [llength $layers_b] == 2} continue
+      if {$ax2 < $bx1 || $bx2 < $ax1 || $ay2 < $by1 || $by2 < $ay1} continue
+      set shared 0
+      foreach layer $layers_a {
+        if {$layer in $layers_b} {
+          set shared 1
+        }
+      }
+      if {$shared} {
+        lset parent [root parent $second] [root parent $first]
+      }
+    }
+  }
+
+  set pinned [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    set layers [lindex [lindex $items $index] 0]
+    if {"Metal1" in $layers} {
+      dict set pinned [root parent $index] 1
+    }
+  }
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend result [dict exists $pinned [root parent $index]]
+  }
+  return $result
+}
+
 set branches {}
 set cut_pieces [dict create]
 set shape [odb::dbShape]
@@ -91,6 +160,7 @@ while {[gets $channel line] >= 0} {
   # gaps where the net has no long piece. Each remainder keeps 0.8 um or
   # more, above the minimum area of Metal2 to Metal4 at their width, and
   # each gap leaves room for the branch's via on the pin.
+  set pinned [pinned_shapes $net]
   set best ""
   foreach sizes {{0.5 1.3 2.3} {0.25 0.8 1.6}} {
     lassign $sizes pin_um gap_um margin_um
@@ -102,7 +172,7 @@ while {[gets $channel line] >= 0} {
     $walker begin [$net getWire]
     while {[$walker next $shape]} {
       incr shape_id
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $branch_layers} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $branch_layers || ![lindex $pinned [expr {$shape_id - 1}]]} {
         continue
       }
       set x1 [$shape xMin]

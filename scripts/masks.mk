@@ -16,7 +16,7 @@ MASKS_LAYERS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 MASKS_ALLOW   ?= Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
 MASKS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 MASKS_WALL_S  ?= 900
-MASKS_RELEASE ?= $(MASKS_ROOT)/eco/release_1_1_masks.json
+MASKS_RELEASE ?= $(MASKS_ROOT)/eco/release_1_8_masks.json
 
 .PHONY: compare-masks compare-masks-bad masks-test-copy compare-release compare-release-base \
         compare-release-bad release-digest compare-release-final compare-release-final-bad \
@@ -149,14 +149,13 @@ compare-masks-bad: $(MASKS_BAD_PREREQUISITE)
 	done; exit $$missed
 
 # ====================================================================
-# Base and metal layouts against release 1.1
+# Base and metal layouts against release 1.8
 # ====================================================================
 
-# The metal revision's masks are made against the base of release 1.1,
-# and every other check compares the metal revision with the base of the
-# same build. Both layouts are therefore held to a committed digest of
-# each layer, instance and cell of the released GDS, with no change
-# allowed.
+# The metal revision's masks are made against the released base, and
+# every other check compares the metal revision with the base of the same
+# build. Both layouts are therefore held to a committed digest of each
+# layer, instance and cell of release 1.8's GDS, with no change allowed.
 # $(call masks_release,NAME=GDS ...,REPORT[,DIGEST])
 masks_release = timeout $(MASKS_WALL_S) $(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py $(1) \
   --layers $(MASKS_LAYERS) --digest $(or $(3),$(MASKS_RELEASE)) --report $(2)
@@ -211,19 +210,19 @@ release-digest:
 	@test -n "$(RELEASE_COMMIT)" || { echo "release-digest: give RELEASE_COMMIT, the commit that built the layouts"; exit 2; }
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py base=$(MASKS_START) metal=$(MASKS_CHANGED) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_RELEASE) \
-	  --source "release 1.1, the base and metal GDS built from commit $(RELEASE_COMMIT) by make signoff"
+	  --source "release 1.8, the base and metal GDS built from commit $(RELEASE_COMMIT) by make signoff"
 
 # ====================================================================
-# Final layout against release 1.3
+# Final layout against release 1.8
 # ====================================================================
 
-# The final revision's GDS of release 1.3 is held to a digest of its own
+# The final revision's GDS of release 1.8 is held to a digest of its own
 # in the same way, so that a later change to a file that the final reads
 # shows as a change of its masks. The broken copies take the site width
 # from the final's DEF.
 MASKS_FINAL         ?= $(MASKS_RESULTS)/final/6_final.gds
 MASKS_FINAL_DEF     ?= $(basename $(MASKS_FINAL)).def
-MASKS_FINAL_RELEASE ?= $(MASKS_ROOT)/eco/release_1_3_masks.json
+MASKS_FINAL_RELEASE ?= $(MASKS_ROOT)/eco/release_1_8_final_masks.json
 
 compare-release-final:
 	@mkdir -p $(MASKS_BUILD)
@@ -239,18 +238,18 @@ release-final-digest:
 	@test -n "$(RELEASE_COMMIT)" || { echo "release-final-digest: give RELEASE_COMMIT, the commit that built the layout"; exit 2; }
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py final=$(MASKS_FINAL) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_FINAL_RELEASE) --written-by "make release-final-digest" \
-	  --source "release 1.3, the final GDS built from commit $(RELEASE_COMMIT) by make signoff"
+	  --source "release 1.8, the final GDS built from commit $(RELEASE_COMMIT) by make signoff"
 
 # ====================================================================
-# 150 MHz grade against release 1.4
+# 150 MHz grade against release 1.8
 # ====================================================================
 
-# The grade's GDS of release 1.4 has a digest of its own, as the final
+# The grade's GDS of release 1.8 has a digest of its own, as the final
 # has. The digest is written from any build's grade GDS, given with
 # MASKS_GRADE, and the broken copies take the site width from its DEF.
 MASKS_GRADE         ?= $(MASKS_RESULTS)/grade150/6_final.gds
 MASKS_GRADE_DEF     ?= $(basename $(MASKS_GRADE)).def
-MASKS_GRADE_RELEASE ?= $(MASKS_ROOT)/eco/release_1_4_masks.json
+MASKS_GRADE_RELEASE ?= $(MASKS_ROOT)/eco/release_1_8_150_masks.json
 
 compare-release-150:
 	@mkdir -p $(MASKS_BUILD)
@@ -266,18 +265,18 @@ release-150-digest:
 	@test -n "$(RELEASE_COMMIT)" || { echo "release-150-digest: give RELEASE_COMMIT, the commit that built the layout"; exit 2; }
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py grade150=$(MASKS_GRADE) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_GRADE_RELEASE) --written-by "make release-150-digest" \
-	  --source "release 1.4, the 150 MHz grade's GDS built from commit $(RELEASE_COMMIT) by make signoff, read from $(MASKS_GRADE)"
+	  --source "release 1.8, the 150 MHz grade's GDS built from commit $(RELEASE_COMMIT) by make signoff, read from $(MASKS_GRADE)"
 
 # ====================================================================
-# Single-port derivative against release 1.5
+# Single-port derivative against release 1.8
 # ====================================================================
 
-# The derivative's GDS of release 1.5 has a digest of its own, written
+# The derivative's GDS of release 1.8 has a digest of its own, written
 # and used as the grade's is. The broken copies take the site width from
 # the derivative's DEF.
 MASKS_SP         ?= $(MASKS_RESULTS)/sp/6_final.gds
 MASKS_SP_DEF     ?= $(basename $(MASKS_SP)).def
-MASKS_SP_RELEASE ?= $(MASKS_ROOT)/eco/release_1_5_masks.json
+MASKS_SP_RELEASE ?= $(MASKS_ROOT)/eco/release_1_8_sp_masks.json
 
 compare-release-sp:
 	@mkdir -p $(MASKS_BUILD)
@@ -293,7 +292,7 @@ release-sp-digest:
 	@test -n "$(RELEASE_COMMIT)" || { echo "release-sp-digest: give RELEASE_COMMIT, the commit that built the layout"; exit 2; }
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py sp=$(MASKS_SP) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_SP_RELEASE) --written-by "make release-sp-digest" \
-	  --source "release 1.5, the single-port derivative's GDS built from commit $(RELEASE_COMMIT) by make signoff, read from $(MASKS_SP)"
+	  --source "release 1.8, the single-port derivative's GDS built from commit $(RELEASE_COMMIT) by make signoff, read from $(MASKS_SP)"
 
 # ====================================================================
 # Metal-only revision of the final
@@ -301,7 +300,7 @@ release-sp-digest:
 
 # The fmetal revision may change the final's routed layout on Metal1 to
 # Metal4 and Via1 to Via3 only. Its GDS is checked in two parts, side by
-# side: every other layer against release 1.3's digest of the final, and
+# side: every other layer against the digest of the released final, and
 # its cells, their places and names and its fill against the final of
 # the same build, as compare-masks does for the metal revision.
 MASKS_FMETAL      ?= $(MASKS_RESULTS)/fmetal/6_final.gds
@@ -321,7 +320,7 @@ compare-masks-fmetal:
 	@mkdir -p $(MASKS_BUILD)
 	@rm -f $(MASKS_BUILD)/fmetal_release.rpt $(MASKS_BUILD)/fmetal_final.rpt; \
 	$(call masks_fmetal,$(MASKS_FINAL),$(MASKS_FMETAL),$(MASKS_BUILD)/fmetal); \
-	echo "== held layers against release 1.3 (exit $$release)"; cat $(MASKS_BUILD)/fmetal_release.rpt; \
+	echo "== held layers against the released final (exit $$release)"; cat $(MASKS_BUILD)/fmetal_release.rpt; \
 	echo "== cells and layers against the final (exit $$final)"; cat $(MASKS_BUILD)/fmetal_final.rpt; \
 	for status in $$release $$final; do \
 	  [ $$status -ne 124 ] || echo "compare-masks-fmetal: FAIL, no result within $(MASKS_WALL_S) s"; \
