@@ -210,7 +210,7 @@ release-digest:
 	@test -n "$(RELEASE_COMMIT)" || { echo "release-digest: give RELEASE_COMMIT, the commit that built the layouts"; exit 2; }
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py base=$(MASKS_START) metal=$(MASKS_CHANGED) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_RELEASE) \
-	  --source "release 1.8, the base and metal GDS built from commit $(RELEASE_COMMIT) by make signoff"
+	  --source "release 1.8, the base and metal GDS built from commit $(RELEASE_COMMIT)"
 
 # ====================================================================
 # Final layout against release 1.8
@@ -238,7 +238,7 @@ release-final-digest:
 	@test -n "$(RELEASE_COMMIT)" || { echo "release-final-digest: give RELEASE_COMMIT, the commit that built the layout"; exit 2; }
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py final=$(MASKS_FINAL) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_FINAL_RELEASE) --written-by "make release-final-digest" \
-	  --source "release 1.8, the final GDS built from commit $(RELEASE_COMMIT) by make signoff"
+	  --source "release 1.8, the final GDS built from commit $(RELEASE_COMMIT)"
 
 # ====================================================================
 # 150 MHz grade against release 1.8
@@ -265,7 +265,7 @@ release-150-digest:
 	@test -n "$(RELEASE_COMMIT)" || { echo "release-150-digest: give RELEASE_COMMIT, the commit that built the layout"; exit 2; }
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py grade150=$(MASKS_GRADE) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_GRADE_RELEASE) --written-by "make release-150-digest" \
-	  --source "release 1.8, the 150 MHz grade's GDS built from commit $(RELEASE_COMMIT) by make signoff, read from $(MASKS_GRADE)"
+	  --source "release 1.8, the 150 MHz grade's GDS built from commit $(RELEASE_COMMIT), read from $(MASKS_GRADE)"
 
 # ====================================================================
 # Single-port derivative against release 1.8
@@ -292,7 +292,7 @@ release-sp-digest:
 	@test -n "$(RELEASE_COMMIT)" || { echo "release-sp-digest: give RELEASE_COMMIT, the commit that built the layout"; exit 2; }
 	$(MASKS_PYTHON) $(MASKS_DIR)/compare_masks.py sp=$(MASKS_SP) \
 	  --layers $(MASKS_LAYERS) --write-digest $(MASKS_SP_RELEASE) --written-by "make release-sp-digest" \
-	  --source "release 1.8, the single-port derivative's GDS built from commit $(RELEASE_COMMIT) by make signoff, read from $(MASKS_SP)"
+	  --source "release 1.8, the single-port derivative's GDS built from commit $(RELEASE_COMMIT), read from $(MASKS_SP)"
 
 # ====================================================================
 # Metal-only revision of the final
