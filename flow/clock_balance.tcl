@@ -94,20 +94,22 @@ proc aclk_gap {} {
 
 # A branch's delay chain runs from its clock port through buffers named
 # with its prefix to the branch's root pin. The SRAM branch's root is the
-# cell sram_clock_root. Any other branch's root is the first load that
-# belongs to neither chain of the SRAM branch.
+# cell sram_clock_root. Any other branch's roots are the loads that belong
+# to neither chain of the SRAM branch. A port net can drive more than one
+# root, such as a spare clock gate beside the tree, and the chain then
+# delays all of them.
 proc delay_chain {port prefix} {
   set net  [[[ord::get_db_block] findBTerm $port] getNet]
   set pads {}
   while {1} {
-    set next ""
-    set root ""
+    set next  ""
+    set roots {}
     foreach iterm [input_loads $net] {
       set name [[$iterm getInst] getName]
       if {[string match ${prefix}* $name]} {
         set next $iterm
       } elseif {$prefix eq "sram_clock_delay" ? $name eq "sram_clock_root" : ![string match sram_clock* $name]} {
-        set root $iterm
+        lappend roots $iterm
       }
     }
     if {$next eq ""} break
@@ -116,23 +118,23 @@ proc delay_chain {port prefix} {
       if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
     }
   }
-  if {$root eq ""} { error "no root at the end of the $prefix chain from $port" }
-  return [list $pads $root]
+  if {[llength $roots] == 0} { error "no root at the end of the $prefix chain from $port" }
+  return [list $pads $roots]
 }
 
-# One more buffer, right before the root
+# One more buffer, right before the roots
 proc add_pad {port prefix} {
-  lassign [delay_chain $port $prefix] pads root
+  lassign [delay_chain $port $prefix] pads roots
   set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
-  set location [lmap value [[$root getInst] getLocation] { expr {double($value) / $dbu} }]
-  insert_buffer -buffer_cell $::clock_pad_cell \
-    -load_pins [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"] \
+  set location [lmap value [[[lindex $roots 0] getInst] getLocation] { expr {double($value) / $dbu} }]
+  set pins     [lmap root $roots { get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]" }]
+  insert_buffer -buffer_cell $::clock_pad_cell -load_pins $pins \
     -buffer_name $prefix -net_name $prefix -location $location
 }
 
 # The buffer next to the root taken out, its loads moved to its input net
 proc drop_pad {port prefix} {
-  lassign [delay_chain $port $prefix] pads root
+  lassign [delay_chain $port $prefix] pads roots
   set pad [lindex $pads end]
   foreach iterm [$pad getITerms] {
     if {[$iterm isInputSignal]} { set in [$iterm getNet] }

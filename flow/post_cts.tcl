@@ -37,7 +37,15 @@ foreach pair $::sram_clock_pins {
   [[$block findInst $name] findITerm $pin] connect $sram_net
 }
 
-set sram_root [odb::dbInst_create $block [$root_inst getMaster] sram_clock_root]
+# The tree builder may root the register tree on an inverter. The branch
+# root then takes the buffer of the same drive, so that the SRAM pins see
+# the clock's own edge.
+set root_master [$root_inst getMaster]
+if {[string match sg13g2_inv_* [$root_master getName]]} {
+  set root_master [[ord::get_db] findMaster [string map {_inv_ _buf_} [$root_master getName]]]
+}
+puts "post_cts: SRAM branch root [$root_master getName], register tree root [[$root_inst getMaster] getName]"
+set sram_root [odb::dbInst_create $block $root_master sram_clock_root]
 [$sram_root findITerm [[$register_root getMTerm] getName]] connect $clock_port_net
 foreach iterm [$sram_root getITerms] {
   if {[$iterm isOutputSignal]} { $iterm connect $sram_net }

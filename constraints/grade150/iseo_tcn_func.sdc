@@ -100,10 +100,12 @@ set_input_delay -clock aclk 0.0 [get_ports aresetn]
 # is bounded instead of being timed to clk. The bound is a route length,
 # not a share of the period, so it keeps the 120 MHz value.
 # The bound ends at the first stage. Synthesis may build the scan bypass
-# multiplexer with a consensus term, through which the case analysis on
-# scan_mode does not block rst_n, and such a path is timed to clk like
-# any input.
+# multiplexer glitch-free, with a consensus term through which the case
+# analysis on scan_mode does not block rst_n. That term cannot change the
+# synchronized reset while scan_mode is 0, so its paths are bounded by the
+# period alone.
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_core_reset.first_stage*}]
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports rst_n]
 
 # No hold check on rst_n: it changes at any time, and the synchronizer
 # resolves the change.
