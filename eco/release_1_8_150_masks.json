@@ -1,18 +1,18 @@
 {
  "generated": "written by scripts/compare_masks.py --write-digest (make release-150-digest), not edited by hand",
- "source": "release 1.8, the 150 MHz grade's GDS built from commit d94a162, read from /work/main/build/flow/results/ihp-sg13g2/iseo_tcn/grade150/6_final.gds",
+ "source": "release 1.8, the 150 MHz grade's GDS built from commit 3a83e5a, read from /work/main/build/flow/results/ihp-sg13g2/iseo_tcn/grade150/6_final.gds",
  "layouts": {
   "grade150": {
    "top": "iseo_tcn",
    "dbu": 0.001,
    "layers": {
     "Metal1.drawing 8/0": {
-     "shapes": 114476,
-     "sha256": "a15ed87e098146b7af634a321815fa0d12dfd159616a2123da4df1ef94767295"
+     "shapes": 114263,
+     "sha256": "ae079d106ef7ebd405e48e51105a0fd3f99e50e441cc8600e4f88860bb5f9bf4"
     },
     "Metal2.drawing 10/0": {
-     "shapes": 376434,
-     "sha256": "374b642420a67145141f08844bacf8392137f05d9af43d4cf214b0fd39b0ca3d"
+     "shapes": 376508,
+     "sha256": "49f89bde7d92653a00bbae81ca54f8e54e5de83b9f7bb81a4ec4caee49308c0b"
     },
     "Metal2.pin 10/2": {
      "shapes": 136,
@@ -23,16 +23,16 @@
      "sha256": "70ae7735b9e8fde9155083c1296383994c09cdd7dc3bbd49d76aef14ffb80f30"
     },
     "Via1.drawing 19/0": {
-     "shapes": 163931,
-     "sha256": "95f3ba98e49e8b74567e5d1cb32c901c85d02f535f0160015a5eef8415e64770"
+     "shapes": 163718,
+     "sha256": "58ce70db2bb4b7aa8df1cdca2ccf0d9d242ed975cf6add8a3b69d07f491e2651"
     },
     "Via2.drawing 29/0": {
-     "shapes": 152847,
-     "sha256": "6b7935a0c0c0e66994e2edf28da8d0bc1fa3453988fbf8de061ad3bd62ddaf41"
+     "shapes": 152940,
+     "sha256": "029b56bdd22209ae706cce72d6826cf842e9ac57f284c0abcee93d9070a56e6e"
     },
     "Metal3.drawing 30/0": {
-     "shapes": 219318,
-     "sha256": "413cf99f8ed72efd8400eed35a554b491627a00c7c2e014463a6b03b32d5800b"
+     "shapes": 219439,
+     "sha256": "51eca5855de899f53863669626c4babf2b77f615e799af77ec0978e6ee4c2143"
     },
     "Metal3.pin 30/2": {
      "shapes": 69,
@@ -43,20 +43,20 @@
      "sha256": "acf5fb78c6b7fb6734f8d19436fa4c09b767a9906f73caae56c9f73c3e0fbaf4"
     },
     "Via3.drawing 49/0": {
-     "shapes": 79222,
-     "sha256": "512543449d6597cbd5e112bbb843ecbe8f1234cef74f803669097d51be4a0eff"
+     "shapes": 79284,
+     "sha256": "e8219b267bc3a87c29a4552535894045208e8b5e1b7e040dc1658e33ef524c6a"
     },
     "Metal4.drawing 50/0": {
-     "shapes": 80931,
-     "sha256": "6ef55189fa9f4085f44cfbf0d8f25f4c759ff5793174c2781274f3793caf4f8f"
+     "shapes": 81321,
+     "sha256": "c7e579e245d010e2ca8b098fd960847e037c1c3b55010ba0da4284570a281e81"
     },
     "Via4.drawing 66/0": {
-     "shapes": 124584,
-     "sha256": "fd909660d81148be4e04e145c766c70cf7046074524e157235a7480d44828731"
+     "shapes": 124701,
+     "sha256": "262cccae22e4e6ea6b282f5af3b95cf5db8ef79eb685b5b884101750393c39f2"
     },
     "Metal5.drawing 67/0": {
-     "shapes": 45519,
-     "sha256": "233a60b952b87e3f196c13873780dc78fbe8c30a3056871113628a4073fdcb9e"
+     "shapes": 45784,
+     "sha256": "fe09abd9564824a990434fe2c48bc2372de6b37220f7658b1a6c22fddf0aedc2"
     },
     "TopVia1.drawing 125/0": {
      "shapes": 28810,
@@ -80,12 +80,12 @@
     }
    },
    "instances": {
-    "count": 105311,
-    "sha256": "0455ade36ef157454b5d8ac88d9d43da355340d0abc833f0646d638dfb227f16"
+    "count": 105248,
+    "sha256": "f00c3ff9521ba8fe3f336ae1929e2dfd3e7f9f1625078f980544d87ba35194da"
    },
    "vias": {
-    "count": 273103,
-    "sha256": "e5c200e9c178d1357576e5d755be19884fb380cf88e5be398f8ce7e3b7dba52e"
+    "count": 273162,
+    "sha256": "a2da67977db2cc1646d87676d6bc39ac2b8d93403ed1089d88e9b50a61204c50"
    },
    "cells": {
     "M1_GatPoly_CDNS_7564820148278": "4ccf2e08854608db78bd5bacd10ad8f6ea119f5bc353610712b6fd1c808ba87b",
@@ -381,6 +381,7 @@
     "sg13g2_nand2_1": "9ee2b8348347f6e0621a5f644dc6ed743e955c2e581439a1e0cb259756a58be1",
     "sg13g2_nand2_2": "18e5130f4cb05486c1026b6dde66c27a9c17e626c8aac4b7a3e1d577b0d23357",
     "sg13g2_nand2b_1": "2b09f6ba82c88f2e4daa0e921024dc6269b33fc9589f713a5f91a035b70307ce",
+    "sg13g2_nand2b_2": "db9f8469a9f6e657fb77d435475c7ff28f25a62c83867a58d9afbc2109ee35dd",
     "sg13g2_nand3_1": "1abd66ed1cc933da0752c8ef8303dd8ec5a1875fdd364d3d2abee84a8210047e",
     "sg13g2_nand3b_1": "3bc06dc973f232e429f0fc8383ab6ae612af8ec54d19a7894a14042b91417db3",
     "sg13g2_nand4_1": "7c0ede94921891aaf0675c028780333cf5142a541c940a9f1100d25dcdc57dc7",
@@ -391,6 +392,7 @@
     "sg13g2_nor3_1": "5ecfcacbc5d256d55a5c1d430fbd59a1c3a976f5a03b6cee93a2f53f7306a0e6",
     "sg13g2_nor3_2": "192e05a1557552d1048a3b85d3f2756589df386f9979746bf921e2ab55fff876",
     "sg13g2_nor4_1": "e0f4224160121f76324d80f2eef4f3efa50861af146aae14b101389fcbad12be",
+    "sg13g2_nor4_2": "de05cdbfa3ec2b9eda02aaac79155533467ffc66ac864d175a9dbfabe6734633",
     "sg13g2_o21ai_1": "0646f74d1e7439f6de208fa505022f9f2259cf14a42d3c55e9767b41d3bf43ce",
     "sg13g2_or2_1": "061f021e359c8cd54e1c6a09afc0566afddaa75184fd7be7e4c629a740ab3f3e",
     "sg13g2_or2_2": "ef1998b650eb18c7c0929b315c268194134b6d9e42c347f492f08704b765fb75",

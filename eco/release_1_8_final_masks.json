@@ -1,18 +1,18 @@
 {
  "generated": "written by scripts/compare_masks.py --write-digest (make release-final-digest), not edited by hand",
- "source": "release 1.8, the final GDS built from commit d94a162",
+ "source": "release 1.8, the final GDS built from commit 3a83e5a",
  "layouts": {
   "final": {
    "top": "iseo_tcn",
    "dbu": 0.001,
    "layers": {
     "Metal1.drawing 8/0": {
-     "shapes": 114191,
-     "sha256": "10d34629a168784d54b222291c36f017f9cf144e81048a3895a6d23e70bc0e70"
+     "shapes": 113994,
+     "sha256": "666a07c03a308710f331123c6277067a540046950c130b7ba63d67bdab068dcf"
     },
     "Metal2.drawing 10/0": {
-     "shapes": 373157,
-     "sha256": "7107fe9456903724531e7a2ff062c56417ecf04e03f6df4fc2427daed4f50581"
+     "shapes": 372473,
+     "sha256": "c335c7a4b571c0330615676c0f1cd173b09481aaa8f0f181df587645f42a172c"
     },
     "Metal2.pin 10/2": {
      "shapes": 136,
@@ -23,16 +23,16 @@
      "sha256": "70ae7735b9e8fde9155083c1296383994c09cdd7dc3bbd49d76aef14ffb80f30"
     },
     "Via1.drawing 19/0": {
-     "shapes": 163646,
-     "sha256": "187784852a2e25a1fdeb8cd7db3670fd2df624fc3ac8437a097de7889cda2c04"
+     "shapes": 163449,
+     "sha256": "22e5b55b41c2eefa616deee21855e0f29a853b29e29298dc65216589eb02b09f"
     },
     "Via2.drawing 29/0": {
-     "shapes": 151076,
-     "sha256": "6ddbcd8095063e7effa374b10f9f0b18e699e88bc8518551934c5d5726e77194"
+     "shapes": 150598,
+     "sha256": "f6109cb467edf4a2a3c65eccb929a4ab513b9ec0415a8fe21e4d3c25f8bd7116"
     },
     "Metal3.drawing 30/0": {
-     "shapes": 212079,
-     "sha256": "4798fb16ff9e137a52e8d4244efd8879293849be2743b718972d7bc51d303f0c"
+     "shapes": 210966,
+     "sha256": "2ef7d596115e6a1e6ee631264d5fcfcc9a1f16f26fe9a969c3a706bf21a2d2ba"
     },
     "Metal3.pin 30/2": {
      "shapes": 69,
@@ -43,20 +43,20 @@
      "sha256": "acf5fb78c6b7fb6734f8d19436fa4c09b767a9906f73caae56c9f73c3e0fbaf4"
     },
     "Via3.drawing 49/0": {
-     "shapes": 77790,
-     "sha256": "92d18aad5cb899f1cd96037447d0a11333059c968ba8656fc839fe39df5166ae"
+     "shapes": 77856,
+     "sha256": "bc268f8a769e54e1a4367160e19a2381c5a14739de1e45c2fafb68e99d65d7f8"
     },
     "Metal4.drawing 50/0": {
-     "shapes": 73853,
-     "sha256": "efe7b68f51bb3dfc3707fb40f4c516947d42abca319e775e237292db4e5e720f"
+     "shapes": 73837,
+     "sha256": "d50fd3aba435731fe3203bd06f913a11652e100811997ac8e1d13e77e78d7fd0"
     },
     "Via4.drawing 66/0": {
-     "shapes": 122592,
-     "sha256": "ad2a7516ee34da4bc1050109686998e7586cce8875836077d146e85c1b915faa"
+     "shapes": 122632,
+     "sha256": "415bf18d89428b77414d47bc8b4768d7334bc553bf7b020888de334daf5738aa"
     },
     "Metal5.drawing 67/0": {
-     "shapes": 40674,
-     "sha256": "aa86da02697f07d00aab3ac971e21b09ec99088da31e111c70e05a7269af0180"
+     "shapes": 40896,
+     "sha256": "42c238b603b10237447df1ea4d542d2600dd4a42ffea1d007492faed6f1f2803"
     },
     "TopVia1.drawing 125/0": {
      "shapes": 28810,
@@ -80,12 +80,12 @@
     }
    },
    "instances": {
-    "count": 105813,
-    "sha256": "b765fd4ce74abb2421acd76869005a68b262c33172d20a709615e33fd4231338"
+    "count": 105726,
+    "sha256": "35d6a7659c1006a0a099da30f450373b5e81e040840d78f679d55ca5beaceb15"
    },
    "vias": {
-    "count": 267623,
-    "sha256": "fbe7b79ed185ba5d8c5d551120ecdfe81bd665893a73007d81d20afe3a167e29"
+    "count": 267054,
+    "sha256": "b6d39b01a7908fe8d8ab162ca228a8cfaa561af2c3bc313ede4d6d84c440f8af"
    },
    "cells": {
     "M1_GatPoly_CDNS_7564820148278": "4ccf2e08854608db78bd5bacd10ad8f6ea119f5bc353610712b6fd1c808ba87b",
@@ -359,7 +359,6 @@
     "sg13g2_and3_1": "45cc7672a5a9ecd268a244eb2f819820212684c2189581a5eac9e48eba2d8ca3",
     "sg13g2_and3_2": "3084fed92cba945ebf46c0c4d785fdec1fd02172314e90bfaa11479859ecc47f",
     "sg13g2_and4_1": "204ccdbdfedf4067cf3bc88df41284555c2b5989df49c0efdb4146202bf30565",
-    "sg13g2_and4_2": "ee1e439a54333ff98fe13968680cbda3884f55d1717cc258636a2f2cfba96c41",
     "sg13g2_antennanp": "2ffb27771e1a331509ee0e86207091f4547f0560a0d59b15599ef7f3614b34bf",
     "sg13g2_buf_1": "f89510396950af31d7f1ac463a4f8e52ad0110421b4678dee1e1afca010c7094",
     "sg13g2_buf_16": "8609c188ee54297e08d6a190ddd8688c5e5b3b08bd8a5f3eb4a3d1acf755da16",
@@ -383,6 +382,7 @@
     "sg13g2_nand2_1": "9ee2b8348347f6e0621a5f644dc6ed743e955c2e581439a1e0cb259756a58be1",
     "sg13g2_nand2_2": "18e5130f4cb05486c1026b6dde66c27a9c17e626c8aac4b7a3e1d577b0d23357",
     "sg13g2_nand2b_1": "2b09f6ba82c88f2e4daa0e921024dc6269b33fc9589f713a5f91a035b70307ce",
+    "sg13g2_nand2b_2": "db9f8469a9f6e657fb77d435475c7ff28f25a62c83867a58d9afbc2109ee35dd",
     "sg13g2_nand3_1": "1abd66ed1cc933da0752c8ef8303dd8ec5a1875fdd364d3d2abee84a8210047e",
     "sg13g2_nand3b_1": "3bc06dc973f232e429f0fc8383ab6ae612af8ec54d19a7894a14042b91417db3",
     "sg13g2_nand4_1": "7c0ede94921891aaf0675c028780333cf5142a541c940a9f1100d25dcdc57dc7",

@@ -1,18 +1,18 @@
 {
  "generated": "written by scripts/compare_masks.py --write-digest (make release-sp-digest), not edited by hand",
- "source": "release 1.8, the single-port derivative's GDS built from commit d94a162, read from /work/main/build/flow/results/ihp-sg13g2/iseo_tcn/sp/6_final.gds",
+ "source": "release 1.8, the single-port derivative's GDS built from commit 3a83e5a, read from /work/main/build/flow/results/ihp-sg13g2/iseo_tcn/sp/6_final.gds",
  "layouts": {
   "sp": {
    "top": "iseo_tcn",
    "dbu": 0.001,
    "layers": {
     "Metal1.drawing 8/0": {
-     "shapes": 111182,
-     "sha256": "c5de3a8a87e15efd11eae2f1f76ae15f715421a703dcc4fc26dbdfefc15efb92"
+     "shapes": 111323,
+     "sha256": "6020418dfbae9ac24de09aa5db1a1d7d2b7433a4225d428fa19892d9172a371e"
     },
     "Metal2.drawing 10/0": {
-     "shapes": 362213,
-     "sha256": "c958d38dc8aad123f8b9e287fb22ba8302fb658c59be7eb03e72a701dea58dd7"
+     "shapes": 363112,
+     "sha256": "e7ab035a4cd9f34e2afac6dd6179d0fff935877af53aeb49559d81e92a0eac83"
     },
     "Metal2.pin 10/2": {
      "shapes": 136,
@@ -23,16 +23,16 @@
      "sha256": "37616d364e667e0cb3c0e6168de0e3aae1e5e8e739648140f8084775bda4b813"
     },
     "Via1.drawing 19/0": {
-     "shapes": 149652,
-     "sha256": "ee525805c3491b24427ab57d76c58eeaa260bb854081eac151318dc93f3ae206"
+     "shapes": 149793,
+     "sha256": "d6e5a42b7e7301a4d2a7af83cd15577da040c1958f1f4b309b480f48203445b9"
     },
     "Via2.drawing 29/0": {
-     "shapes": 138202,
-     "sha256": "8d4d179249b75607e0b9ad7d2d3006d804ebfb313f2227921a27d5752ac7accc"
+     "shapes": 138204,
+     "sha256": "eda2d98fc10e3851ce567b955e14553651196d0979c2ac588ab8cc74382e497b"
     },
     "Metal3.drawing 30/0": {
-     "shapes": 207943,
-     "sha256": "8543cafa99d4c57ba13c44f2d130d899c045d3d18c6d59efd28dc0b3313cbcf6"
+     "shapes": 207996,
+     "sha256": "0719e0fd0d62fdf44f71fc815163855b7765cdd1fa0283cfdac07716e92ad999"
     },
     "Metal3.pin 30/2": {
      "shapes": 69,
@@ -43,20 +43,20 @@
      "sha256": "e197f3c03d128bc50c4fac3f732c6441fa4a36f9f8a1aa562609f311b69f013c"
     },
     "Via3.drawing 49/0": {
-     "shapes": 65326,
-     "sha256": "db2daf1daa8ba744327d536e401e5c6015d30e09a0c5f1a369ad097fe3e3b2f0"
+     "shapes": 65255,
+     "sha256": "d503879619e6ee178204d6d9e1eac0746d1e1cfc61f73f4073119c43a64264ab"
     },
     "Metal4.drawing 50/0": {
-     "shapes": 69211,
-     "sha256": "8e7589571d3be7a2836359ef5dceaf52d0fe5f588eb0307e8ca9db799fda65c0"
+     "shapes": 68790,
+     "sha256": "09ab4261d62d4003d6ded28bd90f3b0f6e9b1d335d919ead83ea5151399c0f47"
     },
     "Via4.drawing 66/0": {
-     "shapes": 86438,
-     "sha256": "328c0358fe4ddab250a43123d16fd237d414ed372dfd61854330e2fbc4da48df"
+     "shapes": 86147,
+     "sha256": "ce552586109b74660999982676a9993d7004f98cf98abb327c0c0dddf41199b2"
     },
     "Metal5.drawing 67/0": {
-     "shapes": 35922,
-     "sha256": "8f316c28e469683debbf4db29796587104265d4d6d7edffb9ddab55826b873a8"
+     "shapes": 35425,
+     "sha256": "fbafa06101f78bad3c2788c7913f4e927a9264f4910f3bb369efcd1fc5e02ab2"
     },
     "TopVia1.drawing 125/0": {
      "shapes": 22164,
@@ -80,12 +80,12 @@
     }
    },
    "instances": {
-    "count": 78584,
-    "sha256": "e6cc6e413b75a196a58bbda145da3ec75fc71b24905f8873c7e45d25ce3630be"
+    "count": 78680,
+    "sha256": "2cf07c0b515e90bc323129ccfbc3588ea71044232303c53056b40f846e95d060"
    },
    "vias": {
-    "count": 257992,
-    "sha256": "1406c1c78142b36f7580cee010ae598c34c124cad8f2ede3c2a66b3e55770dbd"
+    "count": 257773,
+    "sha256": "04978ca59bed0d388dd02d40f5178b0e9e44b1b3ece93784b940d7ae9b581081"
    },
    "cells": {
     "RM_IHPSG13_1P_512x32_c2_bm_bist": "b0ddbe0b6bf402b913e10dda74291149288e05a6bd12ad66ff6f732f3d59f4a5",
@@ -238,6 +238,7 @@
     "VIA_Via2_YY": "86024d262021e081de1b38a42164d11421c8393e161a715ae8086faa71b4348d",
     "VIA_Via3_XX": "d000ab145f613e152748e6352ed82151819515af6e683e609e2716aa42af3c22",
     "VIA_Via3_XY": "053b735471d67b8be47802e0be4038485061e343c18590cad47403dcbf78940e",
+    "VIA_Via3_YX": "7d233a2a646d7934206ebbc22e6fb01b33b2586fab5e4d0a1ec9806fe97366fa",
     "VIA_Via4_YX": "45e7b86ad5887bf8c692c00552771ebf185095a37e5f61e43061cdf19c1dcef7",
     "VIA_Via4_YY": "5b07f96b5a566a302938142f8dd12459ca2a7e59bcaa83a523ba7fe7a00f692d",
     "VIA_via1_2_6000_440_1_14_410_410": "343b424c79bd029e3d959b3d7212788532e72e13901182887740507d1e0c0bc6",
@@ -273,6 +274,7 @@
     "sg13g2_buf_4": "a20eabdfcae29b4e90e7a599356df22b967501156c4e9b67b741acbb33ea4dc6",
     "sg13g2_buf_8": "a7ee264842e07a0c362562df64b2e6f315c4e4261e4e2a1bb381d274609b8efe",
     "sg13g2_decap_4": "d235cc0e1613665734d5a03da9cc60d21174571c138c960e7e56a90a380c664f",
+    "sg13g2_decap_8": "7a191292e6166da85b226730a6923d52fdd50ac01fb400dcb0416382488f5b42",
     "sg13g2_dlygate4sd1_1": "8299b71533818a2ea8f7cfe561e0a3aeef988f6e0367052224f42460acc29541",
     "sg13g2_dlygate4sd2_1": "49113d47622b2e658fd84c614200531faade2ea997009dc5e39381eb4cb7d835",
     "sg13g2_dlygate4sd3_1": "35dca2b5b2b1f92ecb3b2d971cf9899e0389ab6797c2b596b989fb56267851d8",
@@ -286,7 +288,6 @@
     "sg13g2_inv_4": "325aeaf59b854a08aab0b35b6d0c48b8068b6a2c3fbce1fc8cabde9dfd70f793",
     "sg13g2_inv_8": "587ab68fe416897a6d46c8d671dfee46bc16db86c91d20dcbb7742879023eca3",
     "sg13g2_mux2_1": "6ff91ceb74d82e1286dac7fd7197841e05069ba257e5efee2b8c69ce1408a563",
-    "sg13g2_mux2_2": "6a46da44d56af1ee3d26bae7b24c226183f767a032a947e0bae72770c617b0e8",
     "sg13g2_nand2_1": "9ee2b8348347f6e0621a5f644dc6ed743e955c2e581439a1e0cb259756a58be1",
     "sg13g2_nand2_2": "18e5130f4cb05486c1026b6dde66c27a9c17e626c8aac4b7a3e1d577b0d23357",
     "sg13g2_nand2b_1": "2b09f6ba82c88f2e4daa0e921024dc6269b33fc9589f713a5f91a035b70307ce",
@@ -305,8 +306,8 @@
     "sg13g2_or2_1": "061f021e359c8cd54e1c6a09afc0566afddaa75184fd7be7e4c629a740ab3f3e",
     "sg13g2_or2_2": "ef1998b650eb18c7c0929b315c268194134b6d9e42c347f492f08704b765fb75",
     "sg13g2_or3_1": "30f4ef5ce8f05c9ec198432d798cbd1f39c37ecd84ba2c350991ff19db5a8868",
+    "sg13g2_or3_2": "c8f7be5a7755e3a80319ecbf6d2b664d3586398bd95a0b5c36c2d552be095061",
     "sg13g2_or4_1": "cfcc85cb179c6fdeaf51386069e291d0bc24a1dcc26910d83aa0ab98656928fa",
-    "sg13g2_or4_2": "20eb7645d9a6eeecadc3092f5f97b380486ec512ffb70a3c91533ee1742ed5ba",
     "sg13g2_sdfrbpq_1": "e4cb39c16bfe52b64a09a73525020e7cae05b409a42f825f6b16e848c334bda7",
     "sg13g2_sdfrbpq_2": "b02b3fdcae9ec52f46d11b2d4cce848a092f6f01498355044a0fc6542519b7c1",
     "sg13g2_slgcp_1": "74e533bf3fc535d90698b27cf45706b15667447350b29caa9ecd85916a799bb0",
