@@ -24,8 +24,8 @@ figure = "power_mw"
 max    = 52.185
 
 # Release 1.7 target: the gate enable of the level's spare clock gate
-# brings the window back to within 0.3 mW of the final's 48.556 mW
-# (run 35, release 1.6 run on the same windows)
+# holds the window within 0.3 mW of the final's, 48.798 mW in the layouts
+# of release 1.8 (run 38, the final's record run on the same window)
 [[goal]]
 figure = "power_mw"
-max    = 48.856
+max    = 49.098

@@ -26,8 +26,8 @@ figure = "power_mw"
 max    = 6.523
 
 # Release 1.7 target: the gate enable of the level's spare clock gate
-# brings the window back to within 0.1 mW of the final's 2.433 mW
-# (run 35, release 1.6 run on the same windows)
+# holds the window within 0.1 mW of the final's, 2.518 mW in the layouts
+# of release 1.8 (run 38, the final's record run on the same window)
 [[goal]]
 figure = "power_mw"
-max    = 2.533
+max    = 2.618
