@@ -1030,3 +1030,42 @@ The review also noted the smaller points listed below.
 |      |                                                    |                            |                          | port form was not        |
 |      |                                                    |                            |                          | compared with it.        |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+
+15 Release 1.8
+==============
+
+Release 1.8 marks an address or write data that the AXI slave holds while
+the core reset is seen as stale, and answers its access with SLVERR
+without issuing it, so that nothing accepted before a core reset is served
+after it (Iseo-TCN design specification, sections 2.3 and 22). The RTL
+change was reviewed after it was written, by one reviewer with no part in
+it, who had the requirements, the plan, the interface and the change. The
+reviewer worked the cases below edge by edge through the RTL and ran a
+random bench of the whole block, 66 runs of 200,000 cycles in the
+simulator and 3 in Verilator. Its master held the response readies for up
+to 40 cycles, split writes across resets, and met core resets of 4 to 9
+cycles at every phase against ``aclk``, with AXI resets before, during and
+after some of them. Release 1.7's slave failed that bench at once, and the
+new slave passed every run. These cases held: a handshake at the ``aclk``
+edge at which the core reset is first seen, an address in the reset's last
+``aclk`` cycle (the readies are 0 then), a read held behind a response
+that the master holds, an access that waits for the register file, an AXI
+reset with a core reset, core resets back to back, both resets released
+together, a stale write whose data never comes, and an access accepted
+wholly after the release, which is never refused. No fault was found. The
+notes are listed in the following table.
+
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| Note | Correction                                         | Action                     | Covered by               | As built                 |
++======+====================================================+============================+==========================+==========================+
+| F28  | An access is in flight until its response is given | none; AXI forbids a        | the testbench's          | held. The bench takes    |
+|      | (its valid raised), not until the master takes it. | response to change while   | core_reset test (a read  | the held read response   |
+|      | A response raised before the reset keeps its OKAY. | its valid is high          | response held across     | and checks the queued    |
+|      |                                                    |                            | the reset)               | write's SLVERR.          |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
+| F29  | The register file can take an access at the up to  | listed as open             | none                     | open. Not part of the    |
+|      | two ``clk`` edges between the assertion of         |                            |                          | change; the reviewer's   |
+|      | ``rst_n`` and the edge at which the reset is       |                            |                          | bench had no weight      |
+|      | taken, which sits uneasily with "no memory is      |                            |                          | accesses.                |
+|      | written from the assertion on".                    |                            |                          |                          |
++------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+

@@ -141,14 +141,14 @@ metal revision has the base's chains.
 ======= ======= ============= ==============
 Chain   Clock   Base length   Final length
 ======= ======= ============= ==============
-0       clk     649           683
-1       clk     649           683
+0       clk     649           684
+1       clk     649           684
 2       clk     649           683
 3       clk     649           683
-4       clk     648           683
-5       clk     648           683
+4       clk     649           683
+5       clk     649           683
 6       clk     648           683
-7       aclk    168           168
+7       aclk    171           172
 ======= ======= ============= ==============
 
 8 Hand-off views
@@ -312,8 +312,8 @@ arrived. Layouts of the final revision made before release 1.2 read
 10.2 Stopping the result receiver
 ---------------------------------
 
-FRAME_DONE is set when the last pass has put its last beat into the result
-FIFO, and up to 17 beats (16 FIFO entries and the output register) can
+FRAME_DONE is set one edge after the last pass has put its last beat into
+the result FIFO, and up to 17 beats (16 FIFO entries and the output register) can
 then still be inside the block. A controller that stops the result
 receiver's clock or powers the receiver down on FRAME_DONE, or on
 ``STATUS.BUSY`` = 0, loses them. On a part whose ID bit 2 is 1 it waits
@@ -357,10 +357,11 @@ section 3). Both the base and the final layout hold spare cells for later
 changes of this kind, in clusters of 18 cells within 200 um of every
 standard cell (Iseo-TCN design specification, section 15.4).
 
-The base and metal layouts of release 1.2 are those of release 1.1. Each
-``make signoff`` compares their rebuilt GDS with a committed digest of
-release 1.1's and allows no change, so masks made for release 1.1 stay
-valid.
+The base and metal layouts of releases 1.2 to 1.7 are those of release
+1.1. Release 1.8 makes both again (section 15), so every mask layer of the
+base differs from release 1.1's, and the metal revision is a metal-only
+change of release 1.8's base. Each ``make signoff`` compares the rebuilt
+GDS with a committed digest of release 1.8's and allows no change.
 
 The metal revision has the base's scan chains, so the chain lengths of
 section 7 hold for it. Its hand-off views are built like the others'
@@ -492,7 +493,8 @@ outline             2400 x 1600 um                  2013 x 1342 um (-29.7 %)
 ID                  0x15E0_7C07                     0x15E1_7C07
 pin positions       the base's                      section 13.2
 supply straps       16 pairs on TopMetal1           14 pairs on TopMetal1
-scan chains         7 x 683 on clk, 168 on aclk     7 x 683 on clk, 169 on aclk
+scan chains         2 x 684 and 5 x 683 on clk,     7 x 683 on clk, 172 on aclk
+                    172 on aclk
 timing views        the final's layout              the derivative's own layout
 =================== =============================== ===============================
 
@@ -550,7 +552,7 @@ on VSS, within the block's 0.5 % share of section 5.
 -------------------
 
 The derivative has the final's eight chains, stitched by location in its
-own layout: seven of 683 flip-flops on ``clk`` and one of 169 on
+own layout: seven of 683 flip-flops on ``clk`` and one of 172 on
 ``aclk``. Its hand-off views are built as in section 8 with ``make
 REVISION=sp handoff``, into ``build/handoff/sp``, from its own layout and
 its own passed sign-off run. Its timing views and abstract replace the
@@ -573,7 +575,7 @@ Item                Final revision                  fmetal revision
 =================== =============================== ===============================
 ID                  0x15E0_7C07                     0x15E0_7C0F (feature bit 3)
 STATUS bit 4        0                               DRAINED, reset 1
-masks               release 1.3                     release 1.3's base layers and
+masks               release 1.8                     release 1.8's base layers and
                                                     TopMetal1, new Metal1 to
                                                     Metal4 and Via1 to Via3
 ``clk`` spare gate  held off, opens in scan shift   runs in the cycle after a push
@@ -581,11 +583,9 @@ masks               release 1.3                     release 1.3's base layers an
 timing views        the final's layout              the revision's own layout
 =================== =============================== ===============================
 
-Release 1.7 replaces the layout of release 1.6, whose ``clk`` spare gate
-ran for good. For the chip it changes power alone. Ports, ID, registers,
-timing constraints, scan chains and the masks' base layers are those of
-release 1.6, while Metal1 to Metal4 and Via1 to Via3 differ from release
-1.6's, so only the layout of release 1.7 may be taken.
+Release 1.7 replaced the layout of release 1.6, whose ``clk`` spare gate
+ran for good, and release 1.8 makes it again on the new final layout
+(section 15), so only the layout of release 1.8 may be taken.
 
 The hand-off views are built with ``make REVISION=fmetal handoff`` into
 ``build/handoff/fmetal``, from the revision's layout and its passed
@@ -650,31 +650,61 @@ result frame (section 3).
 The ``clk`` spare gate's enable register loads ``push || res_valid ||
 !fifo_empty`` at every ``clk`` edge and resets to 0 with the core reset,
 so the gate passes a pulse only in the cycle after a FIFO push and while a
-result beat is inside. Its subtree of 43 buffers and 72 spare flip-flops,
+result beat is inside. Its subtree of buffers and spare flip-flops,
 the level register among them, is otherwise still, and after the resets
 and in the waiting window the gate is closed, as in the final. The
 gate's test enable is ``scan_en``, so the spares shift with their chains.
 The following table gives the power of both windows of section 11
-against the final's and release 1.6's (run 36; the final and release 1.6
-from run 35).
+against the final's, in the layouts of release 1.8 (run 39).
 
-============ =================================================== ============= ============= ==============
-Window       Activity                                            Final         Release 1.6   Release 1.7
-============ =================================================== ============= ============= ==============
-computing    frames 8 to 23 of the workload                      48.556 mW     49.855 mW     48.614 mW
-waiting      2,000 cycles between frames, both clocks running    2.433 mW      3.726 mW      2.433 mW
-============ =================================================== ============= ============= ==============
+============ =================================================== ============= ==============
+Window       Activity                                            Final         fmetal
+============ =================================================== ============= ==============
+computing    frames 8 to 23 of the workload                      48.798 mW     48.863 mW
+waiting      2,000 cycles between frames, both clocks running    2.518 mW      2.521 mW
+============ =================================================== ============= ==============
 
-The revision's goals are 48.856 mW and 2.533 mW, and release 1.3's goals
-(52.185 mW and 6.523 mW) stand as well. The static IR drop of the
-computing window is 0.134 % on VDD and 0.075 % on VSS, as in the final,
-and 0.034 % and 0.032 % in the waiting window (run 36).
+The revision's goals are the final's power plus 0.3 mW and 0.1 mW
+(49.098 mW and 2.618 mW), and release 1.3's goals (52.185 mW and
+6.523 mW) stand as well. The static IR drop of the computing window is
+0.087 % on VDD and 0.102 % on VSS, as in the final, and 0.037 % and 0.029 % in the
+waiting window (run 39).
 
 14.4 Other revisions
 --------------------
 
 The 150 MHz grade and the single-port derivative read 0 in ID bit 3 and
-STATUS bit 4, and a controller stops their receiver by section 10.2. They
-take the level at their next RTL release, from the final's sources with
-the revision's patch, as a register of the write-back unit rather than a
-spare flip-flop.
+STATUS bit 4, and a controller stops their receiver by section 10.2.
+Release 1.8 changed only their AXI slave. They can take the level at a
+later RTL release, from the final's sources with the revision's patch, as
+a register of the write-back unit rather than a spare flip-flop.
+
+15 Release 1.8
+==============
+
+Release 1.8 changes the AXI slave of every revision, so that an AXI access
+in flight at a core reset completes with SLVERR even when the master
+holds an earlier response across the reset or sends a write's data after
+the release (Iseo-TCN interface, section 5.3). A driver that resets the
+core with accesses outstanding must expect SLVERR for each of them and
+program the registers again, as after any core reset.
+
+All six layouts are made again, so every view, mask and timing model of
+earlier releases is replaced, and only the views of release 1.8 may be
+taken. Outline, pins, pin order, macro places, supply straps, ports, port
+budgets, modes and constraint files stay as they were. The metal and
+fmetal revisions are metal-only changes of release 1.8's base and final,
+on Metal1 to Metal4 and Via1 to Via3. The new scan chain lengths are
+listed in section 7.
+
+The power of the layouts of release 1.8 is listed below (run 39). It
+replaces that of sections 11 to 14 for this release.
+
+========================= ============= ==============
+Layout                    Computing     Waiting
+========================= ============= ==============
+final                     48.798 mW     2.518 mW
+150 MHz grade             60.978 mW     3.069 mW
+single-port derivative    47.781 mW     2.389 mW
+fmetal                    48.863 mW     2.521 mW
+========================= ============= ==============

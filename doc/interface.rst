@@ -171,7 +171,9 @@ STATUS      0       BUSY                 0       a pass, history clear or starte
 STATUS      1       RUNNING              0       enabled, history cleared, frames accepted
 STATUS      2       CLEARING             0       history clear in progress
 STATUS      3       CONFIG_ERROR         0       the network failed the checks of section 5.2
-IRQ_STATUS  0       FRAME_DONE           0       set when a pass has put its last result beat in the FIFO
+IRQ_STATUS  0       FRAME_DONE           0       set one edge after a pass has put its last result beat
+                                                 in the FIFO, so that beat is transferred one edge
+                                                 after the bit at the earliest
 IRQ_STATUS  1       ERROR                0       set when an enable ends with CONFIG_ERROR
 IRQ_ENABLE  1:0     (as IRQ_STATUS)      0       enables of the bits above
 FRAME_COUNT 31:0    COUNT                0       incremented with every FRAME_DONE event, wraps
@@ -220,14 +222,42 @@ exceeds 512. A failed check sets ``STATUS.CONFIG_ERROR`` and
 ``IRQ_STATUS.ERROR``; the engine then stays stopped with ``feat_ready`` at
 0 until ENABLE is written to 0, which clears CONFIG_ERROR.
 
-Writing ENABLE = 0 stops the engine after its current work. No new frame
-is started after the write. A frame whose first beat was accepted is
-completed: the engine accepts its beats up to the last one and processes
-the frame (``feat_ready`` may still fall for a cycle in between, as 3.1
-allows). Then the engine finishes its pass, lowers ``feat_ready`` and
-clears BUSY and RUNNING. A write of ENABLE = 1
-before that is remembered: once the engine has stopped, it starts again
-with a new history clear, as after any enable.
+Writing ENABLE = 0 stops the engine after its current work. Edges of
+``clk`` are counted here from the edge at which the register file takes the
+write (edge 0, section 6). A frame whose first beat is transferred up to
+edge 2 after the register file takes the write is still completed and
+processed, and no first beat is accepted after that. The engine accepts
+the frame's beats up to the last one (``feat_ready`` may still fall for a
+cycle in between, as 3.1 allows), finishes its pass, lowers ``feat_ready``
+and clears BUSY and RUNNING. ENABLE = 0 taken during the network check or
+the history clear lets them end and then stops the engine without raising
+``feat_ready``. A check that fails after ENABLE = 0 was taken still sets
+ERROR, and CONFIG_ERROR is then 1 for one cycle. A write of ENABLE = 1
+before the engine has stopped is remembered: once the engine has stopped,
+it starts again with a new history clear, as after any enable.
+
+The STATUS bits and ``feat_ready`` change at the edges listed below, with
+nothing else pending. The same edges hold in every revision, except that
+BUSY falls one edge later after an enable in the final revision and the
+revisions made from it.
+
++--------------------------------------------+------------------------------------------------------+
+| Event at edge 0                            | Edges                                                |
++============================================+======================================================+
+| Register file takes ENABLE = 1 while the   | BUSY from edge 1, the network check up to edge 18,   |
+| engine is stopped, network legal           | CLEARING from edge 19 to edge 530, RUNNING from edge |
+|                                            | 531, ``feat_ready`` from edge 532, BUSY 0 from edge  |
+|                                            | 542 (543 in the final revision)                      |
++--------------------------------------------+------------------------------------------------------+
+| Register file takes ENABLE = 1 while the   | CONFIG_ERROR from edge 19, IRQ_STATUS.ERROR from     |
+| engine is stopped, check fails             | edge 20                                              |
++--------------------------------------------+------------------------------------------------------+
+| Register file takes ENABLE = 0 while the   | ``feat_ready`` 0 from edge 2, RUNNING 0 from edge 3  |
+| engine runs with no frame                  |                                                      |
++--------------------------------------------+------------------------------------------------------+
+
+During a pass BUSY is 1 from the edge that transfers the frame's first beat
+and 0 from the edge after the pass's last push into the result FIFO.
 
 5.3 Resets
 ----------
@@ -244,9 +274,11 @@ rst_n     Clears the engine, FIFOs, registers, descriptors and CONFIG. The
           weight and history memories keep their contents, and no memory
           is written from the assertion on. ``feat_ready``, ``res_valid`` and
           ``irq`` are 0 while the reset is taken. The AXI interface accepts
-          no address or data while the core reset is taken or seen. An
-          AXI access in flight completes with SLVERR. After release the
-          engine is disabled.
+          no address or data while the core reset is taken or seen. An AXI
+          access is in flight from the first handshake of its address or
+          write data until its response. An access in flight completes
+          with SLVERR and reads as 0. A weight write in flight may or may
+          not have been written. After release the engine is disabled.
 aresetn   Clears only the AXI interface. ``axi_*ready`` and ``axi_*valid``
           outputs are 0 while the reset is taken. An access that has
           reached the core completes there, and no response is given for
@@ -264,26 +296,42 @@ receiver must drop a partial result frame and count beats from 0.
 6 Ordering rules
 ================
 
-Wherever two requests can meet on one address or resource, the outcome is
-fixed as listed below.
+The register file takes an access at the ``clk`` edge before the edge at
+which ``axi_bvalid`` or ``axi_rvalid`` rises. A weight read is the
+exception, because its response waits for the read data. Wherever two
+requests can meet on one address or resource, the outcome is fixed as
+listed below.
 
-============================================== ==================================================
-Case                                           Outcome
-============================================== ==================================================
-AXI read and write requests in the same cycle  the write is served first; one access at a time
-Write address and write data apart             the access waits for both; either order is legal
-Weight, descriptor or CONFIG write while busy  SLVERR, no effect
-Same, after ENABLE = 0 and BUSY = 0            OKAY, written
-IRQ_STATUS clear and a new event, same cycle   the event wins, the bit stays 1
-ENABLE = 0 in the middle of a feature frame    the frame is completed and processed, then stop
-ENABLE = 0 then 1 before the engine stops      the engine stops, then restarts with a history clear
-Ingress copy and write-back on one bank        never at once: the copy of a frame follows the
-                                               previous pass's last tap read, and the last layer
-                                               writes only the result FIFO
-Result FIFO without room for a result frame    the last layer waits; no result is dropped
-Core reset during an AXI access                SLVERR for that access
-AXI reset during an AXI access                 the core completes it silently
-============================================== ==================================================
++----------------------------------------------+------------------------------------------------------+
+| Case                                         | Outcome                                              |
++==============================================+======================================================+
+| AXI read and write requests accepted whole   | the write is served first. Otherwise one access at a |
+| at the same edge                             | time, in the order in which their address, and for a |
+|                                              | write its data, were accepted                        |
++----------------------------------------------+------------------------------------------------------+
+| Write address and write data apart           | the access waits for both; either order is legal     |
++----------------------------------------------+------------------------------------------------------+
+| Weight, descriptor or CONFIG write while     | SLVERR, no effect                                    |
+| busy                                         |                                                      |
++----------------------------------------------+------------------------------------------------------+
+| Same, after ENABLE = 0 and BUSY = 0          | OKAY, written                                        |
++----------------------------------------------+------------------------------------------------------+
+| IRQ_STATUS clear and a new event, same cycle | the event wins, the bit stays 1                      |
++----------------------------------------------+------------------------------------------------------+
+| ENABLE = 0 in the middle of a feature frame  | the frame is completed and processed, then stop      |
++----------------------------------------------+------------------------------------------------------+
+| ENABLE = 0 then 1 before the engine stops    | the engine stops, then restarts with a history clear |
++----------------------------------------------+------------------------------------------------------+
+| Ingress copy and write-back on one bank      | never at once: the copy of a frame follows the       |
+|                                              | previous pass's last tap read, and the last layer    |
+|                                              | writes only the result FIFO                          |
++----------------------------------------------+------------------------------------------------------+
+| Result FIFO without room for a result frame  | the last layer waits; no result is dropped           |
++----------------------------------------------+------------------------------------------------------+
+| Core reset during an AXI access              | SLVERR for that access                               |
++----------------------------------------------+------------------------------------------------------+
+| AXI reset during an AXI access               | the core completes it silently                       |
++----------------------------------------------+------------------------------------------------------+
 
 7 Final revision
 ================
@@ -438,21 +486,7 @@ Register file takes a weight write              set at edge 0, falls at edge 3
 Register file takes a weight read               set at edge 0, falls at edge 6, and
                                                 ``axi_rvalid`` rises at edge 7 or later
 First beat of a frame transferred               set at edge 1, first engine edge 2
-Register file takes a write of ENABLE = 1       ``feat_ready`` first rises at edge 532, after
-while the engine is stopped, network legal      the network check and the history clear
-Register file takes a write of ENABLE = 0       ``feat_ready`` is 0 from edge 2
-while the engine runs with no frame
 =============================================== ================================================
-
-FRAME_DONE is set at the edge of the frame's last push into the result
-FIFO, and the beat needs one more edge to reach the port's register, so
-the last beat is transferred two edges after FRAME_DONE at the earliest.
-Releases 1.3 and 1.4 listed a fall at edge 3 for a transfer one edge after
-FRAME_DONE, which the design cannot reach.
-
-The register file takes an access at the ``clk`` edge before the edge at
-which ``axi_bvalid`` or ``axi_rvalid`` rises. A weight read is the
-exception, because its response waits for the read data.
 
 A first feature beat is accepted at any edge, including the edge at which
 the enable register falls and the edge after it. The sequencer uses the
@@ -477,9 +511,9 @@ edges after the next frame's first beat.
 
 The metal revision adds a third interrupt event, RESULTS_SENT, to the base
 revision, and the final revision carries the same event. FRAME_DONE is set
-when a pass has put its last result beat into the result FIFO, so with
-``res_ready`` held at 0 up to 17 beats (16 FIFO entries and the output
-register) can still be inside the block. RESULTS_SENT is set when none is
+one edge after a pass has put its last result beat into the result FIFO,
+so with ``res_ready`` held at 0 up to 17 beats (16 FIFO entries and the
+output register) can still be inside the block. RESULTS_SENT is set when none is
 left. Everything in sections 1 to 6 holds for the metal
 revision, except for the points listed in this section. It has neither the
 DESC_C registers nor the residual add of section 7.
@@ -537,7 +571,8 @@ IRQ_STATUS  2       RESULTS_SENT         0       set when a beat is transferred 
                                                  beat is pushed into the result FIFO in that cycle,
                                                  the FIFO is then empty, and the last beat of a
                                                  result frame has been pushed since the event was
-                                                 last set
+                                                 last set. A last beat pushed at the edge at which
+                                                 the bit is set counts for the next event.
 IRQ_ENABLE  2       RESULTS_SENT         0       enable of the bit above
 =========== ======= ==================== ======= =====================================================
 

@@ -118,7 +118,10 @@ OKAY (S3), so the toggles are cleared in the following order:
 With this order neither reset creates a false request or a false OKAY,
 whatever the parity of the toggles. The AXI readies stay 0 while either
 reset is taken or seen. A request in flight when the core reset is taken
-ends with SLVERR on the AXI side. A request in flight at an AXI reset is
+ends with SLVERR on the AXI side. An address or write data that the slave
+holds while the core reset is seen is marked stale, and the access that it
+belongs to is answered with SLVERR without reaching the register file, so
+nothing that was accepted before a core reset is served after it. A request in flight at an AXI reset is
 completed by the register file, and its response toggle is not taken as a
 new response after the reset. The core reset must be held for at least four
 ``clk`` cycles, so the synchronized core reset always spans an ``aclk``
@@ -146,7 +149,8 @@ State     Action
 stopped   ``feat_ready`` is 0. Weights, descriptors and CONFIG are open to
           the AXI side.
 checking  The bank allocator checks the descriptors and computes the
-          region base of each layer, in about 16 cycles.
+          region base of each layer, up to edge 18 after the register
+          file takes the enable.
 clearing  All eight history banks are written with zeros through port A in
           parallel, in 512 cycles. The layer pointers and the ingress beat
           count return to 0.
@@ -259,6 +263,18 @@ A layer with fewer than four taps (``K`` < 4) leaves tap ports ``K`` to 3 at
 zero. Its region still has four quarters. Each output channel takes
 ``CIN / 4`` cycles whatever ``K`` is, so a time step of the layer takes
 ``COUT x CIN / 4`` cycles and the MAC array is busy ``K / 4`` of them.
+
+This misses the requirement for such layers, which is
+``COUT x CIN x K / 16`` cycles a time step: a layer with ``K`` taps takes
+``4 / K`` times the required cycles. A time step of 32 to 32 channels
+takes 256 cycles for every ``K``, against 192, 128 and 64 for three, two
+and one taps. Measured at the ports, a frame of such a one-layer network,
+dilation 1, frames back to back and ``res_ready`` at 1, takes 269 cycles
+for ``K`` = 4, 3, 2 and 1 alike in the base and the final revision, where
+the requirement with the same 13 cycles of overhead gives 269, 205, 141
+and 77 (run 38). The mapping is the cause. All input groups of one time
+step lie in one bank, which gives one word a cycle, so an idle tap port
+cannot take a second input group of a busy tap.
 
 Taps and writes do not meet in a bank, for the following reasons:
 
@@ -2228,7 +2244,108 @@ which counts every cluster, still finds one within 192.5 um. The mutant that hol
 proved equal to the design by the sign-off command's mutant run, as the
 review expected (section 21.5).
 
-22 Decisions
+22 Release 1.8: core reset in the AXI slave
+===========================================
+
+Release 1.8 changes the AXI slave of every revision, so that no access
+that the slave accepted before a core reset is served after it (section
+2.3). The slave is the same in all six layouts, so each is made again from
+its RTL. The base, the final, the 150 MHz grade and the derivative are
+laid out by their flows, and the metal and fmetal revisions by their
+metal-only stages on the new base and final layouts of the same build.
+The revisions keep their names, IDs, outlines, pins, macro places, grids,
+modes and constraint files, and their function at the ports differs from
+release 1.7 only at a core reset. The layouts of sections 14 to 21 belong
+to releases 1.0 to 1.7, and the figures given there are theirs. The
+figures of release 1.8 are those of section 22.3 and the README.
+
+22.1 AXI slave
+--------------
+
+The slave holds at most one write address, one write data and one read
+address while they wait to be selected. Each has a stale flag, which is
+set at every ``aclk`` edge at which the held part is kept and the
+synchronized core reset is 0, and cleared with the held part when its
+access is selected. An access whose address or data is stale is answered
+SLVERR when it is selected, without a request to the register file, as an
+access selected during the reset already was. A read answers 0. An access
+whose address and data are both accepted after the release finds its
+flags clear, because a part is accepted only while its holding register is
+empty and the readies are 0 while the reset is seen. The flags add three
+``aclk`` flip-flops and their gates to each revision.
+
+22.2 Layout flow
+----------------
+
+The new netlists met six faults of the flow, mended as listed below.
+Each mend holds for every layout of this release.
+
++----------------------------------------------+------------------------------------------------------+
+| Fault                                        | Mend                                                 |
++==============================================+======================================================+
+| In the final, grade and derivative netlists  | ``rst_n`` keeps its bound of 2.0 ns to the           |
+| synthesis built the scan bypass multiplexer  | synchronizer's first stage and has a bound of one    |
+| glitch-free, with a consensus term through   | period on every other path. The consensus term       |
+| which the case analysis on ``scan_mode``     | cannot change the synchronized reset while           |
+| does not block ``rst_n``. The bound of 2.0   | ``scan_mode`` is 0. With these paths timed to        |
+| ns on every path from ``rst_n`` then reached | ``clk`` and their hold cut instead, the sign-off     |
+| every register behind the reset (-1.5 ns).   | command's constrained check fails.                   |
++----------------------------------------------+------------------------------------------------------+
+| The tree builder rooted the final's register | The branch root takes the buffer of the same drive   |
+| tree on an inverter, and the SRAM branch     | where the register root is an inverter.              |
+| root, a copy of it, gave the SRAM pins the   |                                                      |
+| falling edge.                                |                                                      |
++----------------------------------------------+------------------------------------------------------+
+| The derivative's ``aclk`` tree has four      | Each pad goes before every tree root on the port     |
+| buffers on the port net. Each pad of the     | net.                                                 |
+| ``aclk`` delay chain went before one of      |                                                      |
+| them, so after 40 pads the registers spread  |                                                      |
+| by 4.5 ns.                                   |                                                      |
++----------------------------------------------+------------------------------------------------------+
+| The grade's first placement put buffers on   | The read data nets are held against buffering from   |
+| two SRAM read bits, so their capture         | the first placement, so every read bit keeps its one |
+| registers had no direct lead.                | capture register, where the derated lead is          |
+|                                              | measured.                                            |
++----------------------------------------------+------------------------------------------------------+
+| The metal change joined two nets of the base | Such a net is routed again whole, as the fmetal      |
+| that had no straight piece to join, and a    | stage already did, and a branch joins only pieces    |
+| branch on a Metal4 hop between two Metal5    | that reach a pin below Metal5.                       |
+| wires broke the antenna rule at a spare's    |                                                      |
+| input.                                       |                                                      |
++----------------------------------------------+------------------------------------------------------+
+| The fmetal stage found the reset tree's root | Both stages take the tree's root behind the          |
+| at the bypass multiplexer, which drives only | consensus gate.                                      |
+| the consensus gate.                          |                                                      |
++----------------------------------------------+------------------------------------------------------+
+
+22.3 Results
+------------
+
+The following table gives the six layouts of release 1.8 from its release
+run (run 39). Setup is at the slow corner and hold at the fast corner,
+in ns, and power is that of the computing window.
+
+============== ======== ======== ======== ========== ======== ========
+Figure         Base     Final    Grade    Derivative Metal    fmetal
+============== ======== ======== ======== ========== ======== ========
+setup          +0.911   +0.906   +0.100   +0.914     +0.876   +0.152
+hold           +0.051   +0.113   +0.060   +0.057     +0.052   +0.113
+power, mW      23.388   48.798   60.978   47.781     23.406   48.863
+synth. cells   21,480   23,033   22,885   23,144     21,512   23,024
+spare reach    192.8 um 193.7 um 194.3 um 187.9 um   192.8 um 193.7 um
+sign-off       PASS     PASS     PASS     PASS       PASS     PASS
+============== ======== ======== ======== ========== ======== ========
+
+The metal change takes 56 gates, 27 buffers and 4 flip-flops from spares,
+and its paths keep setup +0.876 ns or more. The fmetal change takes 20
+gates, 6 buffers and 1 flip-flop from 10 clusters, and its paths keep
+setup +0.152 ns or more. Against release 1.7 the final draws
+0.24 mW more while computing (48.798 against 48.556 mW) and 0.085 mW more
+while waiting (2.518 against 2.433 mW). The fmetal revision's power goals
+were taken again from the new final by release 1.7's rule, the final's
+power plus 0.3 mW computing and 0.1 mW waiting (49.098 and 2.618 mW).
+
+23 Decisions
 ============
 
 The following decisions settle points that the first version of this specification
@@ -2241,7 +2358,9 @@ Subject              Decision
 taps below four      Tap ports ``K`` to 3 stay idle. A time step takes
                      ``COUT x CIN / 4`` cycles and the MAC array is busy
                      ``K / 4`` of them. One pointer and one row address
-                     serve all values of ``K``.
+                     serve all values of ``K``. For ``K`` < 4 this misses
+                     the required ``COUT x CIN x K / 16`` cycles by a
+                     factor of ``4 / K`` (section 6.1).
 reset assertion      Both resets assert and release at clock edges through
                      two plain flip-flops. No register changes between
                      edges, and no SRAM row can be written by a reset
