@@ -91,6 +91,26 @@ Run   Date             Commit   Stage        WNS     TNS    Hold    Overflow DRC
 37    2026-12-22 17:56 57d4f1b  release sp   +0.919  0      +0.091  0        0     556,005 um2 (57.5 %)   `37_release.rst`
 37    2026-12-22 17:56 57d4f1b  release met. +0.715  0      +0.060  \-       0     532,289 um2 (54.8 %)   `37_release.rst`
 37    2026-12-22 17:56 57d4f1b  release fme. +0.916  0      +0.106  \-       0     563,192 um2 (55.7 %)   `37_release.rst`
+38    2026-12-23 03:49 71b43f3  route gate f -1.522  -825   +0.095  1        \-    580,149 um2 (56.1 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 03:57 d94a162  final base   +0.919  0      +0.105  3        0     531,545 um2 (54.8 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 03:59 d94a162  final fin.   +0.914  0      +0.071  0        0     566,390 um2 (55.7 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 04:03 d94a162  final 150    +0.074  0      +0.054  2        0     566,926 um2 (55.8 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 03:59 d94a162  final sp     +0.916  0      +0.051  0        0     552,202 um2 (57.3 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 04:11 d94a162  final metal  +0.919  0      +0.105  \-       0     531,545 um2 (54.8 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 04:11 d94a162  final fmetal +0.914  0      +0.071  \-       0     566,390 um2 (55.7 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 05:39 bf7c815  final metal  -0.293  -0.293 +0.102  \-       0     534,243 um2 (54.9 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 05:55 3a83e5a  final base   +0.918  0      +0.037  1        0     536,870 um2 (54.9 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 05:57 3a83e5a  final fin.   +0.907  0      +0.113  0        0     566,944 um2 (55.8 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 05:57 3a83e5a  final 150    +0.068  0      +0.045  1        0     565,628 um2 (55.7 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 06:06 3a83e5a  final sp     +0.914  0      +0.062  0        0     553,530 um2 (57.4 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 05:55 3a83e5a  final metal  +0.918  0      +0.038  \-       0     536,870 um2 (54.9 %)   `38_core_reset_layouts.rst`
+38    2026-12-23 06:01 3a83e5a  final fmetal +0.623  0      +0.113  \-       0     566,944 um2 (55.8 %)   `38_core_reset_layouts.rst`
+39    2026-12-23 07:11 9fa2599  release base +0.911  0      +0.051  1        0     536,870 um2 (54.9 %)   `39_release.rst`
+39    2026-12-23 07:11 9fa2599  release fin. +0.906  0      +0.113  0        0     566,944 um2 (55.8 %)   `39_release.rst`
+39    2026-12-23 07:11 9fa2599  release 150  +0.100  0      +0.060  1        0     565,628 um2 (55.7 %)   `39_release.rst`
+39    2026-12-23 07:11 9fa2599  release sp   +0.914  0      +0.057  0        0     553,530 um2 (57.4 %)   `39_release.rst`
+39    2026-12-23 07:11 9fa2599  release met. +0.876  0      +0.052  \-       0     536,870 um2 (54.9 %)   `39_release.rst`
+39    2026-12-23 07:11 9fa2599  release fme. +0.152  0      +0.113  \-       0     566,944 um2 (55.8 %)   `39_release.rst`
 ===== ================ ======== ============ ======= ====== ======= ======== ===== ====================== ==========================
 
 Run 33's rows are the flow's own report after the change's stage, the
@@ -135,17 +155,16 @@ the fmetal revision (its metal-only change, and its sign-off groups with
 the record rows of both windows), run 35 of all six layouts with the
 wait configurations of the final and the fmetal revision, run 36 of
 the fmetal revision's gate enable of release 1.7 with its record rows and
-whole sign-off runs of both windows, and run 37 of all six layouts with
-the wait configurations of the final and the fmetal revision.
+whole sign-off runs of both windows, run 37 of all six layouts with
+the wait configurations of the final and the fmetal revision, run 38 of
+the AXI slave's repair with the layouts of release 1.8 and their record
+rows, and run 39 of all six of those layouts with both wait
+configurations.
 Run 10's sign-off ran only the logic, timing and layout groups, and its
 RTL was the ECO patch as it stood before commit 3821071, equal to it but
 for comments.
 
-``runs/signoff.csv`` holds the main figures of run 15 for the base with
-its spare cells, of run 16 for the metal revision and of run 23 for the
-final revision of release 1.3 and its wait configuration, of run 27
-for the 150 MHz grade, of run 31 for the single-port derivative and of
-run 36 for the fmetal revision and its wait configuration,
-written by the
-sign-off command's ``--record`` option. The sign-off command compares
-every later whole run of each configuration with its own rows.
+``runs/signoff.csv`` holds the main figures of run 38 for all eight
+configurations, written by the sign-off command's ``--record`` option in
+runs of the groups that give them. The sign-off command compares every
+later whole run of each configuration with its own rows.
