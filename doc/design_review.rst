@@ -1063,9 +1063,12 @@ notes are listed in the following table.
 |      | A response raised before the reset keeps its OKAY. | its valid is high          | response held across     | and checks the queued    |
 |      |                                                    |                            | the reset)               | write's SLVERR.          |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+
-| F29  | The register file can take an access at the up to  | listed as open             | none                     | open. Not part of the    |
-|      | two ``clk`` edges between the assertion of         |                            |                          | change; the reviewer's   |
-|      | ``rst_n`` and the edge at which the reset is       |                            |                          | bench had no weight      |
-|      | taken, which sits uneasily with "no memory is      |                            |                          | accesses.                |
-|      | written from the assertion on".                    |                            |                          |                          |
+| F29  | The register file can take an access at the up to  | the interface's ``rst_n``  | none                     | as stated: such an       |
+|      | two ``clk`` edges between the assertion of         | row states the window      |                          | access is served, and    |
+|      | ``rst_n`` and the edge at which the reset is       | (Iseo-TCN interface,       |                          | the reset itself writes  |
+|      | taken. The interface must say what becomes of it.  | section 5.3)               |                          | no memory. The           |
+|      |                                                    |                            |                          | reviewer's bench had no  |
+|      |                                                    |                            |                          | weight accesses, and no  |
+|      |                                                    |                            |                          | test of the project      |
+|      |                                                    |                            |                          | covers the window.       |
 +------+----------------------------------------------------+----------------------------+--------------------------+--------------------------+

@@ -683,11 +683,12 @@ a register of the write-back unit rather than a spare flip-flop.
 ==============
 
 Release 1.8 changes the AXI slave of every revision, so that an AXI access
-in flight at a core reset completes with SLVERR even when the master
-holds an earlier response across the reset or sends a write's data after
-the release (Iseo-TCN interface, section 5.3). A driver that resets the
-core with accesses outstanding must expect SLVERR for each of them and
-program the registers again, as after any core reset.
+in flight at a core reset completes with SLVERR even when the master holds
+an earlier response across the reset or sends a write's data after the
+release (Iseo-TCN interface, section 5.3). A driver that resets the core
+with accesses outstanding must expect SLVERR for each one still in flight
+when the reset is taken and program the registers again, as after any core
+reset.
 
 All six layouts are made again, so every view, mask and timing model of
 earlier releases is replaced, and only the views of release 1.8 may be

@@ -271,14 +271,17 @@ clock.
 Reset     Effect
 ========= ==================================================================
 rst_n     Clears the engine, FIFOs, registers, descriptors and CONFIG. The
-          weight and history memories keep their contents, and no memory
-          is written from the assertion on. ``feat_ready``, ``res_valid`` and
-          ``irq`` are 0 while the reset is taken. The AXI interface accepts
-          no address or data while the core reset is taken or seen. An AXI
+          weight and history memories keep their contents, and the reset
+          itself writes no memory. ``feat_ready``, ``res_valid`` and ``irq``
+          are 0 while the reset is taken. The AXI interface accepts no
+          address or data while the core reset is taken or seen. An AXI
           access is in flight from the first handshake of its address or
-          write data until its response. An access in flight completes
-          with SLVERR and reads as 0. A weight write in flight may or may
-          not have been written. After release the engine is disabled.
+          write data until its response. An access still in flight after the
+          edge at which the reset is taken completes with SLVERR and reads
+          as 0. One that the register file takes before that edge, in the
+          two edges after the assertion too, is served. A weight write in
+          flight may or may not have been written. After release the engine
+          is disabled.
 aresetn   Clears only the AXI interface. ``axi_*ready`` and ``axi_*valid``
           outputs are 0 while the reset is taken. An access that has
           reached the core completes there, and no response is given for
@@ -328,7 +331,8 @@ listed below.
 +----------------------------------------------+------------------------------------------------------+
 | Result FIFO without room for a result frame  | the last layer waits; no result is dropped           |
 +----------------------------------------------+------------------------------------------------------+
-| Core reset during an AXI access              | SLVERR for that access                               |
+| AXI access still in flight after the edge at | SLVERR for that access (section 5.3)                 |
+| which the core reset is taken                |                                                      |
 +----------------------------------------------+------------------------------------------------------+
 | AXI reset during an AXI access               | the core completes it silently                       |
 +----------------------------------------------+------------------------------------------------------+

@@ -98,7 +98,7 @@ The open points are listed below. None is held open by the sign-off command.
 |---|---|
 | Layers with fewer than four taps miss the required cycles: a time step takes COUT x CIN / 4 cycles whatever K is, so a layer with K taps uses K / 4 of the MAC slots and takes 4 / K times the required COUT x CIN x K / 16 cycles. All input groups of one time step lie in one history bank, which gives one word a cycle, so idle tap ports cannot take more groups. The frame period was measured by a probe bench outside the repository, on the base and final only, and no check of the project measures it. | Iseo-TCN design specification, section 6.1, and run 38 |
 | In the final, grade, derivative and fmetal netlists synthesis builds the core reset's scan bypass multiplexer glitch-free, with a consensus term that reads `rst_n` beside the synchronizer's second stage. `rst_n` then reaches 2134 registers structurally; while `scan_mode` is 0 the multiplexer's output equals the second stage. These crossings are listed in the sign-off configurations as scheme other, which the sign-off command takes on its reason and prints as not verified, and the paths are bounded by one period. A kit multiplexer in the synchronizer wrapper would remove the term; it was not tried. | Iseo-TCN design specification, section 22.2 |
-| The register file can take an access at the up to two `clk` edges between the assertion of `rst_n` and the edge at which the core reset is taken, which sits uneasily with the interface's "no memory is written from the assertion on". Found by the review of release 1.8's slave change; no test covers it. | Iseo-TCN design review, section 15 (F29) |
+| An access that the register file takes in the up to two `clk` edges between the assertion of `rst_n` and the edge at which the core reset is taken is served, and the reset itself writes no memory, as the interface's `rst_n` row states. No test of the project covers this window. | Iseo-TCN interface, section 5.3, and design review, section 15 (F29) |
 | Two tree stage runs of release 1.8 (the derivative's first and the grade's second try) failed in the SRAM branch balance, and the grade's rerun on the same placement passed without a change that acted. The cause was not found; the final's later failure came from an inverting tree root, which the flow now handles. | run 38 |
 | The figures of the interface's start, stop, FRAME_DONE, take-edge and ordering rows were measured by the same probe bench on the base and final revisions only. | run 38 |
 | The project's own equivalence run on the fmetal revision's routed netlist (`make REVISION=fmetal equiv`) ended inconclusive on the layouts of releases 1.6 and 1.7, finding no relation between the registers, and was not run on release 1.8's. The routed netlist is held to the RTL by the sign-off command's rtl and equiv checks and the synthesized netlist of the patched RTL by the project's equivalence run (`make REVISION=fmetal equiv-synth`). | runs 33, 35 and 39 |
